@@ -1,0 +1,103 @@
+# Build of Jostaberry-LZC: synthesis and layout of lzc_lane and lzc_top.
+# The tool commands come from tools/tools.mk; tools/README.rst says which tool runs each step.
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+OPENROAD ?= openroad
+
+BUILD := build
+LANE := $(BUILD)/lzc_lane
+TOP := $(BUILD)/lzc_top
+RTL := $(sort $(wildcard rtl/*.sv))
+
+LANE_SDC := constraints/lzc_lane_func.sdc
+TOP_SDC := constraints/lzc_top_func.sdc
+LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_decompressor*" rtl="$(RTL)"
+TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(RTL)"
+FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
+
+.PHONY: all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
+        lane-picture lane-equiv top-synth clean-lane clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: lane
+
+lane: lane-place
+
+$(LANE) $(TOP):
+	mkdir -p $@
+
+# synthesis
+# The stamp holds a hash of every input and is rewritten only when that hash changes, so synthesis follows
+# content, not dates.
+define content_stamp
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(LANE)/synth.inputs: FORCE | $(LANE)
+	$(call content_stamp,$(RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS))
+
+$(LANE)/synth.v: $(LANE)/synth.inputs
+	$(SYNTH) $(LANE_SYNTH_WORDS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
+	@grep -m1 "cells$$" $(LANE)/synth_cells.rpt
+
+lane-synth: $(LANE)/synth.v
+
+$(TOP)/synth.inputs: FORCE | $(TOP)
+	$(call content_stamp,$(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(SYNTH) $(TOP_SYNTH_WORDS) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	@grep -m1 "cells$$" $(TOP)/synth_cells.rpt
+
+top-synth: $(TOP)/synth.v
+
+# lane layout, one database and DEF per stage
+define lane_stage
+	BUILD=$(LANE) SDC=$(LANE_SDC) $(PNR) $(1) > $(LANE)/$(2).log 2>&1 || { tail -30 $(LANE)/$(2).log; exit 1; }
+endef
+
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/lane_floorplan.tcl $(LANE_SDC) $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_floorplan.tcl,1_floorplan)
+
+$(LANE)/2_grid.odb: $(LANE)/1_floorplan.odb flow/lane_grid.tcl $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_grid.tcl,2_grid)
+
+$(LANE)/3_pins.odb: $(LANE)/2_grid.odb flow/lane_pins.tcl $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_pins.tcl,3_pins)
+
+$(LANE)/4_scan.odb: $(LANE)/3_pins.odb flow/lane_scan.tcl $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_scan.tcl,4_scan)
+
+$(LANE)/5_global.odb: $(LANE)/4_scan.odb flow/lane_global.tcl $(LANE_SDC) $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_global.tcl,5_global)
+
+$(LANE)/6_stitch.odb: $(LANE)/5_global.odb flow/lane_stitch.tcl $(LANE_SDC) $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_stitch.tcl,6_stitch)
+
+$(LANE)/7_place.odb: $(LANE)/6_stitch.odb flow/lane_place.tcl $(LANE_SDC) $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_place.tcl,7_place)
+	@grep -E "^(worst slack|tns)" $(LANE)/7_place.log
+
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-grid: $(LANE)/2_grid.odb
+lane-pins: $(LANE)/3_pins.odb
+lane-scan: $(LANE)/4_scan.odb
+lane-global: $(LANE)/5_global.odb
+lane-stitch: $(LANE)/6_stitch.odb
+lane-place: $(LANE)/7_place.odb
+
+# picture of the placed lane
+runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/7_place.def IMAGE=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE)/picture.log 2>&1 || { tail $(LANE)/picture.log; exit 1; }
+
+lane-picture: runs/lzc_lane_placed.png
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,18 @@
+# slow corner views and cell choices shared by every stage
+
+set platform $env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $nldm/fakeram7_64x256.lib
+
+# Thin cells are hard to reach on ASAP7's lower metals, and repair must not bring back flops without a scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHL* DLL* SDF* ICG*}
+
+set_thread_count 4
+source $platform/setRC.tcl

@@ -649,7 +649,7 @@ must be at most 26.
 Power, IR drop and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Static IR drop is at most 3% per rail in all, and it is shared between the levels because their drops add.
+Static IR drop is at most 3% per rail in all, and it is divided between the levels because their drops add.
 The lane gets 1% of the supply, measured from its M5 pins, and the top gets 2%, measured to the lane pins.
 Each SRAM is taken at 3 mW, which is 12 mW a lane and 96 mW for the 32 SRAMs of the die.
 

@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 LANE_SDC := constraints/lzc_lane_func.sdc
 TOP_SDC := constraints/lzc_top_func.sdc
-LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_decompressor*" rtl="$(RTL)"
+LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(RTL)"
 TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(RTL)"
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
@@ -38,7 +38,7 @@ define content_stamp
 endef
 
 $(LANE)/synth.inputs: FORCE | $(LANE)
-	$(call content_stamp,$(RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS))
+	$(call content_stamp,$(RTL) $(LANE_SDC) tools/synth.tcl,$(SYNTH) $(LANE_SYNTH_WORDS))
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
 	$(SYNTH) $(LANE_SYNTH_WORDS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
@@ -47,7 +47,7 @@ $(LANE)/synth.v: $(LANE)/synth.inputs
 lane-synth: $(LANE)/synth.v
 
 $(TOP)/synth.inputs: FORCE | $(TOP)
-	$(call content_stamp,$(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_WORDS))
+	$(call content_stamp,$(RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTH) $(TOP_SYNTH_WORDS) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
@@ -89,6 +89,21 @@ lane-scan: $(LANE)/4_scan.odb
 lane-global: $(LANE)/5_global.odb
 lane-stitch: $(LANE)/6_stitch.odb
 lane-place: $(LANE)/7_place.odb
+
+# equivalence of the placed lane with its RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one folder below.
+LANE_EQUIV = $(shell mkdir -p $(LANE) && readlink -f $(LANE))/equiv
+
+lane-equiv: $(LANE)/7_place.odb $(LANE)/synth.v flow/lane_equiv_netlist.tcl $(EQUIV_JOB)
+	rm -rf $(LANE_EQUIV)
+	mkdir -p $(LANE_EQUIV)/in
+	$(EQUIV_REFERENCE) -o $(LANE_EQUIV)/in/reference.v $(RTL) > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
+	cp -r $(LANE)/stages $(LANE_EQUIV)/in/stages
+	BUILD=$(LANE) NETLIST=$(LANE_EQUIV)/in/placed.v $(PNR) flow/lane_equiv_netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1 || { tail -20 $(LANE_EQUIV)/netlist.log; exit 1; }
+	cp $(EQUIV_JOB) $(LANE_EQUIV)/job.yaml
+	cd $(LANE_EQUIV) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
+	@tail -3 $(LANE_EQUIV)/check.log
 
 # picture of the placed lane
 runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl

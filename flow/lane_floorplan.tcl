@@ -49,8 +49,12 @@ set compress_prefixes {}
 set decompress_prefixes {}
 foreach {path module} [read $units] {
     switch -glob $module {
-        lzc_compressor* - lzc_packer* { lappend compress_prefixes $path }
-        lzc_decompressor* { lappend decompress_prefixes $path }
+        lzc_compressor* - lzc_packer* - lzc_lane_compress_ctrl* - lzc_lane_packed_out_ctrl* {
+            lappend compress_prefixes $path
+        }
+        lzc_decompressor* - lzc_lane_decompress_ctrl* - lzc_lane_raw_out_ctrl* {
+            lappend decompress_prefixes $path
+        }
     }
 }
 close $units
@@ -117,9 +121,10 @@ soft_blockage [expr {$west_edge + 1}] $column_bottom [expr {$west_edge + 6}] $he
 soft_blockage [expr {$east_edge - 6}] $column_bottom [expr {$east_edge - 1}] $height
 
 # unit regions
-# The placer treats a region as a fence that other cells stay out of. The compressor and packer get the
-# west 45% of the lane above the port rows, the decompressor the east 45%. The lane's own port stages
-# and control keep the rows below the SRAM columns and a channel in the middle, near the clock pin.
+# The placer treats a region as a fence that other cells stay out of. The compressor, packer and their
+# control get the west 45% of the lane above the port rows, the decompressor and its control the east 45%.
+# The lane's own port stages keep the rows below the SRAM columns and a channel in the middle, near the
+# clock pin.
 proc unit_region {name x1 y1 x2 y2 prefixes} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]

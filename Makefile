@@ -19,12 +19,15 @@ TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
 .PHONY: all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
-        lane-picture lane-equiv top-synth clean-lane clean-top FORCE
+        lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-place top-picture \
+        clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: lane
+all: lane top
 
 lane: lane-place
+
+top: top-place
 
 $(LANE) $(TOP):
 	mkdir -p $@
@@ -66,11 +69,11 @@ $(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/lane_floorplan.tcl $(LANE_SDC) $(F
 $(LANE)/2_grid.odb: $(LANE)/1_floorplan.odb flow/lane_grid.tcl $(FLOW_COMMON)
 	$(call lane_stage,flow/lane_grid.tcl,2_grid)
 
-$(LANE)/3_pins.odb: $(LANE)/2_grid.odb flow/lane_pins.tcl $(FLOW_COMMON)
+$(LANE)/3_pins.odb: $(LANE)/2_grid.odb flow/lane_pins.tcl flow/pins.tcl $(FLOW_COMMON)
 	$(call lane_stage,flow/lane_pins.tcl,3_pins)
 
-$(LANE)/4_scan.odb: $(LANE)/3_pins.odb flow/lane_scan.tcl $(FLOW_COMMON)
-	$(call lane_stage,flow/lane_scan.tcl,4_scan)
+$(LANE)/4_scan.odb: $(LANE)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call lane_stage,flow/scan_swap.tcl,4_scan)
 
 $(LANE)/5_global.odb: $(LANE)/4_scan.odb flow/lane_global.tcl $(LANE_SDC) $(FLOW_COMMON)
 	$(call lane_stage,flow/lane_global.tcl,5_global)
@@ -104,6 +107,44 @@ lane-equiv: $(LANE)/7_place.odb $(LANE)/synth.v flow/lane_equiv_netlist.tcl $(EQ
 	cp $(EQUIV_JOB) $(LANE_EQUIV)/job.yaml
 	cd $(LANE_EQUIV) && $(EQUIV) --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
 	@tail -3 $(LANE_EQUIV)/check.log
+
+# lane views for the top, from the placed lane
+$(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	$(call lane_stage,flow/lane_views.tcl,views)
+
+lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib
+
+# top layout, with the lanes as abstracts
+TOP_VIEWS := $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib
+
+define top_stage
+	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(LANE)/lzc_lane.lef LANE_LIB=$(LANE)/lzc_lane_slow.lib \
+	    $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
+endef
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
+
+$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/top_grid.tcl $(FLOW_COMMON)
+	$(call top_stage,flow/top_grid.tcl,2_grid)
+
+$(TOP)/3_pins.odb: $(TOP)/2_grid.odb flow/top_pins.tcl flow/pins.tcl $(FLOW_COMMON)
+	$(call top_stage,flow/top_pins.tcl,3_pins)
+
+$(TOP)/4_place.odb: $(TOP)/3_pins.odb flow/top_place.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call top_stage,flow/top_place.tcl,4_place)
+	@grep -E "^(worst slack|tns)" $(TOP)/4_place.log
+
+top-floorplan: $(TOP)/1_floorplan.odb
+top-grid: $(TOP)/2_grid.odb
+top-pins: $(TOP)/3_pins.odb
+top-place: $(TOP)/4_place.odb
+
+runs/lzc_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$@ \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
+
+top-picture: runs/lzc_top_placed.png
 
 # picture of the placed lane
 runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl

@@ -1,4 +1,4 @@
-# scan flop swap
+# scan flop swap, for either level
 
 source flow/checks.tcl
 read_db $env(BUILD)/3_pins.odb

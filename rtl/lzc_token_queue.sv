@@ -1,0 +1,293 @@
+// Token positions, the token queue and the group former of the decompressor.
+// A fetched quad gets the absolute start and end byte of each token and its checks, and enters an eight-entry
+// queue. Each cycle the group former takes up to four tokens from the head, ending the group at the first
+// token that runs past the 16-byte window, and moves the window to the end of the group.
+module lzc_token_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        quad_load,
+  input  logic        quad_first,
+  input  logic        quad_special,
+  input  logic        quad_raw,
+  input  logic        quad_error,
+  input  logic [3:0]  quad_copy,
+  input  logic [47:0] quad_field,
+  input  logic [3:0]  quad_avail,
+  output logic        quad_room,
+  output logic        group_valid,
+  output logic        group_final,
+  output logic        group_error,
+  output logic        group_raw,
+  output logic [5:0]  group_pos,
+  output logic [3:0]  token_write,
+  output logic [3:0]  token_copy,
+  output logic [31:0] token_value,
+  output logic [15:0] token_start,
+  output logic [27:0] token_end,
+  output logic [27:0] token_base
+);
+
+  typedef struct packed {
+    logic       copy;
+    logic [7:0] value;
+    logic [3:0] start_low;
+    logic [6:0] end_position;
+    logic [6:0] source_base;
+    logic       ends_line;
+    logic       malformed;
+    logic       line_first;
+    logic       special;
+    logic       raw;
+  } token_t;
+
+  // Fetched quad register
+  logic        fetched_valid;
+  logic        fetched_first;
+  logic        fetched_special;
+  logic        fetched_raw;
+  logic        fetched_error;
+  logic [3:0]  fetched_copy;
+  logic [47:0] fetched_field;
+  logic [3:0]  fetched_avail;
+
+  always_ff @(posedge clk) begin
+    if (quad_load) begin
+      fetched_first <= quad_first;
+      fetched_special <= quad_special;
+      fetched_raw <= quad_raw;
+      fetched_error <= quad_error;
+      fetched_copy <= quad_copy;
+      fetched_field <= quad_field;
+      fetched_avail <= quad_avail;
+    end
+  end
+
+  // Queue state
+  token_t [7:0] queue;
+  logic [3:0]   count;
+  logic [6:0]   consumed;
+  logic         line_done;
+  logic [5:0]   pos;
+  logic [6:0]   pos_limit;
+  logic         between;
+  logic         last_final;
+
+  logic         taken;
+  logic         insert;
+  logic [2:0]   insert_count;
+
+  assign taken = fetched_valid & (count <= 4'd4);
+  assign insert = taken & (fetched_first | ~line_done);
+  assign insert_count = fetched_special ? 3'd1 : 3'd4;
+  assign quad_room = ~fetched_valid | (count <= 4'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetched_valid <= 1'b0;
+    end else begin
+      fetched_valid <= quad_load | fetched_valid & ~taken;
+    end
+  end
+
+  // Byte positions and checks of the quad
+  logic [6:0]       base_count;
+  logic [3:0][6:0]  length;
+  logic [3:0][5:0]  offset;
+  logic [3:0][8:0]  start;
+  logic [3:0][8:0]  finish;
+  logic [3:0]       live;
+  logic [3:0]       malformed;
+  logic [3:0]       ends_line;
+  token_t [3:0]     incoming;
+
+  assign base_count = fetched_first ? 7'd0 : consumed;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      offset[k] = fetched_field[12 * k +: 6];
+      length[k] = fetched_copy[k] ? {1'b0, fetched_field[12 * k + 6 +: 6]} + 7'd4 : 7'd1;
+    end
+    start[0] = {2'b00, base_count};
+    start[1] = {2'b00, base_count} + {2'b00, length[0]};
+    start[2] = {2'b00, base_count} + {2'b00, length[0]} + {2'b00, length[1]};
+    start[3] = {2'b00, base_count} + {2'b00, length[0]} + {2'b00, length[1]} + {2'b00, length[2]};
+    for (int k = 0; k < 4; k++) begin
+      finish[k] = start[k] + {2'b00, length[k]};
+      live[k] = start[k] < 9'd64;
+      malformed[k] = live[k] & (~fetched_avail[k]
+                   | fetched_copy[k] & ((offset[k] == 6'd0) | (start[k] < {3'b000, offset[k]}) | (finish[k] > 9'd64)));
+      ends_line[k] = live[k] & ((finish[k] >= 9'd64) | malformed[k]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      incoming[k].copy = fetched_copy[k];
+      incoming[k].value = fetched_field[12 * k +: 8];
+      incoming[k].start_low = start[k][3:0];
+      incoming[k].end_position = (finish[k] >= 9'd64) ? 7'd64 : finish[k][6:0];
+      incoming[k].source_base = start[k][6:0] - {1'b0, offset[k]};
+      incoming[k].ends_line = ends_line[k];
+      incoming[k].malformed = malformed[k];
+      incoming[k].line_first = fetched_first & (k == 0);
+      incoming[k].special = 1'b0;
+      incoming[k].raw = 1'b0;
+    end
+    if (fetched_special) begin
+      incoming[0] = '0;
+      incoming[0].ends_line = 1'b1;
+      incoming[0].malformed = fetched_error;
+      incoming[0].line_first = 1'b1;
+      incoming[0].special = 1'b1;
+      incoming[0].raw = fetched_raw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      consumed <= '0;
+      line_done <= 1'b0;
+    end else if (taken) begin
+      consumed <= finish[3][6:0];
+      line_done <= (line_done & ~fetched_first) | fetched_special | (|ends_line);
+    end
+  end
+
+  // Group former
+  logic [3:0] present;
+  logic [3:0] complete;
+  logic [3:0] included;
+  logic [3:0] done;
+  logic [3:0] trailing;
+  logic       head_ok;
+  logic       line_end;
+  logic       cut;
+  logic       issue;
+  logic       skipping;
+  logic [4:0] done_count;
+  logic [4:0] tail_count;
+  logic [4:0] step;
+  logic [6:0] last_end;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      present[t] = count > 4'(t);
+      complete[t] = (queue[t].end_position <= pos_limit) | queue[t].ends_line & queue[t].malformed | queue[t].special;
+      trailing[t] = present[t] & ~queue[t].line_first;
+    end
+    head_ok = present[0] & (~between | queue[0].line_first);
+  end
+
+  // Tokens join the group while the one before ends inside the window and does not end the line
+  assign included[0] = head_ok;
+  assign included[1] = included[0] & complete[0] & ~queue[0].ends_line & trailing[1];
+  assign included[2] = included[1] & complete[1] & ~queue[1].ends_line & trailing[2];
+  assign included[3] = included[2] & complete[2] & ~queue[2].ends_line & trailing[3];
+
+  always_comb begin
+    done = included & complete;
+    line_end = |(done & {queue[3].ends_line, queue[2].ends_line, queue[1].ends_line, queue[0].ends_line});
+    cut = |(included & ~complete);
+    issue = head_ok & ~(last_final & line_end);
+    skipping = trailing[0] & between;
+
+    done_count = {done[3], done[2] & ~done[3], done[1] & ~done[2], done[0] & ~done[1], ~done[0]};
+    tail_count = {trailing[1] & trailing[2] & trailing[3], trailing[1] & trailing[2] & ~trailing[3],
+                  trailing[1] & ~trailing[2], ~trailing[1], 1'b0};
+    if (issue) begin
+      step = line_end ? tail_count : done_count;
+    end else if (skipping) begin
+      step = tail_count;
+    end else begin
+      step = 5'b00001;
+    end
+
+    last_end = '0;
+    for (int t = 0; t < 4; t++) begin
+      if (done_count[t + 1]) begin
+        last_end = queue[t].end_position;
+      end
+    end
+  end
+
+  // Queue update: drop step tokens from the head, append the quad behind the rest
+  token_t [7:0] queue_next;
+  logic [3:0]   count_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      queue_next[i] = '0;
+      for (int s = 0; s < 5; s++) begin
+        if (step[s]) begin
+          if (i + s < 8 && 4'(i + s) < count) begin
+            queue_next[i] = queue_next[i] | queue[(i + s) % 8];
+          end else begin
+            for (int n = 0; n < 4; n++) begin
+              if (4'(i + s) == count + 4'(n)) begin
+                queue_next[i] = queue_next[i] | incoming[n];
+              end
+            end
+          end
+        end
+      end
+    end
+    count_next = count;
+    for (int s = 1; s < 5; s++) begin
+      if (step[s]) begin
+        count_next = count - 4'(s);
+      end
+    end
+    if (insert) begin
+      count_next = count_next + {1'b0, insert_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      pos <= '0;
+      pos_limit <= 7'd16;
+      between <= 1'b1;
+      last_final <= 1'b0;
+    end else begin
+      count <= count_next;
+      last_final <= issue & line_end;
+      if (issue) begin
+        between <= line_end;
+        if (line_end) begin
+          pos <= '0;
+          pos_limit <= 7'd16;
+        end else if (cut) begin
+          pos <= pos_limit[5:0];
+          pos_limit <= pos_limit + 7'd16;
+        end else begin
+          pos <= last_end[5:0];
+          pos_limit <= last_end + 7'd16;
+        end
+      end
+    end
+  end
+
+  // Group to the resolver
+  always_comb begin
+    group_valid = issue;
+    group_final = line_end;
+    group_error = |(done & {queue[3].ends_line & queue[3].malformed, queue[2].ends_line & queue[2].malformed,
+                            queue[1].ends_line & queue[1].malformed, queue[0].ends_line & queue[0].malformed});
+    group_raw = queue[0].special & queue[0].raw;
+    group_pos = pos;
+    for (int t = 0; t < 4; t++) begin
+      token_write[t] = issue & included[t] & ~queue[t].special;
+      token_copy[t] = queue[t].copy;
+      token_value[8 * t +: 8] = queue[t].value;
+      token_start[4 * t +: 4] = queue[t].start_low;
+      token_end[7 * t +: 7] = queue[t].end_position;
+      token_base[7 * t +: 7] = queue[t].source_base;
+    end
+  end
+
+endmodule

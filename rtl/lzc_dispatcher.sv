@@ -1,0 +1,160 @@
+// Dispatcher: host write lines and memory read lines to the lanes, each in its own strict rotation
+//
+// Beats enter edge input buffers at the west (host write) and east (memory read) edges and cross the spine
+// on two broadcast buses, each through one repeater register, with a valid per lane. A line starts only when
+// the lane at the rotation pointer has shown ready, and a lane that is not ready stalls its rotation. Host
+// write lines are counted as two beats, and memory read lines end with mem_rd_last.
+module lzc_dispatcher (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         west_rst_n,
+  input  logic         east_rst_n,
+  input  logic         compress_enable,
+
+  // host write port
+  input  logic         host_wr_valid,
+  output logic         host_wr_ready,
+  input  logic [255:0] host_wr_data,
+  input  logic [15:0]  host_wr_tag,
+
+  // memory read port
+  input  logic         mem_rd_valid,
+  output logic         mem_rd_ready,
+  input  logic [255:0] mem_rd_data,
+  input  logic         mem_rd_last,
+  input  logic [15:0]  mem_rd_tag,
+  input  logic         mem_rd_class,
+  input  logic [6:0]   mem_rd_size,
+
+  // raw bus to the lanes
+  input  logic [7:0]   raw_ready,
+  output logic [7:0]   raw_valid,
+  output logic [255:0] raw_data,
+  output logic         raw_last,
+  output logic [15:0]  raw_tag,
+  output logic         raw_compress,
+
+  // packed bus to the lanes
+  input  logic [7:0]   packed_ready,
+  output logic [7:0]   packed_valid,
+  output logic [255:0] packed_data,
+  output logic         packed_last,
+  output logic [15:0]  packed_tag,
+  output logic         packed_class,
+  output logic [6:0]   packed_size
+);
+
+  localparam int WEST_WIDTH = 1 + 16 + 256;
+  localparam int EAST_WIDTH = 1 + 1 + 7 + 16 + 256;
+
+  // west edge
+  logic         west_valid;
+  logic         west_compress;
+  logic [15:0]  west_tag;
+  logic [255:0] west_data;
+  logic         write_issue;
+
+  // The control bit is stored with every beat, and the lane samples it with the first one.
+  lzc_input_buffer #(
+    .WIDTH (WEST_WIDTH)
+  ) u_west (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (host_wr_valid),
+    .in_ready  (host_wr_ready),
+    .in_data   ({compress_enable, host_wr_tag, host_wr_data}),
+    .out_valid (west_valid),
+    .out_data  ({west_compress, west_tag, west_data}),
+    .out_pop   (write_issue)
+  );
+
+  // write rotation
+  logic [7:0] raw_ready_q;
+  logic [7:0] write_lane;
+  logic       write_second;
+
+  assign write_issue = west_valid & (write_second | |(raw_ready_q & write_lane));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_ready_q <= 8'h00;
+      write_lane <= 8'h01;
+      write_second <= 1'b0;
+      raw_valid <= 8'h00;
+    end else begin
+      raw_ready_q <= raw_ready;
+      if (write_issue) begin
+        write_second <= ~write_second;
+      end
+      if (write_issue && write_second) begin
+        write_lane <= {write_lane[6:0], write_lane[7]};
+      end
+      raw_valid <= write_lane & {8{write_issue}};
+    end
+  end
+
+  // raw bus repeater
+  always_ff @(posedge clk) begin
+    raw_data <= west_data;
+    raw_tag <= west_tag;
+    raw_compress <= west_compress;
+    raw_last <= write_second;
+  end
+
+  // east edge
+  logic         east_valid;
+  logic         east_last;
+  logic         east_class;
+  logic [6:0]   east_size;
+  logic [15:0]  east_tag;
+  logic [255:0] east_data;
+  logic         read_issue;
+
+  lzc_input_buffer #(
+    .WIDTH (EAST_WIDTH)
+  ) u_east (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .in_valid  (mem_rd_valid),
+    .in_ready  (mem_rd_ready),
+    .in_data   ({mem_rd_last, mem_rd_class, mem_rd_size, mem_rd_tag, mem_rd_data}),
+    .out_valid (east_valid),
+    .out_data  ({east_last, east_class, east_size, east_tag, east_data}),
+    .out_pop   (read_issue)
+  );
+
+  // read rotation
+  logic [7:0] packed_ready_q;
+  logic [7:0] read_lane;
+  logic       read_within;
+
+  assign read_issue = east_valid & (read_within | |(packed_ready_q & read_lane));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packed_ready_q <= 8'h00;
+      read_lane <= 8'h01;
+      read_within <= 1'b0;
+      packed_valid <= 8'h00;
+    end else begin
+      packed_ready_q <= packed_ready;
+      if (read_issue) begin
+        read_within <= ~east_last;
+      end
+      if (read_issue && east_last) begin
+        read_lane <= {read_lane[6:0], read_lane[7]};
+      end
+      packed_valid <= read_lane & {8{read_issue}};
+    end
+  end
+
+  // packed bus repeater
+  always_ff @(posedge clk) begin
+    packed_data <= east_data;
+    packed_tag <= east_tag;
+    packed_class <= east_class;
+    packed_size <= east_size;
+    packed_last <= east_last;
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// Host-side collector: expanded lines from the lanes to host_rd
+//
+// The arbiter picks one of the lanes that offer a line, at most one grant every two cycles. The line's two
+// beats reach the lane pins three cycles after the grant, go through an 8:1 select into a repeater register
+// in the spine and on to the output buffer at the west edge, where each grant holds two places in the queue.
+// The registered offer shows a grant only four cycles later, so a lane sits out four cycles after its grant.
+module lzc_host_collector #(
+  // At full rate three grants are still holding five places when the next grant is decided, and it needs
+  // two more, so seven places keep one line every two cycles (six give about 0.43 lines a cycle).
+  parameter int DEPTH = 7
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              west_rst_n,
+
+  // lanes
+  input  logic [7:0]        offer,
+  input  logic [7:0]        offer_class,
+  output logic [7:0]        grant,
+  input  logic [7:0]        lane_valid,
+  input  logic [7:0][255:0] lane_data,
+  input  logic [7:0]        lane_last,
+  input  logic [7:0][15:0]  lane_tag,
+  input  logic [7:0]        lane_class,
+  input  logic [7:0]        lane_error,
+
+  // host read port
+  output logic              host_rd_valid,
+  input  logic              host_rd_ready,
+  output logic [255:0]      host_rd_data,
+  output logic              host_rd_last,
+  output logic [15:0]       host_rd_tag,
+  output logic              host_rd_class,
+  output logic              host_rd_error,
+
+  // counter events
+  output logic              line_read,
+  output logic              decode_error
+);
+
+  localparam int WIDTH = 256 + 16 + 3;
+  localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+
+  logic [7:0]             offer_q;
+  logic [7:0]             offer_class_q;
+  logic [7:0]             grant_q;
+  logic [7:0]             granted_2;
+  logic [7:0]             granted_3;
+  logic [7:0]             granted_4;
+  logic [7:0]             select_q;
+  logic                   first_q;
+  logic                   slot_q;
+  logic [CREDIT_BITS-1:0] credit;
+
+  logic [255:0]           select_data;
+  logic                   select_last;
+  logic [15:0]            select_tag;
+  logic                   select_class;
+  logic                   select_error;
+
+  logic                   repeat_valid;
+  logic [255:0]           repeat_data;
+  logic                   repeat_last;
+  logic [15:0]            repeat_tag;
+  logic                   repeat_class;
+  logic                   repeat_error;
+
+  logic                   took;
+  logic                   sent;
+  logic                   sent_last_q;
+  logic                   sent_error_q;
+
+  logic [7:0]             fresh;
+  logic                   room;
+  logic                   enable;
+  logic [7:0]             decision;
+  logic                   missing;
+  logic [CREDIT_BITS+1:0] credit_next;
+
+  // offers that already show every earlier grant
+  assign fresh = offer_q & ~(grant_q | granted_2 | granted_3 | granted_4);
+
+  assign room = (credit >= CREDIT_BITS'(2)) | ((credit == CREDIT_BITS'(1)) & took);
+  assign enable = room & ~|grant_q;
+
+  // arbitration
+  lzc_host_arbiter u_arbiter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (enable),
+    .request       (fresh),
+    .request_class (offer_class_q),
+    .grant         (decision)
+  );
+
+  // places in the output queue
+  assign missing = slot_q & ~repeat_valid;
+  assign credit_next = {2'b00, credit} - {{CREDIT_BITS{1'b0}}, |decision, 1'b0} + (CREDIT_BITS + 2)'(took) +
+                       (CREDIT_BITS + 2)'(missing);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_q <= 8'h00;
+      offer_class_q <= 8'h00;
+      grant_q <= 8'h00;
+      granted_2 <= 8'h00;
+      granted_3 <= 8'h00;
+      granted_4 <= 8'h00;
+      select_q <= 8'h00;
+      first_q <= 1'b0;
+      slot_q <= 1'b0;
+      credit <= CREDIT_BITS'(DEPTH);
+    end else begin
+      offer_q <= offer;
+      offer_class_q <= offer_class;
+      grant_q <= decision;
+      granted_2 <= grant_q;
+      granted_3 <= granted_2;
+      granted_4 <= granted_3;
+      select_q <= granted_3 | granted_4;
+      first_q <= |granted_3;
+      slot_q <= |select_q;
+      credit <= credit_next[CREDIT_BITS-1:0];
+    end
+  end
+
+  assign grant = grant_q;
+
+  // lane select
+  always_comb begin
+    select_data = '0;
+    select_last = 1'b0;
+    select_tag = '0;
+    select_class = 1'b0;
+    select_error = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      select_data = select_data | (lane_data[lane] & {256{select_q[lane]}});
+      select_last = select_last | (lane_last[lane] & select_q[lane]);
+      select_tag = select_tag | (lane_tag[lane] & {16{select_q[lane]}});
+      select_class = select_class | (lane_class[lane] & select_q[lane]);
+      select_error = select_error | (lane_error[lane] & select_q[lane]);
+    end
+  end
+
+  // spine repeater
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repeat_valid <= 1'b0;
+    end else begin
+      repeat_valid <= |(select_q & lane_valid);
+    end
+  end
+
+  // tag, class and error are held from the first beat of the line
+  always_ff @(posedge clk) begin
+    repeat_data <= select_data;
+    repeat_last <= select_last;
+    if (first_q) begin
+      repeat_tag <= select_tag;
+      repeat_class <= select_class;
+      repeat_error <= select_error;
+    end
+  end
+
+  // west edge
+  lzc_output_buffer #(
+    .WIDTH (WIDTH),
+    .DEPTH (DEPTH)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .in_valid  (repeat_valid),
+    .in_data   ({repeat_last, repeat_error, repeat_class, repeat_tag, repeat_data}),
+    .out_valid (host_rd_valid),
+    .out_ready (host_rd_ready),
+    .out_data  ({host_rd_last, host_rd_error, host_rd_class, host_rd_tag, host_rd_data}),
+    .took      (took),
+    .sent      (sent)
+  );
+
+  // counter events, one cycle after the transfer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_last_q <= 1'b0;
+      sent_error_q <= 1'b0;
+    end else begin
+      sent_last_q <= host_rd_last;
+      sent_error_q <= host_rd_last & host_rd_error;
+    end
+  end
+
+  assign line_read = sent & sent_last_q;
+  assign decode_error = sent & sent_error_q;
+
+endmodule

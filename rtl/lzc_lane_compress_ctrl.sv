@@ -53,7 +53,7 @@ module lzc_lane_compress_ctrl #(
   logic        read_word0;
   logic        read_word1;
   logic        line_done;
-  logic [5:0]  lines_held_next;
+  logic        line_done_q;
   logic [16:0] table_read_data;
 
   // beat bookkeeping
@@ -88,6 +88,8 @@ module lzc_lane_compress_ctrl #(
   );
 
   // compressor feed
+  // The compressor's in_ready comes late in the cycle, so only the state and the SRAM request depend on
+  // it: a new line starts from the idle state, and the finished line is counted a cycle later.
   assign port_free = !beat_write;
   assign accept = unit_valid && unit_ready;
   assign can_start = (lines_waiting != 6'd0) && (lines_reserved < 6'(OUTGOING_SLOTS)) && port_free;
@@ -123,12 +125,7 @@ module lzc_lane_compress_ctrl #(
       default: begin
         if (accept) begin
           line_done = 1'b1;
-          if (can_start) begin
-            read_word0 = 1'b1;
-            feed_state_next = FEED_WORD0;
-          end else begin
-            feed_state_next = FEED_IDLE;
-          end
+          feed_state_next = FEED_IDLE;
         end
       end
     endcase
@@ -139,8 +136,10 @@ module lzc_lane_compress_ctrl #(
       feed_state <= FEED_IDLE;
       read_slot <= 5'd0;
       feed_slot <= 5'd0;
+      line_done_q <= 1'b0;
     end else begin
       feed_state <= feed_state_next;
+      line_done_q <= line_done;
       if (read_word0) begin
         read_slot <= read_slot + 5'd1;
         feed_slot <= read_slot;
@@ -160,7 +159,7 @@ module lzc_lane_compress_ctrl #(
   always_comb begin
     if (beat_write) begin
       sram_address = {write_slot, beat_count[0]};
-    end else if (read_word1) begin
+    end else if (feed_state == FEED_WORD0 || feed_state == FEED_NEED1) begin
       sram_address = {feed_slot, 1'b1};
     end else begin
       sram_address = {read_slot, 1'b0};
@@ -170,8 +169,6 @@ module lzc_lane_compress_ctrl #(
   // line counts
   // Ready reaches the pins a cycle after it is computed, and a line may start on the pins in that
   // cycle unseen, so we keep one slot beyond the two lines that ready promises.
-  assign lines_held_next = lines_held + 6'(first_beat) - 6'(line_done);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_held <= 6'd0;
@@ -179,10 +176,10 @@ module lzc_lane_compress_ctrl #(
       lines_reserved <= 6'd0;
       raw_ready <= 1'b0;
     end else begin
-      lines_held <= lines_held_next;
+      lines_held <= lines_held + 6'(first_beat) - 6'(line_done_q);
       lines_waiting <= lines_waiting + 6'(beat_valid && beat_last) - 6'(read_word0);
       lines_reserved <= lines_reserved + 6'(read_word0) - 6'(outgoing_release);
-      raw_ready <= (lines_held_next <= 6'(SLOTS - 3));
+      raw_ready <= first_beat ? (lines_held <= 6'(SLOTS - 4)) : (lines_held <= 6'(SLOTS - 3));
     end
   end
 

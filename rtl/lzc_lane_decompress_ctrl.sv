@@ -55,6 +55,9 @@ module lzc_lane_decompress_ctrl (
   logic [4:0] feed_slot;
   logic [5:0] lines_held;
   logic [5:0] lines_waiting;
+  logic       none_waiting;
+  logic [23:0] line_info;
+  logic [25:0] feed_info;
 
   logic         first_beat;
   logic         last_beat;
@@ -77,10 +80,13 @@ module lzc_lane_decompress_ctrl (
   logic         hold_keep;
   logic         hold_load;
   logic [255:0] hold_data;
-  logic [4:0]   table_index;
   logic [23:0]  info_read_data;
   logic [1:0]   check_read_data;
-  logic [5:0]   lines_held_next;
+  logic         bypass_one_error;
+  logic         bypass_two_error;
+  logic [25:0]  feed_info_d;
+  logic         waiting_up;
+  logic         line_done_q;
 
   // beat bookkeeping and the size check
   assign first_beat = beat_valid && (beat_count == 2'd0);
@@ -113,6 +119,16 @@ module lzc_lane_decompress_ctrl (
     end
   end
 
+  lzc_gated_register #(
+    .WIDTH (24)
+  ) u_line_info (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (first_beat),
+    .d       ({beat_size, beat_class, beat_tag}),
+    .q       (line_info)
+  );
+
   lzc_slot_table #(
     .WIDTH      (24),
     .INDEX_BITS (5)
@@ -122,7 +138,7 @@ module lzc_lane_decompress_ctrl (
     .write_enable (first_beat),
     .write_index  (write_slot),
     .write_data   ({beat_size, beat_class, beat_tag}),
-    .read_index   (table_index),
+    .read_index   (read_slot),
     .read_data    (info_read_data)
   );
 
@@ -135,17 +151,19 @@ module lzc_lane_decompress_ctrl (
     .write_enable (last_beat),
     .write_index  (write_slot),
     .write_data   ({line_error, beat_count != 2'd0}),
-    .read_index   (table_index),
+    .read_index   (read_slot),
     .read_data    (check_read_data)
   );
 
   // decompressor feed
-  // A bypassed two-beat line starts in the cycle of its last beat, so its word 0 is offered before
-  // the check result reaches the table and takes in_error from the check directly.
+  // A bypassed two-beat line starts in the cycle of its last beat, so its word 0 goes out before its
+  // side information reaches the feed register and takes it from the line register and the check
+  // directly. Everything else the decompressor sees comes from registers. Its in_ready only steers
+  // the state and the SRAM request, so a new line starts from the idle state.
   assign port_free = !beat_write;
   assign accept = unit_valid && unit_ready;
-  assign can_start = (lines_waiting != 6'd0) && slot_free && port_free;
-  assign bypass_idle = (feed_state == FEED_IDLE) && (lines_waiting == 6'd0) && slot_free && last_beat;
+  assign can_start = !none_waiting && slot_free && port_free;
+  assign bypass_idle = (feed_state == FEED_IDLE) && none_waiting && slot_free && last_beat;
   assign bypass_one = bypass_idle && (beat_count == 2'd0);
   assign bypass_two = bypass_idle && (beat_count == 2'd1) && hold_first;
 
@@ -169,12 +187,7 @@ module lzc_lane_decompress_ctrl (
         if (accept) begin
           if (unit_last) begin
             line_done = 1'b1;
-            if (can_start) begin
-              read_word0 = 1'b1;
-              feed_state_next = FEED_WORD0;
-            end else begin
-              feed_state_next = FEED_IDLE;
-            end
+            feed_state_next = FEED_IDLE;
           end else if (port_free) begin
             read_word1 = 1'b1;
             feed_state_next = FEED_WORD1;
@@ -192,18 +205,29 @@ module lzc_lane_decompress_ctrl (
       default: begin
         if (accept) begin
           line_done = 1'b1;
-          if (can_start) begin
-            read_word0 = 1'b1;
-            feed_state_next = FEED_WORD0;
-          end else begin
-            feed_state_next = FEED_IDLE;
-          end
+          feed_state_next = FEED_IDLE;
         end
       end
     endcase
   end
 
   assign start = read_word0 || bypass_one || bypass_two;
+  // line_error reduced for one-beat and two-beat lines, which keeps the bypass path short
+  assign bypass_one_error = (beat_size == 7'd0) || (beat_size > 7'd32);
+  assign bypass_two_error = size_bad || !size_two;
+  assign feed_info_d = bypass_one ? {bypass_one_error, 1'b0, beat_size, beat_class, beat_tag}
+                     : bypass_two ? {bypass_two_error, 1'b1, line_info}
+                     : {check_read_data, info_read_data};
+
+  lzc_gated_register #(
+    .WIDTH (26)
+  ) u_feed_info (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (start),
+    .d       (feed_info_d),
+    .q       (feed_info)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,15 +266,12 @@ module lzc_lane_decompress_ctrl (
     .q       (hold_data)
   );
 
-  assign table_index = bypass_two ? read_slot : feed_slot;
   assign unit_valid = bypass_two || (feed_state != FEED_IDLE && feed_state != FEED_NEED1);
   assign unit_data = from_hold ? hold_data : sram_read_data;
   assign unit_last = (feed_state == FEED_WORD1) || (feed_state == FEED_HOLD_LAST)
-                  || ((feed_state == FEED_WORD0) && !check_read_data[0]);
-  assign unit_error = bypass_two ? line_error : check_read_data[1];
-  assign unit_size = info_read_data[23:17];
-  assign unit_class = info_read_data[16];
-  assign unit_tag = info_read_data[15:0];
+                  || ((feed_state == FEED_WORD0) && !feed_info[24]);
+  assign unit_error = bypass_two ? bypass_two_error : feed_info[25];
+  assign {unit_size, unit_class, unit_tag} = bypass_two ? line_info : feed_info[23:0];
 
   // SRAM port, beats first
   assign sram_request = beat_write || read_word0 || read_word1;
@@ -259,7 +280,7 @@ module lzc_lane_decompress_ctrl (
   always_comb begin
     if (beat_write) begin
       sram_address = {write_slot, beat_count[0]};
-    end else if (read_word1) begin
+    end else if (feed_state == FEED_WORD0 || feed_state == FEED_HOLD_FIRST || feed_state == FEED_NEED1) begin
       sram_address = {feed_slot, 1'b1};
     end else begin
       sram_address = {read_slot, 1'b0};
@@ -268,18 +289,23 @@ module lzc_lane_decompress_ctrl (
 
   // line counts
   // Ready reaches the pins a cycle after it is computed, and a line may start on the pins in that
-  // cycle unseen, so we keep one slot beyond the two lines that ready promises.
-  assign lines_held_next = lines_held + 6'(first_beat) - 6'(line_done);
+  // cycle unseen, so we keep one slot beyond the two lines that ready promises. A line that leaves
+  // is counted a cycle late, which keeps the feed out of the ready path.
+  assign waiting_up = last_beat && !bypass_one && !bypass_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_held <= 6'd0;
       lines_waiting <= 6'd0;
+      none_waiting <= 1'b1;
       packed_ready <= 1'b0;
+      line_done_q <= 1'b0;
     end else begin
-      lines_held <= lines_held_next;
-      lines_waiting <= lines_waiting + 6'(last_beat && !bypass_one && !bypass_two) - 6'(read_word0);
-      packed_ready <= (lines_held_next <= 6'(SLOTS - 3));
+      line_done_q <= line_done;
+      lines_held <= lines_held + 6'(first_beat) - 6'(line_done_q);
+      lines_waiting <= lines_waiting + 6'(waiting_up) - 6'(read_word0);
+      none_waiting <= !waiting_up && (none_waiting || (read_word0 && (lines_waiting == 6'd1)));
+      packed_ready <= first_beat ? (lines_held <= 6'(SLOTS - 4)) : (lines_held <= 6'(SLOTS - 3));
     end
   end
 

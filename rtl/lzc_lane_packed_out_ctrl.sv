@@ -44,6 +44,8 @@ module lzc_lane_packed_out_ctrl #(
   logic [SLOT_BITS-1:0] read_slot;
   logic [SLOT_BITS-1:0] head_slot;
   logic [SLOT_BITS:0]   lines_finished;
+  logic                 head_two;
+  logic [(1 << SLOT_BITS)-1:0] slot_two;
 
   logic        port_free;
   logic        can_stage;
@@ -51,7 +53,6 @@ module lzc_lane_packed_out_ctrl #(
   logic        read_word1;
   logic        load_payload;
   logic        load_data;
-  logic        two_words;
   logic [22:0] table_read_data;
 
   // packer writes
@@ -82,10 +83,17 @@ module lzc_lane_packed_out_ctrl #(
     .read_data    (table_read_data)
   );
 
+  // Whether a line has a word 1 is kept apart from the table, so that staging can decide on it from a
+  // register.
+  always_ff @(posedge clk) begin
+    if (unit_valid && !write_word) begin
+      slot_two[write_slot] <= (unit_size > 7'd32);
+    end
+  end
+
   // staging and grant
   assign port_free = !unit_valid;
   assign can_stage = (lines_finished != '0) && port_free;
-  assign two_words = (size > 7'd32);
 
   always_comb begin
     stage_state_next = stage_state;
@@ -99,7 +107,7 @@ module lzc_lane_packed_out_ctrl #(
         end
       end
       STAGE_LOAD0: begin
-        if (table_read_data[22:16] <= 7'd32) begin
+        if (!head_two) begin
           stage_state_next = STAGE_READY;
         end else if (port_free) begin
           read_word1 = 1'b1;
@@ -120,7 +128,7 @@ module lzc_lane_packed_out_ctrl #(
         end
       end
       SEND_BEAT0: begin
-        if (two_words) begin
+        if (head_two) begin
           stage_state_next = SEND_BEAT1;
         end else if (can_stage) begin
           read_word0 = 1'b1;
@@ -140,19 +148,23 @@ module lzc_lane_packed_out_ctrl #(
     endcase
   end
 
-  assign release_slot = (stage_state_next == STAGE_READY) && (stage_state != STAGE_READY);
-
+  // The slot goes back to the compress side a cycle after staging, which keeps the table read out of
+  // the reservation count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_state <= STAGE_EMPTY;
       read_slot <= '0;
       head_slot <= '0;
+      head_two <= 1'b0;
       lines_finished <= '0;
+      release_slot <= 1'b0;
     end else begin
       stage_state <= stage_state_next;
+      release_slot <= (stage_state_next == STAGE_READY) && (stage_state != STAGE_READY);
       if (read_word0) begin
         read_slot <= read_slot + 1'b1;
         head_slot <= read_slot;
+        head_two <= slot_two[read_slot];
       end
       lines_finished <= lines_finished + (SLOT_BITS+1)'(unit_valid && unit_last) - (SLOT_BITS+1)'(read_word0);
     end
@@ -205,7 +217,7 @@ module lzc_lane_packed_out_ctrl #(
     end else begin
       offer <= (stage_state_next == STAGE_READY);
       valid <= (stage_state == SEND_BEAT0) || (stage_state == SEND_BEAT1);
-      last <= (stage_state == SEND_BEAT1) || ((stage_state == SEND_BEAT0) && !two_words);
+      last <= (stage_state == SEND_BEAT1) || ((stage_state == SEND_BEAT0) && !head_two);
     end
   end
 

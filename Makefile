@@ -14,8 +14,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 LANE_SDC := constraints/lzc_lane_func.sdc
 TOP_SDC := constraints/lzc_top_func.sdc
-LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(RTL)"
-TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(RTL)"
+LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(addprefix $(LANE)/rtl/,$(notdir $(RTL)))"
+TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(RTL)))"
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
 .PHONY: all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
@@ -33,15 +33,18 @@ $(LANE) $(TOP):
 	mkdir -p $@
 
 # synthesis
-# The stamp holds a hash of every input and is rewritten only when that hash changes, so synthesis follows
-# content, not dates.
+# Each level synthesizes a copy of the RTL, which the equivalence check reads too, since the sources can
+# change while a build runs. The stamp holds a hash of that copy and the other inputs and is rewritten
+# only when the hash changes, so synthesis follows content, not dates.
 define content_stamp
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@rm -rf $(1)/rtl.new && mkdir -p $(1)/rtl.new && cp $(RTL) $(1)/rtl.new/
+	@{ cd $(1)/rtl.new && sha256sum *.sv; cd $(CURDIR) && sha256sum $(2); echo '$(3)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -rf $@.new $(1)/rtl.new; \
+	else rm -rf $(1)/rtl && mv $(1)/rtl.new $(1)/rtl && mv $@.new $@ && echo "$@: inputs changed"; fi
 endef
 
 $(LANE)/synth.inputs: FORCE | $(LANE)
-	$(call content_stamp,$(RTL) $(LANE_SDC) tools/synth.tcl,$(SYNTH) $(LANE_SYNTH_WORDS))
+	$(call content_stamp,$(LANE),$(LANE_SDC) tools/synth.tcl,$(SYNTH) $(LANE_SYNTH_WORDS))
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
 	$(SYNTH) $(LANE_SYNTH_WORDS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
@@ -50,7 +53,7 @@ $(LANE)/synth.v: $(LANE)/synth.inputs
 lane-synth: $(LANE)/synth.v
 
 $(TOP)/synth.inputs: FORCE | $(TOP)
-	$(call content_stamp,$(RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS))
+	$(call content_stamp,$(TOP),$(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTH) $(TOP_SYNTH_WORDS) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
@@ -101,7 +104,7 @@ LANE_EQUIV = $(shell mkdir -p $(LANE) && readlink -f $(LANE))/equiv
 lane-equiv: $(LANE)/7_place.odb $(LANE)/synth.v flow/lane_equiv_netlist.tcl $(EQUIV_JOB)
 	rm -rf $(LANE_EQUIV)
 	mkdir -p $(LANE_EQUIV)/in
-	$(EQUIV_REFERENCE) -o $(LANE_EQUIV)/in/reference.v $(RTL) > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
+	$(EQUIV_REFERENCE) -o $(LANE_EQUIV)/in/reference.v $(LANE)/rtl/*.sv > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
 	cp -r $(LANE)/stages $(LANE_EQUIV)/in/stages
 	BUILD=$(LANE) NETLIST=$(LANE_EQUIV)/in/placed.v $(PNR) flow/lane_equiv_netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1 || { tail -20 $(LANE_EQUIV)/netlist.log; exit 1; }
 	cp $(EQUIV_JOB) $(LANE_EQUIV)/job.yaml

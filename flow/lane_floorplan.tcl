@@ -68,7 +68,8 @@ proc unit_of {name} {
 }
 
 # SRAM columns
-# An SRAM belongs to the unit that most of its pins connect to. Compress SRAMs form the west column,
+# An SRAM belongs to the unit that most of its data and address pins connect to, counted over nets of up
+# to 16 pins so that clock, reset and test nets do not vote. Compress SRAMs form the west column,
 # mirrored so that their pin edge faces the middle; decompress SRAMs the east column. Both columns stand
 # flush with the core edges, at the north, so no short rows are left beside them.
 set sram_width 33.25
@@ -81,7 +82,7 @@ foreach inst [$block getInsts] {
     set votes(decompress) 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
         foreach other [$net getITerms] {
             set unit [unit_of [[$other getInst] getName]]
             if {$unit ne ""} { incr votes($unit) }

@@ -26,6 +26,42 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -violators > $env(BUILD)/7_place_electrical.rpt
 report_design_area
 
+# cell count and threshold mix, taps left out
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# worst path of each unit
+proc worst_path {label args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    if {![llength $paths]} { return [format "%-28s no path" $label] }
+    set path [lindex $paths 0]
+    format "%-28s %8.1f ps  %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+set srams [get_cells -filter {ref_name == fakeram7_64x256} *]
+set units [open $env(BUILD)/7_place_units.rpt w]
+foreach {label selection} [list \
+    "selection loop" [list -to [get_cells {u_compressor.copy_set* u_compressor.copy_live* u_compressor.tail*}]] \
+    "compressor" [list -to [get_cells u_compressor.*]] \
+    "packer" [list -to [get_cells u_packer.*]] \
+    "crossbar and line register" [list -to [get_cells u_decompressor.u_crossbar.*]] \
+    "source resolver" [list -to [get_cells u_decompressor.u_resolver.*]] \
+    "decompressor" [list -to [get_cells u_decompressor.*]] \
+    "SRAM reads" [list -from $srams] \
+    "SRAM writes" [list -to $srams] \
+    "input ports" [list -from [all_inputs -no_clocks]] \
+    "output ports" [list -to [all_outputs]]] {
+    puts $units [worst_path $label {*}$selection]
+}
+close $units
+
 write_db $env(BUILD)/7_place.odb
 write_def $env(BUILD)/7_place.def
 write_verilog $env(BUILD)/7_place.v

@@ -6,6 +6,7 @@
 module lzc_counters (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          line_written,
   input  logic          line_raw,
   input  logic          line_read,
@@ -19,22 +20,25 @@ module lzc_counters (
   logic [31:0] lines_raw;
   logic [31:0] lines_read;
   logic [31:0] decode_errors;
+  logic [3:0]  event_q;
   logic        ack_sync;
   logic        request_q;
   logic        idle;
 
-  // counters
+  // counters, one cycle behind their events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_q <= 4'd0;
       lines_written <= '0;
       lines_raw <= '0;
       lines_read <= '0;
       decode_errors <= '0;
     end else begin
-      lines_written <= lines_written + 32'(line_written);
-      lines_raw <= lines_raw + 32'(line_raw);
-      lines_read <= lines_read + 32'(line_read);
-      decode_errors <= decode_errors + 32'(decode_error);
+      event_q <= {decode_error, line_read, line_raw, line_written};
+      lines_written <= lines_written + 32'(event_q[0]);
+      lines_raw <= lines_raw + 32'(event_q[1]);
+      lines_read <= lines_read + 32'(event_q[2]);
+      decode_errors <= decode_errors + 32'(event_q[3]);
     end
   end
 
@@ -56,11 +60,15 @@ module lzc_counters (
   end
 
   // held during reset, because the register bank may still be copying it
-  always_ff @(posedge clk) begin
-    if (rst_n && idle) begin
-      snapshot <= {decode_errors, lines_read, lines_raw, lines_written};
-    end
-  end
+  lzc_gated_register #(
+    .WIDTH (128)
+  ) u_snapshot (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (rst_n & idle),
+    .d       ({decode_errors, lines_read, lines_raw, lines_written}),
+    .q       (snapshot)
+  );
 
   assign snapshot_request = request_q;
 

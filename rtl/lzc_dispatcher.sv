@@ -9,6 +9,7 @@ module lzc_dispatcher (
   input  logic         rst_n,
   input  logic         west_rst_n,
   input  logic         east_rst_n,
+  input  logic         scan_en,
   input  logic         compress_enable,
 
   // host write port
@@ -60,6 +61,7 @@ module lzc_dispatcher (
   ) u_west (
     .clk       (clk),
     .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (host_wr_valid),
     .in_ready  (host_wr_ready),
     .in_data   ({compress_enable, host_wr_tag, host_wr_data}),
@@ -94,12 +96,15 @@ module lzc_dispatcher (
   end
 
   // raw bus repeater
-  always_ff @(posedge clk) begin
-    raw_data <= west_data;
-    raw_tag <= west_tag;
-    raw_compress <= west_compress;
-    raw_last <= write_second;
-  end
+  lzc_gated_register #(
+    .WIDTH (WEST_WIDTH + 1)
+  ) u_raw_bus (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (write_issue),
+    .d       ({write_second, west_compress, west_tag, west_data}),
+    .q       ({raw_last, raw_compress, raw_tag, raw_data})
+  );
 
   // east edge
   logic         east_valid;
@@ -115,6 +120,7 @@ module lzc_dispatcher (
   ) u_east (
     .clk       (clk),
     .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (mem_rd_valid),
     .in_ready  (mem_rd_ready),
     .in_data   ({mem_rd_last, mem_rd_class, mem_rd_size, mem_rd_tag, mem_rd_data}),
@@ -149,12 +155,14 @@ module lzc_dispatcher (
   end
 
   // packed bus repeater
-  always_ff @(posedge clk) begin
-    packed_data <= east_data;
-    packed_tag <= east_tag;
-    packed_class <= east_class;
-    packed_size <= east_size;
-    packed_last <= east_last;
-  end
+  lzc_gated_register #(
+    .WIDTH (EAST_WIDTH)
+  ) u_packed_bus (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (read_issue),
+    .d       ({east_last, east_class, east_size, east_tag, east_data}),
+    .q       ({packed_last, packed_class, packed_size, packed_tag, packed_data})
+  );
 
 endmodule

@@ -12,6 +12,7 @@ module lzc_host_collector #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              west_rst_n,
+  input  logic              scan_en,
 
   // lanes
   input  logic [7:0]        offer,
@@ -151,16 +152,26 @@ module lzc_host_collector #(
     end
   end
 
+  lzc_gated_register #(
+    .WIDTH (257)
+  ) u_repeat_beat (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (|select_q),
+    .d       ({select_last, select_data}),
+    .q       ({repeat_last, repeat_data})
+  );
+
   // tag, class and error are held from the first beat of the line
-  always_ff @(posedge clk) begin
-    repeat_data <= select_data;
-    repeat_last <= select_last;
-    if (first_q) begin
-      repeat_tag <= select_tag;
-      repeat_class <= select_class;
-      repeat_error <= select_error;
-    end
-  end
+  lzc_gated_register #(
+    .WIDTH (18)
+  ) u_repeat_line (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (first_q),
+    .d       ({select_error, select_class, select_tag}),
+    .q       ({repeat_error, repeat_class, repeat_tag})
+  );
 
   // west edge
   lzc_output_buffer #(
@@ -169,6 +180,7 @@ module lzc_host_collector #(
   ) u_output (
     .clk       (clk),
     .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (repeat_valid),
     .in_data   ({repeat_last, repeat_error, repeat_class, repeat_tag, repeat_data}),
     .out_valid (host_rd_valid),

@@ -1,7 +1,7 @@
 // Edge input register pair with a registered ready
 //
-// Each beat goes from the pins straight into one of two registers, which load whenever they are free, so the
-// data path has no logic from the valid pin. The valid pin only sets a flop, and the beat counts as stored
+// Each beat goes from the pins straight into one of two clock-gated registers, which load whenever they are
+// free, so the data path has no logic from the valid pin. The valid pin only sets a flop, and the beat counts as stored
 // from the next cycle. The ready register assumes a beat arrives in every cycle it was high, which keeps a
 // free register for it and still lets one beat a cycle through while the reader keeps up.
 module lzc_input_buffer #(
@@ -9,6 +9,7 @@ module lzc_input_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -21,6 +22,7 @@ module lzc_input_buffer #(
   logic [1:0]       filled;
   logic             write_pointer;
   logic             read_pointer;
+  logic             head_pointer;
   logic             ready_q;
   logic             accepted_q;
 
@@ -37,9 +39,10 @@ module lzc_input_buffer #(
     write_now = write_pointer ^ accepted_q;
   end
 
-  // head
-  assign out_valid = filled_now[read_pointer];
-  assign out_data = entry[read_pointer];
+  // Entries fill in order from the read pointer, so any filled entry means a valid head. The data select has
+  // a copy of the read pointer to itself, which keeps the control off its buffer tree.
+  assign out_valid = |filled_now;
+  assign out_data = entry[head_pointer];
   assign pop = out_pop & out_valid;
 
   always_comb begin
@@ -51,10 +54,16 @@ module lzc_input_buffer #(
   assign ready_next = ~(filled_next[0] & filled_next[1]) & ~((filled_next[0] | filled_next[1]) & ready_q);
 
   // payload
-  always_ff @(posedge clk) begin
-    if (!filled_now[write_now]) begin
-      entry[write_now] <= in_data;
-    end
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    lzc_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    ((write_now == 1'(index)) & ~filled_now[index]),
+      .d       (in_data),
+      .q       (entry[index])
+    );
   end
 
   // control
@@ -63,12 +72,14 @@ module lzc_input_buffer #(
       filled <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      head_pointer <= 1'b0;
       ready_q <= 1'b0;
       accepted_q <= 1'b0;
     end else begin
       filled <= filled_next;
       write_pointer <= write_now;
       read_pointer <= read_pointer ^ pop;
+      head_pointer <= read_pointer ^ pop;
       ready_q <= ready_next;
       accepted_q <= in_valid & ready_q;
     end

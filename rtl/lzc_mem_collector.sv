@@ -13,6 +13,7 @@ module lzc_mem_collector #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              east_rst_n,
+  input  logic              scan_en,
 
   // lanes
   input  logic [7:0]        offer,
@@ -134,15 +135,26 @@ module lzc_mem_collector #(
     end
   end
 
+  lzc_gated_register #(
+    .WIDTH (257)
+  ) u_repeat_beat (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (|select_q),
+    .d       ({select_last, select_data}),
+    .q       ({repeat_last, repeat_data})
+  );
+
   // tag and size are held from the first beat of the line
-  always_ff @(posedge clk) begin
-    repeat_data <= select_data;
-    repeat_last <= select_last;
-    if (first_q) begin
-      repeat_tag <= select_tag;
-      repeat_size <= select_size;
-    end
-  end
+  lzc_gated_register #(
+    .WIDTH (23)
+  ) u_repeat_line (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (first_q),
+    .d       ({select_size, select_tag}),
+    .q       ({repeat_size, repeat_tag})
+  );
 
   // east edge
   lzc_output_buffer #(
@@ -151,6 +163,7 @@ module lzc_mem_collector #(
   ) u_output (
     .clk       (clk),
     .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (repeat_valid),
     .in_data   ({repeat_last, repeat_size, repeat_tag, repeat_data}),
     .out_valid (mem_wr_valid),

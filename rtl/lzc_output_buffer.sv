@@ -2,7 +2,7 @@
 //
 // Beats from the collector are written into a small queue, and the output register at the edge takes the
 // oldest one, or the incoming beat directly when the queue is empty. The ready pin drives only the output
-// register's load and two flops, took_q (the head left, seen by the queue a cycle later) and sent_q. The
+// register's clock gate and two flops, took_q (the head left, seen by the queue a cycle later) and sent_q. The
 // collector keeps its grants within the queue's depth, so every incoming beat finds a place.
 module lzc_output_buffer #(
   parameter int WIDTH = 8,
@@ -10,6 +10,7 @@ module lzc_output_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -56,20 +57,28 @@ module lzc_output_buffer #(
   assign load = out_ready | ~hold_valid;
 
   // queue payload
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (in_valid && write_select[index]) begin
-        entry[index] <= in_data;
-      end
-    end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    lzc_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (in_valid & write_select[index]),
+      .d       (in_data),
+      .q       (entry[index])
+    );
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hold_data <= head_data;
-    end
-  end
+  // The ready pin reaches only this clock gate's enable, not a mux in front of every bit.
+  lzc_gated_register #(
+    .WIDTH (WIDTH)
+  ) u_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (load),
+    .d       (head_data),
+    .q       (hold_data)
+  );
 
   // control
   always_ff @(posedge clk) begin

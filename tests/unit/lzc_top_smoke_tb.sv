@@ -638,6 +638,46 @@ module lzc_top_smoke_tb;
     expect_register(12'h00C, 32'h0, "unused offset");
     expect_register(12'h800, 32'h0, "unused offset");
 
+    // a read right behind a write to the same register sees the new value
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = CONTROL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = 32'h0000_0002;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    #1000;
+    if (ahb_hrdata !== 32'h2) begin
+      fail($sformatf("CONTROL read behind its write 0x%08h", ahb_hrdata));
+    end
+
+    // an address phase while another slave holds hready low is not taken
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = CONTROL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hready = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hready = 1'b1;
+    ahb_hwdata = 32'h0000_0001;
+    expect_register(CONTROL, 32'h2, "CONTROL after an address phase without hready");
+    ahb_write(CONTROL, 32'h1);
+    expect_register(CONTROL, 32'h1, "CONTROL");
+    repeat (4) @(posedge hclk);
+
     // core reset release, then a transfer in the first cycle it can happen
     @(posedge core_clk);
     #200;

@@ -268,17 +268,10 @@ module lzc_compressor #(
                    | (select[3] & follow_any[3]);
 
   // set of the copy that ends in this cycle, or of the line's last copy in the cycle after group 15
-  always_comb begin
-    if (select[0] | tail)
-      end_mask = '1;
-    else if (select[1])
-      end_mask = prefix_held[0];
-    else if (select[2])
-      end_mask = prefix_held[1];
-    else
-      end_mask = prefix_held[2];
-  end
-
+  assign end_mask = {WINDOW{select[0] | tail}}
+                  | ({WINDOW{select[1]}} & prefix_held[0])
+                  | ({WINDOW{select[2]}} & prefix_held[1])
+                  | ({WINDOW{select[3]}} & prefix_held[2]);
   assign end_set = copy_set & end_mask;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Line counters of the core domain and their snapshot for the register bank
 //
-// The four counters count the events of the collectors. A snapshot of all four is taken whenever the
-// register bank has acknowledged the previous one, and the request toggles with each new snapshot. The
-// snapshot stays unchanged until the acknowledge comes back, so the register bank can copy it whole.
+// The four counters count the events of the collectors. Each is split into two 16-bit halves, and the carry
+// into the upper half is registered, so the count is whole again one cycle after a carry. A snapshot of all
+// four is taken when the register bank has acknowledged the previous one and no carry is pending, and the
+// request toggles with it. The snapshot then stays unchanged until the acknowledge comes back.
 module lzc_counters (
   input  logic          clk,
   input  logic          rst_n,
@@ -16,29 +17,28 @@ module lzc_counters (
   output logic [127:0]  snapshot
 );
 
-  logic [31:0] lines_written;
-  logic [31:0] lines_raw;
-  logic [31:0] lines_read;
-  logic [31:0] decode_errors;
-  logic [3:0]  event_q;
-  logic        ack_sync;
-  logic        request_q;
-  logic        idle;
+  logic [3:0]       event_q;
+  logic [3:0][15:0] lower;
+  logic [3:0][15:0] upper;
+  logic [3:0]       carry_q;
+  logic             ack_sync;
+  logic             request_q;
+  logic             take;
 
   // counters, one cycle behind their events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= 4'd0;
-      lines_written <= '0;
-      lines_raw <= '0;
-      lines_read <= '0;
-      decode_errors <= '0;
+      lower <= '0;
+      upper <= '0;
+      carry_q <= 4'd0;
     end else begin
       event_q <= {decode_error, line_read, line_raw, line_written};
-      lines_written <= lines_written + 32'(event_q[0]);
-      lines_raw <= lines_raw + 32'(event_q[1]);
-      lines_read <= lines_read + 32'(event_q[2]);
-      decode_errors <= decode_errors + 32'(event_q[3]);
+      for (int index = 0; index < 4; index++) begin
+        lower[index] <= lower[index] + 16'(event_q[index]);
+        carry_q[index] <= event_q[index] & (&lower[index]);
+        upper[index] <= upper[index] + 16'(carry_q[index]);
+      end
     end
   end
 
@@ -49,12 +49,12 @@ module lzc_counters (
     .q   (ack_sync)
   );
 
-  assign idle = ack_sync == request_q;
+  assign take = (ack_sync == request_q) & ~|carry_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 1'b0;
-    end else if (idle) begin
+    end else if (take) begin
       request_q <= ~request_q;
     end
   end
@@ -65,8 +65,8 @@ module lzc_counters (
   ) u_snapshot (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (rst_n & idle),
-    .d       ({decode_errors, lines_read, lines_raw, lines_written}),
+    .load    (rst_n & take),
+    .d       ({upper[3], lower[3], upper[2], lower[2], upper[1], lower[1], upper[0], lower[0]}),
     .q       (snapshot)
   );
 

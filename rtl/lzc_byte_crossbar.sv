@@ -1,39 +1,26 @@
 // Line register of the decompressor and its 68-to-16 byte crossbar.
 module lzc_byte_crossbar (
-  input  logic        clk,
-  input  logic [15:0] slot_literal,
-  input  logic [95:0] slot_index,
-  input  logic [63:0] byte_write,
-  input  logic [31:0] literal,
+  input  logic         clk,
+  input  logic [63:0]  slot_literal,
+  input  logic [63:0]  slot_block,
+  input  logic [255:0] slot_byte,
+  input  logic [63:0]  byte_write,
+  input  logic [31:0]  literal,
   output logic [511:0] line
 );
 
-  // One-hot selects
-  logic [15:0][63:0] select_byte;
-  logic [15:0][3:0]  select_literal;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      for (int i = 0; i < 64; i++) begin
-        select_byte[j][i] = ~slot_literal[j] & (slot_index[6 * j +: 6] == 6'(i));
-      end
-      for (int l = 0; l < 4; l++) begin
-        select_literal[j][l] = slot_literal[j] & (slot_index[6 * j +: 2] == 2'(l));
-      end
-    end
-  end
-
   // Sixteen 68:1 selects
-  logic [15:0][7:0] slot_byte;
+  logic [15:0][7:0] slot_value;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      slot_byte[j] = '0;
+      slot_value[j] = '0;
       for (int i = 0; i < 64; i++) begin
-        slot_byte[j] = slot_byte[j] | ({8{select_byte[j][i]}} & line[8 * i +: 8]);
+        slot_value[j] = slot_value[j]
+                      | {8{slot_block[4 * j + i / 16] & slot_byte[16 * j + i % 16]}} & line[8 * i +: 8];
       end
       for (int l = 0; l < 4; l++) begin
-        slot_byte[j] = slot_byte[j] | ({8{select_literal[j][l]}} & literal[8 * l +: 8]);
+        slot_value[j] = slot_value[j] | {8{slot_literal[4 * j + l]}} & literal[8 * l +: 8];
       end
     end
   end
@@ -42,7 +29,7 @@ module lzc_byte_crossbar (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
       if (byte_write[i]) begin
-        line[8 * i +: 8] <= slot_byte[i % 16];
+        line[8 * i +: 8] <= slot_value[i % 16];
       end
     end
   end

@@ -35,6 +35,8 @@ module lzc_decompressor (
   logic     second_raw;
   logic     fetch_active;
   logic     fetch_first;
+  logic     high_ready;
+  logic     drain_fetched;
   logic     special_pending;
   logic     special_raw;
   logic     raw_hold;
@@ -45,10 +47,9 @@ module lzc_decompressor (
   logic        size_bad;
   logic        beat_bad;
   logic        line_bad;
-  logic        start_now;
-  logic        fetch_go;
   logic        advance;
-  logic        load_high;
+  logic        need_high;
+  logic        late_error;
   logic        quad_room;
   logic        quad_load;
   logic        fetch_end;
@@ -59,6 +60,7 @@ module lzc_decompressor (
 
   logic        fetch_active_next;
   logic        fetch_first_next;
+  logic        high_ready_next;
   logic        special_pending_next;
   logic        special_raw_next;
   logic        raw_hold_next;
@@ -78,11 +80,8 @@ module lzc_decompressor (
   assign line_bad = in_error | size_bad | beat_bad;
 
   // Fetch control
-  // A two-word line starts fetching in the cycle its second word arrives.
-  assign start_now = accept_second & in_last & ~second_raw;
-  assign fetch_go = fetch_active | start_now;
-  assign advance = fetch_go & quad_room;
-  assign load_high = accept_second & ~advance;
+  // Fetching starts after the first word and waits for the second only when the window reaches into it.
+  assign advance = fetch_active & quad_room & (high_ready | ~need_high);
   assign fetch_end = ~&token_avail;
   assign quad_load = advance | special_pending & quad_room;
 
@@ -90,16 +89,15 @@ module lzc_decompressor (
     receive_next = receive;
     fetch_active_next = fetch_active;
     fetch_first_next = fetch_first;
+    high_ready_next = high_ready;
     special_pending_next = special_pending;
     special_raw_next = special_raw;
     raw_hold_next = raw_hold;
+    late_error = 1'b0;
 
     if (advance) begin
       fetch_active_next = ~fetch_end;
       fetch_first_next = 1'b0;
-    end else if (start_now) begin
-      fetch_active_next = 1'b1;
-      fetch_first_next = 1'b1;
     end
     if (special_pending & quad_room) begin
       special_pending_next = 1'b0;
@@ -112,35 +110,36 @@ module lzc_decompressor (
       RECEIVE_FIRST: begin
         if (accept_first) begin
           if (line_bad) begin
-            special_pending_next = 1'b1;
+            special_pending_next = in_last;
             special_raw_next = 1'b0;
             receive_next = in_last ? RECEIVE_FIRST : RECEIVE_DRAIN;
-          end else if (in_last) begin
-            fetch_active_next = 1'b1;
-            fetch_first_next = 1'b1;
           end else begin
-            receive_next = RECEIVE_SECOND;
+            receive_next = in_last ? RECEIVE_FIRST : RECEIVE_SECOND;
+            if (in_size != 7'd64) begin
+              fetch_active_next = 1'b1;
+              fetch_first_next = 1'b1;
+              high_ready_next = in_last;
+            end
           end
         end
       end
       RECEIVE_SECOND: begin
         if (accept_second) begin
-          if (!in_last) begin
+          high_ready_next = 1'b1;
+          receive_next = in_last ? RECEIVE_FIRST : RECEIVE_DRAIN;
+          // A third word marks the line malformed; a compressed line is already being fetched
+          late_error = ~in_last;
+          if (second_raw) begin
             special_pending_next = 1'b1;
-            special_raw_next = 1'b0;
-            receive_next = RECEIVE_DRAIN;
-          end else begin
-            receive_next = RECEIVE_FIRST;
-            if (second_raw) begin
-              special_pending_next = 1'b1;
-              special_raw_next = 1'b1;
-              raw_hold_next = 1'b1;
-            end
+            special_raw_next = in_last;
+            raw_hold_next = in_last;
           end
         end
       end
       default: begin
         if (in_valid & in_last) begin
+          special_pending_next = ~drain_fetched;
+          special_raw_next = 1'b0;
           receive_next = RECEIVE_FIRST;
         end
       end
@@ -155,6 +154,8 @@ module lzc_decompressor (
       second_raw <= 1'b0;
       fetch_active <= 1'b0;
       fetch_first <= 1'b0;
+      high_ready <= 1'b0;
+      drain_fetched <= 1'b0;
       special_pending <= 1'b0;
       special_raw <= 1'b0;
       raw_hold <= 1'b0;
@@ -167,6 +168,12 @@ module lzc_decompressor (
       end
       fetch_active <= fetch_active_next;
       fetch_first <= fetch_first_next;
+      high_ready <= high_ready_next;
+      if (accept_second) begin
+        drain_fetched <= 1'b1;
+      end else if (accept_first) begin
+        drain_fetched <= 1'b0;
+      end
       special_pending <= special_pending_next;
       special_raw <= special_raw_next;
       raw_hold <= raw_hold_next;
@@ -182,14 +189,18 @@ module lzc_decompressor (
     end
   end
 
-  // Tag and class of the lines in flight
-  logic [LINES-1:0][16:0] line_info;
+  // Tag, class and late error of the lines in flight
+  logic [LINES-1:0][17:0] line_info;
   logic [1:0]             info_write;
   logic [1:0]             info_read;
+  logic                   info_error;
 
   always_ff @(posedge clk) begin
     if (accept_first) begin
-      line_info[info_write] <= {in_class, in_tag};
+      line_info[info_write] <= {1'b0, in_class, in_tag};
+    end
+    if (late_error) begin
+      line_info[info_write - 2'd1][17] <= 1'b1;
     end
   end
 
@@ -219,8 +230,9 @@ module lzc_decompressor (
   logic [15:0] group_start;
   logic [27:0] group_end;
   logic [27:0] group_base;
-  logic [15:0] slot_literal;
-  logic [95:0] slot_index;
+  logic [63:0] slot_literal;
+  logic [63:0] slot_block;
+  logic [255:0] slot_byte;
   logic [63:0] byte_write;
   logic [31:0] literal;
   logic        emit_valid;
@@ -233,12 +245,12 @@ module lzc_decompressor (
     .clk         (clk),
     .rst_n       (rst_n),
     .load_low    (accept_first),
-    .load_high   (load_high),
+    .load_high   (accept_second),
     .advance     (advance),
-    .high_now    (start_now),
     .data_in     (in_data),
     .size        (in_size[5:0]),
     .stream      (stream),
+    .need_high   (need_high),
     .token_copy  (token_copy),
     .token_field (token_field),
     .token_avail (token_avail)
@@ -248,7 +260,7 @@ module lzc_decompressor (
     .clk           (clk),
     .rst_n         (rst_n),
     .quad_load     (quad_load),
-    .quad_first    (~advance | fetch_first | start_now),
+    .quad_first    (~advance | fetch_first),
     .quad_special  (~advance),
     .quad_raw      (special_raw),
     .quad_error    (~special_raw),
@@ -284,7 +296,8 @@ module lzc_decompressor (
     .token_end    (group_end),
     .token_base   (group_base),
     .slot_literal (slot_literal),
-    .slot_index   (slot_index),
+    .slot_block   (slot_block),
+    .slot_byte    (slot_byte),
     .byte_write   (byte_write),
     .literal      (literal),
     .emit_valid   (emit_valid),
@@ -296,7 +309,8 @@ module lzc_decompressor (
   lzc_byte_crossbar u_crossbar (
     .clk          (clk),
     .slot_literal (slot_literal),
-    .slot_index   (slot_index),
+    .slot_block   (slot_block),
+    .slot_byte    (slot_byte),
     .byte_write   (byte_write),
     .literal      (literal),
     .line         (line)
@@ -311,7 +325,7 @@ module lzc_decompressor (
 
   assign first_word = emit_valid & emit_final;
   assign pop = second_pending;
-  assign word_error = second_pending ? second_error : emit_error;
+  assign word_error = (second_pending ? second_error : emit_error) | info_error;
   assign word_raw = second_pending ? second_raw_out : emit_raw;
 
   always_comb begin
@@ -326,7 +340,7 @@ module lzc_decompressor (
   assign out_last = second_pending;
   assign out_error = word_error;
   assign out_data = word_error ? 256'd0 : word;
-  assign {out_class, out_tag} = line_info[info_read];
+  assign {info_error, out_class, out_tag} = line_info[info_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

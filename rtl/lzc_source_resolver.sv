@@ -1,8 +1,9 @@
-// Source resolver of the decompressor.
+// Source resolver of the decompressor, two stages ahead of the crossbar.
 // Slot j of the crossbar writes the line byte p of the window [pos, pos+16) with p mod 16 = j. A copy byte p reads
-// base + ((p - anchor) mod offset), anchor being the copy's first byte in the window; where that byte is also
-// written in this cycle, the slot points at the writing slot, and two rounds of pointer jumping follow every
-// such chain (at most three tokens deep) to a line register byte or a literal of the group.
+// base + ((p - anchor) mod offset), where anchor is the copy's first byte in the window and base = anchor - offset.
+// The first stage finds that source for every slot; where it is written in the same cycle, the slot points at the
+// writing slot instead. The second stage follows such chains, at most three tokens deep, by two rounds of pointer
+// jumping, so every slot ends on a line register byte or on a literal of the group.
 module lzc_source_resolver (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,8 +18,9 @@ module lzc_source_resolver (
   input  logic [15:0] token_start,
   input  logic [27:0] token_end,
   input  logic [27:0] token_base,
-  output logic [15:0] slot_literal,
-  output logic [95:0] slot_index,
+  output logic [63:0] slot_literal,
+  output logic [63:0] slot_block,
+  output logic [255:0] slot_byte,
   output logic [63:0] byte_write,
   output logic [31:0] literal,
   output logic        emit_valid,
@@ -27,16 +29,62 @@ module lzc_source_resolver (
   output logic        emit_raw
 );
 
-  function automatic logic [3:0] wrap(input logic [3:0] distance, input logic [5:0] offset);
-    if (offset[5:4] != 2'b00 || offset[3:0] == 4'd0) begin
-      wrap = distance;
-    end else begin
-      wrap = distance % offset[3:0];
+  // Distance from the anchor modulo the offset, for distances 0 to 15
+  function automatic logic [63:0] period(input logic [5:0] offset);
+    for (int k = 0; k < 16; k++) begin
+      if (offset[5:4] != 2'b00 || offset[3:0] == 4'd0) begin
+        period[4 * k +: 4] = 4'(k);
+      end else begin
+        period[4 * k +: 4] = 4'(k % offset[3:0]);
+      end
     end
   endfunction
 
-  // Window position of each slot
+  // Per token: anchor, base and the period pattern turned to the anchor slot
+  logic [3:0][5:0]  offset;
+  logic [3:0][3:0]  anchor;
+  logic [3:0][6:0]  base;
+  logic [3:0][7:0]  reach;
+  logic [3:0]       reach_all;
+  logic [3:0]       reach_none;
+  logic [3:0][63:0] phase;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      offset[t] = token_value[8 * t +: 6];
+      anchor[t] = token_start[4 * t +: 4];
+      base[t] = token_base[7 * t +: 7];
+    end
+    // The head token may have started in an earlier cycle, so it is anchored at pos
+    anchor[0] = group_pos[3:0];
+    base[0] = {1'b0, group_pos} - {1'b0, offset[0]};
+    for (int t = 0; t < 4; t++) begin
+      reach[t] = {2'b00, group_pos} - {1'b0, base[t]};
+      reach_all[t] = reach[t][7] | (reach[t] == 8'd0);
+      reach_none[t] = ~reach[t][7] & (reach[t][6:4] != 3'd0);
+    end
+  end
+
+  // Rotate the pattern left by the anchor, one entry of four bits per slot
+  logic [3:0][63:0] turn_0;
+  logic [3:0][63:0] turn_1;
+  logic [3:0][63:0] turn_2;
+  logic [3:0][63:0] turn_3;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      turn_0[t] = period(offset[t]);
+      turn_1[t] = anchor[t][0] ? {turn_0[t][59:0], turn_0[t][63:60]} : turn_0[t];
+      turn_2[t] = anchor[t][1] ? {turn_1[t][55:0], turn_1[t][63:56]} : turn_1[t];
+      turn_3[t] = anchor[t][2] ? {turn_2[t][47:0], turn_2[t][63:48]} : turn_2[t];
+      phase[t] = anchor[t][3] ? {turn_3[t][31:0], turn_3[t][63:32]} : turn_3[t];
+    end
+  end
+
+  // Slot positions and token membership
   logic [15:0][6:0] position;
+  logic [15:0][3:0] below;
+  logic [15:0][3:0] member;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -45,36 +93,6 @@ module lzc_source_resolver (
       end else begin
         position[j] = {({1'b0, group_pos[5:4]} + 3'd1), 4'(j)};
       end
-    end
-  end
-
-  // Copy anchors; the head token may have started in an earlier cycle, so it is anchored at pos
-  logic [3:0][3:0] anchor;
-  logic [3:0][6:0] base;
-  logic [3:0][5:0] offset;
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      offset[t] = token_value[8 * t +: 6];
-      anchor[t] = token_start[4 * t +: 4];
-      base[t] = token_base[7 * t +: 7];
-    end
-    anchor[0] = group_pos[3:0];
-    base[0] = {1'b0, group_pos} - {1'b0, offset[0]};
-  end
-
-  // First source of every slot
-  logic [15:0][3:0] below;
-  logic [15:0][3:0] member;
-  logic [15:0]      write;
-  logic [15:0]      is_literal;
-  logic [15:0]      is_pointer;
-  logic [15:0][5:0] index;
-  logic [3:0]       distance;
-  logic [6:0]       source;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
       for (int t = 0; t < 4; t++) begin
         below[j][t] = position[j] < token_end[7 * t +: 7];
       end
@@ -82,58 +100,109 @@ module lzc_source_resolver (
       for (int t = 1; t < 4; t++) begin
         member[j][t] = token_write[t] & below[j][t] & ~below[j][t - 1];
       end
-      write[j] = |member[j];
+    end
+  end
 
-      is_literal[j] = 1'b0;
-      is_pointer[j] = 1'b0;
-      index[j] = '0;
+  // First source of every slot
+  logic [15:0]      first_write;
+  logic [15:0]      first_literal;
+  logic [15:0]      first_pointer;
+  logic [15:0][5:0] first_index;
+  logic [15:0][1:0] first_block;
+
+  logic [15:0][3:0] distance;
+  logic [15:0][6:0] slot_base;
+  logic [15:0]      reads_window;
+  logic [15:0][1:0] token;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      distance[j] = '0;
+      slot_base[j] = '0;
+      reads_window[j] = 1'b0;
+      first_literal[j] = 1'b0;
+      token[j] = '0;
       for (int t = 0; t < 4; t++) begin
-        distance = 4'(j) - anchor[t];
-        source = base[t] + {3'b000, wrap(distance, offset[t])};
         if (member[j][t]) begin
-          if (!token_copy[t]) begin
-            is_literal[j] = 1'b1;
-            index[j] = 6'(t);
-          end else if (t > 0 && source >= {1'b0, group_pos}) begin
-            is_pointer[j] = 1'b1;
-            index[j] = source[5:0];
-          end else begin
-            index[j] = source[5:0];
+          distance[j] = distance[j] | phase[t][4 * j +: 4];
+          slot_base[j] = slot_base[j] | base[t];
+          first_literal[j] = first_literal[j] | ~token_copy[t];
+          token[j] = token[j] | 2'(t);
+          // The head token never reads this window
+          if (t > 0) begin
+            reads_window[j] = reads_window[j] | ~reach_none[t] & (reach_all[t] | {4'd0, phase[t][4 * j +: 4]} >= reach[t]);
           end
         end
       end
+      first_write[j] = |member[j];
+      first_pointer[j] = ~first_literal[j] & reads_window[j];
+      first_index[j] = first_literal[j] ? {4'd0, token[j]} : 6'(slot_base[j] + {3'd0, distance[j]});
+      first_block[j] = position[j][5:4];
+    end
+  end
+
+  // Stage between the two halves
+  logic [15:0]      middle_write;
+  logic [15:0]      middle_literal;
+  logic [15:0]      middle_pointer;
+  logic [15:0][5:0] middle_index;
+  logic [15:0][1:0] middle_block;
+  logic [31:0]      middle_value;
+  logic             middle_valid;
+  logic             middle_final;
+  logic             middle_error;
+  logic             middle_raw;
+
+  always_ff @(posedge clk) begin
+    middle_literal <= first_literal;
+    middle_pointer <= first_pointer;
+    middle_index <= first_index;
+    middle_block <= first_block;
+    middle_value <= token_value;
+    middle_final <= group_final;
+    middle_error <= group_error;
+    middle_raw <= group_raw;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle_write <= '0;
+    end else begin
+      middle_valid <= group_valid;
+      middle_write <= group_valid ? first_write : 16'd0;
     end
   end
 
   // Pointer jumping, two rounds
-  logic [15:0]      middle_literal;
-  logic [15:0]      middle_pointer;
-  logic [15:0][5:0] middle_index;
+  logic [15:0]      jump_literal;
+  logic [15:0]      jump_pointer;
+  logic [15:0][5:0] jump_index;
   logic [15:0]      final_literal;
   logic [15:0][5:0] final_index;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (is_pointer[j]) begin
-        middle_literal[j] = is_literal[index[j][3:0]];
-        middle_pointer[j] = is_pointer[index[j][3:0]];
-        middle_index[j] = index[index[j][3:0]];
+      if (middle_pointer[j]) begin
+        jump_literal[j] = middle_literal[middle_index[j][3:0]];
+        jump_pointer[j] = middle_pointer[middle_index[j][3:0]];
+        jump_index[j] = middle_index[middle_index[j][3:0]];
       end else begin
-        middle_literal[j] = is_literal[j];
-        middle_pointer[j] = 1'b0;
-        middle_index[j] = index[j];
+        jump_literal[j] = middle_literal[j];
+        jump_pointer[j] = 1'b0;
+        jump_index[j] = middle_index[j];
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (middle_pointer[j]) begin
-        final_literal[j] = middle_literal[middle_index[j][3:0]];
-        final_index[j] = middle_index[middle_index[j][3:0]];
+      if (jump_pointer[j]) begin
+        final_literal[j] = jump_literal[jump_index[j][3:0]];
+        final_index[j] = jump_index[jump_index[j][3:0]];
       end else begin
-        final_literal[j] = middle_literal[j];
-        final_index[j] = middle_index[j];
+        final_literal[j] = jump_literal[j];
+        final_index[j] = jump_index[j];
       end
     end
   end
@@ -143,19 +212,25 @@ module lzc_source_resolver (
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      byte_enable[i] = write[i % 16] & (position[i % 16][6:4] == 3'(i / 16));
+      byte_enable[i] = middle_write[i % 16] & (middle_block[i % 16] == 2'(i / 16));
     end
   end
 
+  // One-hot selects for the crossbar: literal, or block of 16 bytes and byte within it
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      slot_literal[j] <= final_literal[j];
-      slot_index[6 * j +: 6] <= final_index[j];
+      for (int l = 0; l < 4; l++) begin
+        slot_literal[4 * j + l] <= final_literal[j] & (final_index[j][1:0] == 2'(l));
+        slot_block[4 * j + l] <= ~final_literal[j] & (final_index[j][5:4] == 2'(l));
+      end
+      for (int c = 0; c < 16; c++) begin
+        slot_byte[16 * j + c] <= final_index[j][3:0] == 4'(c);
+      end
     end
-    literal <= token_value;
-    emit_final <= group_final;
-    emit_error <= group_error;
-    emit_raw <= group_raw;
+    literal <= middle_value;
+    emit_final <= middle_final;
+    emit_error <= middle_error;
+    emit_raw <= middle_raw;
   end
 
   always_ff @(posedge clk) begin
@@ -163,8 +238,8 @@ module lzc_source_resolver (
       emit_valid <= 1'b0;
       byte_write <= '0;
     end else begin
-      emit_valid <= group_valid;
-      byte_write <= group_valid ? byte_enable : 64'd0;
+      emit_valid <= middle_valid;
+      byte_write <= middle_valid ? byte_enable : 64'd0;
     end
   end
 

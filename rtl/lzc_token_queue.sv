@@ -1,7 +1,8 @@
 // Token positions, the token queue and the group former of the decompressor.
 // A fetched quad gets the absolute start and end byte of each token and its checks, and enters an eight-entry
-// queue. Each cycle the group former takes up to four tokens from the head, ending the group at the first
-// token that runs past the 16-byte window, and moves the window to the end of the group.
+// ring. Each cycle the group former takes up to four tokens from the head, ending the group at the first token
+// that runs past the 16-byte window, and moves the window to the end of the group. Entries never move, so the
+// group decision only turns the one-hot head pointer.
 module lzc_token_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,7 +31,6 @@ module lzc_token_queue (
   typedef struct packed {
     logic       copy;
     logic [7:0] value;
-    logic [3:0] start_low;
     logic [6:0] end_position;
     logic [6:0] source_base;
     logic       ends_line;
@@ -62,8 +62,10 @@ module lzc_token_queue (
     end
   end
 
-  // Queue state
-  token_t [7:0] queue;
+  // Ring state
+  token_t [7:0] entry;
+  logic [7:0]   head;
+  logic [2:0]   tail;
   logic [3:0]   count;
   logic [6:0]   consumed;
   logic         line_done;
@@ -124,7 +126,6 @@ module lzc_token_queue (
     for (int k = 0; k < 4; k++) begin
       incoming[k].copy = fetched_copy[k];
       incoming[k].value = fetched_field[12 * k +: 8];
-      incoming[k].start_low = start[k][3:0];
       incoming[k].end_position = (finish[k] >= 9'd64) ? 7'd64 : finish[k][6:0];
       incoming[k].source_base = start[k][6:0] - {1'b0, offset[k]};
       incoming[k].ends_line = ends_line[k];
@@ -153,6 +154,20 @@ module lzc_token_queue (
     end
   end
 
+  // Window: the four entries from the head
+  token_t [3:0] window;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      window[t] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (head[(i + 8 - t) % 8]) begin
+          window[t] = window[t] | entry[i];
+        end
+      end
+    end
+  end
+
   // Group former
   logic [3:0] present;
   logic [3:0] complete;
@@ -172,21 +187,26 @@ module lzc_token_queue (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       present[t] = count > 4'(t);
-      complete[t] = (queue[t].end_position <= pos_limit) | queue[t].ends_line & queue[t].malformed | queue[t].special;
-      trailing[t] = present[t] & ~queue[t].line_first;
+      complete[t] = (window[t].end_position <= pos_limit) | window[t].ends_line & window[t].malformed | window[t].special;
+      trailing[t] = present[t] & ~window[t].line_first;
     end
-    head_ok = present[0] & (~between | queue[0].line_first);
+    head_ok = present[0] & (~between | window[0].line_first);
   end
 
   // Tokens join the group while the one before ends inside the window and does not end the line
+  logic [2:0] passes;
+
+  assign passes[0] = complete[0] & ~window[0].ends_line & trailing[1];
+  assign passes[1] = complete[1] & ~window[1].ends_line & trailing[2];
+  assign passes[2] = complete[2] & ~window[2].ends_line & trailing[3];
   assign included[0] = head_ok;
-  assign included[1] = included[0] & complete[0] & ~queue[0].ends_line & trailing[1];
-  assign included[2] = included[1] & complete[1] & ~queue[1].ends_line & trailing[2];
-  assign included[3] = included[2] & complete[2] & ~queue[2].ends_line & trailing[3];
+  assign included[1] = head_ok & passes[0];
+  assign included[2] = head_ok & passes[0] & passes[1];
+  assign included[3] = head_ok & passes[0] & passes[1] & passes[2];
 
   always_comb begin
     done = included & complete;
-    line_end = |(done & {queue[3].ends_line, queue[2].ends_line, queue[1].ends_line, queue[0].ends_line});
+    line_end = |(done & {window[3].ends_line, window[2].ends_line, window[1].ends_line, window[0].ends_line});
     cut = |(included & ~complete);
     issue = head_ok & ~(last_final & line_end);
     skipping = trailing[0] & between;
@@ -205,56 +225,51 @@ module lzc_token_queue (
     last_end = '0;
     for (int t = 0; t < 4; t++) begin
       if (done_count[t + 1]) begin
-        last_end = queue[t].end_position;
+        last_end = window[t].end_position;
       end
     end
   end
 
-  // Queue update: drop step tokens from the head, append the quad behind the rest
-  token_t [7:0] queue_next;
-  logic [3:0]   count_next;
+  // Ring update: the head turns by the step, the quad is written behind the last entry
+  logic [3:0] count_next;
+  logic [7:0] head_next;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      queue_next[i] = '0;
-      for (int s = 0; s < 5; s++) begin
-        if (step[s]) begin
-          if (i + s < 8 && 4'(i + s) < count) begin
-            queue_next[i] = queue_next[i] | queue[(i + s) % 8];
-          end else begin
-            for (int n = 0; n < 4; n++) begin
-              if (4'(i + s) == count + 4'(n)) begin
-                queue_next[i] = queue_next[i] | incoming[n];
-              end
-            end
-          end
-        end
-      end
-    end
-    count_next = count;
-    for (int s = 1; s < 5; s++) begin
+    head_next = '0;
+    count_next = '0;
+    for (int s = 0; s < 5; s++) begin
       if (step[s]) begin
-        count_next = count - 4'(s);
+        head_next = head_next | 8'({head, head} >> (8 - s));
+        count_next = count_next | (count + (insert ? {1'b0, insert_count} : 4'd0) - 4'(s));
       end
-    end
-    if (insert) begin
-      count_next = count_next + {1'b0, insert_count};
     end
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
+    for (int i = 0; i < 8; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (insert && 3'(i - n) == tail && 3'(n) < insert_count) begin
+          entry[i] <= incoming[n];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      head <= 8'd1;
+      tail <= '0;
       pos <= '0;
       pos_limit <= 7'd16;
       between <= 1'b1;
       last_final <= 1'b0;
     end else begin
       count <= count_next;
+      head <= head_next;
+      if (insert) begin
+        tail <= tail + insert_count;
+      end
       last_final <= issue & line_end;
       if (issue) begin
         between <= line_end;
@@ -276,17 +291,18 @@ module lzc_token_queue (
   always_comb begin
     group_valid = issue;
     group_final = line_end;
-    group_error = |(done & {queue[3].ends_line & queue[3].malformed, queue[2].ends_line & queue[2].malformed,
-                            queue[1].ends_line & queue[1].malformed, queue[0].ends_line & queue[0].malformed});
-    group_raw = queue[0].special & queue[0].raw;
+    group_error = |(done & {window[3].ends_line & window[3].malformed, window[2].ends_line & window[2].malformed,
+                            window[1].ends_line & window[1].malformed, window[0].ends_line & window[0].malformed});
+    group_raw = window[0].special & window[0].raw;
     group_pos = pos;
     for (int t = 0; t < 4; t++) begin
-      token_write[t] = issue & included[t] & ~queue[t].special;
-      token_copy[t] = queue[t].copy;
-      token_value[8 * t +: 8] = queue[t].value;
-      token_start[4 * t +: 4] = queue[t].start_low;
-      token_end[7 * t +: 7] = queue[t].end_position;
-      token_base[7 * t +: 7] = queue[t].source_base;
+      token_write[t] = issue & included[t] & ~window[t].special;
+      token_copy[t] = window[t].copy;
+      token_value[8 * t +: 8] = window[t].value;
+      // A token starts where the one before it ends
+      token_start[4 * t +: 4] = (t == 0) ? 4'd0 : window[(t + 3) % 4].end_position[3:0];
+      token_end[7 * t +: 7] = window[t].end_position;
+      token_base[7 * t +: 7] = window[t].source_base;
     end
   end
 

@@ -1,32 +1,62 @@
 // Stored stream of one line and the finder of its next four tokens.
+// The stream stays in place; a log shifter cuts a 52-bit window at the bit pointer, which is the longest span
+// of four tokens.
 module lzc_unpack_shifter (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         load_low,
   input  logic         load_high,
   input  logic         advance,
-  input  logic         high_now,
   input  logic [255:0] data_in,
   input  logic [5:0]   size,
   output logic [383:0] stream,
+  output logic         need_high,
   output logic [3:0]   token_copy,
   output logic [47:0]  token_field,
   output logic [3:0]   token_avail
 );
 
-  logic [8:0]   bits_left;
+  logic [8:0] pointer;
+  logic [8:0] bits_left;
+
+  always_ff @(posedge clk) begin
+    if (load_low) begin
+      stream[255:0] <= data_in;
+    end
+    if (load_high) begin
+      stream[383:256] <= data_in[127:0];
+    end
+  end
+
+  // Window at the pointer
+  logic [306:0] part_8;
+  logic [178:0] part_7;
+  logic [114:0] part_6;
+  logic [82:0]  part_5;
+  logic [66:0]  part_4;
+  logic [58:0]  part_3;
+  logic [54:0]  part_2;
+  logic [52:0]  part_1;
   logic [51:0]  window;
-  logic [383:0] source;
-  logic [1:0]   copies_1;
-  logic [2:0]   copies_2;
-  logic [3:0]   copies_3;
-  logic [4:0]   copies_4;
-  logic [383:0] shifted;
-  logic [8:0]   bits_next;
 
-  assign window = stream[51:0];
+  always_comb begin
+    part_8 = pointer[8] ? {179'd0, stream[383:256]} : stream[306:0];
+    part_7 = pointer[7] ? part_8[306:128] : part_8[178:0];
+    part_6 = pointer[6] ? part_7[178:64] : part_7[114:0];
+    part_5 = pointer[5] ? part_6[114:32] : part_6[82:0];
+    part_4 = pointer[4] ? part_5[82:16] : part_5[66:0];
+    part_3 = pointer[3] ? part_4[66:8] : part_4[58:0];
+    part_2 = pointer[2] ? part_3[58:4] : part_3[54:0];
+    part_1 = pointer[1] ? part_2[54:2] : part_2[52:0];
+    window = pointer[0] ? part_1[52:1] : part_1[51:0];
+  end
 
-  // A token starts at 9k + 4c, where c copies precede it among the four
+  // Token starts: token k starts at 9k + 4c, where c copies precede it
+  logic [1:0] copies_1;
+  logic [2:0] copies_2;
+  logic [3:0] copies_3;
+  logic [4:0] copies_4;
+
   always_comb begin
     copies_1 = {window[0], ~window[0]};
     token_copy[0] = window[0];
@@ -88,42 +118,35 @@ module lzc_unpack_shifter (
     end
   end
 
-  // Shift by 36 to 52 bits
-  // The second word may arrive in the cycle of the first shift, so it enters from data_in.
-  assign source = {high_now ? data_in[127:0] : stream[383:256], stream[255:0]};
+  // Pointer moves by 36 to 52 bits
+  logic [8:0] pointer_next;
+  logic [8:0] bits_next;
 
   always_comb begin
-    shifted = '0;
+    pointer_next = '0;
     bits_next = '0;
     for (int c = 0; c < 5; c++) begin
       if (copies_4[c]) begin
-        shifted = shifted | (source >> (36 + 4 * c));
+        pointer_next = pointer_next | (pointer + 9'(36 + 4 * c));
         bits_next = bits_next | (bits_left - 9'(36 + 4 * c));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      stream <= shifted;
-    end else begin
-      if (load_low) begin
-        stream[255:0] <= data_in;
-      end
-      if (load_high) begin
-        stream[383:256] <= data_in[127:0];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pointer <= '0;
       bits_left <= '0;
     end else if (load_low) begin
+      pointer <= '0;
       bits_left <= {size, 3'b000};
     end else if (advance) begin
+      pointer <= pointer_next;
       bits_left <= bits_next;
     end
   end
+
+  // The window reaches into the second word
+  assign need_high = pointer > 9'd204;
 
 endmodule

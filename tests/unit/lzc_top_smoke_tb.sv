@@ -296,7 +296,7 @@ module lzc_top_smoke_tb;
   logic         host_held_valid = 1'b0;
   logic [274:0] host_held;
   int           host_lines_seen = 0;
-  int           latency_worst = 0;
+  int           read_latency = -1;
 
   always @(posedge core_clk) begin
     if (host_held_valid && !in_core_reset) begin
@@ -310,6 +310,10 @@ module lzc_top_smoke_tb;
     host_held <= {host_rd_last, host_rd_error, host_rd_class, host_rd_tag, host_rd_data};
     if (host_rd_valid && host_rd_ready) begin
       if (host_beat == 0) begin
+        if (read_last_cycle.exists(int'(host_rd_tag))) begin
+          read_latency = cycle - read_last_cycle[int'(host_rd_tag)];
+          read_last_cycle.delete(int'(host_rd_tag));
+        end
         host_side = {host_rd_error, host_rd_class, host_rd_tag};
         host_line[255:0] = host_rd_data;
         if (host_rd_last) begin
@@ -739,6 +743,8 @@ module lzc_top_smoke_tb;
     wait_idle(1000);
     read_lines_left = 1;
     wait_idle(1000);
+    $display("read latency without contention: %0d cycles from the last mem_rd beat to the first host_rd beat",
+             read_latency);
     $display("top share of the read path: %0d cycles mem_rd to lane pins, %0d offer to grant at the lane pins, %0d lane pins to host_rd",
              top_read_in, top_grant_after_offer, top_read_out);
 

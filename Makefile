@@ -6,6 +6,7 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 OPENROAD ?= openroad
+CONVERT ?= convert
 
 BUILD := build
 LANE := $(BUILD)/lzc_lane
@@ -144,14 +145,17 @@ top-pins: $(TOP)/3_pins.odb
 top-place: $(TOP)/4_place.odb
 
 runs/lzc_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.5 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
+	$(CONVERT) $(TOP)/placed.png -colors 16 PNG8:$@
 
 top-picture: runs/lzc_top_placed.png
 
 # picture of the placed lane
 runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/7_place.def IMAGE=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE)/picture.log 2>&1 || { tail $(LANE)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/7_place.def IMAGE=$(LANE)/placed.png RESOLUTION=0.25 \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE)/picture.log 2>&1 || { tail $(LANE)/picture.log; exit 1; }
+	$(CONVERT) $(LANE)/placed.png -colors 16 PNG8:$@
 
 lane-picture: runs/lzc_lane_placed.png
 

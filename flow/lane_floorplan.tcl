@@ -123,9 +123,10 @@ soft_blockage [expr {$east_edge - 6}] $column_bottom [expr {$east_edge - 1}] $he
 
 # unit regions
 # The placer treats a region as a fence that other cells stay out of. The compressor, packer and their
-# control get the west 45% of the lane above the port rows, the decompressor and its control the east 45%.
-# The lane's own port stages keep the rows below the SRAM columns and a channel in the middle, near the
-# clock pin.
+# control get the west 45% of the lane, the decompressor and its control the east 45%, both down to a
+# 12 um band along the port edge. The band and a channel in the middle, near the clock pin, are left to
+# the port stages.
+set band [expr {$row * round(12.0 / $row)}]
 proc unit_region {name x1 y1 x2 y2 prefixes} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -145,8 +146,8 @@ proc unit_region {name x1 y1 x2 y2 prefixes} {
     }
     puts "$name: $count cells"
 }
-unit_region compress_path 0 $column_bottom [expr {0.45 * $width}] $height $compress_prefixes
-unit_region decompress_path [expr {0.55 * $width}] $column_bottom $width $height $decompress_prefixes
+unit_region compress_path 0 $band [expr {0.45 * $width}] $height $compress_prefixes
+unit_region decompress_path [expr {0.55 * $width}] $band $width $height $decompress_prefixes
 
 write_db $env(BUILD)/1_floorplan.odb
 write_def $env(BUILD)/1_floorplan.def

@@ -7,8 +7,8 @@ read_lef $platform/lef/fakeram7_64x256.lef
 if {[info exists env(EXTRA_LEF)]} { foreach lef $env(EXTRA_LEF) { read_lef $lef } }
 read_def $env(DEF)
 
-# cells, macros, pins and the top supply straps; rails and regions would hide the cells
+# cells, macros and pins; the grid and the regions would hide the cells
 set options {}
-foreach layer {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
 lappend options -display_option {Misc/Regions false}
-save_image -resolution 0.25 {*}$options $env(IMAGE)
+save_image -resolution $env(RESOLUTION) {*}$options $env(IMAGE)

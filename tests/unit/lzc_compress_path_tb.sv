@@ -223,6 +223,33 @@ module lzc_compress_path_tb #(
     return line;
   endfunction
 
+  // Fresh literals, then units of one fresh literal and a run of it, which the greedy rule takes as a literal
+  // and a copy at offset 1. Every byte value differs, so no other match exists and the bit count is exact.
+  function automatic logic [511:0] run_line(int fresh, int run_count, int run_total);
+    logic [511:0] line;
+    int           position;
+    int           value;
+    int           length;
+
+    line = '0;
+    position = 0;
+    value = random_range(0, 255);
+    for (int i = 0; i < fresh; i++) begin
+      line[8*position +: 8] = 8'(value);
+      value++;
+      position++;
+    end
+    for (int unit = 0; unit < run_count; unit++) begin
+      length = run_total / run_count + ((unit < run_total % run_count) ? 1 : 0);
+      for (int i = 0; i <= length; i++) begin
+        line[8*position +: 8] = 8'(value);
+        position++;
+      end
+      value++;
+    end
+    return line;
+  endfunction
+
   // line queue
   typedef struct {
     logic [511:0] line;
@@ -250,6 +277,13 @@ module lzc_compress_path_tb #(
     reference(line, store_raw, entry.stored_size, entry.image);
     entry.tag = 16'(lines_sent + pending.size());
     pending.push_back(entry);
+  endtask
+
+  task automatic check_size(int size);
+    if (pending[$].stored_size != size) begin
+      $error("limit line: reference size %0d, expected %0d", pending[$].stored_size, size);
+      errors++;
+    end
   endtask
 
   // driver
@@ -480,6 +514,23 @@ module lzc_compress_path_tb #(
     repeat (10)
       queue_line(random_line(), 1'b0, 0);
     send_lines();
+    drain(200);
+
+    // stream lengths at the beat and buffer limits: 256 bits (size 32, one word), 257 (size 33), 384 (size 48)
+    // and 385 bits (raw)
+    queue_line(run_line(26, 1, 37), 1'b0, 0);
+    check_size(32);
+    queue_line(run_line(9, 8, 47), 1'b0, 0);
+    check_size(33);
+    queue_line(run_line(28, 6, 30), 1'b0, 0);
+    check_size(48);
+    queue_line(run_line(33, 4, 27), 1'b0, 0);
+    check_size(64);
+    queue_line(run_line(28, 6, 30), 1'b0, 0);
+    check_size(48);
+    rate_start = word1_cycle.size();
+    send_lines();
+    check_rate(rate_start, "limits");
     drain(200);
 
     // every stored size, one at a time at full rate until all are seen

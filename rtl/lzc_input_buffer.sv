@@ -1,9 +1,9 @@
 // Edge input register pair with a registered ready
 //
 // Each beat goes from the pins straight into one of two clock-gated registers, which load whenever they are
-// free, so the data path has no logic from the valid pin. The valid pin only sets a flop, and the beat counts as stored
-// from the next cycle. The ready register assumes a beat arrives in every cycle it was high, which keeps a
-// free register for it and still lets one beat a cycle through while the reader keeps up.
+// free, so the data path has no logic from the valid pin. The valid pin only sets a flop, and the beat counts
+// as stored from the next cycle. The ready register assumes a beat arrives in every cycle it was high, which
+// keeps a free register for it and still lets one beat a cycle through while the reader keeps up.
 module lzc_input_buffer #(
   parameter int WIDTH = 8
 ) (

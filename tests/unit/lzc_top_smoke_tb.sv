@@ -745,8 +745,8 @@ module lzc_top_smoke_tb;
     wait_idle(1000);
     $display("read latency without contention: %0d cycles from the last mem_rd beat to the first host_rd beat",
              read_latency);
-    $display("top share of the read path: %0d cycles mem_rd to lane pins, %0d offer to grant at the lane pins, %0d lane pins to host_rd",
-             top_read_in, top_grant_after_offer, top_read_out);
+    $display("top share of the read path: %0d cycles mem_rd to lane pins, %0d offer to grant at the lane pins, %0d %s",
+             top_read_in, top_grant_after_offer, top_read_out, "lane pins to host_rd");
 
     // backpressure on both outputs, long and toggling
     for (int mode = 1; mode <= 3; mode++) begin

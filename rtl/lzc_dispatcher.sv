@@ -53,7 +53,7 @@ module lzc_dispatcher (
   logic         west_compress;
   logic [15:0]  west_tag;
   logic [255:0] west_data;
-  logic         write_issue;
+  logic         write_send;
 
   // The control bit is stored with every beat, and the lane samples it with the first one.
   lzc_input_buffer #(
@@ -67,7 +67,7 @@ module lzc_dispatcher (
     .in_data   ({compress_enable, host_wr_tag, host_wr_data}),
     .out_valid (west_valid),
     .out_data  ({west_compress, west_tag, west_data}),
-    .out_pop   (write_issue)
+    .out_pop   (write_send)
   );
 
   // write rotation
@@ -75,7 +75,7 @@ module lzc_dispatcher (
   logic [7:0] write_lane;
   logic       write_second;
 
-  assign write_issue = west_valid & (write_second | |(raw_ready_q & write_lane));
+  assign write_send = west_valid & (write_second | |(raw_ready_q & write_lane));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,13 +85,13 @@ module lzc_dispatcher (
       raw_valid <= 8'h00;
     end else begin
       raw_ready_q <= raw_ready;
-      if (write_issue) begin
+      if (write_send) begin
         write_second <= ~write_second;
       end
-      if (write_issue && write_second) begin
+      if (write_send && write_second) begin
         write_lane <= {write_lane[6:0], write_lane[7]};
       end
-      raw_valid <= write_lane & {8{write_issue}};
+      raw_valid <= write_lane & {8{write_send}};
     end
   end
 
@@ -101,7 +101,7 @@ module lzc_dispatcher (
   ) u_raw_bus (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (write_issue),
+    .load    (write_send),
     .d       ({write_second, west_compress, west_tag, west_data}),
     .q       ({raw_last, raw_compress, raw_tag, raw_data})
   );
@@ -113,7 +113,7 @@ module lzc_dispatcher (
   logic [6:0]   east_size;
   logic [15:0]  east_tag;
   logic [255:0] east_data;
-  logic         read_issue;
+  logic         read_send;
 
   lzc_input_buffer #(
     .WIDTH (EAST_WIDTH)
@@ -126,7 +126,7 @@ module lzc_dispatcher (
     .in_data   ({mem_rd_last, mem_rd_class, mem_rd_size, mem_rd_tag, mem_rd_data}),
     .out_valid (east_valid),
     .out_data  ({east_last, east_class, east_size, east_tag, east_data}),
-    .out_pop   (read_issue)
+    .out_pop   (read_send)
   );
 
   // read rotation
@@ -134,7 +134,7 @@ module lzc_dispatcher (
   logic [7:0] read_lane;
   logic       read_within;
 
-  assign read_issue = east_valid & (read_within | |(packed_ready_q & read_lane));
+  assign read_send = east_valid & (read_within | |(packed_ready_q & read_lane));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,13 +144,13 @@ module lzc_dispatcher (
       packed_valid <= 8'h00;
     end else begin
       packed_ready_q <= packed_ready;
-      if (read_issue) begin
+      if (read_send) begin
         read_within <= ~east_last;
       end
-      if (read_issue && east_last) begin
+      if (read_send && east_last) begin
         read_lane <= {read_lane[6:0], read_lane[7]};
       end
-      packed_valid <= read_lane & {8{read_issue}};
+      packed_valid <= read_lane & {8{read_send}};
     end
   end
 
@@ -160,7 +160,7 @@ module lzc_dispatcher (
   ) u_packed_bus (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (read_issue),
+    .load    (read_send),
     .d       ({east_last, east_class, east_size, east_tag, east_data}),
     .q       ({packed_last, packed_class, packed_size, packed_tag, packed_data})
   );

@@ -167,8 +167,8 @@ module lzc_packer (
   end
 
   // line result
-  // line_data, line_tag and line_raw stay valid for 16 cycles after the compressor's last window, which
-  // covers the three cycles to the last output word.
+  // The compressor holds line_data, line_tag and line_raw for 11 cycles after a line's last window, and we
+  // read them at most four cycles after it.
   logic       store_raw;
   logic [6:0] stream_size;
   logic       beat0;

@@ -145,9 +145,9 @@ top-pins: $(TOP)/3_pins.odb
 top-place: $(TOP)/4_place.odb
 
 runs/lzc_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
-	$(CONVERT) $(TOP)/placed.png -colors 16 PNG8:$@
+	$(CONVERT) $(TOP)/placed.png -resize 50% -colors 16 PNG8:$@
 
 top-picture: runs/lzc_top_placed.png
 

@@ -10,6 +10,11 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # repair and legalisation
 estimate_parasitics -placement
 repair_design
+# The comparator inputs fan out to four times WINDOW readers each, and the buffer trees that repair_design
+# builds for them cost about 300 ps. Setup repair before legalisation sizes and splits those trees.
+repair_timing -setup
+# the trees that setup repair splits can leave a few slews over the limit
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -12,6 +12,9 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+# the trees that setup repair splits can leave a few slews over the limit
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

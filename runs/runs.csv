@@ -1,0 +1,9 @@
+run,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,note
+lzc_lane-01,2026-12-19,placement,3.00,0.00,11.53,0.097,not routed,13414,,first placement of the lane RTL (46198 cells synthesized)
+lzc_lane-02,2026-12-19,equivalence,,,,,,,,not equivalent: RTL edited between synthesis and reference
+lzc_lane-03,2026-12-19,placement,13.93,0.00,17.45,0.097,not routed,12718,41314,equivalent to its RTL copy
+lzc_lane-04,2026-12-19,placement,-13.13,-34.37,-6.10,0.097,not routed,12801,42017,unit regions down to the port band
+lzc_lane-05,2026-12-19,placement,-28.27,-306.41,-6.06,0.097,not routed,,,no setup repair; compressor fan-out trees
+lzc_lane-06,2026-12-19,placement,49.45,0.00,-6.15,0.097,not routed,12867,41430,setup repair before legalisation; equivalent
+lzc_top-01,2026-12-19,placement,-299.52,-27915.54,-3.10,,not routed,233668,,lanes from lzc_lane-05; no setup repair
+lzc_top-02,2026-12-19,placement,-186.12,-1255.62,-4.38,0.099,not routed,232721,37120,lanes from lzc_lane-06; setup repair

@@ -24,7 +24,7 @@ module lzc_compressor #(
   output logic [3:0]   token_copy,
   output logic [31:0]  token_bytes,
   output logic [5:0]   token_offset,
-  output logic [5:0]   token_length,
+  output logic [5:0]   token_length,        // copy length minus four
 
   output logic [511:0] line_data,
   output logic [15:0]  line_tag,

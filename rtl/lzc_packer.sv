@@ -13,7 +13,7 @@ module lzc_packer (
   input  logic [3:0]   token_copy,
   input  logic [31:0]  token_bytes,
   input  logic [5:0]   token_offset,
-  input  logic [5:0]   token_length,
+  input  logic [5:0]   token_length,        // copy length minus four
 
   input  logic [511:0] line_data,
   input  logic [15:0]  line_tag,

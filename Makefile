@@ -20,7 +20,7 @@ TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
 .PHONY: all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
-        lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-place top-picture \
+        lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -82,8 +82,8 @@ $(LANE)/4_scan.odb: $(LANE)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(LANE)/5_global.odb: $(LANE)/4_scan.odb flow/lane_global.tcl $(LANE_SDC) $(FLOW_COMMON)
 	$(call lane_stage,flow/lane_global.tcl,5_global)
 
-$(LANE)/6_stitch.odb: $(LANE)/5_global.odb flow/lane_stitch.tcl $(LANE_SDC) $(FLOW_COMMON)
-	$(call lane_stage,flow/lane_stitch.tcl,6_stitch)
+$(LANE)/6_stitch.odb: $(LANE)/5_global.odb flow/scan_stitch.tcl $(LANE_SDC) $(FLOW_COMMON)
+	SCAN_CHAINS="core_clk {0 1 2 3}" $(call lane_stage,flow/scan_stitch.tcl,6_stitch)
 
 $(LANE)/7_place.odb: $(LANE)/6_stitch.odb flow/lane_place.tcl $(LANE_SDC) $(FLOW_COMMON)
 	$(call lane_stage,flow/lane_place.tcl,7_place)
@@ -135,17 +135,30 @@ $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/top_grid.tcl $(FLOW_COMMON)
 $(TOP)/3_pins.odb: $(TOP)/2_grid.odb flow/top_pins.tcl flow/pins.tcl $(FLOW_COMMON)
 	$(call top_stage,flow/top_pins.tcl,3_pins)
 
-$(TOP)/4_place.odb: $(TOP)/3_pins.odb flow/top_place.tcl $(TOP_SDC) $(FLOW_COMMON)
-	$(call top_stage,flow/top_place.tcl,4_place)
-	@grep -E "^(worst slack|tns)" $(TOP)/4_place.log
+$(TOP)/4_scan.odb: $(TOP)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call top_stage,flow/scan_swap.tcl,4_scan)
+
+$(TOP)/5_global.odb: $(TOP)/4_scan.odb flow/top_global.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call top_stage,flow/top_global.tcl,5_global)
+
+# Chains 0 to 31 run through the lanes. The top's own flops form chain 32 on core_clk and 33 on hclk.
+$(TOP)/6_stitch.odb: $(TOP)/5_global.odb flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON)
+	SCAN_CHAINS="core_clk 32 hclk 33" $(call top_stage,flow/scan_stitch.tcl,6_stitch)
+
+$(TOP)/7_place.odb: $(TOP)/6_stitch.odb flow/top_place.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call top_stage,flow/top_place.tcl,7_place)
+	@grep -E "^(worst slack|tns)" $(TOP)/7_place.log
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb
 top-pins: $(TOP)/3_pins.odb
-top-place: $(TOP)/4_place.odb
+top-scan: $(TOP)/4_scan.odb
+top-global: $(TOP)/5_global.odb
+top-stitch: $(TOP)/6_stitch.odb
+top-place: $(TOP)/7_place.odb
 
-runs/lzc_top_placed.png: $(TOP)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
+runs/lzc_top_placed.png: $(TOP)/7_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
 	$(CONVERT) $(TOP)/placed.png -resize 50% -colors 16 PNG8:$@
 

@@ -1,14 +1,12 @@
-# global placement, electrical repair and legal placement of the top logic in the spine
+# electrical repair and legal placement of the top logic in the spine
 
 source flow/checks.tcl
-read_db $env(BUILD)/3_pins.odb
+read_db $env(BUILD)/6_stitch.odb
 source flow/libraries.tcl
 read_liberty $env(LANE_LIB)
 read_constraints $env(SDC)
 require_constrained_endpoints
 set_routing_layers -signal M2-M7 -clock M2-M7
-
-global_placement -timing_driven -routability_driven -density 0.60
 
 estimate_parasitics -placement
 repair_design
@@ -26,9 +24,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $env(BUILD)/4_place_endpoints.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $env(BUILD)/4_place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $env(BUILD)/7_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $env(BUILD)/7_place_paths.rpt
 report_design_area
 
-write_db $env(BUILD)/4_place.odb
-write_def $env(BUILD)/4_place.def
+write_db $env(BUILD)/7_place.odb
+write_def $env(BUILD)/7_place.def

@@ -48,7 +48,10 @@ module lzc_decompressor (
   logic        beat_bad;
   logic        line_bad;
   logic        advance;
+  logic        fetch_start;
+  logic        start_now;
   logic        need_high;
+  logic        fetch_short;
   logic        late_error;
   logic        quad_room;
   logic        quad_load;
@@ -80,8 +83,11 @@ module lzc_decompressor (
   assign line_bad = in_error | size_bad | beat_bad;
 
   // Fetch control
-  // Fetching starts after the first word and waits for the second only when the window reaches into it.
-  assign advance = fetch_active & quad_room & (high_ready | ~need_high);
+  // Fetching starts with the first word, from the input when the token queue has room, and waits for the
+  // second word only when the window reaches into it.
+  assign fetch_start = accept_first & ~line_bad & (in_size != 7'd64);
+  assign start_now = fetch_start & quad_room;
+  assign advance = start_now | fetch_active & quad_room & (high_ready | ~need_high);
   assign fetch_end = ~&token_avail;
   assign quad_load = advance | special_pending & quad_room;
 
@@ -116,8 +122,8 @@ module lzc_decompressor (
           end else begin
             receive_next = in_last ? RECEIVE_FIRST : RECEIVE_SECOND;
             if (in_size != 7'd64) begin
-              fetch_active_next = 1'b1;
-              fetch_first_next = 1'b1;
+              fetch_active_next = ~(start_now & fetch_end);
+              fetch_first_next = ~start_now;
               high_ready_next = in_last;
             end
           end
@@ -178,8 +184,11 @@ module lzc_decompressor (
       special_raw <= special_raw_next;
       raw_hold <= raw_hold_next;
       lines <= lines_next;
+      // Ready looks ahead only at a fetch that surely ends (fewer than 36 bits left), which keeps the token
+      // finder off this path; a line that ends otherwise lets the next one in a cycle later.
       in_ready <= (receive_next != RECEIVE_FIRST)
-                | ~fetch_active_next & ~special_pending_next & ~raw_hold_next & (lines_next < 3'(LINES));
+                | ~(fetch_active & ~(advance & fetch_short)) & ~fetch_start & ~special_pending_next & ~raw_hold_next
+                & (lines_next < 3'(LINES));
     end
   end
 
@@ -247,10 +256,12 @@ module lzc_decompressor (
     .load_low    (accept_first),
     .load_high   (accept_second),
     .advance     (advance),
+    .fresh       (~fetch_active),
     .data_in     (in_data),
     .size        (in_size[5:0]),
     .stream      (stream),
     .need_high   (need_high),
+    .short_left  (fetch_short),
     .token_copy  (token_copy),
     .token_field (token_field),
     .token_avail (token_avail)
@@ -260,7 +271,7 @@ module lzc_decompressor (
     .clk           (clk),
     .rst_n         (rst_n),
     .quad_load     (quad_load),
-    .quad_first    (~advance | fetch_first),
+    .quad_first    (~advance | fetch_first | start_now),
     .quad_special  (~advance),
     .quad_raw      (special_raw),
     .quad_error    (~special_raw),

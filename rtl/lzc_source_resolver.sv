@@ -1,9 +1,9 @@
-// Source resolver of the decompressor, two stages ahead of the crossbar.
+// Source resolver of the decompressor, two pipeline stages in front of the crossbar.
 // Slot j of the crossbar writes the line byte p of the window [pos, pos+16) with p mod 16 = j. A copy byte p reads
 // base + ((p - anchor) mod offset), where anchor is the copy's first byte in the window and base = anchor - offset.
 // The first stage finds that source for every slot; where it is written in the same cycle, the slot points at the
-// writing slot instead. The second stage follows such chains, at most three tokens deep, by two rounds of pointer
-// jumping, so every slot ends on a line register byte or on a literal of the group.
+// writing slot instead. The group former lets only one token of a group read the window, and only from tokens
+// that read the line register or are literals, so the second stage resolves every pointer in one step.
 module lzc_source_resolver (
   input  logic        clk,
   input  logic        rst_n,
@@ -82,19 +82,37 @@ module lzc_source_resolver (
   end
 
   // Slot positions and token membership
-  logic [15:0][6:0] position;
+  // Slots below pos[3:0] lie in the next block of 16 bytes. A slot is below the end of token t when its block is
+  // before the end's block, or the same block and the slot is below the end's low bits.
+  logic [15:0]      wrapped;
+  logic [15:0][1:0] block;
+  logic [3:0]       end_after;
+  logic [3:0]       end_after_next;
+  logic [3:0]       end_here;
+  logic [3:0]       end_here_next;
+  logic [3:0][15:0] end_above;
   logic [15:0][3:0] below;
   logic [15:0][3:0] member;
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if (4'(j) >= group_pos[3:0]) begin
-        position[j] = {1'b0, group_pos[5:4], 4'(j)};
-      end else begin
-        position[j] = {({1'b0, group_pos[5:4]} + 3'd1), 4'(j)};
+    for (int t = 0; t < 4; t++) begin
+      end_after[t] = token_end[7 * t + 4 +: 3] > {1'b0, group_pos[5:4]};
+      end_after_next[t] = token_end[7 * t + 4 +: 3] > {1'b0, group_pos[5:4]} + 3'd1;
+      end_here[t] = token_end[7 * t + 4 +: 3] == {1'b0, group_pos[5:4]};
+      end_here_next[t] = token_end[7 * t + 4 +: 3] == {1'b0, group_pos[5:4]} + 3'd1;
+      for (int j = 0; j < 16; j++) begin
+        end_above[t][j] = 4'(j) < token_end[7 * t +: 4];
       end
+    end
+    for (int j = 0; j < 16; j++) begin
+      wrapped[j] = 4'(j) < group_pos[3:0];
+      block[j] = group_pos[5:4] + {1'b0, wrapped[j]};
       for (int t = 0; t < 4; t++) begin
-        below[j][t] = position[j] < token_end[7 * t +: 7];
+        if (wrapped[j]) begin
+          below[j][t] = end_after_next[t] | end_here_next[t] & end_above[t][j];
+        end else begin
+          below[j][t] = end_after[t] | end_here[t] & end_above[t][j];
+        end
       end
       member[j][0] = token_write[0] & below[j][0];
       for (int t = 1; t < 4; t++) begin
@@ -107,7 +125,8 @@ module lzc_source_resolver (
   logic [15:0]      first_write;
   logic [15:0]      first_literal;
   logic [15:0]      first_pointer;
-  logic [15:0][5:0] first_index;
+  logic [15:0][5:0] first_base;
+  logic [15:0][3:0] first_distance;
   logic [15:0][1:0] first_block;
 
   logic [15:0][3:0] distance;
@@ -130,21 +149,26 @@ module lzc_source_resolver (
           token[j] = token[j] | 2'(t);
           // The head token never reads this window
           if (t > 0) begin
-            reads_window[j] = reads_window[j] | ~reach_none[t] & (reach_all[t] | {4'd0, phase[t][4 * j +: 4]} >= reach[t]);
+            reads_window[j] = reads_window[j]
+                            | ~reach_none[t] & (reach_all[t] | {4'd0, phase[t][4 * j +: 4]} >= reach[t]);
           end
         end
       end
       first_write[j] = |member[j];
       first_pointer[j] = ~first_literal[j] & reads_window[j];
-      first_index[j] = first_literal[j] ? {4'd0, token[j]} : 6'(slot_base[j] + {3'd0, distance[j]});
-      first_block[j] = position[j][5:4];
+      // The sum is left to the second stage; a literal slot carries its token
+      first_base[j] = first_literal[j] ? {4'd0, token[j]} : slot_base[j][5:0];
+      first_distance[j] = first_literal[j] ? 4'd0 : distance[j];
+      first_block[j] = block[j];
     end
   end
 
-  // Stage between the two halves
+  // Register between the two stages
   logic [15:0]      middle_write;
   logic [15:0]      middle_literal;
   logic [15:0]      middle_pointer;
+  logic [15:0][5:0] middle_base;
+  logic [15:0][3:0] middle_distance;
   logic [15:0][5:0] middle_index;
   logic [15:0][1:0] middle_block;
   logic [31:0]      middle_value;
@@ -156,7 +180,8 @@ module lzc_source_resolver (
   always_ff @(posedge clk) begin
     middle_literal <= first_literal;
     middle_pointer <= first_pointer;
-    middle_index <= first_index;
+    middle_base <= first_base;
+    middle_distance <= first_distance;
     middle_block <= first_block;
     middle_value <= token_value;
     middle_final <= group_final;
@@ -174,35 +199,21 @@ module lzc_source_resolver (
     end
   end
 
-  // Pointer jumping, two rounds
-  logic [15:0]      jump_literal;
-  logic [15:0]      jump_pointer;
-  logic [15:0][5:0] jump_index;
+  // One step along the pointers
   logic [15:0]      final_literal;
   logic [15:0][5:0] final_index;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (middle_pointer[j]) begin
-        jump_literal[j] = middle_literal[middle_index[j][3:0]];
-        jump_pointer[j] = middle_pointer[middle_index[j][3:0]];
-        jump_index[j] = middle_index[middle_index[j][3:0]];
-      end else begin
-        jump_literal[j] = middle_literal[j];
-        jump_pointer[j] = 1'b0;
-        jump_index[j] = middle_index[j];
-      end
+      middle_index[j] = middle_base[j] + {2'b00, middle_distance[j]};
     end
-  end
-
-  always_comb begin
     for (int j = 0; j < 16; j++) begin
-      if (jump_pointer[j]) begin
-        final_literal[j] = jump_literal[jump_index[j][3:0]];
-        final_index[j] = jump_index[jump_index[j][3:0]];
+      if (middle_pointer[j]) begin
+        final_literal[j] = middle_literal[middle_index[j][3:0]];
+        final_index[j] = middle_index[middle_index[j][3:0]];
       end else begin
-        final_literal[j] = jump_literal[j];
-        final_index[j] = jump_index[j];
+        final_literal[j] = middle_literal[j];
+        final_index[j] = middle_index[j];
       end
     end
   end

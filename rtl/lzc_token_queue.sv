@@ -33,6 +33,7 @@ module lzc_token_queue (
     logic [7:0] value;
     logic [6:0] end_position;
     logic [6:0] source_base;
+    logic       short_offset;
     logic       ends_line;
     logic       malformed;
     logic       line_first;
@@ -50,8 +51,10 @@ module lzc_token_queue (
   logic [47:0] fetched_field;
   logic [3:0]  fetched_avail;
 
+  // The fields follow the inputs whenever the register is free; quad_load only sets the valid bit, which keeps
+  // the line checks of the first word off the enable of these bits.
   always_ff @(posedge clk) begin
-    if (quad_load) begin
+    if (quad_room) begin
       fetched_first <= quad_first;
       fetched_special <= quad_special;
       fetched_raw <= quad_raw;
@@ -64,7 +67,7 @@ module lzc_token_queue (
 
   // Ring state
   token_t [7:0] entry;
-  logic [7:0]   head;
+  logic [3:0][7:0] head;
   logic [2:0]   tail;
   logic [3:0]   count;
   logic [6:0]   consumed;
@@ -128,6 +131,7 @@ module lzc_token_queue (
       incoming[k].value = fetched_field[12 * k +: 8];
       incoming[k].end_position = (finish[k] >= 9'd64) ? 7'd64 : finish[k][6:0];
       incoming[k].source_base = start[k][6:0] - {1'b0, offset[k]};
+      incoming[k].short_offset = fetched_copy[k] & (offset[k][5:4] == 2'b00);
       incoming[k].ends_line = ends_line[k];
       incoming[k].malformed = malformed[k];
       incoming[k].line_first = fetched_first & (k == 0);
@@ -155,13 +159,14 @@ module lzc_token_queue (
   end
 
   // Window: the four entries from the head
+  // Window slot t has its own copy of the head turned by t, so that each pointer bit drives one slot.
   token_t [3:0] window;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       window[t] = '0;
       for (int i = 0; i < 8; i++) begin
-        if (head[(i + 8 - t) % 8]) begin
+        if (head[t][i]) begin
           window[t] = window[t] | entry[i];
         end
       end
@@ -187,18 +192,24 @@ module lzc_token_queue (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       present[t] = count > 4'(t);
-      complete[t] = (window[t].end_position <= pos_limit) | window[t].ends_line & window[t].malformed | window[t].special;
+      complete[t] = (window[t].end_position <= pos_limit) | window[t].ends_line & window[t].malformed
+                  | window[t].special;
       trailing[t] = present[t] & ~window[t].line_first;
     end
     head_ok = present[0] & (~between | window[0].line_first);
   end
 
-  // Tokens join the group while the one before ends inside the window and does not end the line
+  // Group membership
+  // A token joins while the one before it ends inside the window and does not end the line. A second copy with
+  // an offset below 16 behind the head starts the next group instead, so that every byte that a copy reads from
+  // this window was written by a literal or by a token that reads only the line register.
   logic [2:0] passes;
 
   assign passes[0] = complete[0] & ~window[0].ends_line & trailing[1];
-  assign passes[1] = complete[1] & ~window[1].ends_line & trailing[2];
-  assign passes[2] = complete[2] & ~window[2].ends_line & trailing[3];
+  assign passes[1] = complete[1] & ~window[1].ends_line & trailing[2]
+                   & ~(window[1].short_offset & window[2].short_offset);
+  assign passes[2] = complete[2] & ~window[2].ends_line & trailing[3]
+                   & ~((window[1].short_offset | window[2].short_offset) & window[3].short_offset);
   assign included[0] = head_ok;
   assign included[1] = head_ok & passes[0];
   assign included[2] = head_ok & passes[0] & passes[1];
@@ -232,14 +243,16 @@ module lzc_token_queue (
 
   // Ring update: the head turns by the step, the quad is written behind the last entry
   logic [3:0] count_next;
-  logic [7:0] head_next;
+  logic [3:0][7:0] head_next;
 
   always_comb begin
     head_next = '0;
     count_next = '0;
     for (int s = 0; s < 5; s++) begin
       if (step[s]) begin
-        head_next = head_next | 8'({head, head} >> (8 - s));
+        for (int t = 0; t < 4; t++) begin
+          head_next[t] = head_next[t] | 8'({head[t], head[t]} >> (8 - s));
+        end
         count_next = count_next | (count + (insert ? {1'b0, insert_count} : 4'd0) - 4'(s));
       end
     end
@@ -258,7 +271,7 @@ module lzc_token_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      head <= 8'd1;
+      head <= {8'b0000_1000, 8'b0000_0100, 8'b0000_0010, 8'b0000_0001};
       tail <= '0;
       pos <= '0;
       pos_limit <= 7'd16;

@@ -1,16 +1,19 @@
 // Stored stream of one line and the finder of its next four tokens.
 // The stream stays in place; a log shifter cuts a 52-bit window at the bit pointer, which is the longest span
-// of four tokens.
+// of four tokens. While no line is being fetched the window looks at the input word, so the first four tokens of
+// a line are found as its first word arrives, which saves a cycle.
 module lzc_unpack_shifter (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         load_low,
   input  logic         load_high,
   input  logic         advance,
+  input  logic         fresh,
   input  logic [255:0] data_in,
   input  logic [5:0]   size,
   output logic [383:0] stream,
   output logic         need_high,
+  output logic         short_left,
   output logic [3:0]   token_copy,
   output logic [47:0]  token_field,
   output logic [3:0]   token_avail
@@ -48,8 +51,13 @@ module lzc_unpack_shifter (
     part_3 = pointer[3] ? part_4[66:8] : part_4[58:0];
     part_2 = pointer[2] ? part_3[58:4] : part_3[54:0];
     part_1 = pointer[1] ? part_2[54:2] : part_2[52:0];
-    window = pointer[0] ? part_1[52:1] : part_1[51:0];
+    window = fresh ? data_in[51:0] : pointer[0] ? part_1[52:1] : part_1[51:0];
   end
+
+  // Bits left before the window
+  logic [8:0] bits_now;
+
+  assign bits_now = fresh ? {size, 3'b000} : bits_left;
 
   // Token starts: token k starts at 9k + 4c, where c copies precede it
   logic [1:0] copies_1;
@@ -105,16 +113,16 @@ module lzc_unpack_shifter (
   always_comb begin
     token_avail = '0;
     for (int c = 0; c < 2; c++) begin
-      token_avail[0] = token_avail[0] | copies_1[c] & (bits_left >= 9'(9 + 4 * c));
+      token_avail[0] = token_avail[0] | copies_1[c] & (bits_now >= 9'(9 + 4 * c));
     end
     for (int c = 0; c < 3; c++) begin
-      token_avail[1] = token_avail[1] | copies_2[c] & (bits_left >= 9'(18 + 4 * c));
+      token_avail[1] = token_avail[1] | copies_2[c] & (bits_now >= 9'(18 + 4 * c));
     end
     for (int c = 0; c < 4; c++) begin
-      token_avail[2] = token_avail[2] | copies_3[c] & (bits_left >= 9'(27 + 4 * c));
+      token_avail[2] = token_avail[2] | copies_3[c] & (bits_now >= 9'(27 + 4 * c));
     end
     for (int c = 0; c < 5; c++) begin
-      token_avail[3] = token_avail[3] | copies_4[c] & (bits_left >= 9'(36 + 4 * c));
+      token_avail[3] = token_avail[3] | copies_4[c] & (bits_now >= 9'(36 + 4 * c));
     end
   end
 
@@ -127,8 +135,8 @@ module lzc_unpack_shifter (
     bits_next = '0;
     for (int c = 0; c < 5; c++) begin
       if (copies_4[c]) begin
-        pointer_next = pointer_next | (pointer + 9'(36 + 4 * c));
-        bits_next = bits_next | (bits_left - 9'(36 + 4 * c));
+        pointer_next = pointer_next | ((fresh ? 9'd0 : pointer) + 9'(36 + 4 * c));
+        bits_next = bits_next | (bits_now - 9'(36 + 4 * c));
       end
     end
   end
@@ -137,16 +145,19 @@ module lzc_unpack_shifter (
     if (!rst_n) begin
       pointer <= '0;
       bits_left <= '0;
-    end else if (load_low) begin
-      pointer <= '0;
-      bits_left <= {size, 3'b000};
     end else if (advance) begin
       pointer <= pointer_next;
       bits_left <= bits_next;
+    end else if (load_low) begin
+      pointer <= '0;
+      bits_left <= {size, 3'b000};
     end
   end
 
   // The window reaches into the second word
   assign need_high = pointer > 9'd204;
+
+  // Too few bits for four tokens
+  assign short_left = bits_left < 9'd36;
 
 endmodule

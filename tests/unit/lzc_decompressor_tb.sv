@@ -31,6 +31,8 @@ module lzc_decompressor_tb;
     bit           error;
     bit           lane_error;
     int           gap;
+    int           max_groups;
+    int           words;
     string        name;
   } line_t;
 
@@ -136,6 +138,7 @@ module lzc_decompressor_tb;
     line.beats = (beats_override >= 0) ? beats_override : ((size > 32) ? 2 : 1);
     line.lane_error = lane_error;
     line.gap = 0;
+    line.max_groups = 15;
     reference(line.stored, line.size, line.beats, line.expected, line.error);
     if (lane_error) begin
       line.error = 1'b1;
@@ -152,6 +155,7 @@ module lzc_decompressor_tb;
     line.beats = 2;
     line.lane_error = 1'b0;
     line.gap = 0;
+    line.max_groups = 15;
     reference(data, 64, 2, line.expected, line.error);
     pending.push_back(line);
   endtask
@@ -213,7 +217,19 @@ module lzc_decompressor_tb;
     queue_stream($sformatf("period %0d", period));
   endtask
 
+  // Directed lines are all meant to be well formed
+  task automatic expect_well_formed(input int first);
+    for (int i = first; i < pending.size(); i++) begin
+      if (pending[i].error) begin
+        $display("ERROR: ", "directed line %s is malformed", pending[i].name);
+        errors++;
+      end
+    end
+  endtask
+
   task automatic directed_lines();
+    int first;
+    first = pending.size();
     // Zero line and friends, each after a non-zero line
     filler_line();
     stream_start();
@@ -248,7 +264,7 @@ module lzc_decompressor_tb;
     put_literal(8'h03);
     put_copy(5, 4);
     put_copy(1, 4);
-    put_copy(9, 41);
+    put_copy(9, 45);
     queue_stream("three-step chains");
 
     for (int p = 1; p <= 5; p++) begin
@@ -258,7 +274,6 @@ module lzc_decompressor_tb;
     for (int p = 6; p <= 16; p++) period_line(p);
     period_line(31);
     period_line(32);
-    period_line(63);
 
     // A copy reading every earlier token of its group: L, C(1,4), C(5,4), C(9,4)
     stream_start();
@@ -274,6 +289,36 @@ module lzc_decompressor_tb;
     for (int i = 0; i < 4; i++) put_literal(8'(8'h40 + i));
     for (int i = 0; i < 15; i++) put_copy(1 + (i % 4), 4);
     queue_stream("fifteen short chained copies");
+
+    // Short-offset copies that split groups: pairs, after literals, between literal runs
+    stream_start();
+    put_literal(8'h21);
+    for (int i = 0; i < 15; i++) put_copy(1, 4);
+    for (int i = 0; i < 3; i++) put_literal(8'(8'h30 + i));
+    queue_stream("literal, fifteen copies (1,4)");
+
+    stream_start();
+    for (int i = 0; i < 12; i++) begin
+      put_literal(8'(8'h50 + i));
+      put_copy(1 + (i % 2), 4);
+    end
+    for (int i = 0; i < 4; i++) put_literal(8'(i));
+    queue_stream("literal and copy (1,4) alternating");
+
+    stream_start();
+    for (int i = 0; i < 28; i++) put_literal(8'(8'h60 + i));
+    for (int i = 0; i < 9; i++) put_copy(3 + (i % 5), 4);
+    queue_stream("28 literals, nine short copies");
+
+    stream_start();
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) put_literal(8'(8'h70 + 4 * k + i));
+      put_copy(2, 4);
+      put_copy(5, 4);
+    end
+    for (int i = 0; i < 4; i++) put_literal(8'(8'h90 + i));
+    put_copy(9, 12);
+    queue_stream("literal runs with short copy pairs");
 
     // Long copies with offsets of 16 and more, continuing over cycles
     stream_start();
@@ -301,6 +346,7 @@ module lzc_decompressor_tb;
     // Raw lines
     queue_raw("raw line", {16{32'hDEADBEEF ^ 32'($urandom)}});
     queue_raw("raw line", {16{32'h01234567 ^ 32'($urandom)}});
+    expect_well_formed(first);
   endtask
 
   task automatic malformed_lines();
@@ -355,6 +401,18 @@ module lzc_decompressor_tb;
     for (int i = 0; i < 30; i++) put_literal(8'(i));
     put_copy(30, 34);
     queue_stream("size 40, three beats", 40, 3);
+    // Three words reach the unit without a lane error, after its fetch has started
+    stream_start();
+    for (int i = 0; i < 30; i++) put_literal(8'(i + 3));
+    put_copy(30, 34);
+    queue_stream("size 40, three words unflagged", 40, 3);
+    pending[$].words = 3;
+    pending[$].lane_error = 1'b0;
+    queue_raw("raw, three words unflagged", {8{64'h1122334455667788}});
+    pending[$].beats = 3;
+    pending[$].words = 3;
+    pending[$].error = 1'b1;
+    pending[$].expected = '0;
     // Lane flags a line the decompressor would accept
     stream_start();
     put_literal(8'h00);
@@ -366,14 +424,19 @@ module lzc_decompressor_tb;
   task automatic send_line(input line_t line, input int word_gap);
     int words;
     bit lane_error;
-    words = (line.beats > 2) ? 2 : line.beats;
-    lane_error = line.lane_error || line.size == 0 || line.size > 64 || (line.size > 48 && line.size < 64)
-               || (line.size <= 32 && line.beats != 1) || (line.size > 32 && line.beats != 2);
+    words = (line.words > 0) ? line.words : (line.beats > 2) ? 2 : line.beats;
+    // A line fed with an explicit word count stands for a lane that failed to flag it
+    if (line.words > 0) begin
+      lane_error = line.lane_error;
+    end else begin
+      lane_error = line.lane_error || line.size == 0 || line.size > 64 || (line.size > 48 && line.size < 64)
+                 || (line.size <= 32 && line.beats != 1) || (line.size > 32 && line.beats != 2);
+    end
     // Inputs change and in_ready is sampled at the falling edge, so that both sides see one cycle
     for (int w = 0; w < words; w++) begin
       @(negedge clk);
       in_valid = 1'b1;
-      in_data = line.stored[256 * w +: 256];
+      in_data = line.stored[256 * ((w > 1) ? 1 : w) +: 256];
       in_last = (w == words - 1);
       in_size = 7'(line.size);
       in_error = lane_error;
@@ -397,11 +460,15 @@ module lzc_decompressor_tb;
 
   // Checker
   int     expect_second = 0;
+  int     groups = 0;
+  int     most_groups = 0;
   line_t  current;
   int     out_tag_expected = 0;
   longint word0_cycle[$];
 
+  // Decode cycles of each line are counted at the crossbar
   always @(negedge clk) begin
+    if (rst_n && dut.emit_valid) groups++;
     if (rst_n && out_valid) begin
       if ($test$plusargs("trace")) $display("%0d out last %b tag %0d error %b", cycle, out_last, out_tag, out_error);
       if (!out_last) begin
@@ -414,6 +481,14 @@ module lzc_decompressor_tb;
           errors++;
         end else begin
           current = sent.pop_front();
+          if (groups > current.max_groups) begin
+            $display("ERROR: ", "line %s took %0d decode cycles, more than %0d", current.name, groups,
+                     current.max_groups);
+            errors++;
+          end
+          if (groups > most_groups) most_groups = groups;
+          if ($test$plusargs("trace")) $display("%0d line %s: %0d decode cycles", cycle, current.name, groups);
+          groups = 0;
           word0_cycle.push_back(cycle);
           first_out_cycle = cycle;
           if (out_tag !== 16'(out_tag_expected) || out_class !== out_tag_expected[0]) begin
@@ -523,6 +598,7 @@ module lzc_decompressor_tb;
       line.error = vectors[r][1040];
       line.lane_error = 1'b0;
       line.gap = 0;
+      line.max_groups = 15;
       pending.push_back(line);
       records++;
     end
@@ -563,14 +639,14 @@ module lzc_decompressor_tb;
     // Latency
     worst_line(41, 7);
     measure("worst line, copy last", latency);
-    if (latency > 15) begin
+    if (latency > 14) begin
       $display("ERROR: ", "worst line took %0d cycles", latency);
       errors++;
     end
     for (int lead = 1; lead <= 41; lead++) begin
       worst_line(lead, 1 + ($urandom % lead));
       measure($sformatf("worst line, copy after %0d literals", lead), latency);
-      if (latency > 15) begin
+      if (latency > 14) begin
         $display("ERROR: ", "worst line took %0d cycles", latency);
         errors++;
       end
@@ -623,7 +699,7 @@ module lzc_decompressor_tb;
       $display("vectors: not run (no +vectors=FILE)");
     end
 
-    $display("%0d lines checked, %0d errors", checked, errors);
+    $display("%0d lines checked, at most %0d decode cycles a line, %0d errors", checked, most_groups, errors);
     if (errors == 0) begin
       $display("PASS");
       $finish;

@@ -349,7 +349,8 @@ module lzc_decompressor (
 
   assign out_valid = first_word | second_pending;
   assign out_last = second_pending;
-  assign out_error = word_error;
+  // Qualified by the valid so that it is known from reset on
+  assign out_error = out_valid & word_error;
   assign out_data = word_error ? 256'd0 : word;
   assign {info_error, out_class, out_tag} = line_info[info_read];
 

@@ -468,6 +468,10 @@ module lzc_decompressor_tb;
 
   // Decode cycles of each line are counted at the crossbar
   always @(negedge clk) begin
+    if (rst_n && $isunknown({in_ready, out_valid, out_last, out_error})) begin
+      $display("ERROR: ", "control output unknown at cycle %0d", cycle);
+      errors++;
+    end
     if (rst_n && dut.emit_valid) groups++;
     if (rst_n && out_valid) begin
       if ($test$plusargs("trace")) $display("%0d out last %b tag %0d error %b", cycle, out_last, out_tag, out_error);

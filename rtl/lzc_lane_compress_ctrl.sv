@@ -83,7 +83,7 @@ module lzc_lane_compress_ctrl #(
     .write_enable (first_beat),
     .write_index  (write_slot),
     .write_data   ({!beat_compress_enable, beat_tag}),
-    .read_index   (feed_slot),
+    .read_select  (32'd1 << feed_slot),
     .read_data    (table_read_data)
   );
 

@@ -46,16 +46,24 @@ module lzc_lane_decompress_ctrl (
   feed_state_t feed_state;
   feed_state_t feed_state_next;
 
+  // decoded feed state
+  logic feeding;
+  logic feeding_hold;
+  logic feeding_word0;
+  logic feeding_last;
+
   logic [4:0] write_slot;
   logic [1:0] beat_count;
   logic       size_bad;
   logic       size_two;
   logic       hold_first;
   logic [4:0] read_slot;
+  logic [31:0] read_select;
   logic [4:0] feed_slot;
   logic [5:0] lines_held;
   logic [5:0] lines_waiting;
-  logic       none_waiting;
+  logic       waiting_zero;
+  logic       waiting_up;
   logic [23:0] line_info;
   logic [25:0] feed_info;
 
@@ -85,7 +93,7 @@ module lzc_lane_decompress_ctrl (
   logic         bypass_one_error;
   logic         bypass_two_error;
   logic [25:0]  feed_info_d;
-  logic         waiting_up;
+  logic         none_waiting;
   logic         line_done_q;
 
   // beat bookkeeping and the size check
@@ -138,7 +146,7 @@ module lzc_lane_decompress_ctrl (
     .write_enable (first_beat),
     .write_index  (write_slot),
     .write_data   ({beat_size, beat_class, beat_tag}),
-    .read_index   (read_slot),
+    .read_select  (read_select),
     .read_data    (info_read_data)
   );
 
@@ -151,7 +159,7 @@ module lzc_lane_decompress_ctrl (
     .write_enable (last_beat),
     .write_index  (write_slot),
     .write_data   ({line_error, beat_count != 2'd0}),
-    .read_index   (read_slot),
+    .read_select  (read_select),
     .read_data    (check_read_data)
   );
 
@@ -233,18 +241,28 @@ module lzc_lane_decompress_ctrl (
     if (!rst_n) begin
       feed_state <= FEED_IDLE;
       read_slot <= 5'd0;
+      read_select <= 32'd1;
       feed_slot <= 5'd0;
+      feeding <= 1'b0;
+      feeding_hold <= 1'b0;
+      feeding_word0 <= 1'b0;
+      feeding_last <= 1'b0;
     end else begin
       feed_state <= feed_state_next;
+      feeding <= (feed_state_next != FEED_IDLE) && (feed_state_next != FEED_NEED1);
+      feeding_hold <= (feed_state_next == FEED_HOLD_FIRST) || (feed_state_next == FEED_HOLD_LAST);
+      feeding_word0 <= (feed_state_next == FEED_WORD0);
+      feeding_last <= (feed_state_next == FEED_WORD1) || (feed_state_next == FEED_HOLD_LAST);
       if (start) begin
         read_slot <= read_slot + 5'd1;
+        read_select <= {read_select[30:0], read_select[31]};
         feed_slot <= read_slot;
       end
     end
   end
 
   // hold register, one beat behind the input register
-  assign from_hold = bypass_two || (feed_state == FEED_HOLD_FIRST) || (feed_state == FEED_HOLD_LAST);
+  assign from_hold = bypass_two || feeding_hold;
   assign hold_keep = from_hold && !accept;
   assign hold_load = beat_valid && !hold_keep;
 
@@ -266,10 +284,9 @@ module lzc_lane_decompress_ctrl (
     .q       (hold_data)
   );
 
-  assign unit_valid = bypass_two || (feed_state != FEED_IDLE && feed_state != FEED_NEED1);
+  assign unit_valid = bypass_two || feeding;
   assign unit_data = from_hold ? hold_data : sram_read_data;
-  assign unit_last = (feed_state == FEED_WORD1) || (feed_state == FEED_HOLD_LAST)
-                  || ((feed_state == FEED_WORD0) && !feed_info[24]);
+  assign unit_last = feeding_last || (feeding_word0 && !feed_info[24]);
   assign unit_error = bypass_two ? bypass_two_error : feed_info[25];
   assign {unit_size, unit_class, unit_tag} = bypass_two ? line_info : feed_info[23:0];
 
@@ -291,20 +308,28 @@ module lzc_lane_decompress_ctrl (
   // Ready reaches the pins a cycle after it is computed, and a line may start on the pins in that
   // cycle unseen, so we keep one slot beyond the two lines that ready promises. A line that leaves
   // is counted a cycle late, which keeps the feed out of the ready path.
-  assign waiting_up = last_beat && !bypass_one && !bypass_two;
+  // A line that completes without the bypass joins the waiting count a cycle late too, and blocks
+  // the bypass meanwhile, so that no later line can pass it.
+  assign none_waiting = waiting_zero && !waiting_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_held <= 6'd0;
       lines_waiting <= 6'd0;
-      none_waiting <= 1'b1;
+      waiting_zero <= 1'b1;
+      waiting_up <= 1'b0;
       packed_ready <= 1'b0;
       line_done_q <= 1'b0;
     end else begin
       line_done_q <= line_done;
+      waiting_up <= last_beat && !bypass_one && !bypass_two;
       lines_held <= lines_held + 6'(first_beat) - 6'(line_done_q);
       lines_waiting <= lines_waiting + 6'(waiting_up) - 6'(read_word0);
-      none_waiting <= !waiting_up && (none_waiting || (read_word0 && (lines_waiting == 6'd1)));
+      if (waiting_up) begin
+        waiting_zero <= waiting_zero && read_word0;
+      end else begin
+        waiting_zero <= waiting_zero || (read_word0 && (lines_waiting == 6'd1));
+      end
       packed_ready <= first_beat ? (lines_held <= 6'(SLOTS - 4)) : (lines_held <= 6'(SLOTS - 3));
     end
   end

@@ -79,7 +79,7 @@ module lzc_lane_packed_out_ctrl #(
     .write_enable (unit_valid && !write_word),
     .write_index  (write_slot),
     .write_data   ({unit_size, unit_tag}),
-    .read_index   (head_slot),
+    .read_select  ((1 << SLOT_BITS)'(1) << head_slot),
     .read_data    (table_read_data)
   );
 

@@ -51,6 +51,8 @@ module lzc_lane_raw_out_ctrl (
   logic [1:0] lines_decoding;
   logic [1:0] lines_finished;
   logic       early_offer;
+  logic       start_q;
+  logic       early_allowed;
 
   logic        unit_word0;
   logic        port_free;
@@ -86,7 +88,7 @@ module lzc_lane_raw_out_ctrl (
     .write_enable (unit_word0),
     .write_index  (write_slot),
     .write_data   ({unit_error, unit_class, unit_tag}),
-    .read_index   (head_slot),
+    .read_select  ({head_slot, !head_slot}),
     .read_data    (table_read_data)
   );
 
@@ -168,7 +170,7 @@ module lzc_lane_raw_out_ctrl (
         head_slot <= read_slot;
       end
       if (bypass) begin
-        early_offer <= (lines_decoding == 2'd1) && !start;
+        early_offer <= early_allowed;
       end else if (read_word1) begin
         early_offer <= 1'b0;
       end
@@ -176,17 +178,23 @@ module lzc_lane_raw_out_ctrl (
   end
 
   // slot and line counts
+  // A start is counted a cycle late, which is safe because the feed cannot start lines in two
+  // consecutive cycles.
+  assign early_allowed = !start && !start_q && (lines_decoding == 2'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_q <= 1'b0;
       lines_reserved <= 2'd0;
       lines_decoding <= 2'd0;
       lines_finished <= 2'd0;
       slot_free <= 1'b0;
     end else begin
-      lines_reserved <= lines_reserved + 2'(start) - 2'(granted);
-      lines_decoding <= lines_decoding + 2'(start) - 2'(unit_word0);
+      start_q <= start;
+      lines_reserved <= lines_reserved + 2'(start_q) - 2'(granted);
+      lines_decoding <= lines_decoding + 2'(start_q) - 2'(unit_word0);
       lines_finished <= lines_finished + 2'(unit_valid && unit_last && (stage_state != STAGE_WAIT1)) - 2'(read_word0);
-      slot_free <= (lines_reserved + 2'(start) - 2'(granted)) < 2'd2;
+      slot_free <= (lines_reserved + 2'(start_q) - 2'(granted)) < 2'd2;
     end
   end
 
@@ -232,7 +240,7 @@ module lzc_lane_raw_out_ctrl (
   );
 
   assign offer_next = (stage_state_next == STAGE_READY)
-                   || (bypass && (lines_decoding == 2'd1) && !start)
+                   || (bypass && early_allowed)
                    || (early_offer && (stage_state_next == STAGE_NEED1));
 
   always_ff @(posedge clk) begin

@@ -384,8 +384,14 @@ module lzc_lane_smoke_tb;
       end else if (mode == MODE_STRESS && $urandom_range(1) == 0) begin
         repeat ($urandom_range(20)) @(negedge clk);
       end else if (mode == MODE_LATENCY) begin
-        while (expect_packed_tag.size() != 0 || packed_beat_cycle.size() != 0) begin
+        int waited;
+        waited = 0;
+        while ((expect_packed_tag.size() != 0 || packed_beat_cycle.size() != 0) && waited < 200) begin
           @(negedge clk);
+          waited++;
+        end
+        if (waited >= 200) begin
+          $fatal(1, "FAIL: a line took over 200 cycles on its own");
         end
       end
     end
@@ -438,8 +444,14 @@ module lzc_lane_smoke_tb;
       end else if (mode == MODE_STRESS && $urandom_range(1) == 0) begin
         repeat ($urandom_range(20)) @(negedge clk);
       end else if (mode == MODE_LATENCY) begin
-        while (expect_raw_tag.size() != 0 || raw_beat_cycle.size() != 0) begin
+        int waited;
+        waited = 0;
+        while ((expect_raw_tag.size() != 0 || raw_beat_cycle.size() != 0) && waited < 200) begin
           @(negedge clk);
+          waited++;
+        end
+        if (waited >= 200) begin
+          $fatal(1, "FAIL: a line took over 200 cycles on its own");
         end
       end
     end

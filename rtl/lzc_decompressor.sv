@@ -1,7 +1,7 @@
 // Line decompressor of the lane.
 // The stored words of a line enter the unpack shifter, which hands four tokens a cycle to the token queue. The
-// group former there cuts the tokens into groups of at most four tokens and 16 bytes, the source resolver maps
-// each group onto the crossbar one cycle ahead, and the crossbar fills the line register. Word 0 leaves in the
+// group former there cuts the tokens into groups of at most four tokens and 16 bytes, the source resolver turns
+// each group into crossbar selects in two stages, and the crossbar fills the line register. Word 0 leaves in the
 // cycle of the last group and word 1 in the next; raw lines leave from the stream register, malformed lines as zeros.
 module lzc_decompressor (
   input  logic         clk,

@@ -689,6 +689,19 @@ module lzc_decompressor_tb;
       errors++;
     end
 
+    // Raw lines back to back
+    for (int i = 0; i < 16; i++) queue_raw("raw burst", {8{32'($urandom), 32'($urandom)}});
+    lines_burst = pending.size();
+    word0_cycle.delete();
+    send_all(0, 0);
+    drain(2000);
+    $display("full rate: %0d raw lines, %.2f cycles a line", lines_burst,
+             real'(word0_cycle[$] - word0_cycle[0]) / real'(lines_burst - 1));
+    if (word0_cycle[$] - word0_cycle[0] > 16 * (lines_burst - 1)) begin
+      $display("ERROR: ", "full rate not sustained on raw lines");
+      errors++;
+    end
+
     // Team vectors when given
     if ($value$plusargs("vectors=%s", vector_file)) begin
       vector_lines(records);

@@ -182,7 +182,7 @@ module lzc_token_queue (
   logic       head_ok;
   logic       line_end;
   logic       cut;
-  logic       issue;
+  logic       launch;
   logic       skipping;
   logic [4:0] done_count;
   logic [4:0] tail_count;
@@ -219,13 +219,13 @@ module lzc_token_queue (
     done = included & complete;
     line_end = |(done & {window[3].ends_line, window[2].ends_line, window[1].ends_line, window[0].ends_line});
     cut = |(included & ~complete);
-    issue = head_ok & ~(last_final & line_end);
+    launch = head_ok & ~(last_final & line_end);
     skipping = trailing[0] & between;
 
     done_count = {done[3], done[2] & ~done[3], done[1] & ~done[2], done[0] & ~done[1], ~done[0]};
     tail_count = {trailing[1] & trailing[2] & trailing[3], trailing[1] & trailing[2] & ~trailing[3],
                   trailing[1] & ~trailing[2], ~trailing[1], 1'b0};
-    if (issue) begin
+    if (launch) begin
       step = line_end ? tail_count : done_count;
     end else if (skipping) begin
       step = tail_count;
@@ -283,8 +283,8 @@ module lzc_token_queue (
       if (insert) begin
         tail <= tail + insert_count;
       end
-      last_final <= issue & line_end;
-      if (issue) begin
+      last_final <= launch & line_end;
+      if (launch) begin
         between <= line_end;
         if (line_end) begin
           pos <= '0;
@@ -302,14 +302,14 @@ module lzc_token_queue (
 
   // Group to the resolver
   always_comb begin
-    group_valid = issue;
+    group_valid = launch;
     group_final = line_end;
     group_error = |(done & {window[3].ends_line & window[3].malformed, window[2].ends_line & window[2].malformed,
                             window[1].ends_line & window[1].malformed, window[0].ends_line & window[0].malformed});
     group_raw = window[0].special & window[0].raw;
     group_pos = pos;
     for (int t = 0; t < 4; t++) begin
-      token_write[t] = issue & included[t] & ~window[t].special;
+      token_write[t] = launch & included[t] & ~window[t].special;
       token_copy[t] = window[t].copy;
       token_value[8 * t +: 8] = window[t].value;
       // A token starts where the one before it ends

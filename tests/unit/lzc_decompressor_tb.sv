@@ -339,8 +339,8 @@ module lzc_decompressor_tb;
     queue_stream("token after the end");
 
     // Worst lines
-    for (int lead = 1; lead <= 41; lead++) begin
-      worst_line(lead, 1 + ($urandom % lead));
+    for (int prefix = 1; prefix <= 41; prefix++) begin
+      worst_line(prefix, 1 + ($urandom % prefix));
     end
 
     // Raw lines
@@ -647,9 +647,9 @@ module lzc_decompressor_tb;
       $display("ERROR: ", "worst line took %0d cycles", latency);
       errors++;
     end
-    for (int lead = 1; lead <= 41; lead++) begin
-      worst_line(lead, 1 + ($urandom % lead));
-      measure($sformatf("worst line, copy after %0d literals", lead), latency);
+    for (int prefix = 1; prefix <= 41; prefix++) begin
+      worst_line(prefix, 1 + ($urandom % prefix));
+      measure($sformatf("worst line, copy after %0d literals", prefix), latency);
       if (latency > 14) begin
         $display("ERROR: ", "worst line took %0d cycles", latency);
         errors++;

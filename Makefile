@@ -114,9 +114,12 @@ lane-equiv: $(LANE)/7_place.odb $(LANE)/synth.v flow/lane_equiv_netlist.tcl $(EQ
 
 # lane views for the top, from the placed lane
 $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
-	$(call lane_stage,flow/lane_views.tcl,views)
+	CORNER=SS $(call lane_stage,flow/lane_views.tcl,views_slow)
 
-lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib
+$(LANE)/lzc_lane_fast.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=FF $(call lane_stage,flow/lane_views.tcl,views_fast)
+
+lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_fast.lib
 
 # top layout, with the lanes as abstracts
 TOP_VIEWS := $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib

@@ -1,14 +1,16 @@
-# slow corner views and cell choices shared by every stage
+# cell views of one corner (slow unless CORNER names FF) and cell choices shared by every stage
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
+set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "SS"}]
 foreach vt {RVT LVT SLVT} {
-    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
+# The SRAM has a typical view only, which every corner reads.
 read_liberty $nldm/fakeram7_64x256.lib
 
 # Thin cells are hard to reach on ASAP7's lower metals, and repair must not bring back flops without a scan twin.

@@ -223,9 +223,10 @@ module lzc_lane_decompress_ctrl (
   // line_error reduced for one-beat and two-beat lines, which keeps the bypass path short
   assign bypass_one_error = (beat_size == 7'd0) || (beat_size > 7'd32);
   assign bypass_two_error = size_bad || !size_two;
-  assign feed_info_d = bypass_one ? {bypass_one_error, 1'b0, beat_size, beat_class, beat_tag}
-                     : bypass_two ? {bypass_two_error, 1'b1, line_info}
-                     : {check_read_data, info_read_data};
+  // A start in a cycle with a beat written can only be a bypass, because an SRAM read needs the port.
+  assign feed_info_d = !beat_write ? {check_read_data, info_read_data}
+                     : beat_count[0] ? {bypass_two_error, 1'b1, line_info}
+                     : {bypass_one_error, 1'b0, beat_size, beat_class, beat_tag};
 
   lzc_gated_register #(
     .WIDTH (26)

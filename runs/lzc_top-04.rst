@@ -12,7 +12,7 @@ Figure                lzc_top-02   lzc_top-03   lzc_top-04
 ====================  ===========  ===========  ===========
 WNS (ps)              -186.1       -200.0       -157.2
 TNS (ps)              -1,256       -4,709       -796
-failing endpoints     4            over 30      14
+failing endpoints     4            over 25      14
 placed cells          37,120       35,304       35,708
 ====================  ===========  ===========  ===========
 

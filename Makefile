@@ -1,5 +1,5 @@
-# Build of Jostaberry-LZC: synthesis and layout of lzc_lane and lzc_top.
-# The tool commands come from tools/tools.mk; tools/README.rst says which tool runs each step.
+# Build of Jostaberry-LZC, synthesis and layout of lzc_lane and lzc_top.
+# The tool commands come from tools/tools.mk, and tools/README.rst says which tool runs each step.
 
 include tools/tools.mk
 

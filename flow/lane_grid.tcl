@@ -5,8 +5,9 @@ read_db $env(BUILD)/1_floorplan.odb
 source flow/libraries.tcl
 
 # taps
-# Rows stay cut 1 um around the SRAMs. Taps every 25 um in a checkerboard keep every cell within
-# 12.5 um of a tap along its row, inside the kit's 30 um.
+# Rows stay cut 1 um around the SRAMs. The checkerboard puts taps 50 um apart in each row, offset by
+# 25 um from row to row, with one at each row end, so no cell is more than 25 um from a tap along its
+# row, inside the kit's 30 um.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1 -halo_width_y 1
 

@@ -15,9 +15,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # grid of the die
-# M6 straps run east to west over the whole die and M7 straps north to south; the M7 straps are the top's
-# supply pins. In the spine, rails on M1 and M2 reach M6 through M5 straps. Over each lane the M6 straps
-# drop onto the lane's own M5 straps, which are its supply pins.
+# M6 straps run east to west over the whole die and M7 straps north to south. The M7 straps are the
+# top's supply pins. In the spine, rails on M1 and M2 reach M6 through M5 straps. Over each lane the
+# M6 straps drop onto the lane's own M5 straps, which are its supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -43,6 +43,8 @@ module lzc_lane #(
   output logic [3:0]   scan_out
 );
 
+  // The outgoing SRAM uses 8 of its 32 slots. The raw SRAM already holds 32 lines ahead of the
+  // compressor, and 8 results cover the memory collector's rotation, so its side table stays small.
   localparam int OUTGOING_SLOT_BITS = 3;
 
   logic lane_rst_n;

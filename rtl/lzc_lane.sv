@@ -167,7 +167,7 @@ module lzc_lane #(
   assign scan_out = 4'd0;
 
   // SRAMs
-  // Every port is shared between one writer and one reader. Input beats and unit results always take
+  // Every SRAM port serves one writer and one reader. Input beats and unit results always take
   // the port, because neither can wait, and reads move to the next free cycle. Output lines are staged
   // (word 0 in the output register, word 1 held on the SRAM output) before they are offered, so a
   // grant never needs the port and its three-cycle latency holds.

@@ -7,34 +7,105 @@ read_liberty $env(LANE_LIB)
 read_constraints $env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# edge reset synchronizers
-# Each edge synchronizer gates that edge's handshake outputs, which have 289 ps on the memory side, so
-# its flops are fixed in the middle rows of the spine right at the die edge, beside the ports.
+# edge registers
+# The port budgets leave under 300 ps between a memory-side pin and its register, so every register that
+# a host or memory pin reaches through buffers and inverters alone is fixed beside its pin, in the rows
+# nearest the pin, filled from the die edge inwards. Each edge reset synchronizer, which gates that
+# edge's handshake outputs, goes first, in the middle rows. A pin that reaches more than four registers
+# drives an enable, and those registers stay free.
 set block [ord::get_db_block]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
-set middle [expr {[llength $rows] / 2}]
-foreach prefix {u_reset_west u_reset_east} {
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match "$prefix.*" [$inst getName]] && [[$inst getMaster] isSequential]} { lappend flops $inst }
-    }
-    if {![llength $flops]} { error "no flops in $prefix" }
-    set index $middle
-    foreach flop $flops {
-        set row [lindex $rows $index 1]
-        set site [expr {[[$row getSite] getWidth]}]
-        set box [$row getBBox]
-        if {$prefix eq "u_reset_west"} {
-            set x [expr {[$box xMin] + 4 * $site}]
-        } else {
-            set x [expr {[$box xMax] - 4 * $site - [[$flop getMaster] getWidth]}]
-            set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+set site [[[lindex $rows 0 1] getSite] getWidth]
+set depth_limit [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc port_registers {term} {
+    set input [expr {[$term getIoType] eq "INPUT"}]
+    set net [$term getNet]
+    set found {}
+    for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {$input != [$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { set next [$other getNet] }
+                }
+            }
         }
-        $flop setOrient [$row getOrient]
-        $flop setLocation $x [$box yMin]
-        $flop setPlacementStatus FIRM
-        incr index
+        set net $next
     }
+    return $found
+}
+
+# taps and endcaps already in each row, by the row's height
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
+proc fix_at_edge {side inst y} {
+    global rows site used taken depth_limit
+    set width [expr {([[$inst getMaster] getWidth] + $site - 1) / $site * $site}]
+    set best ""
+    foreach pair $rows {
+        lassign $pair bottom row
+        if {![info exists used($row)]} { set used($row) [expr {4 * $site}] }
+        if {$used($row) + $width > $depth_limit} continue
+        set distance [expr {abs($bottom - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row $bottom] }
+    }
+    if {$best eq ""} { error "no room at the $side edge for [$inst getName]" }
+    lassign $best distance row bottom
+    set box [$row getBBox]
+    set clear 0
+    while {!$clear} {
+        set x [expr {$side eq "west" ? [$box xMin] + $used($row) : [$box xMax] - $used($row) - $width}]
+        set clear 1
+        foreach span [expr {[info exists taken($bottom)] ? $taken($bottom) : {}}] {
+            lassign $span low high
+            if {$x < $high && $low < $x + $width} {
+                set used($row) [expr {$side eq "west" ? $high - [$box xMin] : [$box xMax] - $low}]
+                set clear 0
+                break
+            }
+        }
+    }
+    incr used($row) $width
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $bottom
+    $inst setPlacementStatus FIRM
+}
+
+set middle [lindex $rows [expr {[llength $rows] / 2}] 0]
+foreach {side synchronizer ports} {west u_reset_west host_* east u_reset_east mem_*} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "$synchronizer.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            fix_at_edge $side $inst $middle
+            incr count
+        }
+    }
+    if {!$count} { error "no flops in $synchronizer" }
+    foreach term [$block getBTerms] {
+        if {![string match $ports [$term getName]]} continue
+        set registers [port_registers $term]
+        if {[llength $registers] > 4} continue
+        set box [$term getBBox]
+        foreach inst $registers {
+            if {[$inst isFixed]} continue
+            fix_at_edge $side $inst [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    puts "$side edge: $count registers fixed"
 }
 
 global_placement -timing_driven -routability_driven -density 0.60

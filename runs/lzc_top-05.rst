@@ -26,5 +26,7 @@ north centre (lzc_top-04 gives the choice that the specification must make). The
     g_lane[3].u_lane/raw_in_data[117] (lzc_lane)    794.61  802.03   -7.42
     u_mem_collector.repeat_valid$_DFF_P_/D          836.02  840.01   -3.99
 
-mem_wr_valid leaves the east output register through the reset gate, which takes most of the 289 ps
-that the memory side leaves. These figures have ideal clocks and placement parasitics.
+mem_wr_valid comes from the output stage's valid register (u_mem_collector.u_output.hold_valid)
+through the reset gate. The gate keeps that register off the fixed list, and placement leaves it five
+buffers (180 ps) from the edge. Fixing the registers behind the edge gates as well is the next step.
+These figures have ideal clocks and placement parasitics.

@@ -1,4 +1,4 @@
-# cell views of one corner (slow unless CORNER names FF) and cell choices shared by every stage
+# cell views of one corner (slow unless CORNER names FF) and the cell choices of every stage
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM

@@ -7,7 +7,7 @@ lzc_lane-05,2026-12-19,placement,-28.27,-306.41,-6.06,0.097,not routed,,,no setu
 lzc_lane-06,2026-12-19,placement,49.45,0.00,-6.15,0.097,not routed,12867,41430,setup repair before legalisation; equivalent
 lzc_top-01,2026-12-19,placement,-299.52,-27915.54,-3.10,,not routed,233668,,lanes from lzc_lane-05; no setup repair
 lzc_top-02,2026-12-19,placement,-186.12,-1255.62,-4.38,0.099,not routed,232721,37120,lanes from lzc_lane-06; setup repair
-lzc_lane-07,2026-12-19,placement,48.14,0.00,-6.35,0.098,not routed,12646,39244,stitch script shared with the top; equivalent
+lzc_lane-07,2026-12-19,placement,48.14,0.00,-6.35,0.098,not routed,12646,39244,one stitch script for both levels; equivalent
 lzc_top-03,2026-12-19,placement,-200.03,-4708.96,23.92,0.099,not routed,229150,35304,top scan chains; edge reset synchronizers fixed at the edges
 lzc_lane-08,2026-12-19,placement,49.62,0.00,-6.49,0.098,not routed,12640,39070,slow and fast views written; equivalent
 lzc_top-04,2026-12-19,placement,-157.22,-795.52,19.42,0.099,not routed,229139,35708,lanes from lzc_lane-08

@@ -1,0 +1,899 @@
+// Lane testbench: the bench plays the lane's dispatcher and both collectors
+module lzc_lane_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import lzc_ref_pkg::*;
+
+  // The lane's default window; the bench can't read the parameter, so change both together.
+  localparam int WINDOW = 63;
+  localparam int MAX_RECORDS = 4096;
+  localparam int ERROR_LIMIT = 20;
+
+  // clock and reset
+  real    period_ns;
+  logic   core_clk = 1'b0;
+  logic   rst_n = 1'b0;
+  longint cycle = 0;
+
+  // lane ports
+  logic         compress_enable;
+  logic         raw_in_valid;
+  logic         raw_in_ready;
+  logic [255:0] raw_in_data;
+  logic         raw_in_last;
+  logic [15:0]  raw_in_tag;
+  logic         packed_out_offer;
+  logic         packed_out_grant;
+  logic         packed_out_valid;
+  logic [255:0] packed_out_data;
+  logic         packed_out_last;
+  logic [15:0]  packed_out_tag;
+  logic [6:0]   packed_out_size;
+  logic         packed_in_valid;
+  logic         packed_in_ready;
+  logic [255:0] packed_in_data;
+  logic         packed_in_last;
+  logic [15:0]  packed_in_tag;
+  logic         packed_in_class;
+  logic [6:0]   packed_in_size;
+  logic         raw_out_offer;
+  logic         raw_out_offer_class;
+  logic         raw_out_grant;
+  logic         raw_out_valid;
+  logic [255:0] raw_out_data;
+  logic         raw_out_last;
+  logic [15:0]  raw_out_tag;
+  logic         raw_out_class;
+  logic         raw_out_error;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [3:0]   scan_in = 4'd0;
+  logic [3:0]   scan_out;
+
+  lzc_lane dut (.*);
+
+  // bench state
+  string  test_name;
+  int     errors = 0;
+  bit     checking = 0;
+  bit     started = 0;
+  bit     traffic_on = 0;
+  longint cycle_limit = 200000;
+  int     reset_hold = 0;
+  int     reset_age = 0;
+  longint release_cycle = 0;
+  longint write_first_start = 0;
+  longint read_first_start = 0;
+
+  // compress side
+  typedef struct {
+    line_t        raw;
+    logic [15:0]  tag;
+    bit           enable;
+    packed_line_t expected;
+    longint       start_cycle;
+    longint       out_cycle;
+  } write_line_t;
+
+  typedef struct {
+    longint      cycle;
+    write_line_t line;
+  } write_grant_t;
+
+  write_line_t  write_queue[$];
+  write_line_t  write_flight[$];
+  write_line_t  write_current;
+  write_grant_t write_grants[$];
+  longint       write_out_cycles[$];
+  int           write_beat = 0;
+  int           write_beat_wait = 0;
+  int           write_credit = 0;
+  longint       write_next_start = 0;
+  longint       write_last_grant = -100;
+  longint       write_hold_until = 0;
+  int           write_pace = 0;
+  int           write_gap_max = 0;
+  int           write_beat_gap_max = 0;
+  int           write_stalls = 0;
+  int           write_sent = 0;
+  int           write_done = 0;
+
+  // decompress side
+  typedef struct {
+    logic [511:0] stored;
+    logic [6:0]   size;
+    int           beats;
+    logic [15:0]  tag;
+    bit           line_class;
+    expanded_t    expected;
+    longint       start_cycle;
+  } read_line_t;
+
+  typedef struct {
+    longint     cycle;
+    read_line_t line;
+  } read_grant_t;
+
+  read_line_t   read_queue[$];
+  read_line_t   read_flight[$];
+  read_line_t   read_current;
+  read_grant_t  read_grants[$];
+  longint       read_out_cycles[$];
+  int           read_beat = 0;
+  int           read_beat_wait = 0;
+  int           read_credit = 0;
+  longint       read_next_start = 0;
+  longint       read_last_grant = -100;
+  longint       read_hold_until = 0;
+  int           read_pace = 0;
+  int           read_gap_max = 0;
+  int           read_beat_gap_max = 0;
+  int           read_stalls = 0;
+  int           read_sent = 0;
+  int           read_done = 0;
+
+  // collector behaviour
+  int     grant_percent = 100;
+  int     hold_chance = 0;
+  bit     count_stalls = 0;
+  logic [15:0] next_tag = 16'h0100;
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%s): %s", cycle, test_name, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [255:0] noise();
+    return {8{random32()}};
+  endfunction
+
+  // line set-up
+  function automatic void add_write(line_t raw, bit enable);
+    write_line_t item;
+    item.raw = raw;
+    item.enable = enable;
+    item.tag = next_tag;
+    item.expected = compress_line(raw, enable, WINDOW);
+    item.start_cycle = 0;
+    item.out_cycle = 0;
+    next_tag = next_tag + 1;
+    write_queue.push_back(item);
+  endfunction
+
+  function automatic void add_write_expected(line_t raw, bit enable, logic [6:0] size, logic [511:0] image);
+    write_line_t item;
+    item.raw = raw;
+    item.enable = enable;
+    item.tag = next_tag;
+    item.expected.size = size;
+    item.expected.image = image;
+    item.expected.bits = '0;
+    item.start_cycle = 0;
+    item.out_cycle = 0;
+    next_tag = next_tag + 1;
+    write_queue.push_back(item);
+  endfunction
+
+  function automatic void add_read(logic [511:0] stored, int size, int beats, expanded_t expected);
+    read_line_t item;
+    item.stored = stored;
+    item.size = 7'(size);
+    item.beats = beats;
+    item.tag = next_tag;
+    item.line_class = random32() % 2;
+    item.expected = expected;
+    item.start_cycle = 0;
+    next_tag = next_tag + 1;
+    read_queue.push_back(item);
+  endfunction
+
+  // half the compressed lines carry random bits after their stream
+  function automatic void add_read_line(line_t line, bit enable);
+    packed_line_t stored;
+    expanded_t expected;
+    stored = compress_line(line, enable, WINDOW);
+    if (stored.size != 7'd64 && random_range(0, 1) == 1)
+      stored.image = dirty_tail(stored.image, stored.bits);
+    expected = decompress_line(stored.image, stored.size, beats_for_size(stored.size));
+    if (expected.error || expected.data !== line)
+      fail("bench: the reference does not expand its own line");
+    add_read(stored.image, stored.size, beats_for_size(stored.size), expected);
+  endfunction
+
+  function automatic void add_read_malformed(int kind);
+    memory_line_t line;
+    expanded_t expected;
+    line = malformed_line(kind);
+    expected = decompress_line(line.stored, line.size, line.beats);
+    if (!expected.error)
+      fail($sformatf("bench: malformed case %0d decodes without error", kind));
+    add_read(line.stored, line.size, line.beats, expected);
+  endfunction
+
+  function automatic void add_read_stream(logic [511:0] stream, int bit_count);
+    int size;
+    size = (bit_count + 7) / 8;
+    add_read(stream, size, beats_for_size(size), decompress_line(stream, size, beats_for_size(size)));
+  endfunction
+
+  // compress side dispatcher
+  function automatic void drive_raw_in();
+    if (rst_n !== 1'b1)
+      write_credit = 0;
+    else if (raw_in_ready === 1'b1)
+      write_credit = (write_beat != 0) ? 1 : 2;
+
+    raw_in_valid = 1'b0;
+    raw_in_data = noise();
+    raw_in_last = random32() % 2;
+    raw_in_tag = 16'(random32());
+    compress_enable = random32() % 2;
+    if (!traffic_on || rst_n !== 1'b1)
+      return;
+
+    if (write_beat == 1) begin
+      if (write_beat_wait > 0) begin
+        write_beat_wait--;
+      end else begin
+        raw_in_valid = 1'b1;
+        raw_in_data = write_current.raw[511:256];
+        raw_in_last = 1'b1;
+        write_flight.push_back(write_current);
+        write_beat = 0;
+        write_sent++;
+      end
+    end else if (write_queue.size() > 0 && cycle >= write_next_start) begin
+      if (write_credit > 0) begin
+        write_current = write_queue.pop_front();
+        write_current.start_cycle = cycle;
+        if (write_first_start < 0)
+          write_first_start = cycle;
+        raw_in_valid = 1'b1;
+        raw_in_data = write_current.raw[255:0];
+        raw_in_last = 1'b0;
+        raw_in_tag = write_current.tag;
+        compress_enable = write_current.enable;
+        write_credit--;
+        write_beat = 1;
+        write_beat_wait = random_range(0, write_beat_gap_max);
+        if (write_pace > 0)
+          write_next_start = cycle + write_pace;
+        else
+          write_next_start = cycle + 2 + write_beat_wait + random_range(0, write_gap_max);
+      end else if (count_stalls) begin
+        write_stalls++;
+      end
+    end
+  endfunction
+
+  // decompress side dispatcher
+  function automatic void drive_packed_in();
+    if (rst_n !== 1'b1)
+      read_credit = 0;
+    else if (packed_in_ready === 1'b1)
+      read_credit = (read_beat != 0) ? 1 : 2;
+
+    packed_in_valid = 1'b0;
+    packed_in_data = noise();
+    packed_in_last = random32() % 2;
+    packed_in_tag = 16'(random32());
+    packed_in_class = random32() % 2;
+    packed_in_size = 7'(random32());
+    if (!traffic_on || rst_n !== 1'b1)
+      return;
+
+    if (read_beat > 0) begin
+      if (read_beat_wait > 0) begin
+        read_beat_wait--;
+      end else begin
+        packed_in_valid = 1'b1;
+        packed_in_data = read_current.stored[511:256];
+        packed_in_last = (read_beat == read_current.beats - 1);
+        read_beat++;
+        read_beat_wait = random_range(0, read_beat_gap_max);
+        if (read_beat == read_current.beats) begin
+          read_flight.push_back(read_current);
+          read_beat = 0;
+          read_sent++;
+        end
+      end
+    end else if (read_queue.size() > 0 && cycle >= read_next_start) begin
+      if (read_credit > 0) begin
+        read_current = read_queue.pop_front();
+        read_current.start_cycle = cycle;
+        if (read_first_start < 0)
+          read_first_start = cycle;
+        packed_in_valid = 1'b1;
+        packed_in_data = read_current.stored[255:0];
+        packed_in_last = (read_current.beats == 1);
+        packed_in_tag = read_current.tag;
+        packed_in_class = read_current.line_class;
+        packed_in_size = read_current.size;
+        read_credit--;
+        read_beat_wait = random_range(0, read_beat_gap_max);
+        if (read_current.beats == 1) begin
+          read_flight.push_back(read_current);
+          read_sent++;
+        end else begin
+          read_beat = 1;
+        end
+        if (read_pace > 0)
+          read_next_start = cycle + read_pace;
+        else
+          read_next_start = cycle + read_current.beats + read_beat_wait + random_range(0, read_gap_max);
+      end else if (count_stalls) begin
+        read_stalls++;
+      end
+    end
+  endfunction
+
+  // compress side collector
+  function automatic void collect_packed_out();
+    bit expected_valid;
+    int beats;
+    int index;
+    write_line_t line;
+
+    expected_valid = 0;
+    for (int g = 0; g < write_grants.size(); g++) begin
+      line = write_grants[g].line;
+      beats = beats_for_size(line.expected.size);
+      index = int'(cycle - write_grants[g].cycle) - 3;
+      if (index >= 0 && index < beats) begin
+        expected_valid = 1;
+        if (packed_out_valid !== 1'b1) begin
+          fail($sformatf("packed_out beat %0d of tag %h missing %0d cycles after its grant", index, line.tag, index + 3));
+        end else begin
+          if (packed_out_data !== line.expected.image[256*index +: 256])
+            fail($sformatf("packed_out tag %h beat %0d data %h, expected %h", line.tag, index,
+                           packed_out_data, line.expected.image[256*index +: 256]));
+          if (packed_out_last !== (index == beats - 1))
+            fail($sformatf("packed_out tag %h beat %0d last %b", line.tag, index, packed_out_last));
+          if (packed_out_tag !== line.tag)
+            fail($sformatf("packed_out tag %h, expected %h", packed_out_tag, line.tag));
+          if (packed_out_size !== line.expected.size)
+            fail($sformatf("packed_out tag %h size %0d, expected %0d (raw %h)", line.tag, packed_out_size,
+                           line.expected.size, line.raw));
+        end
+        if (index == 0) begin
+          write_out_cycles.push_back(cycle);
+          write_done++;
+        end
+      end
+    end
+    if (packed_out_valid === 1'b1 && !expected_valid)
+      fail("packed_out_valid without a grant three or four cycles before");
+    while (write_grants.size() > 0 && cycle - write_grants[0].cycle >= 4)
+      void'(write_grants.pop_front());
+
+    packed_out_grant = 1'b0;
+    if (!traffic_on)
+      return;
+    if (hold_chance > 0 && random_range(1, 1000) <= hold_chance)
+      write_hold_until = cycle + random_range(20, 160);
+    if (packed_out_offer === 1'b1 && cycle - write_last_grant >= 3 && cycle >= write_hold_until
+        && random_range(1, 100) <= grant_percent) begin
+      if (write_flight.size() == 0) begin
+        fail("packed_out_offer with no line in the lane");
+      end else begin
+        packed_out_grant = 1'b1;
+        write_grants.push_back('{cycle: cycle, line: write_flight.pop_front()});
+        write_last_grant = cycle;
+      end
+    end
+  endfunction
+
+  // decompress side collector
+  function automatic void collect_raw_out();
+    bit expected_valid;
+    int index;
+    read_line_t line;
+
+    expected_valid = 0;
+    for (int g = 0; g < read_grants.size(); g++) begin
+      line = read_grants[g].line;
+      index = int'(cycle - read_grants[g].cycle) - 3;
+      if (index >= 0 && index < 2) begin
+        expected_valid = 1;
+        if (raw_out_valid !== 1'b1) begin
+          fail($sformatf("raw_out beat %0d of tag %h missing %0d cycles after its grant", index, line.tag, index + 3));
+        end else begin
+          if (raw_out_data !== line.expected.data[256*index +: 256])
+            fail($sformatf("raw_out tag %h beat %0d data %h, expected %h (size %0d)", line.tag, index,
+                           raw_out_data, line.expected.data[256*index +: 256], line.size));
+          if (raw_out_last !== (index == 1))
+            fail($sformatf("raw_out tag %h beat %0d last %b", line.tag, index, raw_out_last));
+          if (raw_out_tag !== line.tag)
+            fail($sformatf("raw_out tag %h, expected %h", raw_out_tag, line.tag));
+          if (raw_out_class !== line.line_class)
+            fail($sformatf("raw_out tag %h class %b, expected %b", line.tag, raw_out_class, line.line_class));
+          if (raw_out_error !== line.expected.error)
+            fail($sformatf("raw_out tag %h error %b, expected %b (size %0d, %0d beats)", line.tag, raw_out_error,
+                           line.expected.error, line.size, line.beats));
+        end
+        if (index == 0) begin
+          read_out_cycles.push_back(cycle);
+          read_done++;
+        end
+      end
+    end
+    if (raw_out_valid === 1'b1 && !expected_valid)
+      fail("raw_out_valid without a grant three or four cycles before");
+    while (read_grants.size() > 0 && cycle - read_grants[0].cycle >= 4)
+      void'(read_grants.pop_front());
+
+    // the offer is stale for two cycles after a grant
+    if (checking && raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && read_flight.size() > 0)
+      if (raw_out_offer_class !== read_flight[0].line_class)
+        fail($sformatf("raw_out_offer_class %b, expected %b for tag %h", raw_out_offer_class,
+                       read_flight[0].line_class, read_flight[0].tag));
+
+    raw_out_grant = 1'b0;
+    if (!traffic_on)
+      return;
+    if (hold_chance > 0 && random_range(1, 1000) <= hold_chance)
+      read_hold_until = cycle + random_range(20, 160);
+    if (raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && cycle >= read_hold_until
+        && random_range(1, 100) <= grant_percent) begin
+      if (read_flight.size() == 0) begin
+        fail("raw_out_offer with no line in the lane");
+      end else begin
+        raw_out_grant = 1'b1;
+        read_grants.push_back('{cycle: cycle, line: read_flight.pop_front()});
+        read_last_grant = cycle;
+      end
+    end
+  endfunction
+
+  // clock
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Inputs change at the falling edge and outputs are read there, so each cycle's
+  // handshake is decided from values that are stable around the rising edge.
+  always @(negedge core_clk) begin
+    if (reset_hold > 0) begin
+      if (rst_n === 1'b1) begin
+        checking = 0;
+        clear_lane_state();
+        reset_age = 0;
+      end
+      rst_n = 1'b0;
+      reset_hold--;
+      reset_age++;
+
+      // from the first edge with rst_n low until a cycle after release, but
+      // the first reset starts from an unknown state and gets a few cycles more
+      if (reset_age >= (started ? 2 : 4))
+        check_quiet("in reset");
+    end else if (rst_n !== 1'b1) begin
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      write_first_start = -1;
+      read_first_start = -1;
+      check_quiet("in the cycle rst_n rises");
+    end else if (!checking) begin
+      check_quiet("in the cycle after rst_n rises");
+      checking = 1;
+      started = 1;
+    end
+
+    if (checking) begin
+      collect_packed_out();
+      collect_raw_out();
+    end else begin
+      packed_out_grant = 1'b0;
+      raw_out_grant = 1'b0;
+    end
+    drive_raw_in();
+    drive_packed_in();
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  // grant to beat timing
+  packed_beat_timing: assert property (@(posedge core_clk) disable iff (!checking)
+                                       $past(packed_out_grant, 3) |-> packed_out_valid);
+  packed_beat_source: assert property (@(posedge core_clk) disable iff (!checking)
+                                       packed_out_valid |-> $past(packed_out_grant, 3) || $past(packed_out_grant, 4));
+  raw_beat_timing: assert property (@(posedge core_clk) disable iff (!checking)
+                                    $past(raw_out_grant, 3) || $past(raw_out_grant, 4) |-> raw_out_valid);
+  raw_beat_source: assert property (@(posedge core_clk) disable iff (!checking)
+                                    raw_out_valid |-> $past(raw_out_grant, 3) || $past(raw_out_grant, 4));
+  packed_grant_spacing: assert property (@(posedge core_clk) disable iff (!checking)
+                                         packed_out_grant |-> !$past(packed_out_grant, 1) && !$past(packed_out_grant, 2));
+  raw_grant_spacing: assert property (@(posedge core_clk) disable iff (!checking)
+                                      raw_out_grant |-> !$past(raw_out_grant, 1) && !$past(raw_out_grant, 2));
+
+  // reset
+  function automatic void check_quiet(string when);
+    if (raw_in_ready !== 1'b0 || packed_in_ready !== 1'b0 || packed_out_offer !== 1'b0 || raw_out_offer !== 1'b0
+        || packed_out_valid !== 1'b0 || raw_out_valid !== 1'b0)
+      fail($sformatf("ready, offer or valid high %0s (readies %b%b, offers %b%b, valids %b%b)", when, raw_in_ready,
+                     packed_in_ready, packed_out_offer, raw_out_offer, packed_out_valid, raw_out_valid));
+  endfunction
+
+  function automatic void clear_lane_state();
+    write_flight.delete();
+    write_grants.delete();
+    read_flight.delete();
+    read_grants.delete();
+    write_beat = 0;
+    read_beat = 0;
+    write_credit = 0;
+    read_credit = 0;
+    write_last_grant = -100;
+    read_last_grant = -100;
+  endfunction
+
+  task automatic apply_reset(int cycles);
+    reset_hold = cycles;
+    @(negedge core_clk);
+    while (reset_hold > 0 || rst_n !== 1'b1)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((write_queue.size() > 0 || write_beat != 0 || write_flight.size() > 0 || write_grants.size() > 0
+            || read_queue.size() > 0 || read_beat != 0 || read_flight.size() > 0 || read_grants.size() > 0)
+           && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("lines still outstanding after %0d cycles: %0d+%0d compress, %0d+%0d decompress", limit,
+                     write_queue.size(), write_flight.size(), read_queue.size(), read_flight.size()));
+
+    // nothing more may come out
+    repeat (40) @(negedge core_clk);
+  endtask
+
+  function automatic void set_traffic(int gap_max, int beat_gap_max, int grants, int holds);
+    write_pace = 0;
+    read_pace = 0;
+    write_gap_max = gap_max;
+    read_gap_max = gap_max;
+    write_beat_gap_max = beat_gap_max;
+    read_beat_gap_max = beat_gap_max;
+    grant_percent = grants;
+    hold_chance = holds;
+  endfunction
+
+  // vector files
+  logic [1031:0] compress_records [MAX_RECORDS];
+  logic [1047:0] decompress_records [MAX_RECORDS];
+
+  function automatic int load_compress(string path);
+    int count;
+    for (int i = 0; i < MAX_RECORDS; i++)
+      compress_records[i] = '1;
+    $readmemh(path, compress_records);
+    count = 0;
+    while (count < MAX_RECORDS && compress_records[count][1031:1024] !== 8'hff)
+      count++;
+    if (count == 0)
+      fail($sformatf("no records read from %s", path));
+    return count;
+  endfunction
+
+  function automatic int load_decompress(string path);
+    int count;
+    for (int i = 0; i < MAX_RECORDS; i++)
+      decompress_records[i] = '1;
+    $readmemh(path, decompress_records);
+    count = 0;
+    while (count < MAX_RECORDS && decompress_records[count][1039:1032] !== 8'hff)
+      count++;
+    if (count == 0)
+      fail($sformatf("no records read from %s", path));
+    return count;
+  endfunction
+
+  // hazard lines, built token by token
+  function automatic stream_t hazard_stream(int kind);
+    stream_t stream;
+    line_t letters;
+    letters = distinct_bytes(16);
+    stream = '0;
+    case (kind)
+      // literal then copy(1,4) in the first group
+      0: begin
+        stream = put_literal(stream, byte_at(letters, 0));
+        stream = put_copy(stream, 1, 4);
+        for (int i = 1; i <= 8; i++)
+          stream = put_literal(stream, byte_at(letters, i));
+        stream = put_copy(stream, 8, 51);
+      end
+      // copy(3,4) reads the bytes of copy(2,4) in the same group
+      1: begin
+        stream = put_literal(stream, byte_at(letters, 0));
+        stream = put_literal(stream, byte_at(letters, 1));
+        stream = put_copy(stream, 2, 4);
+        stream = put_copy(stream, 3, 4);
+        for (int i = 2; i <= 9; i++)
+          stream = put_literal(stream, byte_at(letters, i));
+        stream = put_copy(stream, 18, 46);
+      end
+      // copy reading a copy that reads a copy, all in one group
+      2: begin
+        stream = put_literal(stream, byte_at(letters, 0));
+        stream = put_copy(stream, 1, 4);
+        stream = put_copy(stream, 3, 5);
+        stream = put_copy(stream, 7, 6);
+        stream = put_literal(stream, byte_at(letters, 1));
+        stream = put_copy(stream, 17, 47);
+      end
+      // copy of a copy with an overlap past its own start
+      3: begin
+        stream = put_literal(stream, byte_at(letters, 0));
+        stream = put_literal(stream, byte_at(letters, 1));
+        stream = put_copy(stream, 2, 4);
+        stream = put_copy(stream, 4, 8);
+        for (int i = 2; i <= 7; i++)
+          stream = put_literal(stream, byte_at(letters, i));
+        stream = put_copy(stream, 20, 44);
+      end
+      default: begin
+        stream = put_literal(stream, 8'h00);
+        stream = put_copy(stream, 1, 63);
+      end
+    endcase
+    return stream;
+  endfunction
+
+  // tests
+  task automatic run_compress();
+    int count;
+    int disabled;
+    string path;
+    packed_line_t reference;
+    line_t raw;
+
+    path = (WINDOW == 32) ? "tests/cases/compress_window32.hex" : "tests/cases/compress.hex";
+    count = load_compress(path);
+    disabled = 0;
+    for (int i = 0; i < count; i++) begin
+      raw = compress_records[i][511:0];
+      reference = compress_line(raw, 1, WINDOW);
+      if (WINDOW == 63 || WINDOW == 32) begin
+        if (reference.size !== compress_records[i][1030:1024] || reference.image !== compress_records[i][1023:512])
+          fail($sformatf("bench reference disagrees with %s record %0d (size %0d, file %0d)", path, i,
+                         reference.size, compress_records[i][1031:1024]));
+        add_write_expected(raw, 1, compress_records[i][1030:1024], compress_records[i][1023:512]);
+      end else begin
+        add_write(raw, 1);
+      end
+
+      // every fifth line again with compression disabled
+      if (i % 5 == 2) begin
+        add_write(raw, 0);
+        disabled++;
+      end
+    end
+    for (int i = 0; i < 200; i++)
+      add_write(mixed_line(), random_range(0, 7) != 0);
+    $display("compress: %0d records from %s, %0d sent again disabled, 200 random", count, path, disabled);
+
+    set_traffic(6, 2, 60, 4);
+    traffic_on = 1;
+    wait_idle(40000);
+  endtask
+
+  task automatic run_decompress();
+    int count;
+    int malformed;
+    logic [1047:0] record;
+    expanded_t expected;
+    expanded_t reference;
+
+    count = load_decompress("tests/cases/decompress.hex");
+    malformed = 0;
+    for (int i = 0; i < count; i++) begin
+      record = decompress_records[i];
+      expected.error = record[1040];
+      expected.data = record[511:0];
+      reference = decompress_line(record[1023:512], int'(record[1031:1024]), int'(record[1039:1032]));
+      if (reference !== expected)
+        fail($sformatf("bench reference disagrees with decompress.hex record %0d (error %b, file %b)", i,
+                       reference.error, expected.error));
+      if (record[1031:1024] > 8'd127)
+        fail($sformatf("decompress.hex record %0d has size %0d, beyond the port", i, record[1031:1024]));
+      malformed += expected.error;
+      add_read(record[1023:512], int'(record[1031:1024]), int'(record[1039:1032]), expected);
+    end
+    for (int round = 0; round < 4; round++)
+      for (int kind = 0; kind < MALFORMED_KINDS; kind++)
+        add_read_malformed(kind);
+    for (int i = 0; i < 200; i++)
+      add_read_line(mixed_line(), random_range(0, 7) != 0);
+    $display("decompress: %0d records (%0d malformed) from tests/cases/decompress.hex, %0d malformed and 200 random lines",
+             count, malformed, 4 * MALFORMED_KINDS);
+
+    set_traffic(6, 2, 60, 4);
+    traffic_on = 1;
+    wait_idle(40000);
+  endtask
+
+  task automatic run_hazards();
+    stream_t stream;
+    expanded_t line;
+    line_t lines [$];
+
+    // each hazard line follows a line whose every byte differs from it
+    for (int kind = 0; kind <= 4; kind++) begin
+      stream = hazard_stream(kind);
+      line = decompress_line(stream.data, stream_size(stream), beats_for_size(stream_size(stream)));
+      if (line.error)
+        fail($sformatf("hazard stream %0d is malformed", kind));
+      lines.push_back(line.data);
+      add_read(~line.data, 64, 2, '{error: 1'b0, data: ~line.data});
+      add_read_stream(stream.data, stream.count);
+      add_write(~line.data, 1);
+      add_write(line.data, 1);
+    end
+
+    // overlapping periods and equal bytes through both paths
+    for (int period = 1; period <= 6; period++) begin
+      lines.push_back(periodic_line(period));
+      add_read_line(~lines[$], 0);
+      add_read_line(lines[$], 1);
+      add_write(~lines[$], 1);
+      add_write(lines[$], 1);
+    end
+    $display("hazards: %0d lines, each after its complement", lines.size());
+
+    set_traffic(3, 0, 100, 0);
+    traffic_on = 1;
+    wait_idle(20000);
+  endtask
+
+  task automatic run_stream();
+    int lines;
+    longint span;
+
+    // the middle third expands the slowest lines back to back
+    lines = 192;
+    for (int i = 0; i < lines; i++) begin
+      add_write(mixed_line(), 1);
+      if (i >= 64 && i < 128)
+        add_read_line(worst_decode_line(random_range(1, 41)), 1);
+      else if (random_range(0, 15) == 0)
+        add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
+      else
+        add_read_line(mixed_line(), random_range(0, 9) != 0);
+    end
+
+    // one line every 16 cycles each way, granted at once
+    set_traffic(0, 0, 100, 0);
+    write_pace = 16;
+    read_pace = 16;
+    write_next_start = cycle + 1;
+    read_next_start = cycle + 1;
+    count_stalls = 1;
+    traffic_on = 1;
+    wait_idle(20000);
+    count_stalls = 0;
+
+    if (write_stalls != 0 || read_stalls != 0)
+      fail($sformatf("ready held the 16-cycle pace back: %0d compress and %0d decompress stall cycles",
+                     write_stalls, read_stalls));
+    if (write_out_cycles.size() == lines && read_out_cycles.size() == lines) begin
+      span = write_out_cycles[lines - 1] - write_out_cycles[8];
+      $display("stream: compress lines 8..%0d left over %0d cycles", lines - 1, span);
+      if (span > (lines - 9) * 16 + 16)
+        fail($sformatf("compress output slower than one line every 16 cycles (%0d cycles)", span));
+      span = read_out_cycles[lines - 1] - read_out_cycles[8];
+      $display("stream: decompress lines 8..%0d left over %0d cycles", lines - 1, span);
+      if (span > (lines - 9) * 16 + 16)
+        fail($sformatf("decompress output slower than one line every 16 cycles (%0d cycles)", span));
+    end else begin
+      fail($sformatf("stream: %0d compress and %0d decompress lines out of %0d", write_out_cycles.size(),
+                     read_out_cycles.size(), lines));
+    end
+  endtask
+
+  task automatic run_reset();
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 40; i++) begin
+        add_write(mixed_line(), random_range(0, 7) != 0);
+        if (random_range(0, 7) == 0)
+          add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
+        else
+          add_read_line(mixed_line(), 1);
+      end
+      set_traffic(round, 1, 70, 0);
+      traffic_on = 1;
+      repeat (random_range(60, 160)) @(negedge core_clk);
+
+      // lines in flight are dropped, lines not yet sent go after the release
+      $display("reset: round %0d at cycle %0d with %0d and %0d lines in the lane", round, cycle,
+               write_flight.size() + write_grants.size(), read_flight.size() + read_grants.size());
+      if (round >= 2) begin
+        for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+          if ((round == 2) ? write_beat == 1 : read_beat == 1)
+            break;
+          @(negedge core_clk);
+        end
+        $display("reset: round %0d asserts between the beats of a %0s line", round, (round == 2) ? "raw_in" : "packed_in");
+      end
+      // lines left to send after the release
+      for (int i = 0; i < 4; i++) begin
+        add_write(mixed_line(), 1);
+        add_read_line(mixed_line(), 1);
+      end
+      apply_reset(random_range(4, 8));
+      write_next_start = 0;
+      read_next_start = 0;
+      repeat (24) @(negedge core_clk);
+      $display("reset: first lines started %0d and %0d cycles after release", write_first_start - release_cycle,
+               read_first_start - release_cycle);
+      if (write_first_start < 0 || read_first_start < 0)
+        fail("no line could start within 24 cycles of the release");
+      wait_idle(20000);
+    end
+  endtask
+
+  // sequence
+  initial begin
+    int unsigned seed;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "stream";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    compress_enable = 1'b0;
+    raw_in_valid = 1'b0;
+    raw_in_data = '0;
+    raw_in_last = 1'b0;
+    raw_in_tag = '0;
+    packed_out_grant = 1'b0;
+    packed_in_valid = 1'b0;
+    packed_in_data = '0;
+    packed_in_last = 1'b0;
+    packed_in_tag = '0;
+    packed_in_class = 1'b0;
+    packed_in_size = '0;
+    raw_out_grant = 1'b0;
+
+    // outputs are judged only once the reset has acted
+    apply_reset(10);
+
+    case (test_name)
+      "compress":   run_compress();
+      "decompress": run_decompress();
+      "hazards":    run_hazards();
+      "stream":     run_stream();
+      "reset":      run_reset();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d compress lines, %0d decompress lines, %0d cycles", test_name, write_done, read_done, cycle);
+    if (errors == 0 && (write_done + read_done) > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule

@@ -19,7 +19,7 @@ LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compresso
 TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(RTL)))"
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
-.PHONY: all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
+.PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -180,3 +180,8 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# landing checks: model, benches and mutants, the lane flow through placement with its equivalence, the
+# floorplan and scan targets, and the early constraint checks of both levels
+ci:
+	bash checks/run_ci.sh

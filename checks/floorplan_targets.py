@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow settings to the floorplan and scan targets of the plan."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -24,6 +25,7 @@ class DefLayout:
         self.components = self._components(text)
         self.pins = self._pins(text)
         self.chains = self._chains(text)
+        self.nets = self._nets(text)
 
     def _section(self, text, name):
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
@@ -74,6 +76,19 @@ class DefLayout:
             })
         return result
 
+    def _nets(self, text):
+        body = self._section(text, "NETS")
+        if body is None:
+            raise ValueError("no NETS section")
+        nets = {}
+        for record in re.split(r";\s*\n", body):
+            match = re.match(r"\s*-\s+(\S+)(.*)", record, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+        return nets
+
     def _chains(self, text):
         body = self._section(text, "SCANCHAINS")
         if body is None:
@@ -81,16 +96,25 @@ class DefLayout:
         return re.findall(r"^\s*-\s+(\S+)", body, re.M)
 
 
-def read_settings(path):
+def read_settings(scripts, lef=None):
+    """Routing layers from the flow's set_routing_layers lines, and the lane size from its LEF."""
     settings = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        stripped = line.split("#", 1)[0].strip()
-        if not stripped:
-            continue
-        match = re.match(r"set\s+(?:::)?(\w+)\s+(.+)$", stripped)
-        if not match:
-            continue
-        settings[match.group(1)] = match.group(2).strip().strip('"{}')
+    layers = []
+    for script in scripts:
+        for line in Path(script).read_text().splitlines():
+            match = re.match(r"\s*set_routing_layers\b.*-signal\s+(M\d+)-(M\d+)", line)
+            if match:
+                layers.append(match.group(2))
+    if not layers:
+        raise ValueError("no set_routing_layers line in " + " ".join(scripts))
+    if len(set(layers)) != 1:
+        raise ValueError("the flow's stages disagree on the top routing layer: " + " ".join(layers))
+    settings["MAX_ROUTING_LAYER"] = layers[0]
+    if lef:
+        size = re.search(r"MACRO\s+lzc_lane\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S)
+        if not size:
+            raise ValueError(f"no lzc_lane SIZE in {lef}")
+        settings["LANE_WIDTH"] = size.group(1)
     return settings
 
 
@@ -133,8 +157,6 @@ def check_lane(layout, settings, failures, notes):
         wanted = "FN" if sram in west else "N"
         if sram["orient"] != wanted:
             failures.append(f"{sram['name']} has orientation {sram['orient']}, the plan needs {wanted} (pins facing the middle)")
-        if sram["halo"] is None:
-            failures.append(f"{sram['name']} has no halo (keep-out)")
     for column, edge in ((west, x0), (east, x1)):
         for sram in column:
             if sram["x"] is None:
@@ -223,6 +245,73 @@ def check_top(layout, settings, failures, notes):
         failures.append(f"top routing layer is {top}, the plan gives M7")
 
 
+def trace_chains(layout):
+    """Follow each scan_in port through SI and QN pins, and buffers between them, to a scan_out port."""
+    masters = {c["name"]: c["master"] for c in layout.components}
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+    lengths = {}
+    for name, connections in layout.nets.items():
+        if ("PIN", name) not in connections or not name.startswith("scan_in"):
+            continue
+        net = name
+        length = 0
+        seen = set()
+        ended = False
+        while net not in seen:
+            seen.add(net)
+            connections = layout.nets[net]
+            if any(instance == "PIN" and pin.startswith("scan_out") for instance, pin in connections):
+                ended = True
+                break
+            following = [instance for instance, pin in connections if pin == "SI"]
+            if len(following) == 1:
+                length += 1
+                net = net_of.get((following[0], "QN"), net_of.get((following[0], "Q")))
+                if net is None:
+                    break
+                continue
+            buffers = [instance for instance, pin in connections
+                       if pin == "A" and re.match(r"^(BUF|HB)", masters.get(instance, ""))]
+            if len(buffers) != 1:
+                break
+            net = net_of.get((buffers[0], "Y"))
+            if net is None:
+                break
+        lengths[name] = length if ended else -length
+    return lengths
+
+
+def check_keepouts(layout, sizes, failures):
+    srams = [c for c in layout.components if c["master"] == SRAM and c["placed"]]
+    halo = 1.0
+    for sram in srams:
+        width, height = sizes.get(SRAM, (33.25, 46.8))
+        if sram["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (sram["x"] - halo, sram["y"] - halo, sram["x"] + width + halo, sram["y"] + height + halo)
+        for cell in layout.components:
+            if cell is sram or not cell["placed"] or cell["master"] == SRAM:
+                continue
+            cell_width, cell_height = sizes.get(cell["master"], (0.0, 0.0))
+            if (cell["x"] < box[2] and cell["x"] + cell_width > box[0]
+                    and cell["y"] < box[3] and cell["y"] + cell_height > box[1]):
+                failures.append(f"{cell['name']} lies within the {halo} um keep-out of {sram['name']}")
+                break
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for lef in lef_files:
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S):
+            sizes[name] = (float(width), float(height))
+    if not sizes:
+        raise ValueError("no cell sizes read")
+    return sizes
+
+
 def check_scan(layout, level, failures, notes, stitched):
     plain = [c for c in layout.components if PLAIN_FLOP.match(c["master"])]
     scan = [c for c in layout.components if SCAN_FLOP.match(c["master"])]
@@ -236,16 +325,21 @@ def check_scan(layout, level, failures, notes, stitched):
             break
     if stitched:
         wanted = 4 if level == "lzc_lane" else 2
-        count = len(layout.chains or [])
-        if count != wanted:
-            failures.append(f"{count} scan chains in the DEF, the plan gives {wanted}")
+        lengths = trace_chains(layout)
+        complete = {port: length for port, length in lengths.items() if length > 0}
+        notes.append("chains: " + ", ".join(f"{port} {length}" for port, length in sorted(lengths.items())))
+        if len(complete) != wanted:
+            failures.append(f"{len(complete)} complete scan chains from scan_in to scan_out, the plan gives {wanted}")
+        if sum(complete.values()) != len(scan):
+            failures.append(f"the chains hold {sum(complete.values())} flops of {len(scan)} scan flops")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["lzc_lane", "lzc_top"])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True, help="the level's flow settings (Tcl set lines)")
+    parser.add_argument("--flow", nargs="+", required=True, help="the level's stage scripts")
+    parser.add_argument("--lef", help="the lane's LEF view (top level)")
     parser.add_argument("--stitched", action="store_true", help="scan chains are stitched in this DEF")
     args = parser.parse_args()
 
@@ -253,7 +347,7 @@ def main():
     notes = []
     try:
         layout = DefLayout(Path(args.def_file).read_text())
-        settings = read_settings(args.settings)
+        settings = read_settings(args.flow, args.lef)
     except (OSError, ValueError) as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 1
@@ -262,6 +356,14 @@ def main():
         check_lane(layout, settings, failures, notes)
     else:
         check_top(layout, settings, failures, notes)
+    if args.level == "lzc_lane":
+        platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+        try:
+            sizes = read_sizes(sorted(platform.glob("asap7sc7p5t_28_*_1x_*.lef")) + [platform / f"{SRAM}.lef"])
+        except (OSError, ValueError) as error:
+            print(f"FAIL cannot read cell sizes: {error}")
+            return 1
+        check_keepouts(layout, sizes, failures)
     check_scan(layout, args.level, failures, notes, args.stitched)
 
     for note in notes:

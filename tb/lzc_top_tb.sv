@@ -1083,7 +1083,7 @@ module lzc_top_tb;
     string cases [5] = '{"a host_wr beat", "a mem_rd beat", "a mem_wr beat", "a host_rd beat", "beats on all four"};
 
     for (int round = 0; round < 5; round++) begin
-      fill_mixed(120, 12);
+      fill_mixed(80, 12);
       set_traffic(0, 0, 4, 4);
       write_traffic = 1;
       read_traffic = 1;
@@ -1093,11 +1093,11 @@ module lzc_top_tb;
       if (round == 4) begin
         set_traffic(3, 0, 0, 0);
         core_cycles(300);
-        fill_mixed(100, 12);
         set_traffic(0, 0, 5, 5);
       end
 
       // assert in a cycle where the chosen port is in the middle of a transfer
+      fill_mixed(80, 12);
       waited = 0;
       forever begin
         @(posedge core_clk);

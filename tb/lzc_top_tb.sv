@@ -174,6 +174,8 @@ module lzc_top_tb;
   // figures
   longint latency_worst = 0;
   bit     measure = 0;
+  longint measure_start = -1;
+  longint measure_end = -1;
   longint measure_cycles = 0;
   longint measure_wr_beats = 0;
   longint measure_wr_lines_out = 0;
@@ -630,6 +632,7 @@ module lzc_top_tb;
   // Inputs change at the falling edge and outputs are read there, so each cycle's
   // handshake is decided from values that are stable around the rising edge.
   always @(negedge core_clk) begin
+    measure = cycle >= measure_start && cycle < measure_end;
     if (core_rst_n !== 1'b1) begin
       if (!in_core_reset)
         drop_core_lines();
@@ -1002,9 +1005,10 @@ module lzc_top_tb;
       queue_snapshot(2);
       queue_idle(30);
     end
-    measure = 1;
-    core_cycles(window);
-    measure = 0;
+    measure_start = cycle + 2;
+    measure_end = measure_start + window;
+    while (cycle <= measure_end)
+      @(negedge core_clk);
     ahb_sync();
 
     if (starved_cycles != 0)

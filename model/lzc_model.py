@@ -58,19 +58,22 @@ def tokenize(line, window=MAX_OFFSET, lazy=False):
     position = 0
     while position < LINE_BYTES:
         copy = longest_match(line, position, window)
-
-        # lazy rule: defer when the next position gives a copy two bytes longer
-        if copy is not None and lazy:
-            later = longest_match(line, position + 1, window)
-            if later is not None and later.length >= copy.length + 2:
-                copy = None
-
         if copy is None:
             tokens.append(Literal(line[position]))
             position += 1
-        else:
-            tokens.append(copy)
-            position += copy.length
+            continue
+
+        # lazy rule: a literal, then the copy from the next position as it stands, when that copy is
+        # at least two bytes longer; the later copy is never deferred in turn
+        if lazy:
+            later = longest_match(line, position + 1, window)
+            if later is not None and later.length >= copy.length + 2:
+                tokens.append(Literal(line[position]))
+                position += 1
+                copy = later
+
+        tokens.append(copy)
+        position += copy.length
     return tokens
 
 

@@ -145,6 +145,10 @@ def structured_cases(source):
     line += bytes([1, 2, 3, 4, 5, 6, 7]) + bytes(37)
     cases.append(("lazy differs from greedy", line, None))
 
+    # lazy rule: copy(17, 6) at 22 is taken although 23 offers copy(11, 8)
+    line = b"abcdx" + b"bcdefgy" + b"cdefghijz" + b"abcdefghij" + bytes(33)
+    cases.append(("lazy, later copy taken as it stands", line, None))
+
     for index in range(4):
         cases.append((f"incompressible {index}", source.line(), None))
     return cases

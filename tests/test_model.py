@@ -141,6 +141,40 @@ def test_lazy_rule():
     assert decompress(stored, 28, 1) == (line, False)
 
 
+def chained_lazy_tokens(line):
+    """Deferral applied again at every position, which the lazy rule does not do."""
+    tokens = []
+    position = 0
+    while position < 64:
+        match = longest_match_by_search(line, position, 63)
+        later = longest_match_by_search(line, position + 1, 63)
+        if match is None or (later is not None and later.length >= match.length + 2):
+            tokens.append(Literal(line[position]))
+            position += 1
+        else:
+            tokens.append(match)
+            position += match.length
+    return tokens
+
+
+def test_lazy_takes_the_later_copy_as_it_stands():
+    # at 21 copy(21, 4), at 22 copy(17, 6) and at 23 copy(11, 8): the copy at 22 is taken as it is
+    line = b"abcdx" + b"bcdefgy" + b"cdefghijz" + b"abcdefghij" + bytes(33)
+    head = [Literal(byte) for byte in b"abcdxbcdefgy"] + [Copy(6, 5)] + [Literal(byte) for byte in b"hijz"]
+
+    tokens, size, _, _ = compress(line)
+    assert tokens == head + [Copy(21, 4), Copy(11, 6), Literal(0), Copy(1, 32)]
+    assert size == 26
+
+    tokens, size, _, stored = compress(line, lazy=True)
+    assert tokens == head + [Literal(ord("a")), Copy(17, 6)] + [Literal(byte) for byte in b"hij\0"] + [Copy(1, 32)]
+    assert size == 29
+    assert decompress(stored, 29, 1) == (line, False)
+
+    assert chained_lazy_tokens(line) == head + [Literal(ord("a")), Literal(ord("b")), Copy(11, 8), Literal(0),
+                                                Copy(1, 32)]
+
+
 def test_window_limits_offset():
     line = distinct(40) + distinct(24)
     assert compress(line)[0][-1] == Copy(40, 24)
@@ -334,17 +368,51 @@ def test_greedy_is_longest_nearest_match(window):
                 position += token.length
 
 
-def test_lazy_never_takes_a_copy_it_should_defer():
+def lazy_tokens_by_search(line, window):
+    tokens = []
+    position = 0
+    while position < 64:
+        match = longest_match_by_search(line, position, window)
+        later = longest_match_by_search(line, position + 1, window)
+        if match is None:
+            tokens.append(Literal(line[position]))
+            position += 1
+            continue
+        if later is not None and later.length >= match.length + 2:
+            tokens.append(Literal(line[position]))
+            position += 1
+            match = later
+        tokens.append(match)
+        position += match.length
+    return tokens
+
+
+@pytest.mark.parametrize("window", [63, 32])
+def test_lazy_matches_a_search_of_every_offset(window):
+    lines = sample_lines(400, seed=6)
+    differ = 0
+    for line in lines:
+        tokens = compress(line, window=window, lazy=True)[0]
+        assert tokens == lazy_tokens_by_search(line, window)
+        differ += tokens != compress(line, window=window)[0]
+    assert differ > 20
+
+
+def test_lazy_defers_at_most_once_per_copy():
     for line in sample_lines(400, seed=6):
         position = 0
+        deferred = False
         for token in compress(line, lazy=True)[0]:
+            match = longest_match_by_search(line, position, 63)
+            later = longest_match_by_search(line, position + 1, 63)
             if isinstance(token, Copy):
-                later = longest_match_by_search(line, position + 1, 63)
-                assert later is None or later.length < token.length + 2
+                assert token == match
+                assert deferred or later is None or later.length < token.length + 2
                 position += token.length
+                deferred = False
             else:
-                match = longest_match_by_search(line, position, 63)
-                later = longest_match_by_search(line, position + 1, 63)
+                assert not deferred
+                deferred = match is not None
                 assert match is None or later.length >= match.length + 2
                 position += 1
 

@@ -96,13 +96,20 @@ reads byte 0 or byte 1, which are the two literals.
 Lazy matching (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first functional ECO changes the rule, and the base revision ships without it. Where a copy could start
-at p, and the copy that the greedy rule would start at p+1 is at least two bytes longer, the compressor
-emits a literal at p and continues at p+1, where the same test applies again. For example, in a line that
-begins ``abcdxbcdefgyabcdefg`` and continues with bytes that do not repeat, the greedy rule codes bytes 12 to
-18 as copy(12, 4) and the literals e, f and g (40 bits). The lazy rule sees that position 13 offers
-copy(8, 6), and codes the same bytes as the literal a and copy(8, 6) (22 bits). The reference model has the
-lazy rule as an option.
+The first functional ECO changes the rule, and the base revision ships without it. Take a position p where
+a copy could start, and let L be the length of the copy that the greedy rule starts there. If the copy that
+the greedy rule would start at p+1 is at least L+2 bytes long, the compressor emits a literal at p and then
+that later copy, exactly as the greedy rule gives it. Otherwise it emits the copy at p. The later copy is not
+tested again at p+2, so the hardware needs one later candidate set beside the running one and never a third.
+
+In a line that begins ``abcdxbcdefgy`` and continues with ``abcdefg`` at byte 12, the greedy rule codes
+bytes 12 to 15 as copy(12, 4), because byte 16 (e) differs from byte 4 (x). Position 13 offers copy(8, 6),
+which is two bytes longer, so the lazy rule codes the same bytes as the literal a and copy(8, 6). When the
+next position offers a longer copy still, it is passed over. In the line ``abcdxbcdefgycdefghijzabcdefghij``
+followed by 33 zero bytes, position 21 offers copy(21, 4), position 22 copy(17, 6) and position 23
+copy(11, 8). The lazy rule emits the literal a and copy(17, 6), then the literals h, i and j. Deferring once
+more would have given a, b and copy(11, 8). The reference model has the lazy rule as an option, and the
+model's tests hold both lines.
 
 Malformed lines
 ~~~~~~~~~~~~~~~

@@ -65,6 +65,13 @@ module lzc_lane #(
   logic packed_out_grant_q;
   logic raw_out_grant_q;
 
+  logic raw_in_ready_q;
+  logic packed_in_ready_q;
+  logic packed_out_offer_q;
+  logic packed_out_valid_q;
+  logic raw_out_offer_q;
+  logic raw_out_valid_q;
+
   logic         raw_sram_request;
   logic         raw_sram_write;
   logic [5:0]   raw_sram_address;
@@ -129,6 +136,17 @@ module lzc_lane #(
   always_ff @(posedge core_clk) begin
     lane_rst_n <= rst_n;
   end
+
+  // handshake outputs
+  // The reset register delays the lane's reset by a cycle, so the edge registers alone would keep a ready,
+  // offer or valid high for one cycle after the first edge with rst_n low. Gating them with the reset
+  // register drops them from that edge on, as the lane's ports promise.
+  assign raw_in_ready = raw_in_ready_q & lane_rst_n;
+  assign packed_in_ready = packed_in_ready_q & lane_rst_n;
+  assign packed_out_offer = packed_out_offer_q & lane_rst_n;
+  assign packed_out_valid = packed_out_valid_q & lane_rst_n;
+  assign raw_out_offer = raw_out_offer_q & lane_rst_n;
+  assign raw_out_valid = raw_out_valid_q & lane_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!lane_rst_n) begin
@@ -222,7 +240,7 @@ module lzc_lane #(
     .beat_last            (raw_beat_last),
     .beat_tag             (raw_beat_tag),
     .beat_compress_enable (raw_beat_compress_enable),
-    .raw_ready            (raw_in_ready),
+    .raw_ready            (raw_in_ready_q),
     .sram_request         (raw_sram_request),
     .sram_write           (raw_sram_write),
     .sram_address         (raw_sram_address),
@@ -296,8 +314,8 @@ module lzc_lane #(
     .sram_read_data (outgoing_sram_read_data),
     .release_slot   (outgoing_release),
     .grant          (packed_out_grant_q),
-    .offer          (packed_out_offer),
-    .valid          (packed_out_valid),
+    .offer          (packed_out_offer_q),
+    .valid          (packed_out_valid_q),
     .data           (packed_out_data),
     .last           (packed_out_last),
     .tag            (packed_out_tag),
@@ -315,7 +333,7 @@ module lzc_lane #(
     .beat_tag       (packed_beat_tag),
     .beat_class     (packed_beat_class),
     .beat_size      (packed_beat_size),
-    .packed_ready   (packed_in_ready),
+    .packed_ready   (packed_in_ready_q),
     .sram_request   (incoming_sram_request),
     .sram_write     (incoming_sram_write),
     .sram_address   (incoming_sram_address),
@@ -368,9 +386,9 @@ module lzc_lane #(
     .sram_address   (decompressed_sram_address),
     .sram_read_data (decompressed_sram_read_data),
     .grant          (raw_out_grant_q),
-    .offer          (raw_out_offer),
+    .offer          (raw_out_offer_q),
     .offer_class    (raw_out_offer_class),
-    .valid          (raw_out_valid),
+    .valid          (raw_out_valid_q),
     .data           (raw_out_data),
     .last           (raw_out_last),
     .tag            (raw_out_tag),

@@ -17,7 +17,6 @@ sdc = ["constraints/lzc_lane_shift.sdc"]
 # lane port budgets: the top keeps 0.50 ns between its spine registers and the lane pins
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"

@@ -4,7 +4,7 @@
 // decompressed SRAM and offered on raw_out. Every port has its own register at the lane edge, and a
 // granted line leaves exactly three cycles after its grant.
 module lzc_lane #(
-  parameter int WINDOW = 63
+  parameter int WINDOW = 32
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

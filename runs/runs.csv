@@ -13,3 +13,5 @@ lzc_lane-08,2026-12-19,placement,49.62,0.00,-6.49,0.098,not routed,12640,39070,s
 lzc_top-04,2026-12-19,placement,-157.22,-795.52,19.42,0.099,not routed,229139,35708,lanes from lzc_lane-08
 lzc_lane-09,2026-12-19,placement,49.52,0.00,-6.65,0.097,not routed,12645,39090,equivalent; lanes for lzc_top-05
 lzc_top-05,2026-12-19,placement,-149.72,-581.17,-6.27,0.100,not routed,229373,36634,port registers fixed at the spine edges
+lzc_lane-w63,2026-12-20,synthesis,,,,,,11472,36314,WINDOW 63 from commit 415e195; runs/lzc_lane-sizing.rst
+lzc_lane-w32,2026-12-20,synthesis,,,,,,11130,33940,WINDOW 32 from commit 415e195; set as the default

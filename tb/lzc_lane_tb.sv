@@ -5,7 +5,7 @@ module lzc_lane_tb;
   import lzc_ref_pkg::*;
 
   // The lane's default window; the bench can't read the parameter, so change both together.
-  localparam int WINDOW = 63;
+  localparam int WINDOW = 32;
   localparam int MAX_RECORDS = 4096;
   localparam int ERROR_LIMIT = 20;
 

@@ -5,7 +5,7 @@ module lzc_top_tb;
   import lzc_ref_pkg::*;
 
   // The lanes' default window; the bench can't read the parameter, so change both together.
-  localparam int WINDOW = 63;
+  localparam int WINDOW = 32;
   localparam int MAX_RECORDS = 4096;
   localparam int ERROR_LIMIT = 20;
   localparam real HCLK_NS = 2.5;
@@ -1334,7 +1334,7 @@ module lzc_top_tb;
   function automatic line_t exact_384_line();
     line_t letters;
     line_t line;
-    int sources [6] = '{0, 10, 20, 5, 15, 25};
+    int sources [6] = '{0, 10, 20, 13, 23, 25};
     letters = distinct_bytes(34);
     line = '0;
     for (int i = 0; i < 30; i++)
@@ -1375,11 +1375,11 @@ module lzc_top_tb;
     sizes.push_back(4);
     lines.push_back(periodic_line(5));
     sizes.push_back(8);
-    lines.push_back(literals_then_copy(41, 41));
+    lines.push_back(literals_then_copy(41, 32));
     sizes.push_back(48);
     lines.push_back(exact_384_line());
     sizes.push_back(48);
-    lines.push_back(literals_then_copy(42, 42));
+    lines.push_back(literals_then_copy(42, 32));
     sizes.push_back(64);
     lines.push_back(literals_then_copy(27, 27));
     sizes.push_back(32);

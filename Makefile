@@ -20,6 +20,7 @@ TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
+        lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -96,6 +97,64 @@ lane-scan: $(LANE)/4_scan.odb
 lane-global: $(LANE)/5_global.odb
 lane-stitch: $(LANE)/6_stitch.odb
 lane-place: $(LANE)/7_place.odb
+
+# lane clock tree, routing, GDS and hand-off views, one database and DEF per stage
+LANE_CORNERS := flow/checks.tcl flow/corners.tcl
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+
+$(LANE)/8_cts.odb: $(LANE)/7_place.odb flow/lane_cts.tcl $(LANE_SDC) $(LANE_CORNERS)
+	$(call lane_stage,flow/lane_cts.tcl,8_cts)
+	@grep -E "^(worst slack|tns)" $(LANE)/8_cts.log | tail -3
+
+$(LANE)/9_groute.odb: $(LANE)/8_cts.odb flow/lane_groute.tcl $(LANE_SDC) $(LANE_CORNERS)
+	$(call lane_stage,flow/lane_groute.tcl,9_groute)
+	@grep -E "^(worst slack|tns)" $(LANE)/9_groute.log | tail -3
+
+$(LANE)/10_route.odb: $(LANE)/9_groute.odb flow/lane_route.tcl $(LANE_SDC) $(LANE_CORNERS)
+	$(call lane_stage,flow/lane_route.tcl,10_route)
+	@grep -E "^(router violations|antenna violations)" $(LANE)/10_route.log
+
+# The finishing stage also writes final.def, final.v and the extracted final.spef.
+$(LANE)/final.odb: $(LANE)/10_route.odb flow/lane_finish.tcl $(LANE_SDC) $(LANE_CORNERS)
+	$(call lane_stage,flow/lane_finish.tcl,final)
+	@grep -E "^(worst slack|tns)" $(LANE)/final.log
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/gds_merge.py
+	$(KLAYOUT) -zz -rd def_file=$(LANE)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef" \
+	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd allow_empty='^fakeram7_64x256$$' -r flow/gds_merge.py > $(LANE)/gds.log 2>&1 || { tail $(LANE)/gds.log; exit 1; }
+	@tail -1 $(LANE)/gds.log
+
+lane-cts: $(LANE)/8_cts.odb
+lane-groute: $(LANE)/9_groute.odb
+lane-route: $(LANE)/10_route.odb
+lane-finish: $(LANE)/final.odb
+lane-gds: $(LANE)/final.gds
+
+# hand-off views of the routed lane, each corner's Liberty in a session of its own
+$(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=SS $(call lane_stage,flow/lane_final_views.tcl,final_views_slow)
+
+$(LANE)/final/lzc_lane_fast.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=FF $(call lane_stage,flow/lane_final_views.tcl,final_views_fast)
+
+$(LANE)/final_clock.rpt: $(LANE)/final.odb flow/lane_clock_report.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=TT $(call lane_stage,flow/lane_clock_report.tcl,final_clock)
+	@cp $(LANE)/final_clock.log $@
+	@grep -E "^clock pins" $@
+
+lane-clock-report: $(LANE)/final_clock.rpt
+
+lane-final-views: $(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib $(LANE)/final/lzc_lane_fast.lib
+
+runs/lzc_lane_routed.png: $(LANE)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def IMAGE=$(LANE)/routed.png RESOLUTION=0.25 ROUTING=1 \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE)/routed_picture.log 2>&1 || { tail $(LANE)/routed_picture.log; exit 1; }
+	$(CONVERT) $(LANE)/routed.png -colors 16 PNG8:$@
+
+lane-routed-picture: runs/lzc_lane_routed.png
 
 # equivalence of the placed lane with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder

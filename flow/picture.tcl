@@ -1,4 +1,4 @@
-# picture of a placed DEF
+# picture of a placed or routed DEF
 
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -7,8 +7,12 @@ read_lef $platform/lef/fakeram7_64x256.lef
 if {[info exists env(EXTRA_LEF)]} { foreach lef $env(EXTRA_LEF) { read_lef $lef } }
 read_def $env(DEF)
 
-# cells, macros and pins; the grid and the regions would hide the cells
+# cells, macros and pins, and with ROUTING the signal and clock wires; the grid and the regions would hide them
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
+if {[info exists env(ROUTING)]} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} else {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
+}
 lappend options -display_option {Misc/Regions false}
 save_image -resolution $env(RESOLUTION) {*}$options $env(IMAGE)

@@ -1,0 +1,57 @@
+# Stream a routed DEF to GDS with the cells' own layouts (klayout -zz -rd NAME=VALUE ... -r gds_merge.py).
+#
+# Variables: def_file, out_file, tech_file (the platform's .lyt, for its layer map), lef_files and
+# gds_files (lists separated by spaces), allow_empty (a regular expression of cells that may have no
+# layout). Cells stay instances of their own layouts.
+
+import re
+import sys
+
+import pya
+
+
+def words(name):
+    return [word for word in globals().get(name, "").split() if word]
+
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+# The technology's LEF paths count from the DEF's folder, so they are replaced by full paths here.
+lefdef.lef_files = words("lef_files")
+lefdef.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# cells from their own layouts
+library = pya.Layout()
+for path in words("gds_files"):
+    library.read(path)
+replaced = 0
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    source = library.cell(cell.name)
+    if source is None:
+        continue
+    cell.clear()
+    cell.copy_tree(source)
+    replaced += 1
+
+# Every LEF macro in the design must have come from a layout file, except those allowed to be empty.
+macros = set()
+for path in words("lef_files"):
+    with open(path) as lef:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+allowed = re.compile(globals().get("allow_empty", "^$"))
+missing = sorted(cell.name for cell in layout.each_cell()
+                 if cell.name in macros and library.cell(cell.name) is None and not allowed.match(cell.name))
+if missing:
+    print("cells without a layout: " + " ".join(missing[:20]))
+    sys.exit(1)
+
+layout.write(out_file)
+print(f"{out_file}: {replaced} cells from their layouts, top cell {top.name}")

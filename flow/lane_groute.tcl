@@ -1,0 +1,41 @@
+# global routing of the lane, with timing on the routes
+
+source flow/checks.tcl
+read_db $env(BUILD)/8_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+set_wire_rc -clock -layer M5
+
+# The lane routes on M1 to M5 alone. M1 only reaches into the cells' pins, so routes start on M2.
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# routes without overflow
+global_route -congestion_iterations 100 -congestion_report_file $env(BUILD)/9_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routes, then the routes again for what moved
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# timing at both corners on the global routes
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $env(BUILD)/9_groute_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $env(BUILD)/9_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $env(BUILD)/9_groute_electrical.rpt
+report_design_area
+
+write_db $env(BUILD)/9_groute.odb
+write_def $env(BUILD)/9_groute.def

@@ -1,0 +1,21 @@
+# detailed routing and antenna check of the lane
+
+source flow/checks.tcl
+read_db $env(BUILD)/9_groute.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# detailed routing
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
+# The router can leave a few markers where the pins at the top of a lower SRAM meet the SRAM above it.
+puts "router violations [finish_route]"
+
+# antennas
+# The kit's LEF has no antenna rules, so the check finds nothing; it runs to show that.
+puts "antenna violations [check_antennas -report_file $env(BUILD)/10_route_antenna.rpt]"
+
+write_db $env(BUILD)/10_route.odb
+write_def $env(BUILD)/10_route.def
+

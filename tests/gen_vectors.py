@@ -273,7 +273,12 @@ def hex_field(data):
     return f"{int.from_bytes(data, 'little'):0128x}"
 
 
-VARIANTS = [("compress", 63, False), ("compress_lazy", 63, True), ("compress_window32", 32, False)]
+VARIANTS = [
+    ("compress", 63, False),
+    ("compress_lazy", 63, True),
+    ("compress_window32", 32, False),
+    ("compress_lazy_window32", 32, True),
+]
 
 
 def render():

@@ -432,7 +432,9 @@ def records(name):
             yield field
 
 
-@pytest.mark.parametrize("name", ["compress.hex", "compress_lazy.hex", "compress_window32.hex"])
+@pytest.mark.parametrize(
+    "name", ["compress.hex", "compress_lazy.hex", "compress_window32.hex", "compress_lazy_window32.hex"]
+)
 def test_compress_records(name):
     window = 32 if "window32" in name else 63
     count = 0

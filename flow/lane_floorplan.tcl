@@ -95,15 +95,12 @@ foreach inst [$block getInsts] {
 if {[llength $columns(compress)] != 2 || [llength $columns(decompress)] != 2} {
     error "expected two SRAMs on each side, found compress {$columns(compress)} decompress {$columns(decompress)}"
 }
-# The two SRAMs of a column stand two rows apart. Abutted, the router left spacing markers on M4
-# between the lowest pin of the upper SRAM and the lower one's obstruction.
-set sram_gap [expr {2 * $row}]
-set column_bottom [expr {$row * floor(($height - 2 * $sram_height - $sram_gap) / $row)}]
+set column_bottom [expr {$row * floor(($height - 2 * $sram_height) / $row)}]
 foreach side {compress decompress} x [list 0 [expr {$width - $sram_width}]] orientation {MY R0} {
     set y $column_bottom
     foreach name [lsort $columns($side)] {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-        set y [expr {$y + $sram_height + $sram_gap}]
+        set y [expr {$y + $sram_height}]
     }
 }
 require_legal_macros

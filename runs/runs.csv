@@ -15,5 +15,6 @@ lzc_lane-09,2026-12-19,placement,49.52,0.00,-6.65,0.097,not routed,12645,39090,e
 lzc_top-05,2026-12-19,placement,-149.72,-581.17,-6.27,0.100,not routed,229373,36634,port registers fixed at the spine edges
 lzc_lane-w63,2026-12-20,synthesis,,,,,,11472,36314,WINDOW 63 from commit 415e195; runs/lzc_lane-sizing.rst
 lzc_lane-w32,2026-12-20,synthesis,,,,,,11130,33940,WINDOW 32 from commit 415e195; set as the default
-lzc_top-06,2026-12-20,placement,-6.65,-13.17,-6.27,0.099,not routed,229406,,core_rst_n trunk on M6-M7 and edge gates fixed; only mem_rd_ready and mem_wr_valid miss (-1.9 ps on M6-M7 values)
+lzc_top-06,2026-12-20,placement,-6.65,-13.17,-6.27,0.100,not routed,229406,,core_rst_n trunk on M6-M7 and edge gates fixed; only mem_rd_ready and mem_wr_valid miss (-1.9 ps on M6-M7 values)
 lzc_lane-10,2026-12-20,GDS,36.88,0.00,5.12,0,2,13316,,clock tree with SRAMs on an early branch; routed at WINDOW 63; two M4 markers at the SRAM abutments
+lzc_lane-11,2026-12-20,detailed route,11.50,0.00,10.07,0,6,,,WINDOW 32 and SRAMs two rows apart; 6 markers (3 M4 shorts at SRAM pin edges); extraction refused the shorts; figures at global route

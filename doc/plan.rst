@@ -166,6 +166,9 @@ line.
        line register, up to 16 bytes a cycle
    * - lzc_sram_64x256
      - wrapper of the 64 x 256 single-port SRAM macro, which holds 32 lines of two words
+   * - buffer controllers
+     - one per port (lzc_lane_compress_ctrl, lzc_lane_packed_out_ctrl, lzc_lane_decompress_ctrl,
+       lzc_lane_raw_out_ctrl), which own the SRAM slots, the readies, the offers and the line checks
    * - port stages
      - one register behind every lane input and in front of every output
 
@@ -198,45 +201,98 @@ The packer appends each cycle's tokens to a 384-bit buffer at the running bit co
 pass 384, the line is marked raw and the rest of its tokens are dropped. At the end of the line it writes to
 the outgoing SRAM exactly the words that the size needs, word 0 first, with the size and the tag. A line of
 size 1 to 32 writes one word and a line of size 33 to 48 writes two, with the unused bytes zero. A raw line
-(size 64) writes its two raw words. The lane starts a line into the compressor only when the outgoing SRAM
-has a free line slot, so the packer's output never waits for room.
+(size 64) writes its two raw words. The lane starts a line into the compressor only while one of the
+outgoing SRAM's eight line slots is free, so the packer never waits for room, and its writes always take
+the SRAM port.
 
 Decompressor
 ~~~~~~~~~~~~
 
 The decompressor expands up to four tokens and up to 16 bytes a cycle into its 64-byte line register. A copy
-that does not fit into the bytes left in a cycle continues in the next. The work is split into two stages.
+that does not fit into the bytes left in a cycle continues in the next.
 
-The unpack stage holds the stream and a bit pointer. Its shifter finds up to four token boundaries a cycle
-(the first bit of each token gives its length), extracts the literals and the copy fields, and makes the
-malformed checks. Its source resolver works out, for each of the next cycle's 16 output bytes, where the
-byte comes from. A copy byte may read a byte that is written in the same cycle by a literal or an earlier
-copy of the same group. The resolver follows such a byte back through the group's earlier tokens, at most
-three steps, until it reaches a byte already in the line register or one of the group's literals. In the
-line of zero bytes, the first cycle decodes the literal and bytes 1 to 15 of the copy, and all fifteen copy
-bytes resolve to the literal of the group, not to the line register.
+The unpack shifter keeps the line's stream in place and cuts a 52-bit window at the bit pointer, which is the
+longest span of four tokens. The first bit of each token gives its length, so all four are found in one
+cycle. While no line is being fetched, the window looks at the arriving word, so a line's first four tokens
+are found as its word 0 arrives. The tokens then get their start and end bytes in the line and the
+malformed checks, and enter an eight-entry token ring.
 
-The crossbar stage then selects each output byte among 68 sources (the 64 bytes of the line register and the
+Each cycle the group former takes up to four tokens from the head of the ring as one group, which writes a
+window of 16 bytes starting where the previous group ended. The group ends at the first token that runs
+past the window, and that token heads the next group with its remaining bytes. The group also ends before a
+second copy with an offset below 16 behind its head. We call these short copies, because they are the only
+ones that can read bytes written in the same cycle.
+
+Byte p of a copy reads byte base + ((p - start) mod offset), where base is the copy's start minus its
+offset. That byte always lies before the copy, but it may be written in the same cycle by an earlier token
+of the group. The source resolver works out, for each of the 16 output bytes, where the byte comes from, in
+two register stages ahead of the crossbar. The first stage finds each byte's source and, where that source
+is written in the same cycle, points at the slot that writes it. The second stage follows that pointer one
+step. One step is enough because of the grouping rule. The head of a group starts at the window's first
+byte or before it, so it reads only bytes before the window, which are already in the line register. A
+literal reads nothing, and a copy with an offset of 16 or more reads bytes at least 16 back, which also lie
+before the window. The single short copy of a group therefore reads bytes whose own source is already
+known.
+
+In the line of zero bytes, the first group is the literal and bytes 1 to 15 of copy(1, 63), and all
+fifteen copy bytes resolve to the literal. In a line that starts with a literal, copy(1, 4) and copy(2, 4),
+the second copy reads bytes 3 and 4, which the first copy writes from the literal in the same cycle. That
+would take two steps, so copy(2, 4) heads the next group instead.
+
+The crossbar then selects each output byte among 68 sources (the 64 bytes of the line register and the
 group's four literals) and writes it into the line register. The loop that updates the line register and
-reads it for the next cycle's copies is a plain register-to-register select, because the resolver runs a
-cycle ahead. The finished line is written to the decompressed SRAM as two words in the two cycles after the
-last decode cycle. The next line can start at the same time, because a decode cycle writes at most 16
-bytes, so the first two cycles of the next line touch only bytes 0 to 31 while word 0 and word 1 are written.
-A malformed line is written as two zero words with its error flag.
+reads it for the next cycle's copies is a plain register-to-register select, because the resolver runs
+ahead of it. The last group of a line writes only bytes 48 and up, so word 0 leaves in the cycle of the
+last group and word 1 in the next. A raw line leaves from the stream register, and a malformed line leaves
+as two zero words with its error flag.
 
-The worst well-formed line has 41 literals and one copy of 23 bytes, 382 bits in 48 bytes. It takes ten
-cycles of four literals, then the last literal with 15 bytes of the copy, then the last 8 bytes, 12 cycles in
-all. Counting every token sequence that fits in 48 bytes gives no line slower than that. The simple bound
-ceil(42/4) + 64/16 = 15 also stays within the 16 cycles a line.
+The slowest well-formed line we know has 41 literals and one copy of 23 bytes, 382 bits in 48 bytes. It takes
+ten cycles of four literals, then the last literal with 15 bytes of the copy, then the last 8 bytes, 12 decode
+cycles in all. From its last word into the decompressor to its word 0 out it takes 14 cycles, and the line of
+zero bytes takes 7. Back to back, the slowest lines leave at one every 12 cycles and raw lines at one every 8,
+inside the 16 cycles a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - decompressor figure
+     - measured
+     - the testbench fails above
+   * - decode cycles, slowest line (copy after 1 to 41 literals)
+     - 12
+     - 15
+   * - decode cycles, every line of the unit testbench (1,166 lines)
+     - at most 12
+     - 15
+   * - last word in to word 0 out, slowest line
+     - 14
+     - 14
+   * - slowest lines back to back
+     - 12 cycles a line
+     - 16
+   * - raw lines back to back
+     - 8 cycles a line
+     - 16
+
+These figures come from the decompressor's unit testbench, which counts the decode cycles of every line it
+sends, the decompress vectors among them. That no line at all needs more than 12 decode cycles was shown
+by a search in the reference model's tests over every token sequence that fits in 48 bytes, but the search
+groups tokens by four and by 16 bytes only and does not split groups at a second short copy. The split
+makes some lines slower (28 literals followed by nine short copies also take 12 cycles), and the simple
+bound ceil(42/4) + 64/16 = 15 no longer follows, because a group can now end with fewer than four tokens
+and 16 bytes. Until the search takes in the split, the bound for the decompressor as built rests on the
+lines tested.
 
 SRAMs, port stages and bypasses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has four SRAMs of 64 words by 256 bits, that is 32 lines of two words each.
+Each lane has four SRAMs of 64 words by 256 bits, that is 32 lines of two words each. Not every SRAM uses
+all of its slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 16 20 22 42
 
    * - SRAM
      - written by
@@ -248,33 +304,56 @@ Each lane has four SRAMs of 64 words by 256 bits, that is 32 lines of two words 
      - up to 32 raw lines waiting to be compressed
    * - outgoing
      - packer
-     - packed_out, after a grant
-     - compressed or raw lines waiting for the memory collector
+     - packed_out staging
+     - up to 8 stored lines waiting for the memory collector (8 of its 32 slots)
    * - incoming
      - packed_in beats
      - decompressor
      - up to 32 compressed lines waiting to be expanded
    * - decompressed
      - decompressor
-     - raw_out, after a grant
-     - at most two finished lines
+     - raw_out staging
+     - at most two finished lines (2 of its 32 slots)
 
-Each SRAM does one access a cycle and sees four accesses a line (two writes, two reads) in 16 cycles. The
-accesses at the lane's pins are fixed in time, because an arriving beat has no ready and a granted line must
-be on the pins exactly three cycles after its grant. They take the port first. The unit inside the lane
-gives way. The compressor and decompressor read when the port is free. The words of a finished line that
-meet a granted read wait for the cycle or two that the read takes. The compressor has no spare cycle in its
-16, so the packer needs a holding register for this, while the decompressor can keep the words in its line
-register and start the next line up to two cycles later, because its worst line leaves it four spare
-cycles.
+Each SRAM has one writer and one reader and sees four accesses a line (two writes, two reads) in 16
+cycles. None of the writers can wait, because an arriving beat has no ready and the packer and the
+decompressor have no stall. A write therefore always takes the port, and a read moves to the next free
+cycle. The macro keeps its read data on its output until the next read, and the design relies on that: a
+word read for the compressor or the decompressor stays there until the unit takes it.
 
-The incoming SRAM is bypassed when the decompressor is waiting, so a line's words go from the lane's input
-register straight into the unpack stage. This bypass keeps two cycles off the read latency (see the
-read-latency budget below). The decompressed SRAM needs no bypass in that path, because its two writes
-overlap the offer and grant round trip.
+A granted line must be on the pins exactly three cycles after its grant, so a read for it could not wait
+either. The packed_out and raw_out controllers therefore stage the oldest finished line before they offer
+it. Word 0 goes into the output data register, and word 1 is read and held on the SRAM output, from where
+it goes out in the cycle after word 0. A grant then needs no SRAM cycle at all.
+
+The outgoing SRAM uses 8 of its 32 slots. The raw SRAM already holds 32 lines ahead of the compressor, and
+eight results cover the memory collector's rotation, so the outgoing side table stays small. A slot is
+reserved when a line enters the compressor and comes back when the line is staged. The decompressed SRAM
+uses two slots, and these are the bound of two finished lines: a slot is reserved when a line enters the
+decompressor and freed at its grant.
+
+Two bypasses keep the read latency short. While the decompressor is waiting, an incoming line goes to it
+from a hold register that keeps the previous beat, instead of being read back from the SRAM, so a two-beat
+line starts in the cycle of its last beat. On the way out, when nothing is staged, word 0 goes straight from
+the decompressor into the raw_out data register, and the offer rises with it if no other line is in the
+decompressor. Word 1 is then written in the next cycle and read in the one after, which is still in time
+for a grant in the first cycle of the offer.
+
+A packed line is checked at its last beat, where its beat count must match its size (one beat for sizes 1
+to 32, two for 33 to 64). Only the first two beats of a line are written, so a line with more beats than its
+size needs keeps two words and is malformed. The decompressor gets the words that were stored, together
+with the result of the check, and the line comes out as zeros with its error flag.
+
+The input SRAMs hold 32 lines, and ready stays high while at most 29 slots are taken, counting a line whose
+first beat is just arriving. Ready promises room for two more lines, and the third slot is kept because
+ready reaches the pins a cycle after it is computed, so a line may start on the pins in that cycle unseen.
 
 The port stages are one register behind every input pin and one in front of every output pin. They are the
-only logic between a lane pin and the lane's units, which is what the lane's port budget relies on.
+only logic between a lane pin and the lane's units, which is what the lane's port budget relies on. The
+reset has a register of its own at the edge as well, so that its tree inside the lane gets a whole cycle.
+That register delays the lane's reset by a cycle, so the six handshake outputs (raw_in_ready,
+packed_in_ready, both offers and both valids) are ANDed with it, and they fall from the first edge with
+rst_n low.
 
 SRAM timing rests on the macro's typical-only view (clock to output 218 ps, setup and hold 50 ps), which
 takes a 10% derate. The SRAM clock pins are driven from an early branch of the lane tree, to keep hold
@@ -312,15 +391,24 @@ the few cycles that the ready takes to reach the dispatcher. compress_enable is 
 beat enters the dispatcher and travels with the line, so a line is never half compressed.
 
 Each collector selects one lane's beats at a time onto a 256-bit bus along the spine, through a repeater
-register and into the queue at its edge. It grants at most one line every two cycles. A lane's beats reach
-its pins three cycles after the grant, and about seven cycles pass from a grant to the beat's arrival in the
-output register. To keep one beat a cycle while the port's ready stays high, the output register carries a
-queue of seven beats behind it, and every grant reserves its beats in that queue. The ready pin itself
-(mem_wr_ready or host_rd_ready) drives only the load enable of the output register and a registered copy,
-which the queue and the collector use one cycle later.
+register and into a queue at its edge, in front of the output register. It grants at most one line every
+two cycles. A granted line cannot be stopped. Its first beat is on the lane's pins three cycles after the
+grant and enters the queue a cycle later, so when the port stalls, the beats of up to three grants are
+still on their way. Every grant therefore reserves two places in a queue of seven, and a place comes back
+when its beat leaves the queue, or when a one-beat line leaves its second place unused. At full rate three
+grants still hold five places when the next grant is decided, and that grant needs two more, so seven
+places keep one line every two cycles, where six would give about 0.43 lines a cycle.
 
-The memory collector waits for the lane whose turn it is. The host collector chooses among the lanes with a
-line offered, round-robin from the lane after the last one granted. The counters count at the collectors'
+The output register takes the oldest beat of the queue, or the arriving beat directly when the queue is
+empty, so the queue adds no latency. The ready pin (mem_wr_ready or host_rd_ready) drives only the clock
+gate of the output register and a few control flops, which tell the queue and the counters a cycle later
+that a beat has left.
+
+The memory collector grants the lane whose turn it is in the write rotation and waits for it. A lane comes
+round again only after seven other grants, at least 16 cycles later, so the offer that the collector sees
+is never stale. The host collector chooses among the lanes with a line offered, round-robin from the lane
+after the last one granted. It registers the offers, and there a grant shows in a lane's offer only four
+cycles later, so each lane sits out four cycles after its grant. The counters count at the collectors'
 outputs, so a lane needs no status ports.
 
 ECO 2, a later change, makes the host collector serve demand lines before prefetches. Among the lines that
@@ -358,7 +446,8 @@ Core reset
 core_rst_n is asserted asynchronously at its port and released through two-flop synchronizers on core_clk,
 one at the centre and one at each of the west and east edges. Every core register takes a synchronous reset
 from a synchronizer, because no ASAP7 scan flop has an asynchronous reset. The top passes the core reset to
-each lane through a register of its own, and the lane's rst_n is synchronous.
+each lane through a register of its own, and the lane's rst_n is synchronous. The lane registers it once
+more at its edge, so a lane enters and leaves reset two cycles after the central synchronizer.
 
 A core reset alone drops every line in flight, in the lanes, the dispatcher and the collectors. No port
 accepts a transfer while the logic behind it is in reset. The four handshake outputs at the edges
@@ -367,6 +456,19 @@ so they fall as the reset is asserted, before the next clock edge, and no beat i
 Their registers reset to 0 and rise no earlier than one cycle after the synchronizer releases, so the
 release is never seen at a port through the gate. Both rotations start again at lane 0. AHB accesses go on
 completing, the control registers keep their values, the counter copies read zero, and STATUS bit 0 reads 1.
+
+For the gated outputs to fall before the next clock edge, core_rst_n must reach the asynchronous pins of
+the edge synchronizers within one core period, and the four gated outputs through the edge gates within one
+period less the port's output budget. That leaves 319 ps to mem_rd_ready and mem_wr_valid and 499 ps to
+host_wr_ready and host_rd_valid, and the constraints bound the reset's paths to exactly that. core_rst_n
+enters at the north centre, about 590 um of wire from the east outputs, and this requirement is not met
+yet. In lzc_top-05 ten of the 13 endpoints that missed at placement lay on these paths. lzc_top-06 brings
+core_rst_n to both edges on a fixed trunk of buffers on M6 and M7 and fixes the edge gates and the
+memory-side output registers beside their pins. The synchronizers and the host side then meet, but
+mem_rd_ready and mem_wr_valid still miss by 1.9 ps on M6 and M7 values (6.7 ps on the platform's values),
+and only as placement estimates, with the trunk not yet routed. If the trunk cannot close it, the
+alternatives are a reset pin at each edge, which changes the port list, or a bound of more than one
+period with its reason in the constraints, which lets the outputs fall a cycle later than promised here.
 
 AHB reset
 ~~~~~~~~~
@@ -412,9 +514,12 @@ out the lanes' 32 chains, so it has 34. The SRAMs are not scanned, and scan_mode
 Clock gating
 ~~~~~~~~~~~~
 
-Units that idle, and wide registers that load only with a valid beat, are clock gated. Every gate is an
-ASAP7 ICG cell behind the lzc_clock_gate wrapper, with its test enable tied to scan_en, so every flop shifts
-in shift mode. The gates are leaves of the clock tree, which is frozen for the ECOs.
+Wide data registers that load only with a beat or a line are clock gated: the edge and repeater
+registers, the queues, the slot tables, the staging and hold registers, and the compressor's word buffer,
+line ring and line copy, which also stop while the compressor idles. The decompressor and the packer run
+ungated. Every gate is an ASAP7 ICG cell behind the lzc_clock_gate wrapper, with its test enable tied to
+scan_en, so every flop shifts in shift mode. The gates are leaves of the clock tree, which is frozen for the
+ECOs.
 
 
 Floorplan
@@ -423,28 +528,31 @@ Floorplan
 Lane
 ~~~~
 
-The lane is wider than tall, about 165 x 128 um for planning, with every port on its south edge on M3 and
-M5. The compress path (raw_in, packed_out) takes the west half of that edge and the decompress path
-(packed_in, raw_out) the east half. The clock pin sits at the middle of the edge. The SRAMs stand in two
-columns of two in the north corners, the compress SRAMs (raw, outgoing) at the west and the decompress SRAMs
-(incoming, decompressed) at the east. Their M4 pin edges face the middle, so the west column is mirrored.
-The compressor and packer sit between the west column and the centre, and the decompressor between the
-centre and the east column, with only M5 above the SRAMs. The rows along the port edge run the full width
-under the columns. The lane routes on M1 to M5. Its power grid ends on M5, and the M5 straps are its supply
-pins.
+The lane is wider than tall, in the ratio 165 to 128 of the planned outline, and the flow sizes it from the
+netlist (see Lane area). Every port is on its south edge, on M3 and M5. The compress path (raw_in, packed_out)
+takes the west half of that edge and the decompress path (packed_in, raw_out) the east half. The clock pin
+sits at the middle of the edge. The SRAMs stand in two columns of two in the north corners, the compress SRAMs
+(raw, outgoing) at the west and the decompress SRAMs (incoming, decompressed) at the east. Their M4 pin edges
+face the middle, so the west column is mirrored. The compressor and packer sit between the west column and the
+centre, and the decompressor between the centre and the east column, with only M5 above the SRAMs. The rows
+along the port edge run the full width under the columns. The lane routes on M1 to M5. Its power grid ends on
+M5, and the M5 straps are its supply pins.
 
 Top
 ~~~
 
-The die is a 2:1 rectangle of about 710 x 355 um. The lanes stand in two rows of four with the spine between
-them. The north row is placed as drawn, with its ports facing south, and the south row is mirrored about the
-x axis, with its ports facing north. Lanes 0 to 3 form the north row from west to east, and lanes 4 to 7 the
-south row. Plain channels of 12 um separate neighbouring lanes. The spine, about 75 um high, runs from west
-to east and holds all top logic. Host pins are on the west edge of the spine, memory pins on the east edge,
-and the AHB-Lite pins, clocks and resets on the north edge over the central channel (between lanes 1 and 2).
-Scan pins are on the south edge. The repeater registers of the broadcast and collector buses sit near the
-middle of the spine and the AHB-Lite slave under the central channel. The top routes on M1 to M7, and over
-the lanes only on M6 and M7. Its grid of M6 and M7 straps covers the die and lands on the lanes' M5 pins.
+The die is a 2:1 rectangle whose width follows from the lane (801.8 x 401.2 um in lzc_top-05, see Die
+outline). The lanes stand in two rows of four with the spine between them. The north row is placed as drawn,
+with its ports facing south, and the south row is mirrored about the x axis, with its ports facing north.
+Lanes 0 to 3 form the north row from west to east, and lanes 4 to 7 the south row. Plain channels of 10.8 um
+separate neighbouring lanes, and 5.4 um lie between the lanes and the die edge. The spine (93.4 um high in
+lzc_top-05) runs from west to east and holds all top logic. Host pins are on the west edge of the spine,
+memory pins on the east edge, and the AHB-Lite pins, clocks and resets on the north edge over the central
+channel (between lanes 1 and 2). Scan pins are on the south edge. The repeater registers of the broadcast and
+collector buses sit near the middle of the spine and the AHB-Lite slave under the central channel. The port
+registers, the edge synchronizers and the edge gates are fixed beside their pins, and core_rst_n runs from its
+pin to both edges on a fixed trunk of buffers on M6 and M7. The top routes on M1 to M7, and over the lanes
+only on M6 and M7. Its grid of M6 and M7 straps covers the die and lands on the lanes' M5 pins.
 
 
 Clocking plan
@@ -461,55 +569,91 @@ beside core_clk and has a short tree of its own to the AHB-Lite slave. The two t
 Sizes and budgets
 -----------------
 
-The figures below are planning figures. The lane outline is fixed from the measured area at RTL freeze.
+The figures below began as planning figures. Where synthesis or layout has since given a figure, it stands
+beside the plan's, with the run it comes from. The lane outline is fixed from the measured area at RTL
+freeze.
 
 Lane area
 ~~~~~~~~~
 
 Utilization is standard cells, taps and SRAMs over the core area, measured on the routed lane without fill
-or decap, and the target is 46%. The cell average of 0.14 um² already weights in the scan flops (0.36 um²
-each).
+or decap, and the target is 46%. The plan started from 26,000 cells at about 0.14 um², which already
+weights in the scan flops (0.36 um² each), about 120 um² of taps and four SRAMs of 33.25 x 46.8 um
+(6,224 um²). That is about 9,980 um², or a core of about 21,700 um² at 46%, for example 165 x 128 um.
+
+Synthesis gave more cells than that at either setting of WINDOW (lzc_lane-w63 and lzc_lane-w32, recorded
+in the lane sizing run). About 18,600 of them are the decompressor, whose 16 byte selects of 68 sources and
+source resolver are what 16 bytes a cycle need. The rest of the excess lies in the port stages and the slot
+tables.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 20 20 20
 
-   * - item
-     - area
-   * - 26,000 cells at about 0.14 um²
-     - 3,640 um²
-   * - taps, about 4,000 of 0.029 um²
-     - about 120 um²
-   * - four SRAMs of 33.25 x 46.8 um
-     - 6,224 um²
-   * - total
-     - about 9,980 um²
-   * - core at 46% (9,980 / 0.46)
-     - about 21,700 um²
+   * - lane
+     - plan
+     - WINDOW 63
+     - WINDOW 32
+   * - cells after synthesis
+     - 26,000
+     - 36,314
+     - 33,940
+   * - cell area without the SRAMs
+     - about 3,640 um² with scan flops
+     - 5,248 um², 6,014 um² with scan flops
+     - 4,906 um² before the scan swap
+   * - decompressor share of the cells
+     -
+     - about 51%
+     - about 55%
+   * - outline
+     - 165 x 128 um
+     - 189.6 x 147.4 um
+     - not yet fixed
 
-This is a core of about 21,000 to 22,000 um², for example 165 x 128 um (21,120 um²). The SRAM columns take
-2 x 33.25 = 66.5 um of the width and 2 x 46.8 = 93.6 um of the height, which leaves about 98 um between them
-for the logic and a 34 um band along the port edge.
+The flow sizes the lane from the synthesized netlist. It counts each flop as the scan flop it becomes, adds
+10% for taps, clock tree, repair and hold buffers, adds the SRAMs, divides by 0.46 and keeps the planned ratio
+of 165 to 128. For the WINDOW 63 netlist that is (1.1 x 6,014 + 6,224) / 0.46, about 27,900 um², which the
+site grid rounds to 189.6 x 147.4 um. The SRAM columns still take 66.5 um of the width and 93.6 um of the
+height, which leaves about 123 um between them for the logic and a 54 um band along the port edge. At WINDOW
+32 the lane comes out smaller, and lzc_top-06 notes a die about 18 um narrower. The outline is declared at RTL
+freeze.
+
+Routed at WINDOW 63 (lzc_lane-10), the lane measured 45% at placement and 48% routed, over the 46% target,
+because hold repair added 5,649 buffers, more than the 10% allowance covers. The allowance is to be checked
+again before the outline is fixed.
 
 A lane has 1,133 pins (four ports of 275 to 283 pins, and clock, reset, compress_enable and ten scan pins).
-The 165 um port edge has 4,583 M3 tracks and 3,437 M5 tracks, so the pins use about one track in seven.
+The 189.6 um port edge has about 5,270 M3 tracks and 3,950 M5 tracks, so the pins use about one track in
+eight (one in seven on the planned 165 um).
 
 Die outline
 ~~~~~~~~~~~
 
+The flow derives the die from the lane: four lanes a row with their channels and edges give the width, the
+die is twice as wide as high, and the spine takes the height left between the two rows, less 1 um of
+clearance from each row.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 44 20 20
 
    * - dimension
      - arithmetic
-     - result
+     - plan
+     - lzc_top-05
    * - width
-     - 4 x 165 um lanes + 3 x 12 um channels + 2 x 7 um edges
-     - 710 um
+     - 4 lanes + 3 channels + 2 edges
+     - 4 x 165 + 3 x 12 + 2 x 7 = 710 um
+     - 4 x 189.6 + 3 x 10.8 + 2 x 5.4 = 801.8 um
    * - height
-     - 2 x 128 um lanes + 75 um spine + 2 x 12 um edges
+     - half the width
      - 355 um
+     - 401.2 um
+   * - spine
+     - height less 2 lanes, 2 edges and 2 clearances
+     - 75 um
+     - 93.4 um
 
 Spine wires
 ~~~~~~~~~~~
@@ -517,12 +661,12 @@ Spine wires
 A cut across the spine meets four buses. The host write broadcast has 274 wires (data, last, tag and
 compress_enable), the memory read broadcast 281 (data, last, tag, class and size), the memory collector bus
 280 and the host collector bus 275. With up to eleven handshake wires for each lane beyond the cut, that is
-about 1,100 to 1,200 wires, on M2, M4 and M6. The 75 um spine has 2,083 M2, 1,562 M4 and 1,171 M6 tracks.
-Counting only M4 and M6, because the spine's own cells use much of M2, the buses take about 44% of the
-tracks.
+about 1,100 to 1,200 wires, on M2, M4 and M6. The 93.4 um spine of lzc_top-05 has about 2,590 M2, 1,950 M4
+and 1,460 M6 tracks. Counting only M4 and M6, because the spine's own cells use much of M2, the buses take
+about a third of the tracks (44% on the planned 75 um spine).
 
-The west edge of the spine carries 552 host pins and the east edge 565 memory pins, against 2,733 M4 and M6
-tracks on each 75 um edge.
+The west edge of the spine carries 552 host pins and the east edge 565 memory pins, against about 3,400 M4
+and M6 tracks on each edge.
 
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,10 +696,10 @@ Setup is timed at the slow corner with 5% OCV and 30 ps of setup uncertainty on 
      - about 50
      - about 150
 
-Every memory-side input goes straight to a register, except mem_wr_ready. That pin drives the load enable of
-the east output register (about 280 flops through three levels of buffers, about 40 ps each at the slow
-corner) and its mux, which uses most of the 150 ps. The east registers therefore stand within about 30 um of
-the east edge.
+Every memory-side input goes straight to a register, except mem_wr_ready. That pin drives the enable of
+the east output register's clock gate and the control flops of its queue, but no mux in front of the 280
+data bits, so it fits the 150 ps as well. The east registers must stand within about 30 um of the east
+edge, and the flow fixes them beside their pins.
 
 The host side works the same way with 410 ps, which leaves 909 - 410 - 30 = 469, about 470 ps, for the
 same paths on the west edge, including the host_rd_ready load enable. The AHB-Lite pins have 1.25 ns in and
@@ -568,7 +712,8 @@ Lane port budgets
 Every lane input has a maximum input delay of 0.50 ns and every lane output a maximum output delay of
 0.50 ns on core_clk (minimum 0). That is the top's share of a path from its spine register to the lane's
 edge register, or back. Each bus has one register stage near the middle of the spine, so no lane pin is
-further from its spine register than half the die width plus the spine height, about 430 um of wire.
+further from its spine register than half the die width plus the spine height. That was about 430 um of
+wire for the planned die, and it is about 495 um for the die of lzc_top-05.
 
 .. list-table::
    :header-rows: 1
@@ -578,25 +723,26 @@ further from its spine register than half the die width plus the spine height, a
      - ps
    * - clock to output of the spine register
      - about 90
-   * - 430 um on M6, buffered, about 60 ps per 100 um at the slow corner
-     - about 260
+   * - 495 um on M6, buffered, about 60 ps per 100 um at the slow corner
+     - about 300
    * - the two port registers each up to 30 ps from the mean clock
      - 60
    * - 5% derate
      - about 20
    * - total, against 500
-     - about 430
+     - about 470
 
 The lane keeps 909 - 500 - 30 = 379 ps for a few microns from its pin to its edge register, which leaves it
 most of the cycle to spare. The wire figure comes from the kit's layer resistance and capacitance and the
-slow-corner buffer tables, not from a placed layout.
+slow-corner buffer tables. At placement the lane inputs missed by up to 19 ps in lzc_top-04, on the memory
+read bus to lane 0, and met with 65 ps to spare in lzc_top-06, both with ideal clocks.
 
 Read latency
 ~~~~~~~~~~~~
 
 Read latency runs from the transfer of the last compressed beat on mem_rd to the transfer of the first
-expanded beat on host_rd, without contention and with host_rd_ready high. The target is 26 cycles. The path
-below follows the lane port protocol of the interface document.
+expanded beat on host_rd, without contention and with host_rd_ready high. The target is 26 cycles. The
+table follows the worst line through the stages as built, with the last mem_rd beat transferred in cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -604,44 +750,54 @@ below follows the lane port protocol of the interface document.
 
    * - stage
      - cycles
-     - on the pins or register in cycle
-   * - mem_rd input register
+     - on the pins or in the register in cycle
+   * - east input register
      - 1
      - 1
-   * - spine repeater register, on the lane pins
+   * - memory read bus repeater register, on the lane pins
      - 1
      - 2
-   * - lane input register
+   * - lane input register (word 0 enters the decompressor from the hold register)
      - 1
      - 3
-   * - incoming SRAM, bypassed while the decompressor waits
-     - 0
-     - 3
-   * - unpack shifter and source resolver
+   * - hold register, the last word enters the decompressor (incoming SRAM bypassed)
      - 1
      - 4
-   * - decode, worst line
-     - 12
-     - 16, offer on the lane pin
+   * - decompressor, last word in to word 0 out, worst line (12 decode cycles)
+     - 14
+     - 18
+   * - word 0 into the raw_out data register, offer register
+     - 1
+     - 19, offer on the lane pin
    * - host collector registers the offer and grants
      - 2
-     - 18, grant on the lane pin
-   * - grant to first beat (decompressed SRAM read and lane output register)
+     - 21, grant on the lane pin
+   * - grant register, send state and valid register of the lane
      - 3
-     - 21, beat on the lane pin
+     - 24, beat 0 on the lane pin
    * - host collector select and repeater register
-     - 2
-     - 23
+     - 1
+     - 25
    * - host_rd output register
      - 1
-     - 24
+     - 26, beat 0 transfers on host_rd
    * - total, against 26
-     - 24
+     - 26
      -
 
-The margin is two cycles. Without the incoming SRAM bypass the line would wait two cycles more, and the path
-would be exactly 26. The top bench measures the worst line with 41 literals and one 23-byte copy (for
-example bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22, which codes as copy(41, 23)).
+The lane's share is 20 cycles, 17 from the last beat on its pins to the offer and 3 from the grant to the
+first beat, and the top's is 6, two on the way in, two for the grant and two on the way out. The top bench
+measures the worst line with 41 literals and one 23-byte copy through every lane, at offsets 41, 23, 5
+and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as copy(41, 23)), and prints
+``FIGURE read_latency_cycles 26``.
+
+There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its
+pins, one to unpack and 12 to decode. As built that part takes 16: the hold register in front of the
+decompressor, 14 cycles from its last word in to word 0 out, and the offer register behind it. The top's part
+from the lane's pins to host_rd is a cycle shorter than planned. Both bypasses of the lane are already needed
+to reach 26. Any stage added on this path, in the lane or in the spine, misses the target. The fix is still
+open. The most direct one is an earlier offer from the decompressor, which knows its last group before word 0
+leaves, but the lane must then have word 0 and word 1 in place for a grant in the first cycle of that offer.
 
 Throughput
 ~~~~~~~~~~
@@ -660,17 +816,18 @@ Static IR drop is at most 3% per rail in all, and it is divided between the leve
 The lane gets 1% of the supply, measured from its M5 pins, and the top gets 2%, measured to the lane pins.
 Each SRAM is taken at 3 mW, which is 12 mW a lane and 96 mW for the 32 SRAMs of the die.
 
-SLVT cells are held to at most 35% of each level's cells, at most about 9,100 in a lane of 26,000. Synthesis
-maps to RVT and LVT, and SLVT is left to timing repair.
+SLVT cells are held to at most 35% of each level's cells. Synthesis maps to RVT and LVT, and SLVT is left to
+timing repair, which brought 5.2% of the lane's cells to SLVT in lzc_lane-06.
 
 ECO limits
 ~~~~~~~~~~
 
 After netlist freeze, each ECO is a script on its level's routed database, proved equivalent to the changed
 RTL and signed off to the same targets. The clock tree is frozen. At most 2% of a level's cells may be added
-or moved, which is about 520 cells in a lane of 26,000 and about 300 at a top of 15,000. New flops join
-existing clock leaves and scan chains. The base revision ships without the ECOs, and both revisions are
-delivered.
+or moved. The plan counted about 520 cells in a lane of 26,000 and about 300 at a top of 15,000. The lane now
+places at about 39,000 cells (lzc_lane-09), which allows about 780, and the top synthesizes to about 16,200
+cells before placement adds its buffers. New flops join existing clock leaves and scan chains. The base
+revision ships without the ECOs, and both revisions are delivered.
 
 ECO 1 changes the selection loop itself, because the lazy rule needs a second candidate set, started one
 position later, and a decision that waits until it has outlived the first by two positions. The lazy version
@@ -685,16 +842,19 @@ WINDOW
 ------
 
 WINDOW is the sizing parameter of the lane. It bounds the offsets that the compressor searches and so sets
-the number of comparators (4 x WINDOW) and the width of the candidate set. It is planned at 63 and may be set
-from 32 to 63 after the first synthesis, to bring the lane nearest 26,000 cells. Throughput does not change,
-because a line still takes 16 cycles. The decompressor accepts every offset up to 63 whatever WINDOW is, so
-lines written by any compressor setting read back correctly. The reference model takes the same parameter,
-and the compress vectors are written for the value in use.
+the number of comparators (4 x WINDOW) and the width of the candidate set. It was planned at 63, to be set
+from 32 to 63 after the first synthesis so as to bring the lane nearest 26,000 cells. Both ends came out
+above that (36,314 cells at 63 and 33,940 at 32, see Lane area), so WINDOW is 32, the lane's default.
+Throughput does not change, because a line still takes 16 cycles. The decompressor accepts every offset up
+to 63 whatever WINDOW is, so lines written by any compressor setting read back correctly. The reference
+model takes the same parameter, and the compress vectors exist for both settings.
 
 
 Status
 ------
 
-RTL freeze has not been declared. Until it is, the lane outline, WINDOW and the cell counts above are
-planning figures. Figures that rest on the SRAM's typical-only view (SRAM read and write paths, the hold
-margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.
+RTL freeze has not been declared. WINDOW is set to 32, and until freeze the lane outline and the cell
+counts above follow the latest synthesis and may still change. Two points are open: the read latency meets
+its 26 cycles with no margin, and the core reset does not yet reach the memory-side gated outputs within its
+bound (see Read latency and Core reset). Figures that rest on the SRAM's typical-only view (SRAM read and
+write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.

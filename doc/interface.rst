@@ -459,7 +459,8 @@ No port accepts or offers a transfer while the logic behind it is in reset.
    * - AHB-Lite
      - Accesses complete as usual. CONTROL keeps its value, the counters read 0, and STATUS bit 0 reads 1.
      - The bus is in reset and no transfer is taken. ahb_hreadyout is 1, ahb_hresp 0 and ahb_irq 0.
-       CONTROL returns to 0x00000001, error_seen to 0, and the counter copies read 0.
+       CONTROL returns to 0x00000001, error_seen to 0, and the counter copies read 0. After release the
+       first snapshot sets error_seen again if DECODE_ERRORS is not 0.
 
 After a core reset the four gated outputs stay low until at least one core cycle after the edge
 synchronizers release, which is two to three core cycles after core_rst_n rises. host_wr_ready and
@@ -541,8 +542,11 @@ on the core domain, and it may be a few cycles old (at most 16 hclk cycles). A b
 waits 16 hclk cycles after the last line has left. The copies read 0 while the core domain is in reset, and
 are cleared by hresetn, until the next snapshot arrives.
 
-error_seen is set on an hclk edge where a new snapshot is copied in and its DECODE_ERRORS value differs from
-the value held before. The copies being cleared by a core reset or hresetn does not set it.
+error_seen is set on an hclk edge where a new snapshot is copied in while the core domain is out of reset,
+and its DECODE_ERRORS value differs from the copy held before. The clearing of the copies by a core reset
+does not set it, because the core's counters restart from 0 as well. An AHB reset alone clears the copies
+while the core keeps its counts, so the first snapshot after hresetn rises sets error_seen again whenever
+DECODE_ERRORS is not 0.
 
 Interrupt
 ~~~~~~~~~
@@ -555,7 +559,8 @@ Ports of lzc_lane
 -----------------
 
 The lane has one clock, core_clk, and every input and output goes through a register at the lane's edge.
-WINDOW (default 63, from 32 to 63) is its one parameter.
+The six handshake outputs (both readies, both offers and both valids) are also ANDed with the lane's reset
+register. WINDOW (default 32, from 32 to 63) is its one parameter.
 
 .. list-table::
    :header-rows: 1
@@ -654,21 +659,28 @@ Times below are cycles at the lane's pins, and cycle t means the value on the pi
 *Input ports* (raw_in and packed_in). Beats arrive with valid 1. There is no ready for each beat, and gaps
 between the beats of a line are allowed. A line is the beats up to the one with last set. Ready is a level.
 When it is 1 in cycle t, the lane can take two more whole lines beyond every beat that reached its pins before
-cycle t, and the sender starts a line only when ready was 1. A lane keeps up to 32 lines in each input SRAM.
-compress_enable, tag, class and size are sampled with a line's first beat. On packed_in, beats after the
-second are dropped and the line is malformed, as at the top.
+cycle t, and the sender starts a line only when ready was 1. A lane keeps up to 32 lines in each input SRAM,
+and its ready is 1 while at most 29 slots are taken, which keeps one slot beyond that promise.
+compress_enable, tag, class and size are sampled with a line's first beat. On packed_in the beat count is
+checked against the size at the last beat. A line with more beats than its size needs, or fewer, is
+malformed, beats after the second are dropped, and the line returns on raw_out with zero data and the error
+flag, as at the top.
 
 *Output ports* (packed_out and raw_out). Offer 1 means that the lane holds a finished line that has not been
 granted. A grant is a one-cycle pulse, given only while offer is 1. The first beat of the granted line is on
 the pins exactly three cycles after the grant (grant in cycle t, beat 0 in cycle t+3 and beat 1 in t+4 for a
-two-beat line), with valid 1 on each beat, back to back and with no ready. The grant shows in offer from cycle
-t+3 on, so the collector must not grant the same lane again in cycles t+1 and t+2, nor later while the offer
-it sees may still be stale. A lane holds at most two finished expanded lines, and both offers stand for the
-lane's oldest line in that direction. Lines leave packed_out in raw_in order and raw_out in packed_in order.
+two-beat line), with valid 1 on each beat, back to back and with no ready. Offer is 0 in cycles t+2 and t+3,
+and from t+4 on it stands for the next finished line, if there is one. The collector must not grant the same
+lane again until it has seen that offer. The host collector, which registers the offers, leaves a lane out
+for four cycles after each grant. A lane holds at most two finished expanded lines, and both offers stand for
+the lane's oldest line in that direction. On raw_out the offer can rise in the cycle after the decompressor
+delivers word 0, before word 1 is stored, and a grant in its first cycle is still served three cycles
+later. Lines leave packed_out in raw_in order and raw_out in packed_in order.
 
-*Rate and reset.* A lane needs at most 16 cycles a line in each direction. While rst_n is low the lane drops
-every line, and its readies, offers and valids are 0 from the first edge with rst_n low until at least one
-cycle after it rises.
+*Rate and reset.* A lane needs at most 16 cycles a line in each direction. The lane registers rst_n at its
+edge, so its logic enters and leaves reset a cycle after the pin. While rst_n is low the lane drops every
+line, and its readies, offers and valids are 0 from the first edge with rst_n low until at least one cycle
+after it rises.
 
 Every lane input has a maximum input delay of 0.50 ns and every output a maximum output delay of 0.50 ns on
 core_clk, with minimum 0. The plan derives these budgets.

@@ -178,7 +178,10 @@ $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib: $(LANE)/7_place.odb flow/lane_vi
 $(LANE)/lzc_lane_fast.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
 	CORNER=FF $(call lane_stage,flow/lane_views.tcl,views_fast)
 
-lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_fast.lib
+$(LANE)/lzc_lane_typical.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=TT $(call lane_stage,flow/lane_views.tcl,views_typical)
+
+lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_typical.lib $(LANE)/lzc_lane_fast.lib
 
 # top layout, with the lanes as abstracts
 TOP_VIEWS := $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib

@@ -52,6 +52,7 @@ step lane_floorplan_refuses_bad bad_floorplan
 
 # constraints of both levels against their limits, before routing
 step lane_early signoff run signoff/lzc_lane.toml --early build/lzc_lane/7_place.def --out "$out/lane_early"
+step lane_views make lane-views
 step top_synthesis make top-synth
 step top_early signoff run signoff/lzc_top.toml --early build/lzc_top/synth.v --out "$out/top_early"
 

@@ -18,6 +18,6 @@ estimate_parasitics -placement
 
 # Each corner's view is written in a session of its own, because with several corners loaded every
 # view would get the slow clock-to-output.
-set view [dict get {SS slow FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name lzc_lane_$view -cell_name lzc_lane $env(BUILD)/lzc_lane_$view.lib
 if {$view eq "slow"} { write_abstract_lef -bloat_occupied_layers $env(BUILD)/lzc_lane.lef }

@@ -5,8 +5,11 @@ Before any design work, the first plan was reviewed against the requirements alo
 passes (ordinary operation, then limits, errors and mode changes, then budgets). The reviewers worked
 concrete cases through the plan step by step and reported only faults they could show with a failing case.
 The plan was then fixed, and *Jostaberry-LZC* already describes the fixed design. Each finding is listed
-below with the test or run that covers it. The tests are runs of the lane bench and the top bench, and the
-two runs are recorded under runs/.
+below with the test or run that covers it. The tests are runs of the lane bench, the top bench and the
+decompressor's unit testbench, and the layout runs are recorded under runs/.
+
+Rows 10 to 18 record where the RTL and the first layouts departed from the plan in ways that change the
+architecture, in the same form. Rows 17 and 18 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +26,9 @@ two runs are recorded under runs/.
        line's byte 0 fifteen times. A line with a period of five bytes, or a copy that reads an earlier copy
        of its group, goes wrong the same way.
      - high
-     - The source resolver in the unpack stage, a cycle ahead of the crossbar, follows each output byte back
-       through the group's earlier tokens (at most three steps) to a line-register byte or a literal of the
-       group. The crossbar selects among 68 sources, and the line-register loop stays a register-to-register
-       select.
+     - The source resolver, ahead of the crossbar, follows each output byte back to a line-register byte or
+       a literal of the group. The plan allowed three steps, and the design as built takes one (row 11). The
+       crossbar selects among 68 sources, and the line-register loop stays a register-to-register select.
      - lane bench ``test=hazards``: the zero line, a literal then copy(1, 4) in one group, and a copy reading
        a copy in one group, each after a non-zero line in the same lane
    * - 2
@@ -35,8 +37,8 @@ two runs are recorded under runs/.
        of 15 cycles gives 27 cycles, over the 26 allowed.
      - medium
      - A lane offers only whole expanded lines. The worst line (41 literals and one 23-byte copy) decodes in
-       12 cycles, and the incoming SRAM is bypassed while the decompressor waits, so the path through the
-       offer and grant is 24 cycles.
+       12 cycles, and the incoming SRAM is bypassed while the decompressor waits. The plan's path through the
+       offer and grant was 24 cycles, and as built it measures 26 (row 17).
      - top bench ``test=latency``, FIGURE read_latency_cycles on that line without contention
    * - 3
      - The start test at the last position of a group needs bytes 4k+4 to 4k+6 of the next group. With
@@ -45,7 +47,7 @@ two runs are recorded under runs/.
      - medium
      - The comparators run two groups ahead of the loop and the start sets are registered, so the loop holds
        only the AND and zero-detect chain.
-     - run: placed lane timing of the selection loop
+     - lzc_lane-06: the selection loop has 72.7 ps of slack at placement
    * - 4
      - With hresetn through a two-flop synchronizer, the slave is still in reset when the master's first
        address phase is sampled. A write in that cycle completes OKAY and changes nothing, and an ID read
@@ -75,9 +77,9 @@ two runs are recorded under runs/.
      - With mem_wr_ready registered, the collector cannot tell whether a beat left, so it must drop valid
        after every beat. Incompressible lines then move at 17.6 GB/s, half the target.
      - medium
-     - mem_wr_ready, and host_rd_ready on the west, drive only the output register's load enable and a
-       registered copy. The queue behind the output register takes the beats already granted, and every
-       grant reserves room for its own.
+     - mem_wr_ready, and host_rd_ready on the west, drive only the enable of the output register's clock
+       gate and a few control flops. The queue in front of the output register takes the beats already granted, and
+       every grant reserves room for its own (seven places, row 10).
      - top bench ``test=workload`` on incompressible lines, and ``test=backpressure`` with the readies
        toggling
    * - 8
@@ -87,7 +89,8 @@ two runs are recorded under runs/.
      - Edge synchronizers at the west and east gate host_wr_ready, mem_rd_ready, host_rd_valid and
        mem_wr_valid, so they fall as the reset asserts. Their registers reset to 0 and rise at least a cycle
        after release.
-     - top bench ``test=core_reset``: core reset asserted during a beat on each port
+     - top bench ``test=core_reset``: core reset asserted during a beat on each port. The timing of the
+       gates is row 18.
    * - 9
      - Lazy matching adds a second candidate set and about two logic levels to the selection loop (75 to
        100 ps at the slow corner), against 60 ps of slack judged after placement, and about 630 cells
@@ -96,7 +99,96 @@ two runs are recorded under runs/.
      - The lazy version is synthesized, placed and timed before RTL freeze. The routed base must leave at
        least the measured extra delay plus the loop's loss from placement to routing, and the change must
        stay within 2% of the lane's cells, or the selector is restructured before freeze.
-     - run: ECO 1 trial run record before freeze
+     - a trial run of the lazy version before freeze, not made yet
+   * - 10
+     - The first plan had a two-entry skid buffer behind each collector's output register. When mem_wr_ready
+       falls, up to five beats of lines already granted are still on their way from the lanes, which cannot
+       hold them back, and the beats that find no place are lost.
+     - high
+     - Each collector has a queue of seven places in front of its edge output register and grants at most
+       one line every two cycles, only while two places are free. At full rate three grants still hold five
+       places when the next is decided, so seven places keep one line every two cycles, where six give about
+       0.43. The host collector leaves a lane out for four cycles after its grant, because the offer that it
+       registers shows the grant only then.
+     - top bench ``test=backpressure`` with the readies low, high and toggling, and ``test=workload`` at full
+       rate
+   * - 11
+     - A literal, copy(1, 4) and copy(2, 4) fall in one group. copy(2, 4) reads bytes 3 and 4, which copy(1, 4)
+       writes in the same cycle from the literal. A resolver that follows one pointer gives bytes that are not
+       known yet, and following up to three, as first planned, took about 4,800 cells in two rounds of
+       pointer jumping.
+     - high
+     - The group former ends a group before a second copy with an offset below 16 behind its head. Every byte
+       that a copy reads inside the window is then written by a literal or by a token that reads only the
+       line register, and the resolver follows one step (about 2,400 cells).
+     - lane bench ``test=hazards`` (with a three-deep copy chain), top bench ``test=extremes``, and the
+       decompressor's unit testbench with lines that split groups on short-offset copies
+   * - 12
+     - The split adds groups. 28 literals followed by nine short copies take 12 decode cycles, as many as the
+       slowest line known. The bound ceil(42/4) + 64/16 = 15 no longer follows, because a group can end with
+       fewer than four tokens and 16 bytes, and the model's search over every token sequence does not split
+       groups.
+     - medium
+     - None needed so far. No line of the unit testbench took more than 12 decode cycles, and the slowest
+       line keeps the decompressor's 14-cycle latency. The bound for every line rests on the lines tested
+       until the search takes in the split.
+     - the decompressor's unit testbench, which counts decode cycles on every line (1,166 with the decompress
+       vectors) and fails a line above 15
+   * - 13
+     - A grant needs the outgoing SRAM in the cycle in which the packer writes a result word, or the
+       decompressed SRAM in the cycle in which the decompressor writes one. Neither side can wait, because the
+       units have no stall and the beat must be on the pins exactly three cycles after the grant.
+     - high
+     - Input beats and unit results always take the SRAM port, and reads wait for a free cycle. The oldest
+       finished line is staged before its offer (word 0 in the output data register, word 1 read and held on
+       the SRAM output), so a grant never uses the port. This relies on the macro keeping its read data
+       between reads. The outgoing SRAM uses 8 of its 32 slots and the decompressed SRAM 2.
+     - lane bench ``test=compress`` and ``test=decompress`` with grants delayed and held at random, and
+       ``test=stream`` at full rate both ways
+   * - 14
+     - Ready is computed a cycle before it reaches the lane's pins, and a line can start on the pins in that
+       cycle unseen. A ready that keeps room for exactly two lines then lets a third line into a full SRAM.
+     - medium
+     - Ready is 1 while at most 29 of the 32 slots are taken, one slot beyond the two lines that it promises.
+     - the lane smoke testbench's stress run, which held up to 31 raw and 32 incoming lines behind long
+       collector stalls (its compress checks still expect WINDOW 63), and top bench ``test=backpressure``
+   * - 15
+     - The lane registers rst_n at its edge, which delays its reset by a cycle. Its edge registers then keep a
+       ready, offer or valid at 1 for a cycle after the first edge with rst_n low, while the lane already
+       drops every line.
+     - medium
+     - The six handshake outputs are ANDed with the lane's reset register, so they are 0 from the first edge
+       with rst_n low.
+     - lane bench ``test=reset``, with rst_n in mid-traffic and twice between the beats of a line
+   * - 16
+     - The lane synthesizes to 36,314 cells at WINDOW 63 against the 26,000 planned, about 18,600 of them in
+       the decompressor. The planned 165 x 128 um lane and 710 x 355 um die are too small for 46%.
+     - medium
+     - WINDOW is set to 32 (33,940 cells), the nearest the lane comes to the plan. The decompressor is not
+       cut, because 16 bytes a cycle need its selects and resolver. The flow computes the lane outline from
+       the netlist area at 46% and the die from the lane (189.6 x 147.4 um and 801.8 x 401.2 um at WINDOW
+       63), and the outline is fixed at RTL freeze. The routed lane of lzc_lane-10 measured 48%, so the 10%
+       allowance for buffers is checked again before then.
+     - runs: lane sizing (lzc_lane-w63, lzc_lane-w32), lzc_lane-10, lzc_top-05
+   * - 17
+     - The worst line (41 literals and one 23-byte copy) measures 26 cycles at the top, exactly the limit:
+       20 in the lane from pin to pin and 6 in the top. Any stage added in the lane or in the spine misses.
+     - medium
+     - Open. The most direct fix is an earlier offer from the decompressor, which knows its last group before
+       word 0 leaves, provided that both words are in place for a grant in the first cycle of the offer.
+     - top bench ``test=latency``, FIGURE read_latency_cycles
+   * - 18
+     - core_rst_n enters at the north centre and must reach the edge synchronizers within one core period,
+       and mem_rd_ready and mem_wr_valid through the edge gates within 319 ps, about 590 um away. In
+       lzc_top-05 ten endpoints on these paths missed at placement, by up to 149.7 ps, so a reset that falls
+       just after an edge could leave mem_rd_ready high at the next one.
+     - medium
+     - Open. lzc_top-06 runs core_rst_n to both edges on a fixed trunk on M6 and M7, with the edge gates and
+       the memory-side output registers fixed beside their pins. The host side and the synchronizers then
+       meet, and the two memory-side outputs miss by 1.9 ps on M6 and M7 values at placement. A reset pin at
+       each edge, or a bound of more than one period with a written reason, remain if the routed trunk
+       misses.
+     - runs lzc_top-04, lzc_top-05 and lzc_top-06, and top bench ``test=core_reset`` for the function
 
 Later changes to the architecture get the same review before they are built, and their findings are added
 to this table.

@@ -318,8 +318,8 @@ all of its slots.
 Each SRAM has one writer and one reader and sees four accesses a line (two writes, two reads) in 16
 cycles. None of the writers can wait, because an arriving beat has no ready and the packer and the
 decompressor have no stall. A write therefore always takes the port, and a read moves to the next free
-cycle. The macro keeps its read data on its output until the next read, and the design relies on that: a
-word read for the compressor or the decompressor stays there until the unit takes it.
+cycle. The design relies on the macro keeping its read data on its output until the next read, so a word
+read for the compressor or the decompressor simply stays there until the unit takes it.
 
 A granted line must be on the pins exactly three cycles after its grant, so a read for it could not wait
 either. The packed_out and raw_out controllers therefore stage the oldest finished line before they offer
@@ -329,7 +329,7 @@ it goes out in the cycle after word 0. A grant then needs no SRAM cycle at all.
 The outgoing SRAM uses 8 of its 32 slots. The raw SRAM already holds 32 lines ahead of the compressor, and
 eight results cover the memory collector's rotation, so the outgoing side table stays small. A slot is
 reserved when a line enters the compressor and comes back when the line is staged. The decompressed SRAM
-uses two slots, and these are the bound of two finished lines: a slot is reserved when a line enters the
+uses two slots, and these are the bound of two finished lines. A slot is reserved when a line enters the
 decompressor and freed at its grant.
 
 Two bypasses keep the read latency short. While the decompressor is waiting, an incoming line goes to it
@@ -630,7 +630,7 @@ eight (one in seven on the planned 165 um).
 Die outline
 ~~~~~~~~~~~
 
-The flow derives the die from the lane: four lanes a row with their channels and edges give the width, the
+The flow derives the die from the lane. Four lanes a row with their channels and edges give the width, the
 die is twice as wide as high, and the spine takes the height left between the two rows, less 1 um of
 clearance from each row.
 
@@ -792,7 +792,7 @@ and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as copy(41
 ``FIGURE read_latency_cycles 26``.
 
 There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its
-pins, one to unpack and 12 to decode. As built that part takes 16: the hold register in front of the
+pins, one to unpack and 12 to decode. As built that part takes 16, with the hold register in front of the
 decompressor, 14 cycles from its last word in to word 0 out, and the offer register behind it. The top's part
 from the lane's pins to host_rd is a cycle shorter than planned. Both bypasses of the lane are already needed
 to reach 26. Any stage added on this path, in the lane or in the spine, misses the target. The fix is still
@@ -854,7 +854,7 @@ Status
 ------
 
 RTL freeze has not been declared. WINDOW is set to 32, and until freeze the lane outline and the cell
-counts above follow the latest synthesis and may still change. Two points are open: the read latency meets
+counts above follow the latest synthesis and may still change. Two points are open. The read latency meets
 its 26 cycles with no margin, and the core reset does not yet reach the memory-side gated outputs within its
 bound (see Read latency and Core reset). Figures that rest on the SRAM's typical-only view (SRAM read and
 write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.

@@ -78,8 +78,8 @@ architecture, in the same form. Rows 17 and 18 are still open.
        after every beat. Incompressible lines then move at 17.6 GB/s, half the target.
      - medium
      - mem_wr_ready, and host_rd_ready on the west, drive only the enable of the output register's clock
-       gate and a few control flops. The queue in front of the output register takes the beats already granted, and
-       every grant reserves room for its own (seven places, row 10).
+       gate and a few control flops. The queue in front of the output register takes the beats already
+       granted, and every grant reserves room for its own (seven places, row 10).
      - top bench ``test=workload`` on incompressible lines, and ``test=backpressure`` with the readies
        toggling
    * - 8
@@ -171,8 +171,9 @@ architecture, in the same form. Rows 17 and 18 are still open.
        allowance for buffers is checked again before then.
      - runs: lane sizing (lzc_lane-w63, lzc_lane-w32), lzc_lane-10, lzc_top-05
    * - 17
-     - The worst line (41 literals and one 23-byte copy) measures 26 cycles at the top, exactly the limit:
-       20 in the lane from pin to pin and 6 in the top. Any stage added in the lane or in the spine misses.
+     - The worst line (41 literals and one 23-byte copy) measures 26 cycles at the top, exactly the limit,
+       with 20 in the lane from pin to pin and 6 in the top. Any stage added in the lane or in the spine
+       misses.
      - medium
      - Open. The most direct fix is an earlier offer from the decompressor, which knows its last group before
        word 0 leaves, provided that both words are in place for a grant in the first cycle of the offer.

@@ -318,8 +318,9 @@ all of its slots.
 Each SRAM has one writer and one reader and sees four accesses a line (two writes, two reads) in 16
 cycles. None of the writers can wait, because an arriving beat has no ready and the packer and the
 decompressor have no stall. A write therefore always takes the port, and a read moves to the next free
-cycle. The design relies on the macro keeping its read data on its output until the next read, so a word
-read for the compressor or the decompressor simply stays there until the unit takes it.
+cycle. The design relies on the macro keeping its read data on its output until the next read, as our
+behavioural model of it does (the kit's model is empty), so a word read for the compressor or the
+decompressor simply stays there until the unit takes it.
 
 A granted line must be on the pins exactly three cycles after its grant, so a read for it could not wait
 either. The packed_out and raw_out controllers therefore stage the oldest finished line before they offer

@@ -136,7 +136,6 @@ module lzc_lane_tb;
   int     grant_percent = 100;
   int     hold_chance = 0;
   bit     count_stalls = 0;
-  logic [15:0] next_tag = 16'h0100;
 
   // reporting
   function automatic void fail(string message);
@@ -157,11 +156,10 @@ module lzc_lane_tb;
     write_line_t item;
     item.raw = raw;
     item.enable = enable;
-    item.tag = next_tag;
+    item.tag = 16'(random32());
     item.expected = compress_line(raw, enable, WINDOW);
     item.start_cycle = 0;
     item.out_cycle = 0;
-    next_tag = next_tag + 1;
     write_queue.push_back(item);
   endfunction
 
@@ -169,13 +167,12 @@ module lzc_lane_tb;
     write_line_t item;
     item.raw = raw;
     item.enable = enable;
-    item.tag = next_tag;
+    item.tag = 16'(random32());
     item.expected.size = size;
     item.expected.image = image;
     item.expected.bits = '0;
     item.start_cycle = 0;
     item.out_cycle = 0;
-    next_tag = next_tag + 1;
     write_queue.push_back(item);
   endfunction
 
@@ -184,11 +181,10 @@ module lzc_lane_tb;
     item.stored = stored;
     item.size = 7'(size);
     item.beats = beats;
-    item.tag = next_tag;
+    item.tag = 16'(random32());
     item.line_class = random32() % 2;
     item.expected = expected;
     item.start_cycle = 0;
-    next_tag = next_tag + 1;
     read_queue.push_back(item);
   endfunction
 
@@ -371,6 +367,10 @@ module lzc_lane_tb;
     while (write_grants.size() > 0 && cycle - write_grants[0].cycle >= 4)
       void'(write_grants.pop_front());
 
+    // offer is 0 two and three cycles after a grant
+    if ((cycle - write_last_grant == 2 || cycle - write_last_grant == 3) && packed_out_offer !== 1'b0)
+      fail($sformatf("packed_out_offer %b %0d cycles after a grant", packed_out_offer, cycle - write_last_grant));
+
     packed_out_grant = 1'b0;
     if (!traffic_on)
       return;
@@ -427,8 +427,9 @@ module lzc_lane_tb;
     while (read_grants.size() > 0 && cycle - read_grants[0].cycle >= 4)
       void'(read_grants.pop_front());
 
-    // the offer is stale for two cycles after a grant
-    if (checking && raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && read_flight.size() > 0)
+    if ((cycle - read_last_grant == 2 || cycle - read_last_grant == 3) && raw_out_offer !== 1'b0)
+      fail($sformatf("raw_out_offer %b %0d cycles after a grant", raw_out_offer, cycle - read_last_grant));
+    if (raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && read_flight.size() > 0)
       if (raw_out_offer_class !== read_flight[0].line_class)
         fail($sformatf("raw_out_offer_class %b, expected %b for tag %h", raw_out_offer_class,
                        read_flight[0].line_class, read_flight[0].tag));
@@ -770,13 +771,17 @@ module lzc_lane_tb;
   task automatic run_stream();
     int lines;
     longint span;
+    stream_t slow;
 
-    // the middle third expands the slowest lines back to back
+    // the middle third expands the slowest lines back to back, 41 literals and a 23-byte copy or
+    // short copies that end decode groups early
     lines = 192;
     for (int i = 0; i < lines; i++) begin
       add_write(mixed_line(), 1);
-      if (i >= 64 && i < 128)
-        add_read_line(worst_decode_line(random_range(1, 41)), 1);
+      if (i >= 64 && i < 128) begin
+        slow = (i % 2 == 0) ? worst_decode_stream(random_range(1, 41)) : short_copy_stream(random_range(0, 3));
+        add_read_stream(slow.data, slow.count);
+      end
       else if (random_range(0, 15) == 0)
         add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
       else

@@ -332,13 +332,46 @@ package lzc_ref_pkg;
         return random_bytes();
     endfunction
 
-    // 41 literals and copy(offset, 23), the slowest line to expand
-    static function line_t worst_decode_line(int offset);
-      line_t line;
-      line = distinct_bytes(41);
-      for (int i = 41; i < 64; i++)
-        line[8*i +: 8] = byte_at(line, i - offset);
-      return line;
+    // Literals and short copies in patterns that end decode groups early: 28 literals then nine
+    // 4-byte copies, two literals and two copies, three literals and a copy, or a random mix.
+    static function stream_t short_copy_stream(int pattern);
+      stream_t stream;
+      int produced;
+      int count;
+      int left;
+      int length;
+      bit copy;
+
+      // a random mix is drawn again until it fits in 48 bytes
+      do begin
+        stream = '0;
+        produced = 0;
+        count = 0;
+        while (produced < 64) begin
+          left = 64 - produced;
+          case (pattern)
+            0: copy = produced >= 28;
+            1: copy = count % 4 >= 2;
+            2: copy = count % 4 == 3;
+            default: copy = random_range(0, 99) >= 55;
+          endcase
+          if (produced == 0 || left < 4)
+            copy = 0;
+
+          if (copy) begin
+            length = (pattern == 3) ? random_range(4, 6) : 4;
+            if (length > left || left - length < 4)
+              length = left;
+            stream = put_copy(stream, random_range(1, (produced < 63) ? produced : 63), length);
+            produced += length;
+          end else begin
+            stream = put_literal(stream, 8'(random32()));
+            produced++;
+          end
+          count++;
+        end
+      end while (stream.count > 384);
+      return stream;
     endfunction
 
     // random bits after the stream, which the decoder must never read
@@ -349,6 +382,18 @@ package lzc_ref_pkg;
         if (i < bits)
           dirt[i] = 1'b0;
       return image | dirt;
+    endfunction
+
+    // 41 literals and copy(offset, 23), the slowest line to expand, built as a stream because the
+    // offset may lie beyond the compressor's window
+    static function stream_t worst_decode_stream(int offset);
+      stream_t stream;
+      line_t letters;
+      letters = distinct_bytes(41);
+      stream = '0;
+      for (int i = 0; i < 41; i++)
+        stream = put_literal(stream, byte_at(letters, i));
+      return put_copy(stream, offset, 23);
     endfunction
 
     // one memory-side line of each malformed case
@@ -516,8 +561,12 @@ package lzc_ref_pkg;
     return lzc_reference::mixed_line();
   endfunction
 
-  function automatic line_t worst_decode_line(int offset);
-    return lzc_reference::worst_decode_line(offset);
+  function automatic stream_t worst_decode_stream(int offset);
+    return lzc_reference::worst_decode_stream(offset);
+  endfunction
+
+  function automatic stream_t short_copy_stream(int pattern);
+    return lzc_reference::short_copy_stream(pattern);
   endfunction
 
   function automatic logic [511:0] dirty_tail(logic [511:0] image, int bits);

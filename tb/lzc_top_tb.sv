@@ -136,8 +136,6 @@ module lzc_top_tb;
   int     read_dispatched = 0;
   lane_entry_t read_lanes [8][$];
   int     host_rd_beat = 0;
-  logic [15:0] next_read_tag = 16'h0000;
-  logic [15:0] next_write_tag = 16'h8000;
 
   // port readies and hold checks
   int     mem_wr_ready_mode = 0;
@@ -224,13 +222,12 @@ module lzc_top_tb;
   function automatic void add_write(line_t raw);
     write_line_t item;
     item.raw = raw;
-    item.tag = next_write_tag;
+    item.tag = 16'(random32());
     item.compressed = compress_line(raw, 1, WINDOW);
     item.allow_compressed = 0;
     item.allow_raw = 0;
     item.complete = 0;
     item.done_cycle = 0;
-    next_write_tag = next_write_tag + 1;
     write_queue.push_back(item);
   endfunction
 
@@ -247,11 +244,13 @@ module lzc_top_tb;
     read_queue.push_back(item);
   endfunction
 
+  // random tags, so every tag bit toggles, but none already in flight
   function automatic logic [15:0] fresh_read_tag();
-    while (read_expected.exists(next_read_tag))
-      next_read_tag++;
-    next_read_tag++;
-    return next_read_tag - 16'd1;
+    logic [15:0] tag;
+    tag = 16'(random32());
+    while (read_expected.exists(tag))
+      tag = 16'(random32());
+    return tag;
   endfunction
 
   // half the compressed lines carry random bits after their stream
@@ -1031,26 +1030,34 @@ module lzc_top_tb;
 
   task automatic run_latency();
     int offsets [4] = '{41, 23, 5, 1};
-    longint worst_line;
+    longint worst_literals;
+    longint worst_slow;
 
     set_traffic(0, 0, 0, 0);
     read_traffic = 1;
 
     // one line at a time, every kind through every lane
-    for (int index = 0; index < 56; index++) begin
-      if (index < 32)
-        add_read_line(worst_decode_line(offsets[index / 8]), 1);
-      else if (index < 40)
-        add_read_line('0, 1);
-      else if (index < 48)
-        add_read_line(random_bytes(), 1);
-      else
-        add_read_malformed(index % MALFORMED_KINDS);
-      wait_drained(400);
-      if (index == 31)
-        worst_line = latency_worst;
+    for (int kind = 0; kind < 11; kind++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (kind < 4)
+          add_read_stream(worst_decode_stream(offsets[kind]));
+        else if (kind < 8)
+          add_read_stream(short_copy_stream(kind - 4));
+        else if (kind == 8)
+          add_read_line('0, 1);
+        else if (kind == 9)
+          add_read_line(random_bytes(), 1);
+        else
+          add_read_malformed(lane % MALFORMED_KINDS);
+        wait_drained(400);
+      end
+      if (kind == 3)
+        worst_literals = latency_worst;
+      if (kind == 7)
+        worst_slow = latency_worst;
     end
-    $display("latency: worst %0d cycles over the 41-literal lines, %0d over all lines", worst_line, latency_worst);
+    $display("latency: worst %0d cycles over the 41-literal lines, %0d with the short-copy lines, %0d over all",
+             worst_literals, worst_slow, latency_worst);
     $display("FIGURE read_latency_cycles %0d", latency_worst);
   endtask
 

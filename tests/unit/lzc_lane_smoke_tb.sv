@@ -537,7 +537,7 @@ module lzc_lane_smoke_tb;
     if (!$value$plusargs("lines=%d", lines)) begin
       lines = 200;
     end
-    $readmemh({cases, "/compress.hex"}, compress_records);
+    $readmemh({cases, "/compress_window32.hex"}, compress_records);
     $readmemh({cases, "/decompress.hex"}, decompress_records);
     compress_count = 0;
     while (compress_count < MAX_RECORDS && !$isunknown(compress_records[compress_count])

@@ -1,0 +1,33 @@
+ECO patches
+===========
+
+The base revision ships without the two functional ECOs. Each ECO is kept here as a patch of the RTL and
+a patch of the testbenches, and each applies with ``patch -p1`` to a copy of the repository. The four
+patches apply together, in either order, to give the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - patch
+     - files
+     - change
+   * - eco1_lazy_matching.patch
+     - rtl/lzc_compressor.sv, rtl/lzc_packer.sv
+     - Lazy matching. The selection loop carries a later candidate set beside the running one and
+       switches to it when it covers two positions more. The packer takes a literal ahead of a copy
+       in one token slot.
+   * - eco1_tb.patch
+     - tb/lzc_ref_pkg.sv, tb/lzc_lane_tb.sv, tb/lzc_top_tb.sv, tb/README.rst
+     - The benches' reference compresses by the lazy rule, and the lane bench reads the lazy vectors of
+       its window.
+   * - eco2_class_priority.patch
+     - rtl/lzc_host_arbiter.sv
+     - The host collector grants demand lines before prefetches among the offered lines, with one
+       rotation for each class.
+   * - eco2_tb.patch
+     - tb/lzc_top_tb.sv, tb/README.rst
+     - Top bench run ``+test=class_priority``.
+
+The trials that sized both ECOs before RTL freeze are recorded in runs/eco1_trial.rst and
+runs/eco2_trial.rst.

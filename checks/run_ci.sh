@@ -1,46 +1,25 @@
 #!/usr/bin/env bash
-# Landing checks: each step runs even when an earlier one fails, and the summary line counts them.
+# Landing checks. Three groups run side by side (the lane's function checks, the top's, and the layout
+# chain); every step runs even when an earlier one fails, and the summary line counts them all.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out"
+mkdir -p "$out/status"
 
 step() {
     local name=$1
     shift
     local log="$out/$name.log"
     local start=$SECONDS
-    echo "== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > "$out/status/$name"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/   | /'
+        echo "FAIL $((SECONDS - start))" > "$out/status/$name"
     fi
-    grep -E "^(PASS|FAIL|OPEN|SIGNOFF|FIGURE|figures:)|^  +fail " "$log" | head -40 | sed 's/^/   > /' || true
 }
-
-# reference model and its vectors
-step model python3 -m pytest -q tests/test_model.py
-step vectors python3 tests/gen_vectors.py --check
-
-# specification, testbenches and mutants on RTL
-step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out "$out/lane_function"
-step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out "$out/top_function"
-
-# lane flow through placement, and its netlist against the RTL
-step lane_flow make lane-place
-step lane_equivalence make lane-equiv
-step lane_floorplan python3 checks/floorplan_targets.py --level lzc_lane --def build/lzc_lane/7_place.def \
-    --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
 
 # the floorplan check must refuse a lane whose west SRAM column faces away from the middle
 bad_floorplan() {
@@ -48,17 +27,55 @@ bad_floorplan() {
     ! python3 checks/floorplan_targets.py --level lzc_lane --def "$out/lane_bad_orientation.def" \
         --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
 }
-step lane_floorplan_refuses_bad bad_floorplan
 
-# constraints of both levels against their limits, before routing
-step lane_early signoff run signoff/lzc_lane.toml --early build/lzc_lane/7_place.def --out "$out/lane_early"
-step lane_views make lane-views
-step top_synthesis make top-synth
-step top_early signoff run signoff/lzc_top.toml --early build/lzc_top/synth.v --out "$out/top_early"
+steps=(model vectors lane_function top_function lane_flow lane_equivalence lane_floorplan
+       lane_floorplan_refuses_bad lane_views lane_early top_synthesis top_early)
+
+# reference model and its vectors
+step model python3 -m pytest -q tests/test_model.py
+step vectors python3 tests/gen_vectors.py --check
+
+# specification, testbenches and mutants on RTL, one group per level
+step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out "$out/lane_function" &
+step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out "$out/top_function" &
+
+# lane flow through placement, its netlist against the RTL, the floorplan targets, and the early
+# constraint checks of both levels
+(
+    step lane_flow make lane-place
+    step lane_equivalence make lane-equiv
+    step lane_floorplan python3 checks/floorplan_targets.py --level lzc_lane --def build/lzc_lane/7_place.def \
+        --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
+    step lane_floorplan_refuses_bad bad_floorplan
+    step lane_views make lane-views
+    step lane_early signoff run signoff/lzc_lane.toml --early build/lzc_lane/7_place.def --out "$out/lane_early"
+    step top_synthesis make top-synth
+    step top_early signoff run signoff/lzc_top.toml --early build/lzc_top/synth.v --out "$out/top_early"
+) &
+
+wait
+
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+    log="$out/$name.log"
+    if [ -f "$out/status/$name" ]; then
+        read -r verdict seconds < "$out/status/$name"
+    else
+        verdict=FAIL
+        seconds=0
+        echo "step did not run" >> "$log"
+    fi
+    echo "== $name: $verdict ($seconds s)"
+    grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|FIGURE|figures:)|^ +fail |^[0-9]+ passed|misses$" "$log" | head -30 | sed 's/^/   > /'
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -15 "$log" | sed 's/^/   | /'
+    fi
+done
 
 echo
-if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
-fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -15,6 +15,58 @@ repair_design
 repair_timing -setup
 # the trees that setup repair splits can leave a few slews over the limit
 repair_design
+
+# scan inputs back on the flops' outputs
+# Repair puts buffers and inverters on flop outputs and can leave the next flop's scan input behind them.
+# The chain still shifts, but no longer runs from flop to flop, which is how the scan targets follow it.
+# Each such scan input is joined again to the output of the flop before it. A scan output port is joined
+# again only where it sits behind an inverter or behind one of several buffers, so that most ports keep
+# their buffers.
+proc buffer_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+set block [ord::get_db_block]
+set rejoined 0
+set scan_inputs {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_inputs [list flop [$inst findITerm SI]] }
+}
+foreach port [$block getBTerms] {
+    if {[string match {scan_out*} [$port getName]]} { lappend scan_inputs [list port $port] }
+}
+foreach entry $scan_inputs {
+    lassign $entry kind scan_input
+    set net [$scan_input getNet]
+    set buffers 0
+    set inverters 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $cell]} {
+            incr inverters
+        } elseif {[string match BUF* $cell]} {
+            incr buffers
+        } else {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+    if {$kind eq "port"} {
+        if {!$inverters && ($buffers == 0 || [buffer_loads $net] == 1)} continue
+    } elseif {!$inverters && !$buffers} {
+        continue
+    }
+    $scan_input disconnect
+    $scan_input connect $net
+    incr rejoined
+}
+puts "scan inputs rejoined to flop outputs: $rejoined"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

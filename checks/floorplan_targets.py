@@ -246,12 +246,36 @@ def check_top(layout, settings, failures, notes):
 
 
 def trace_chains(layout):
-    """Follow each scan_in port through SI and QN pins, and buffers between them, to a scan_out port."""
+    """Follow each scan_in port through SI and QN pins to a scan_out port. Buffers and inverters that
+    repair put between a flop and the next SI pin are walked through, since they keep the chain whole."""
     masters = {c["name"]: c["master"] for c in layout.components}
     net_of = {}
     for net, connections in layout.nets.items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
+
+    def next_stops(net):
+        stops = []
+        frontier = [net]
+        visited = set()
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                if current in visited:
+                    continue
+                visited.add(current)
+                for instance, pin in layout.nets.get(current, []):
+                    if instance == "PIN" and pin.startswith("scan_out"):
+                        stops.append(("out", pin))
+                    elif pin == "SI":
+                        stops.append(("flop", instance))
+                    elif pin == "A" and re.match(r"^(BUF|HB|INV)", masters.get(instance, "")):
+                        output = net_of.get((instance, "Y"))
+                        if output:
+                            following.append(output)
+            frontier = following
+        return stops
+
     lengths = {}
     for name, connections in layout.nets.items():
         if ("PIN", name) not in connections or not name.startswith("scan_in"):
@@ -260,26 +284,17 @@ def trace_chains(layout):
         length = 0
         seen = set()
         ended = False
-        while net not in seen:
+        while net is not None and net not in seen:
             seen.add(net)
-            connections = layout.nets[net]
-            if any(instance == "PIN" and pin.startswith("scan_out") for instance, pin in connections):
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            kind, target = stops[0]
+            if kind == "out":
                 ended = True
                 break
-            following = [instance for instance, pin in connections if pin == "SI"]
-            if len(following) == 1:
-                length += 1
-                net = net_of.get((following[0], "QN"), net_of.get((following[0], "Q")))
-                if net is None:
-                    break
-                continue
-            buffers = [instance for instance, pin in connections
-                       if pin == "A" and re.match(r"^(BUF|HB)", masters.get(instance, ""))]
-            if len(buffers) != 1:
-                break
-            net = net_of.get((buffers[0], "Y"))
-            if net is None:
-                break
+            length += 1
+            net = net_of.get((target, "QN"), net_of.get((target, "Q")))
         lengths[name] = length if ended else -length
     return lengths
 

@@ -28,8 +28,16 @@ bad_floorplan() {
         --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
 }
 
+# and a lane whose first scan input in the NETS section is cut from its chain
+cut_chain() {
+    awk '/^NETS/ {nets = 1} nets && !done && / SI \)/ {sub(/ SI \)/, " SI_CUT )"); done = 1} {print}' \
+        build/lzc_lane/7_place.def > "$out/lane_cut_chain.def"
+    ! python3 checks/floorplan_targets.py --level lzc_lane --def "$out/lane_cut_chain.def" \
+        --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
+}
+
 steps=(model vectors lane_function top_function lane_flow lane_equivalence lane_floorplan
-       lane_floorplan_refuses_bad lane_views lane_early top_synthesis top_early)
+       lane_floorplan_refuses_bad lane_chain_refuses_cut lane_views lane_early top_synthesis top_early)
 
 # reference model and its vectors
 step model python3 -m pytest -q tests/test_model.py
@@ -47,6 +55,7 @@ step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,muta
     step lane_floorplan python3 checks/floorplan_targets.py --level lzc_lane --def build/lzc_lane/7_place.def \
         --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
     step lane_floorplan_refuses_bad bad_floorplan
+    step lane_chain_refuses_cut cut_chain
     step lane_views make lane-views
     step lane_early signoff run signoff/lzc_lane.toml --early build/lzc_lane/7_place.def --out "$out/lane_early"
     step top_synthesis make top-synth

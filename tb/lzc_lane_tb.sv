@@ -60,6 +60,7 @@ module lzc_lane_tb;
   bit     traffic_on = 0;
   longint cycle_limit = 200000;
   int     reset_hold = 0;
+  int     reset_on_grant = 0;
   int     reset_age = 0;
   longint release_cycle = 0;
   longint write_first_start = 0;
@@ -469,6 +470,13 @@ module lzc_lane_tb;
   // Inputs change at the falling edge and outputs are read there, so each cycle's
   // handshake is decided from values that are stable around the rising edge.
   always @(negedge core_clk) begin
+    // the beats of the granted line then fall in the first cycles of the reset
+    if ((reset_on_grant == 1 && cycle - write_last_grant == 2) || (reset_on_grant == 2 && cycle - read_last_grant == 2))
+    begin
+      reset_hold = random_range(4, 8);
+      reset_on_grant = 0;
+    end
+
     if (reset_hold > 0) begin
       if (rst_n === 1'b1) begin
         checking = 0;
@@ -546,7 +554,8 @@ module lzc_lane_tb;
   endfunction
 
   task automatic apply_reset(int cycles);
-    reset_hold = cycles;
+    if (cycles > 0)
+      reset_hold = cycles;
     @(negedge core_clk);
     while (reset_hold > 0 || rst_n !== 1'b1)
       @(negedge core_clk);
@@ -698,9 +707,18 @@ module lzc_lane_tb;
     set_traffic(6, 2, 60, 4);
     traffic_on = 1;
     wait_idle(40000);
+
+    // back-to-back bursts, granted at once and then held at random
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int i = 0; i < 150; i++)
+        add_write((random_range(0, 3) == 0) ? random_bytes() : mixed_line(), random_range(0, 7) != 0);
+      set_traffic(0, 0, (burst == 0) ? 100 : 50, (burst == 0) ? 0 : 8);
+      wait_idle(20000);
+    end
   endtask
 
   task automatic run_decompress();
+    stream_t slow;
     int count;
     int malformed;
     logic [1047:0] record;
@@ -733,6 +751,23 @@ module lzc_lane_tb;
     set_traffic(6, 2, 60, 4);
     traffic_on = 1;
     wait_idle(40000);
+
+    // back-to-back bursts of raw, malformed, short-copy and mixed lines, granted at once and then held
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int i = 0; i < 150; i++) begin
+        case (random_range(0, 5))
+          0: add_read_line(random_bytes(), 1);
+          1: add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
+          2, 3: begin
+            slow = short_copy_stream(random_range(0, 4));
+            add_read_stream(slow.data, slow.count);
+          end
+          default: add_read_line(mixed_line(), random_range(0, 7) != 0);
+        endcase
+      end
+      set_traffic(0, 0, (burst == 0) ? 100 : 50, (burst == 0) ? 0 : 8);
+      wait_idle(20000);
+    end
   endtask
 
   task automatic run_hazards();
@@ -818,7 +853,10 @@ module lzc_lane_tb;
   endtask
 
   task automatic run_reset();
-    for (int round = 0; round < 4; round++) begin
+    string cases [6] = '{"", "", "between the beats of a raw_in line", "between the beats of a packed_in line",
+                         "two cycles after a packed_out grant", "two cycles after a raw_out grant"};
+
+    for (int round = 0; round < 6; round++) begin
       for (int i = 0; i < 40; i++) begin
         add_write(mixed_line(), random_range(0, 7) != 0);
         if (random_range(0, 7) == 0)
@@ -833,20 +871,32 @@ module lzc_lane_tb;
       // lines in flight are dropped, lines not yet sent go after the release
       $display("reset: round %0d at cycle %0d with %0d and %0d lines in the lane", round, cycle,
                write_flight.size() + write_grants.size(), read_flight.size() + read_grants.size());
-      if (round >= 2) begin
+      if (round == 2 || round == 3) begin
         for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
           if ((round == 2) ? write_beat == 1 : read_beat == 1)
             break;
           @(negedge core_clk);
         end
-        $display("reset: round %0d asserts between the beats of a %0s line", round, (round == 2) ? "raw_in" : "packed_in");
       end
+
       // lines left to send after the release
       for (int i = 0; i < 4; i++) begin
         add_write(mixed_line(), 1);
         add_read_line(mixed_line(), 1);
       end
-      apply_reset(random_range(4, 8));
+      if (round >= 4) begin
+        reset_on_grant = round - 3;
+        for (int wait_cycles = 0; wait_cycles < 4000 && reset_on_grant != 0; wait_cycles++)
+          @(negedge core_clk);
+        if (reset_on_grant != 0)
+          fail($sformatf("no grant came up for the reset of round %0d", round));
+        reset_on_grant = 0;
+        apply_reset(0);
+      end else begin
+        apply_reset(random_range(4, 8));
+      end
+      if (round >= 2)
+        $display("reset: round %0d asserted %0s", round, cases[round]);
       write_next_start = 0;
       read_next_start = 0;
       repeat (24) @(negedge core_clk);

@@ -333,13 +333,15 @@ package lzc_ref_pkg;
     endfunction
 
     // Literals and short copies in patterns that end decode groups early: 28 literals then nine
-    // 4-byte copies, two literals and two copies, three literals and a copy, or a random mix.
+    // 4-byte copies, two literals and two copies, three literals and a copy, a random mix, or a random
+    // mix of copies from the last eight bytes.
     static function stream_t short_copy_stream(int pattern);
       stream_t stream;
       int produced;
       int count;
       int left;
       int length;
+      int offset;
       bit copy;
 
       // a random mix is drawn again until it fits in 48 bytes
@@ -359,10 +361,14 @@ package lzc_ref_pkg;
             copy = 0;
 
           if (copy) begin
-            length = (pattern == 3) ? random_range(4, 6) : 4;
+            length = (pattern >= 3) ? random_range(4, 6) : 4;
             if (length > left || left - length < 4)
               length = left;
-            stream = put_copy(stream, random_range(1, (produced < 63) ? produced : 63), length);
+            if (pattern == 4)
+              offset = random_range(1, (produced < 8) ? produced : 8);
+            else
+              offset = random_range(1, (produced < 63) ? produced : 63);
+            stream = put_copy(stream, offset, length);
             produced += length;
           end else begin
             stream = put_literal(stream, 8'(random32()));
@@ -412,17 +418,15 @@ package lzc_ref_pkg;
         0: begin
           result.size = 7'd0;
           result.beats = 2'd1;
-          result.stored = {256'd0, random_bytes() >> 256};
+          result.stored = random_bytes() >> 256;
         end
-        1: begin
-          result.size = 7'(random_range(49, 63));
+
+        // a good stream under a size the format doesn't have
+        1, 2: begin
+          stored = compress_line(periodic_line(random_range(1, 16)), 1, 63);
+          result.stored = stored.image;
+          result.size = 7'((kind == 1) ? random_range(49, 63) : random_range(65, 127));
           result.beats = 2'd2;
-          result.stored = random_bytes();
-        end
-        2: begin
-          result.size = 7'(random_range(65, 127));
-          result.beats = 2'd2;
-          result.stored = random_bytes();
         end
 
         // a short line on two beats

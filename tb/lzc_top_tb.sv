@@ -147,9 +147,9 @@ module lzc_top_tb;
   bit     mem_wr_held = 0;
   bit     host_rd_held = 0;
   logic [255:0] mem_wr_data_held;
-  logic [24:0]  mem_wr_side_held;
+  logic [23:0]  mem_wr_side_held;
   logic [255:0] host_rd_data_held;
-  logic [19:0]  host_rd_side_held;
+  logic [18:0]  host_rd_side_held;
 
   // counts since the last core reset, with the edge time of each
   realtime written_times[$];
@@ -481,6 +481,7 @@ module lzc_top_tb;
 
   // host_rd monitor
   function automatic void monitor_host_rd();
+    read_line_t candidates[$];
     bit transfer;
     bit found;
     int choice;
@@ -520,10 +521,10 @@ module lzc_top_tb;
     if (host_rd_beat == 0) begin
       found = 0;
       if (read_expected.exists(host_rd_tag)) begin
-        foreach (read_expected[host_rd_tag][i]) begin
-          if (!found && read_expected[host_rd_tag][i].line_class === host_rd_class
-              && read_expected[host_rd_tag][i].expected.error === host_rd_error
-              && read_expected[host_rd_tag][i].expected.data[255:0] === host_rd_data) begin
+        candidates = read_expected[host_rd_tag];
+        foreach (candidates[i]) begin
+          if (!found && candidates[i].line_class === host_rd_class && candidates[i].expected.error === host_rd_error
+              && candidates[i].expected.data[255:0] === host_rd_data) begin
             found = 1;
             choice = i;
           end
@@ -695,8 +696,6 @@ module lzc_top_tb;
 
   ahb_request_t ahb_requests[$];
   bit           ahb_busy = 0;
-  logic [31:0]  ahb_last_data;
-  realtime      ahb_last_edge;
 
   function automatic ahb_request_t ahb_request(int kind, bit write, logic [11:0] address, logic [31:0] data);
     ahb_request_t request;
@@ -783,22 +782,18 @@ module lzc_top_tb;
         fail($sformatf("counter %h read %0d, the count was %0d to %0d over the last 16 hclk cycles",
                        request.address, data, low, high));
     end
-    ahb_last_data = data;
-    ahb_last_edge = edge_time;
   endfunction
 
   initial begin
     ahb_request_t address_request;
     ahb_request_t data_request;
     bit address_valid;
-    bit address_taken;
     bit data_valid;
     bit data_taken;
     bit reset_edge_pending;
     bit bus_in_reset;
     int idle_left;
     realtime edge_time;
-    realtime address_edge;
     realtime data_address_edge;
     logic [31:0] sampled;
 

@@ -95,12 +95,17 @@ foreach inst [$block getInsts] {
 if {[llength $columns(compress)] != 2 || [llength $columns(decompress)] != 2} {
     error "expected two SRAMs on each side, found compress {$columns(compress)} decompress {$columns(decompress)}"
 }
-set column_bottom [expr {$row * floor(($height - 2 * $sram_height) / $row)}]
+# The two SRAMs of a column stand two M4 pitches apart, on the M4 tracks. Abutted, the lowest pin of the
+# upper SRAM lay 48 nm from the lower one's obstruction, inside the 72 nm that wide metal needs, and the
+# router marked it. The gap is too narrow for any wire.
+set pitch 0.048
+set sram_gap [expr {2 * $pitch}]
+set column_bottom [expr {$pitch * floor(($height - 2 * $sram_height - $sram_gap) / $pitch)}]
 foreach side {compress decompress} x [list 0 [expr {$width - $sram_width}]] orientation {MY R0} {
     set y $column_bottom
     foreach name [lsort $columns($side)] {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-        set y [expr {$y + $sram_height}]
+        set y [expr {$y + $sram_height + $sram_gap}]
     }
 }
 require_legal_macros

@@ -28,6 +28,87 @@ foreach inst [$block getInsts] {
 }
 if {[llength $srams] != 4} { error "expected four SRAMs, found [llength $srams]" }
 
+# unit regions off
+# The regions placed the units, and every cell of theirs is placed now. Clock and repair buffers join
+# no group, and the placer keeps cells out of a region whose group they are not in, so with the regions
+# left in place all 533 tree buffers stood in the middle channel and the port band, up to 80 um from
+# their registers (leaf slews of 100 ps, 120 ps of skew). The regions are removed before the tree.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+# clock gates near their registers
+# Each gate that clocks more than 32 registers is copied, one copy for every group of up to 32 registers
+# that lie together. Every gate stands at the centre of its group and is sized for it, so each gated
+# branch is a short leaf like the free ones. With the large gates left whole (up to 529 registers) the
+# tree needed 2,700 hold buffers, against 1,900 with the copies.
+proc register_groups {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set keyed {}
+    foreach pin $pins {
+        lappend keyed [list $pin {*}[lrange [$pin getAvgXY] 1 2]]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index $axis $keyed] { lappend sorted [lindex $entry 0] }
+    set half [expr {[llength $sorted] / 2}]
+    concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [register_groups [lrange $sorted $half end] $limit]
+}
+
+set gates 0
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    incr gates
+    set output [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend pins $iterm }
+    }
+    set groups [register_groups $pins 32]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach name {CLK ENA SE} { [$cell findITerm $name] connect [[$gate findITerm $name] getNet] }
+            set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $net
+            }
+            incr copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign [$pin getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $cell setPlacementStatus PLACED
+        if {[llength $group] > 8} {
+            $cell swapMaster [[ord::get_db] findMaster [expr {[llength $group] > 16 ? "ICGx3_ASAP7_75t_R" : "ICGx2_ASAP7_75t_R"}]]
+        }
+        incr index
+    }
+}
+puts "clock gates: $gates, copies added: $copies"
+global_connect
+detailed_placement
+
 # register tree
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -max_skew 60 -max_sink_slew 70 -apply_ndr none
@@ -55,12 +136,13 @@ set register_latency [expr {$total / $count}]
 puts [format "register latency %.1f ps over %d clock pins" $register_latency $count]
 
 # SRAMs on an early branch
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree net nearest to that pin
-# whose arrival lies 70 to 110 ps before the registers' mean. The earlier SRAM clock covers most of its
-# 50 ps hold at the write inputs, which would otherwise take several delay cells on each of 513 pins,
-# and it helps the read paths, which are the longer ones.
+# The SRAM clocks arrive 70 to 110 ps before the registers' mean. That covers most of the SRAM's 50 ps
+# hold at the write inputs, which would otherwise take several delay cells on each of 513 pins, and it
+# helps the read paths, which are the longer ones. Nets that early lie 50 to 150 um from the SRAMs, so
+# each SRAM gets two buffers: one beside the tree buffer that it taps, which drives the wire, and one
+# beside the clock pin. The tap is picked by the lead measured at the pin, again if that misses.
 set micron [$block getDbUnitsPerMicron]
-set branch_nets {}
+set taps {}
 set front [list $clock_net]
 while {[llength $front]} {
     set next {}
@@ -72,33 +154,62 @@ while {[llength $front]} {
             set output [[$inst findITerm Y] getNet]
             lappend next $output
             set lead [expr {$register_latency - [clock_arrival [get_pins [$inst getName]/Y]]}]
-            if {$lead >= 70 && $lead <= 110} { lappend branch_nets [list $output [$inst getLocation] $lead] }
+            lappend taps [list $output $inst $lead]
         }
     }
     set front $next
 }
-if {![llength $branch_nets]} { error "no tree net arrives 70 to 110 ps before the registers" }
+proc sram_branch {sram tap} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set name [lindex [split [$sram getName] .] 0]
+    lassign $tap net driver lead
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set wire [odb::dbNet_create $block "sram_clock_wire_$name"]
+    set leaf [odb::dbNet_create $block "sram_clock_$name"]
+    $wire setSigType CLOCK
+    $leaf setSigType CLOCK
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_head_$name"]
+    set tail [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$name"]
+    [$head findITerm A] connect $net
+    [$head findITerm Y] connect $wire
+    [$tail findITerm A] connect $wire
+    [$tail findITerm Y] connect $leaf
+    $pin connect $leaf
+    lassign [$driver getLocation] driver_x driver_y
+    $head setLocation $driver_x [expr {$driver_y + round(0.54 * $micron)}]
+    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+    $tail setLocation [expr {round($x + $side * 3 * $micron)}] [expr {round($y - 2 * $micron)}]
+    foreach inst [list $head $tail] { $inst setPlacementStatus PLACED }
+    return [list $head $tail $wire $leaf]
+}
 foreach sram $srams {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best {}
-    foreach candidate $branch_nets {
-        lassign $candidate net location lead
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $lead] }
+    set chain 60.0
+    for {set try 0} {$try < 4} {incr try} {
+        set best {}
+        foreach tap $taps {
+            lassign [[lindex $tap 1] getLocation] tap_x tap_y
+            set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
+            set score [expr {abs([lindex $tap 2] - 90.0 - $chain) + 0.2 * $distance}]
+            if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $tap $distance] }
+        }
+        lassign $best score tap distance
+        set added [sram_branch $sram $tap]
+        estimate_parasitics -placement
+        set lead [expr {$register_latency - [clock_arrival [get_pins [$sram getName]/clk]]}]
+        puts [format "%s: try %d, tap %.1f ps ahead and %.1f um away, %.1f ps ahead at the pin" [$sram getName] $try [lindex $tap 2] $distance $lead]
+        if {($lead >= 70 && $lead <= 110) || $try == 3} break
+        set chain [expr {[lindex $tap 2] - $lead}]
+        $pin disconnect
+        foreach inst [lrange $added 0 1] { odb::dbInst_destroy $inst }
+        foreach net [lrange $added 2 3] { odb::dbNet_destroy $net }
     }
-    lassign $best distance net lead
-    set name [$sram getName]
-    set leaf [odb::dbNet_create $block "sram_clock_[lindex [split $name .] 0]"]
-    $leaf setSigType CLOCK
-    $pin connect $leaf
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "sram_clock_buffer_[lindex [split $name .] 0]"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {round($x + $side * 3 * $micron)}] [expr {round($y - 2 * $micron)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: clock from %s, %.1f ps ahead, %.1f um away" $name [$net getName] $lead [expr {double($distance) / $micron}]]
+    if {$lead < 70 || $lead > 110} { error [format "%s: clock %.1f ps ahead, outside 70 to 110" [$sram getName] $lead] }
+    puts [format "%s: clock from %s, %.1f ps ahead at the pin, tap %.1f um away" [$sram getName] \
+        [[lindex $tap 0] getName] $lead $distance]
 }
 global_connect
 detailed_placement

@@ -11,6 +11,31 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
+# room in front of the SRAM pins
+# Every M4 track along an SRAM's pin edge holds a pin, whose wire turns to M3 or M5 within the first
+# tracks outside the edge. The global router does not count those turns. It ran the write data of the
+# lower east SRAM, which also feeds the bypass below the column, down the first tracks in front of the
+# pins, and the router left shorts there. A strip of 1.2 um in front of each pin edge keeps 40% of its
+# vertical capacity. A strip of 0.6 um at half capacity still left three markers.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend pins_x $x }
+    }
+    set west [expr {[tcl::mathfunc::min {*}$pins_x] - [$box xMin] < [$box xMax] - [tcl::mathfunc::max {*}$pins_x]}]
+    set edge [expr {double($west ? [$box xMin] : [$box xMax]) / $micron}]
+    set outside [expr {$west ? $edge - 1.2 : $edge + 1.2}]
+    set region [list [expr {min($edge, $outside)}] [expr {double([$box yMin]) / $micron}] \
+        [expr {max($edge, $outside)}] [expr {double([$box yMax]) / $micron}]]
+    foreach layer {M3 M5} { set_global_routing_region_adjustment $region -layer $layer -adjustment 0.6 }
+}
+
 # routes without overflow
 global_route -congestion_iterations 100 -congestion_report_file $env(BUILD)/9_groute_congestion.rpt
 estimate_parasitics -global_routing

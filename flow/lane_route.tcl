@@ -9,7 +9,6 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 # detailed routing
 detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
-# The router can leave a few markers where the pins at the top of a lower SRAM meet the SRAM above it.
 puts "router violations [finish_route]"
 
 # antennas

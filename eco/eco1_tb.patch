@@ -1,20 +1,20 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index fd7c615..70a1ab7 100644
+index 36ad0fe..e3a30e7 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -28,7 +28,9 @@ reset has acted.
- 
- WINDOW cannot be read from the ports, so both benches carry the lane's default of 63 as a local parameter.
- If the lane's default changes, that parameter must change with it. At 32 the lane bench takes
--compress_window32.hex instead of compress.hex.
-+compress_window32.hex instead of compress.hex. In the ECO 1 revision the lanes compress by the lazy rule, so both
-+benches set LAZY and expect lazy streams on packed_out and mem_wr, and the lane bench takes
-+compress_lazy_window32.hex (compress_lazy.hex at 63).
+@@ -33,7 +33,9 @@ reset has acted.
+ WINDOW cannot be read from the ports, so both benches carry the lane's default of 32 as a local parameter.
+ If the lane's default changes, that parameter must change with it. The lane bench reads
+ compress_window32.hex at 32 and compress.hex at 63, and at any other value it checks those raw lines against
+-its own reference alone.
++its own reference alone. In the ECO 1 revision the lanes compress by the lazy rule, so both benches
++set LAZY and expect lazy streams on packed_out and mem_wr, and the lane bench reads compress_lazy_window32.hex
++at 32 and compress_lazy.hex at 63.
  
  Runs
  ----
 diff --git a/tb/lzc_lane_tb.sv b/tb/lzc_lane_tb.sv
-index 9094187..03c1fab 100644
+index 0306db4..96e65ed 100644
 --- a/tb/lzc_lane_tb.sv
 +++ b/tb/lzc_lane_tb.sv
 @@ -6,6 +6,7 @@ module lzc_lane_tb;
@@ -28,13 +28,13 @@ index 9094187..03c1fab 100644
 @@ -158,7 +159,7 @@ module lzc_lane_tb;
      item.raw = raw;
      item.enable = enable;
-     item.tag = next_tag;
+     item.tag = 16'(random32());
 -    item.expected = compress_line(raw, enable, WINDOW);
 +    item.expected = compress_line(raw, enable, WINDOW, LAZY);
      item.start_cycle = 0;
      item.out_cycle = 0;
-     next_tag = next_tag + 1;
-@@ -669,12 +670,15 @@ module lzc_lane_tb;
+     write_queue.push_back(item);
+@@ -679,12 +680,15 @@ module lzc_lane_tb;
      packed_line_t reference;
      line_t raw;
  
@@ -53,7 +53,7 @@ index 9094187..03c1fab 100644
          if (reference.size !== compress_records[i][1030:1024] || reference.image !== compress_records[i][1023:512])
            fail($sformatf("bench reference disagrees with %s record %0d (size %0d, file %0d)", path, i,
 diff --git a/tb/lzc_ref_pkg.sv b/tb/lzc_ref_pkg.sv
-index c682fc7..9b93df3 100644
+index fa1628a..eccc85d 100644
 --- a/tb/lzc_ref_pkg.sv
 +++ b/tb/lzc_ref_pkg.sv
 @@ -82,17 +82,49 @@ package lzc_ref_pkg;
@@ -95,7 +95,7 @@ index c682fc7..9b93df3 100644
 +
 +    // greedy compressor, or lazy: a literal and the next position's copy as it stands when that copy is
 +    // at least two bytes longer
-+    static function packed_line_t compress_line(line_t line, bit enable, int window, bit lazy);
++    static function packed_line_t compress_line(line_t line, bit enable, int window, bit lazy = 1'b0);
        packed_line_t result;
        logic [7:0]   bytes [64];
        logic [511:0] stream;
@@ -151,43 +151,7 @@ index c682fc7..9b93df3 100644
            if (count + 13 <= 512)
              stream[count +: 13] = {6'(length - 4), 6'(offset), 1'b1};
            count += 13;
-@@ -358,7 +383,7 @@ package lzc_ref_pkg;
-       stream_t      stream;
-       int           count;
- 
--      stored = compress_line(mixed_line(), 1, 63);
-+      stored = compress_line(mixed_line(), 1, 63, 1'b0);
-       result.stored = stored.image;
-       result.size = stored.size;
-       result.beats = 2'(beats_for_size(stored.size));
-@@ -382,7 +407,7 @@ package lzc_ref_pkg;
- 
-         // a short line on two beats
-         3: begin
--          stored = compress_line(periodic_line(random_range(1, 8)), 1, 63);
-+          stored = compress_line(periodic_line(random_range(1, 8)), 1, 63, 1'b0);
-           result.stored = stored.image;
-           result.size = stored.size;
-           result.beats = 2'd2;
-@@ -390,7 +415,7 @@ package lzc_ref_pkg;
- 
-         // a long line on one beat
-         4: begin
--          stored = compress_line((random32() % 2) ? random_bytes() : pointer_line(), 1, 63);
-+          stored = compress_line((random32() % 2) ? random_bytes() : pointer_line(), 1, 63, 1'b0);
-           result.stored = stored.image;
-           result.size = stored.size;
-           result.beats = (stored.size > 32) ? 2'd1 : 2'd2;
-@@ -415,7 +440,7 @@ package lzc_ref_pkg;
- 
-         // the last token runs past the size, with its bits still in the word
-         9: begin
--          stored = compress_line(periodic_line(random_range(2, 16)), 1, 63);
-+          stored = compress_line(periodic_line(random_range(2, 16)), 1, 63, 1'b0);
-           result.stored = stored.image;
-           result.size = stored.size - 7'd1;
-           result.beats = 2'(beats_for_size(stored.size - 7'd1));
-@@ -472,8 +497,8 @@ package lzc_ref_pkg;
+@@ -521,8 +546,8 @@ package lzc_ref_pkg;
      return lzc_reference::stream_size(stream);
    endfunction
  
@@ -199,7 +163,7 @@ index c682fc7..9b93df3 100644
  
    function automatic expanded_t decompress_line(logic [511:0] stored, int size, int beats);
 diff --git a/tb/lzc_top_tb.sv b/tb/lzc_top_tb.sv
-index 2ee03aa..1569e29 100644
+index 62a3bd8..fea1db9 100644
 --- a/tb/lzc_top_tb.sv
 +++ b/tb/lzc_top_tb.sv
 @@ -6,6 +6,7 @@ module lzc_top_tb;
@@ -210,10 +174,10 @@ index 2ee03aa..1569e29 100644
    localparam int MAX_RECORDS = 4096;
    localparam int ERROR_LIMIT = 20;
    localparam real HCLK_NS = 2.5;
-@@ -225,7 +226,7 @@ module lzc_top_tb;
+@@ -223,7 +224,7 @@ module lzc_top_tb;
      write_line_t item;
      item.raw = raw;
-     item.tag = next_write_tag;
+     item.tag = 16'(random32());
 -    item.compressed = compress_line(raw, 1, WINDOW);
 +    item.compressed = compress_line(raw, 1, WINDOW, LAZY);
      item.allow_compressed = 0;

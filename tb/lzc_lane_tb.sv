@@ -135,6 +135,7 @@ module lzc_lane_tb;
 
   // collector behaviour
   int     grant_percent = 100;
+  int     burst_grants [4] = '{100, 25, 100, 60};
   int     hold_chance = 0;
   bit     count_stalls = 0;
 
@@ -708,11 +709,11 @@ module lzc_lane_tb;
     traffic_on = 1;
     wait_idle(40000);
 
-    // back-to-back bursts, granted at once and then held at random
-    for (int burst = 0; burst < 2; burst++) begin
-      for (int i = 0; i < 150; i++)
+    // bursts with no gaps and with gaps between beats, granted at once, now and then, or held
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int i = 0; i < 120; i++)
         add_write((random_range(0, 3) == 0) ? random_bytes() : mixed_line(), random_range(0, 7) != 0);
-      set_traffic(0, 0, (burst == 0) ? 100 : 50, (burst == 0) ? 0 : 8);
+      set_traffic(0, (burst == 2) ? 3 : 0, burst_grants[burst], (burst == 3) ? 8 : 0);
       wait_idle(20000);
     end
   endtask
@@ -752,9 +753,10 @@ module lzc_lane_tb;
     traffic_on = 1;
     wait_idle(40000);
 
-    // back-to-back bursts of raw, malformed, short-copy and mixed lines, granted at once and then held
-    for (int burst = 0; burst < 2; burst++) begin
-      for (int i = 0; i < 150; i++) begin
+    // bursts of raw, malformed, short-copy and mixed lines with no gaps and with gaps between beats,
+    // granted at once, now and then, or held
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int i = 0; i < 120; i++) begin
         case (random_range(0, 5))
           0: add_read_line(random_bytes(), 1);
           1: add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
@@ -765,9 +767,17 @@ module lzc_lane_tb;
           default: add_read_line(mixed_line(), random_range(0, 7) != 0);
         endcase
       end
-      set_traffic(0, 0, (burst == 0) ? 100 : 50, (burst == 0) ? 0 : 8);
+      set_traffic(0, (burst == 2) ? 3 : 0, burst_grants[burst], (burst == 3) ? 8 : 0);
       wait_idle(20000);
     end
+
+    // many short copies, where the decoder's groups split
+    for (int i = 0; i < 1200; i++) begin
+      slow = short_copy_stream(random_range(0, 4));
+      add_read_stream(slow.data, slow.count);
+    end
+    set_traffic(2, 1, 80, 2);
+    wait_idle(60000);
   endtask
 
   task automatic run_hazards();

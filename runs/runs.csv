@@ -18,3 +18,11 @@ lzc_lane-w32,2026-12-20,synthesis,,,,,,11130,33940,WINDOW 32 from commit 415e195
 lzc_top-06,2026-12-20,placement,-6.65,-13.17,-6.27,0.100,not routed,229406,,core_rst_n trunk on M6-M7 and edge gates fixed; only mem_rd_ready and mem_wr_valid miss (-1.9 ps on M6-M7 values)
 lzc_lane-10,2026-12-20,GDS,36.88,0.00,5.12,0,2,13316,,clock tree with SRAMs on an early branch; routed at WINDOW 63; two M4 markers at the SRAM abutments
 lzc_lane-11,2026-12-20,detailed route,11.50,0.00,10.07,0,6,,,WINDOW 32 and SRAMs two rows apart; 6 markers (3 M4 shorts at SRAM pin edges); extraction refused the shorts; figures at global route
+eco1_trial-base32,2026-12-20,placement,42.64,0.00,-6.28,0.097,not routed,12196,36706,ECO 1 trial base at WINDOW 32; selection loop slack 64.2 ps
+eco1_trial-base32-route,2026-12-20,route,20.00,0.00,2.34,,6,12842,43523,base routed to time the loop; six router shorts; extracted with faults passed; loop slack 127.0 ps
+eco1_trial-lazy32,2026-12-20,placement,42.58,0.00,-6.32,0.098,not routed,12300,37518,lazy patch at WINDOW 32; 771 cells added (2.27% against 2%); loop slack 102.9 ps
+eco1_trial-base63,2026-12-20,placement,31.17,0.00,-6.53,0.098,not routed,12576,39276,ECO 1 trial base at WINDOW 63; loop slack 156.1 ps
+eco1_trial-lazy63,2026-12-20,placement,37.87,0.00,-6.04,0.097,not routed,12748,40433,lazy patch at WINDOW 63; 1036 cells added (2.85% against 2%); loop slack 98.2 ps
+eco2_trial-base,2026-12-20,synthesis,59.80,0.00,,,,3063,16165,ECO 2 trial base top with lanes as black boxes
+eco2_trial-eco2,2026-12-20,synthesis,6.36,0.00,,,,3074,16254,class priority patch; 89 cells added (0.55% against 2%); worst path now the host collector's credit count
+eco1_trial-base32-final,2026-12-20,extraction,23.97,0.00,3.43,0.098,0,12606,40083,base at WINDOW 32 from commit 9b83251 routed to time the loop; loop slack 126.6 ps (93.6 ps at placement)

@@ -247,3 +247,6 @@ clean-top:
 # floorplan and scan targets, and the early constraint checks of both levels
 ci:
 	bash checks/run_ci.sh
+
+# own checks of what the sign-off command does not measure
+include checks/checks.mk

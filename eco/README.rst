@@ -2,8 +2,8 @@ ECO patches
 ===========
 
 The base revision ships without the two functional ECOs. Each ECO is kept here as a patch of the RTL and
-a patch of the testbenches, and each applies with ``patch -p1`` to a copy of the repository. The four
-patches apply together, in either order, to give the ECO revision.
+a patch of the testbenches, and each applies with ``patch -p1 -F0`` to a copy of the repository. The four
+patches apply together, in either order, to give the ECO revision. Each RTL patch changes one module.
 
 .. list-table::
    :header-rows: 1
@@ -13,10 +13,10 @@ patches apply together, in either order, to give the ECO revision.
      - files
      - change
    * - eco1_lazy_matching.patch
-     - rtl/lzc_compressor.sv, rtl/lzc_packer.sv
+     - rtl/lzc_compressor.sv
      - Lazy matching. The selection loop carries a later candidate set beside the running one and
-       switches to it when it covers two positions more. The packer takes a literal ahead of a copy
-       in one token slot.
+       switches to it when it covers two positions more. The literal left in front of the later copy
+       goes out in that copy's token slot, which the base packer already accepts.
    * - eco1_tb.patch
      - tb/lzc_ref_pkg.sv, tb/lzc_lane_tb.sv, tb/lzc_top_tb.sv, tb/README.rst
      - The benches' reference compresses by the lazy rule, and the lane bench reads the lazy vectors of

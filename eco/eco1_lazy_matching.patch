@@ -262,108 +262,3 @@ index e666484..2908015 100644
 +  assign token_bytes = {deferred_before ? window_start_byte : output_bytes[31:24], output_bytes[23:0]};
  
  endmodule
-diff --git a/rtl/lzc_packer.sv b/rtl/lzc_packer.sv
-index 9d377a3..504044a 100644
---- a/rtl/lzc_packer.sv
-+++ b/rtl/lzc_packer.sv
-@@ -1,5 +1,5 @@
- // Token packer of the lane.
--// Each window's tokens are joined into one chunk of up to 40 bits, which is shifted to the line's fill
-+// Each window's tokens are joined into one chunk of up to 49 bits, which is shifted to the line's fill
- // position and ORed into a 384-bit buffer of twelve 32-bit words. At the line's end the packer writes the
- // stream in one or two words, or the raw line in two words when the stream is too long or the line is raw.
- module lzc_packer (
-@@ -9,7 +9,7 @@ module lzc_packer (
-   input  logic         token_valid,
-   input  logic         token_first,
-   input  logic         token_last,
--  input  logic [3:0]   token_literal,
-+  input  logic [3:0]   token_literal,       // with token_copy: the literal goes ahead of the copy
-   input  logic [3:0]   token_copy,
-   input  logic [31:0]  token_bytes,
-   input  logic [5:0]   token_offset,
-@@ -30,27 +30,31 @@ module lzc_packer (
-   localparam int WORDS = STREAM_BITS / 32;
- 
-   // token fields
--  logic [3:0][12:0] slot_value;
--  logic [3:0][3:0]  slot_width;
-+  // A window holds at most one copy, so a literal and a copy in one slot plus three literals give 49 bits.
-+  logic [3:0][21:0] slot_value;
-+  logic [3:0][4:0]  slot_width;
-   logic [4:0][5:0]  slot_position;
--  logic [3:0][39:0] slot_placed;
--  logic [39:0]      chunk;
-+  logic [3:0][48:0] slot_placed;
-+  logic [48:0]      chunk;
- 
-   for (genvar k = 0; k < 4; k++) begin : g_slot
-     always_comb begin
--      if (token_copy[k]) begin
--        slot_value[k] = {token_length, token_offset, 1'b1};
--        slot_width[k] = 4'd13;
-+      if (token_copy[k] & token_literal[k]) begin
-+        slot_value[k] = {token_length, token_offset, 1'b1, token_bytes[8*k +: 8], 1'b0};
-+        slot_width[k] = 5'd22;
-+      end else if (token_copy[k]) begin
-+        slot_value[k] = {9'd0, token_length, token_offset, 1'b1};
-+        slot_width[k] = 5'd13;
-       end else if (token_literal[k]) begin
--        slot_value[k] = {4'd0, token_bytes[8*k +: 8], 1'b0};
--        slot_width[k] = 4'd9;
-+        slot_value[k] = {13'd0, token_bytes[8*k +: 8], 1'b0};
-+        slot_width[k] = 5'd9;
-       end else begin
--        slot_value[k] = 13'd0;
--        slot_width[k] = 4'd0;
-+        slot_value[k] = 22'd0;
-+        slot_width[k] = 5'd0;
-       end
-     end
- 
--    assign slot_position[k+1] = slot_position[k] + {2'd0, slot_width[k]};
-+    assign slot_position[k+1] = slot_position[k] + {1'd0, slot_width[k]};
-     assign slot_placed[k] = {27'd0, slot_value[k]} << slot_position[k];
-   end
- 
-@@ -61,7 +65,7 @@ module lzc_packer (
-   logic        chunk_valid;
-   logic        chunk_first;
-   logic        chunk_last;
--  logic [39:0] chunk_held;
-+  logic [48:0] chunk_held;
-   logic [5:0]  chunk_bits;
- 
-   always_ff @(posedge clk) begin
-@@ -84,11 +88,11 @@ module lzc_packer (
-   logic [9:0]  fill_base;
-   logic [9:0]  fill_next;
-   logic [9:0]  line_bits;
--  logic [71:0] chunk_shifted;
-+  logic [79:0] chunk_shifted;
- 
-   assign fill_base = chunk_first ? 10'd0 : fill;
-   assign fill_next = fill_base + {4'd0, chunk_bits};
--  assign chunk_shifted = {32'd0, chunk_held} << fill_base[4:0];
-+  assign chunk_shifted = {31'd0, chunk_held} << fill_base[4:0];
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n)
-@@ -107,7 +111,7 @@ module lzc_packer (
-   logic        write_first;
-   logic        write_last;
-   logic [4:0]  write_word;
--  logic [71:0] write_bits;
-+  logic [79:0] write_bits;
-   logic        clear_upper;
- 
-   always_ff @(posedge clk) begin
-@@ -146,7 +150,7 @@ module lzc_packer (
-       assign middle = 32'd0;
-     end
-     if (i >= 2) begin : g_high
--      assign high = (write_word == 5'(i - 2)) ? {24'd0, write_bits[71:64]} : 32'd0;
-+      assign high = (write_word == 5'(i - 2)) ? {16'd0, write_bits[79:64]} : 32'd0;
-     end else begin : g_no_high
-       assign high = 32'd0;
-     end

@@ -103,13 +103,71 @@ margin, where today the loop keeps whatever the repairs happen to leave. If more
 token stage's literal byte and the end-set select could also move into the base, but there they would carry
 a constant, and the base would hold logic that only the ECO revision uses.
 
+Packer moved into the base
+--------------------------
+
+We took the proposal. From commit eb802db the base packer takes a literal ahead of a copy in one token slot
+and its chunk is 49 bits wide. The base compressor never drives token_literal and token_copy high in the
+same slot, so the base now carries a token pair that only the lazy compressor produces. We accept that
+because ECO 1 has to fit in 2% of the lane's cells once the design is frozen, and with the packer's half
+in place the ECO changes the compressor alone. The compressor-to-packer interface already carried the pair,
+so the base compressor is unchanged, and eco/eco1_lazy_matching.patch is now the compressor hunk of the
+earlier patch, byte for byte. The four ECO patches still apply with ``patch -p1 -F0`` to the current base,
+in either order.
+
+Every other slot gives the same bits as before, with the new upper chunk bits at zero, so every base line
+codes exactly as before. The benches agree. The sign-off configurations' design and bench groups pass for
+the lane (8 of 8 bench items) and the top (12 of 12), with the top's figures at 35,203 MB/s each way and
+26 read cycles::
+
+    PASS  bench        8 of 8 items passed, 84 s
+    PASS  bench        12 of 12 items passed, 87 s
+    figures: bench_compress_mbps=35203 bench_decompress_mbps=35203 bench_read_latency_cycles=26
+
+A copy of the new base with all four ECO patches applied passes the lane's eight bench items (the compress run
+against compress_lazy_window32.hex, and the decompress, hazards, stream and reset runs) and the top's twelve,
+run by the sign-off bench group in Verilator inside the copy, and the top's class_priority run with the same
+bench build. The lane and top figures are the same as for the base.
+
+We synthesized three lanes at WINDOW 32 with the Makefile's lane-synth target and tools/synth.tcl, each in
+a copy under /tmp: the base before the change (commit ecd1973, whose RTL is that of 099909e), the new base,
+and the new base with the ECO 1 patch. The first and last reproduce the trial's counts exactly.
+
+===========================  ===========  ===========  ===========
+Figure                       base before  base after   with ECO 1
+===========================  ===========  ===========  ===========
+lane, synthesized            33,940       34,189       34,755
+registers                    7,984        8,001        8,053
+lzc_compressor               6,204        6,144        6,678
+lzc_packer                   2,576        2,915        2,873
+compressor and packer        8,780        9,059        9,551
+added by ECO 1               771          492
+share of the lane            2.27%        1.44%
+limit, 2% of the lane        679          684
+===========================  ===========  ===========  ===========
+
+ECO 1 now adds 492 cells against a limit of 684, which leaves 192. The packer comes out 42 cells smaller
+with the ECO although its RTL is the same, so part of the 492 is the synthesis spread noted above. Counting
+the compressor alone, the ECO adds 534 cells (1.56%), and the whole lane grows by 566 (1.66%). Both are
+within the limit. The base pays 279 cells in the compressor and packer for this, 249 in the lane, and
+44 um2 of cell area (11,130.1 to 11,173.7 um2).
+
+The wider slot select lengthens the packer's path from the token registers to chunk_held. Before any repair,
+synthesis reports the lane's worst slack at -169.4 ps on that path (from u_compressor/output_literal[0] to
+u_packer/chunk_held[44]), where the base before had -96.1 ps on the same path from output_end_slot[0]. The
+lazy lane of the trial, with the same packer, met setup at placement with 42.6 ps, but the new base has not
+been placed. The selection loop is untouched in the base, so its timing figures above still hold.
+
 Not checked
 -----------
 
-The lazy lane was not routed, so its own placement-to-route behaviour is not known. The routed base of
-commit 099909e kept six router markers, as in lzc_lane-11, so its loop was timed with extraction allowed to
-pass connection faults (the six nets are in the decompressor and the output controllers). The added delay
-of the lazy logic comes from the compressor synthesized alone without wires, not from a placed ECO. The
-fast corner, hold, the shift mode and equivalence of the lazy netlist were not run. The ECO was not tried as
-a script on the routed database, where resized and moved cells also count against the 2%. The base with the
-lazy packer was synthesized only, not placed.
+The lazy lane was not routed, so its own placement-to-route behaviour is not known. The routed base of commit
+099909e kept six router markers, as in lzc_lane-11, so its loop was timed with extraction allowed to pass
+connection faults (the six nets are in the decompressor and the output controllers). The added delay of the
+lazy logic comes from the compressor synthesized alone without wires, not from a placed ECO. The fast corner,
+hold, the shift mode and equivalence of the lazy netlist were not run. The ECO was not tried as a script on
+the routed database, where resized and moved cells also count against the 2%. The new base with the lazy
+packer (commit eb802db) was synthesized only, not placed, routed or checked for equivalence, and the changed
+packer's timing after repair is therefore not known. It was measured at WINDOW 32 only.
+The base benches never reach the literal and copy pair in one slot, because the base compressor does not
+produce it. Only the ECO copy's benches exercise it.

@@ -26,3 +26,5 @@ eco1_trial-lazy63,2026-12-20,placement,37.87,0.00,-6.04,0.097,not routed,12748,4
 eco2_trial-base,2026-12-20,synthesis,59.80,0.00,,,,3063,16165,ECO 2 trial base top with lanes as black boxes
 eco2_trial-eco2,2026-12-20,synthesis,6.36,0.00,,,,3074,16254,class priority patch; 89 cells added (0.55% against 2%); worst path now the host collector's credit count
 eco1_trial-base32-final,2026-12-20,extraction,23.97,0.00,3.43,0.098,0,12606,40083,base at WINDOW 32 from commit 9b83251 routed to time the loop; loop slack 126.6 ps (93.6 ps at placement)
+eco1_trial-newbase32,2026-12-20,synthesis,-169.36,-7321.20,,,,11174,34189,base with the lazy packer from commit eb802db; compressor 6144 and packer 2915 cells; worst path token registers to chunk_held before repair
+eco1_trial-lazy32-newbase,2026-12-20,synthesis,-126.45,-12348.06,,,,11246,34755,ECO 1 patch on commit eb802db changes the compressor alone; 492 cells added (1.44% against 2%; 771 on the old base)

@@ -8,7 +8,7 @@ The plan was then fixed, and *Jostaberry-LZC* already describes the fixed design
 below with the test or run that covers it. The tests are runs of the lane bench, the top bench and the
 decompressor's unit testbench, and the layout runs are recorded under runs/.
 
-Rows 10 to 18 record where the RTL and the first layouts departed from the plan in ways that change the
+Rows 10 to 19 record where the RTL and the first layouts departed from the plan in ways that change the
 architecture, in the same form. Rows 17 and 18 are still open.
 
 .. list-table::
@@ -190,6 +190,15 @@ architecture, in the same form. Rows 17 and 18 are still open.
        each edge, or a bound of more than one period with a written reason, remain if the routed trunk
        misses.
      - runs lzc_top-04, lzc_top-05 and lzc_top-06, and top bench ``test=core_reset`` for the function
+   * - 19
+     - Lazy matching (ECO 1) as one patch of the compressor and packer adds 771 cells at WINDOW 32, 2.27% of
+       the 33,940-cell lane, where an ECO on the frozen design may add 679.
+     - medium
+     - The packer's half moves into the base. A token slot there takes a literal ahead of a copy, and the
+       chunk grows to 49 bits, although the base compressor never produces that pair. The ECO then changes
+       the compressor alone and adds 492 cells to a lane of 34,189 (1.44%, limit 684).
+     - ECO 1 trial, section on the packer moved into the base (eco1_trial-newbase32 and
+       eco1_trial-lazy32-newbase), with the lane and top bench runs on the base and with both ECOs
 
 Later changes to the architecture get the same review before they are built, and their findings are added
 to this table.

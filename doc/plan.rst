@@ -101,6 +101,8 @@ a copy could start, and let L be the length of the copy that the greedy rule sta
 the greedy rule would start at p+1 is at least L+2 bytes long, the compressor emits a literal at p and then
 that later copy, exactly as the greedy rule gives it. Otherwise it emits the copy at p. The later copy is not
 tested again at p+2, so the hardware needs one later candidate set beside the running one and never a third.
+The literal at p leaves in the same token slot as the later copy, ahead of it, which the base packer
+already accepts.
 
 In a line that begins ``abcdxbcdefgy`` and continues with ``abcdefg`` at byte 12, the greedy rule codes
 bytes 12 to 15 as copy(12, 4), because byte 16 (e) differs from byte 4 (x). Position 13 offers copy(8, 6),
@@ -204,6 +206,11 @@ size 1 to 32 writes one word and a line of size 33 to 48 writes two, with the un
 (size 64) writes its two raw words. The lane starts a line into the compressor only while one of the
 outgoing SRAM's eight line slots is free, so the packer never waits for room, and its writes always take
 the SRAM port.
+
+A token slot can also hold a literal followed by a copy, which gives 22 bits in that slot and at most 49
+bits a window, because a window holds at most one copy. The base compressor never produces that pair. It
+is the literal that lazy matching emits ahead of a deferred copy, and the packer takes it already so that
+ECO 1 changes the compressor alone (see ECO limits).
 
 Decompressor
 ~~~~~~~~~~~~
@@ -837,6 +844,13 @@ is timed. The routed base must leave on the selection loop, at the slow corner w
 least the delay that the lazy version adds plus what the loop loses between placement and routing. The
 change must also stay within 2% of the lane's cells. If either fails, the selector is restructured before
 freeze. WINDOW is not reduced to make the ECO fit.
+
+The trial at WINDOW 32 met the timing condition, with 126.6 ps left on the routed loop against 99 to 118 ps
+added, but the first lazy patch added 771 cells to the compressor and packer against a limit of 679 (2.27%).
+Its packer half does not depend on the selector, so it went into the base packer, which takes the lane from
+33,940 to 34,189 cells. The ECO now changes only the compressor and adds 492 cells (1.44%, limit 684). At
+WINDOW 63 the compressor's part alone came to 724 cells against a limit of 726, so the ECO fits at the lane's
+setting of 32 only.
 
 
 WINDOW

@@ -175,8 +175,9 @@ module lzc_host_collector #(
 
   // west edge
   lzc_output_buffer #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
+    .WIDTH         (WIDTH),
+    .DEPTH         (DEPTH),
+    .CONTROL_WIDTH (3)
   ) u_output (
     .clk       (clk),
     .rst_n     (west_rst_n),

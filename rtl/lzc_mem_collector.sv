@@ -158,8 +158,9 @@ module lzc_mem_collector #(
 
   // east edge
   lzc_output_buffer #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
+    .WIDTH         (WIDTH),
+    .DEPTH         (DEPTH),
+    .CONTROL_WIDTH (1)
   ) u_output (
     .clk       (clk),
     .rst_n     (east_rst_n),

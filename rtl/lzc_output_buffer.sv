@@ -6,7 +6,8 @@
 // collector keeps its grants within the queue's depth, so every incoming beat finds a place.
 module lzc_output_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 7
+  parameter int DEPTH = 7,
+  parameter int CONTROL_WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -28,6 +29,7 @@ module lzc_output_buffer #(
   logic             sent_q;
   logic             hold_valid;
   logic [WIDTH-1:0] hold_data;
+  logic [CONTROL_WIDTH-1:0] hold_control;
 
   logic [DEPTH-1:0] read_now;
   logic [DEPTH-1:0] filled_now;
@@ -71,14 +73,26 @@ module lzc_output_buffer #(
 
   // The ready pin reaches only this clock gate's enable, not a mux in front of every bit.
   lzc_gated_register #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH - CONTROL_WIDTH)
   ) u_hold (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (load),
-    .d       (head_data),
-    .q       (hold_data)
+    .d       (head_data[WIDTH-CONTROL_WIDTH-1:0]),
+    .q       (hold_data[WIDTH-CONTROL_WIDTH-1:0])
   );
+
+  // The top bits of the word are control outputs (last, error, class), which must be known from reset on,
+  // so they sit in a few reset flops beside the gated register and read 0 while no beat is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_control <= '0;
+    end else if (load) begin
+      hold_control <= head_data[WIDTH-1 -: CONTROL_WIDTH] & {CONTROL_WIDTH{head_valid}};
+    end
+  end
+
+  assign hold_data[WIDTH-1 -: CONTROL_WIDTH] = hold_control;
 
   // control
   always_ff @(posedge clk) begin

@@ -36,8 +36,9 @@ cut_chain() {
         --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
 }
 
-steps=(model vectors lane_function top_function lane_flow lane_equivalence lane_floorplan
-       lane_floorplan_refuses_bad lane_chain_refuses_cut lane_views lane_early top_synthesis top_early)
+steps=(model vectors lane_function top_function top_known_outputs top_known_outputs_refuses_unreset
+       lane_flow lane_equivalence lane_floorplan lane_floorplan_refuses_bad lane_chain_refuses_cut
+       scan_shift scan_shift_refuses_broken lane_views lane_early top_synthesis top_early)
 
 # reference model and its vectors
 step model python3 -m pytest -q tests/test_model.py
@@ -46,6 +47,12 @@ step vectors python3 tests/gen_vectors.py --check
 # specification, testbenches and mutants on RTL, one group per level
 step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out "$out/lane_function" &
 step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out "$out/top_function" &
+
+# no control output of the top unknown after reset, in a four-state run of the RTL
+(
+    step top_known_outputs make top-known-outputs CHECKS_OUT="$out/own"
+    step top_known_outputs_refuses_unreset make top-known-outputs-refuses-unreset CHECKS_OUT="$out/own"
+) &
 
 # lane flow through placement, its netlist against the RTL, the floorplan targets, and the early
 # constraint checks of both levels
@@ -56,6 +63,8 @@ step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,muta
         --flow flow/lane_global.tcl flow/lane_place.tcl --stitched
     step lane_floorplan_refuses_bad bad_floorplan
     step lane_chain_refuses_cut cut_chain
+    step scan_shift make scan-shift CHECKS_OUT="$out/own"
+    step scan_shift_refuses_broken make scan-shift-refuses-broken CHECKS_OUT="$out/own"
     step lane_views make lane-views
     step lane_early signoff run signoff/lzc_lane.toml --early build/lzc_lane/7_place.def --out "$out/lane_early"
     step top_synthesis make top-synth

@@ -16,30 +16,40 @@ The picture is the placed top of run lzc_top-05 (lanes as abstracts of the place
 ## Status
 
 The design is **not signed off**. The RTL, the testbenches, the constraints of both modes and the layout
-flow through placement of both levels are in place, and the lane has been taken through its clock tree
-and routing once. No whole sign-off run has been made yet, RTL freeze is not declared, and neither ECO has
-been applied. Open items are listed in `signoff/pending` and below.
+flow through placement of both levels are in place, and the lane has been routed clean once (run
+lzc_lane-12). No whole sign-off run has been made yet, RTL freeze is not declared, the top has no clock
+tree or routing yet, and neither ECO has been applied to a routed database (both have been tried as RTL
+patches before freeze). Open items are listed in `signoff/pending` and in the table below.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit c1abb05 |
-| Decompress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit c1abb05 |
-| Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency` on RTL, commit c1abb05 |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +11.5 ps at global route (WINDOW 32) | run lzc_lane-11 |
-| Lane hold at SS and FF | no negative slack | +10.1 ps at global route; routed only at WINDOW 63 (+5.1 ps) | runs lzc_lane-11, lzc_lane-10 |
+| Compress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
+| Decompress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
+| Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency` on RTL, commit d8de756 |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +24.0 ps routed and extracted | run lzc_lane-12 (commit 9b83251) |
+| Lane hold at SS and FF | no negative slack | +3.4 ps routed and extracted | run lzc_lane-12 |
+| Lane clock slew at TT | at most 60 ps | 26.3 ps at the register clock pins | run lzc_lane-12 |
+| Lane router markers | none | 0 | run lzc_lane-12 |
 | Top setup at SS | no negative slack | -6.65 ps at placement (mem_rd_ready, mem_wr_valid from core_rst_n) | run lzc_top-06 |
 | Top hold | no negative slack | not measured (no clock tree yet) | |
-| Lane utilization | 46% | 45% at placement (WINDOW 63), 48% routed (WINDOW 63) | runs lzc_lane-09, lzc_lane-10 |
-| Channels between lanes | at most 12 um | as drawn by the top floorplan; not measured by the own check yet | run lzc_top-05 |
-| SLVT share | at most 35% of cells | 3.6% of lane cells at placement | run lzc_lane-09 |
+| Lane utilization | 46% | 46.61% routed, 45.07% placed | runs/own_checks-01.rst on lzc_lane-12 |
+| Channels between lanes | at most 12 um | 10.80 um | runs/own_checks-01.rst on lzc_top-06 |
+| SLVT share | at most 35% of cells | lane 1.66% routed, top 31.79% placed | runs/own_checks-01.rst |
 | Static IR drop | 3% (1% lane, 2% top) | not measured | |
-| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 33,940 synthesized at WINDOW 32 (36,314 at 63) | runs/lzc_lane-sizing.rst |
-| Top cells (estimate 15,000) | | 16,165 synthesized, lanes as black boxes | `make top-synth`, commit c1abb05 |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 24 of 30 (80%) | sign-off mutants on commit c1abb05 |
-| DRC, LVS, antennas, power, equivalence at sign-off | clean | not run | |
+| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,189 synthesized at WINDOW 32 (36,314 at 63) | runs/lzc_lane-sizing.rst, runs/eco1_trial.rst |
+| Top cells (estimate 15,000) | | 16,165 synthesized, lanes as black boxes | run eco2_trial-base |
+| ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
+| ECO 2 (top, demand first) cells | at most 2% | 89 added (0.55%), RTL patch before freeze | runs/eco2_trial.rst |
+| Line and branch coverage | at least 90% | lane 99.6% and 98.1%, top 99.0% and 96.2% | runs/own_checks-01.rst (commit ecd1973) |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 23 of 30 (pending), top passes | CI run of commit 6286f2a |
+| Scan shift through every chain | all flops shift | lane: 4 chains of 1,996 flops, routed and placed | runs/own_checks-01.rst |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, commit d8de756 |
+| DRC, LVS, power, IR drop, equivalence at sign-off | clean | not run | |
 
 Figures at placement and global route rest on estimated parasitics, and every figure that involves the
-SRAM rests on its typical-only timing view with a 10% derate, so it is an estimate.
+SRAM rests on its typical-only timing view with a 10% derate, so it is an estimate. The lane figures of
+run lzc_lane-12 come from the RTL before the packer change of commit eb802db, which the flow has not yet
+taken to routing.
 
 ## Layout of the repository
 
@@ -67,7 +77,9 @@ The test command is:
     make ci
 
 It runs the model's tests, the sign-off command's lock, design, bench and mutant checks of both levels,
-the lane flow through placement with an equivalence proof of the placed netlist against the RTL, the
-floorplan and scan target check (and once on a lane turned the wrong way, which must fail), and the
-sign-off command's early constraint checks of both levels. `make lane-place`, `make top-place` and the
+the four-state check of the top, the lane flow through placement with an equivalence proof of the placed
+netlist against the RTL, the floorplan and scan target check and the scan shift simulation of the placed
+lane (each also once on a broken copy of its input, which must fail), and the sign-off command's early
+constraint checks of both levels. `make own-checks` runs the project's own checks of what the sign-off
+command does not measure (`checks/checks.mk`). `make lane-place`, `make top-place` and the
 later lane stages build the layouts; `make lane-equiv` proves the placed lane.

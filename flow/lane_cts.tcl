@@ -140,7 +140,7 @@ puts [format "register latency %.1f ps over %d clock pins" $register_latency $co
 # hold at the write inputs, which would otherwise take several delay cells on each of 513 pins, and it
 # helps the read paths, which are the longer ones. Nets that early lie 50 to 150 um from the SRAMs, so
 # each SRAM gets two buffers: one beside the tree buffer that it taps, which drives the wire, and one
-# beside the clock pin. The tap is picked by the lead measured at the pin, again if that misses.
+# beside the clock pin. The tap is picked by the lead measured at the pin, and another one if that misses.
 set micron [$block getDbUnitsPerMicron]
 set taps {}
 set front [list $clock_net]
@@ -188,15 +188,18 @@ foreach sram $srams {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found x y
     set chain 60.0
+    set tried {}
     for {set try 0} {$try < 4} {incr try} {
         set best {}
         foreach tap $taps {
+            if {[lindex $tap 0] in $tried} continue
             lassign [[lindex $tap 1] getLocation] tap_x tap_y
             set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
             set score [expr {abs([lindex $tap 2] - 90.0 - $chain) + 0.2 * $distance}]
             if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $tap $distance] }
         }
         lassign $best score tap distance
+        lappend tried [lindex $tap 0]
         set added [sram_branch $sram $tap]
         estimate_parasitics -placement
         set lead [expr {$register_latency - [clock_arrival [get_pins [$sram getName]/clk]]}]
@@ -211,6 +214,44 @@ foreach sram $srams {
     puts [format "%s: clock from %s, %.1f ps ahead at the pin, tap %.1f um away" [$sram getName] \
         [[lindex $tap 0] getName] $lead $distance]
 }
+
+# buffers at ports that meet logic
+# The handshake ports are gated with the reset in the RTL, so some ports meet an AND gate directly. Each
+# of those gets a buffer of its own at the port. Ports on a register, a buffer or an inverter keep theirs.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] _} [$port getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "port_buffer_$name"]
+    set inner [odb::dbNet_create $block "port_net_$name"]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + round(1.08 * $micron)}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -227,7 +268,7 @@ report_worst_slack -min
 # repair against the propagated clocks
 # Hold is repaired over both corners with 10 ps in hand, which covers the few ps that flat timing at
 # the top reads worse than the lane alone.
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

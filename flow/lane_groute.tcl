@@ -43,7 +43,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routes, then the routes again for what moved
-repair_design
+# Slews keep 10% in hand, since sign-off's extraction read the scan enable net 5% over the limit where
+# the routes' estimate read it within.
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

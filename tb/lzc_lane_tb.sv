@@ -135,7 +135,8 @@ module lzc_lane_tb;
 
   // collector behaviour
   int     grant_percent = 100;
-  int     burst_grants [4] = '{100, 25, 100, 60};
+  int     burst_grants [5] = '{100, 25, 100, 60, 100};
+  int     grant_delay_max = 0;
   int     hold_chance = 0;
   bit     count_stalls = 0;
 
@@ -386,6 +387,8 @@ module lzc_lane_tb;
         packed_out_grant = 1'b1;
         write_grants.push_back('{cycle: cycle, line: write_flight.pop_front()});
         write_last_grant = cycle;
+        if (grant_delay_max > 0)
+          write_hold_until = cycle + random_range(0, grant_delay_max);
       end
     end
   endfunction
@@ -449,6 +452,8 @@ module lzc_lane_tb;
         raw_out_grant = 1'b1;
         read_grants.push_back('{cycle: cycle, line: read_flight.pop_front()});
         read_last_grant = cycle;
+        if (grant_delay_max > 0)
+          read_hold_until = cycle + random_range(0, grant_delay_max);
       end
     end
   endfunction
@@ -709,13 +714,16 @@ module lzc_lane_tb;
     traffic_on = 1;
     wait_idle(40000);
 
-    // bursts with no gaps and with gaps between beats, granted at once, now and then, or held
-    for (int burst = 0; burst < 4; burst++) begin
+    // bursts with no gaps and with gaps between beats, granted at once, now and then, held, or each
+    // a random 0 to 40 cycles after the last
+    for (int burst = 0; burst < 5; burst++) begin
       for (int i = 0; i < 120; i++)
         add_write((random_range(0, 3) == 0) ? random_bytes() : mixed_line(), random_range(0, 7) != 0);
       set_traffic(0, (burst == 2) ? 3 : 0, burst_grants[burst], (burst == 3) ? 8 : 0);
+      grant_delay_max = (burst == 4) ? 40 : 0;
       wait_idle(20000);
     end
+    grant_delay_max = 0;
   endtask
 
   task automatic run_decompress();
@@ -754,26 +762,28 @@ module lzc_lane_tb;
     wait_idle(40000);
 
     // bursts of raw, malformed, short-copy and mixed lines with no gaps and with gaps between beats,
-    // granted at once, now and then, or held
-    for (int burst = 0; burst < 4; burst++) begin
+    // granted at once, now and then, held, or each a random 0 to 40 cycles after the last
+    for (int burst = 0; burst < 5; burst++) begin
       for (int i = 0; i < 120; i++) begin
         case (random_range(0, 5))
           0: add_read_line(random_bytes(), 1);
           1: add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
           2, 3: begin
-            slow = short_copy_stream(random_range(0, 4));
+            slow = short_copy_stream(random_range(0, 5));
             add_read_stream(slow.data, slow.count);
           end
           default: add_read_line(mixed_line(), random_range(0, 7) != 0);
         endcase
       end
       set_traffic(0, (burst == 2) ? 3 : 0, burst_grants[burst], (burst == 3) ? 8 : 0);
+      grant_delay_max = (burst == 4) ? 40 : 0;
       wait_idle(20000);
     end
+    grant_delay_max = 0;
 
     // many short copies, where the decoder's groups split
     for (int i = 0; i < 1200; i++) begin
-      slow = short_copy_stream(random_range(0, 4));
+      slow = short_copy_stream(random_range(0, 5));
       add_read_stream(slow.data, slow.count);
     end
     set_traffic(2, 1, 80, 2);

@@ -333,8 +333,9 @@ package lzc_ref_pkg;
     endfunction
 
     // Literals and short copies in patterns that end decode groups early: 28 literals then nine
-    // 4-byte copies, two literals and two copies, three literals and a copy, a random mix, or a random
-    // mix of copies from the last eight bytes.
+    // 4-byte copies, two literals and two copies, three literals and a copy, a random mix, a random
+    // mix of copies from the last eight bytes, or a random mix up to a tail copy of offset 1 to 4 that
+    // runs to byte 63 across a cycle boundary.
     static function stream_t short_copy_stream(int pattern);
       stream_t stream;
       int produced;
@@ -342,6 +343,7 @@ package lzc_ref_pkg;
       int left;
       int length;
       int offset;
+      int tail;
       bit copy;
 
       // a random mix is drawn again until it fits in 48 bytes
@@ -349,6 +351,7 @@ package lzc_ref_pkg;
         stream = '0;
         produced = 0;
         count = 0;
+        tail = random_range(36, 58);
         while (produced < 64) begin
           left = 64 - produced;
           case (pattern)
@@ -357,6 +360,8 @@ package lzc_ref_pkg;
             2: copy = count % 4 == 3;
             default: copy = random_range(0, 99) >= 55;
           endcase
+          if (pattern == 5 && produced >= tail)
+            copy = 1;
           if (produced == 0 || left < 4)
             copy = 0;
 
@@ -364,8 +369,12 @@ package lzc_ref_pkg;
             length = (pattern >= 3) ? random_range(4, 6) : 4;
             if (length > left || left - length < 4)
               length = left;
+            if (pattern == 5 && produced >= tail)
+              length = left;
             if (pattern == 4)
               offset = random_range(1, (produced < 8) ? produced : 8);
+            else if (pattern == 5 && produced >= tail)
+              offset = random_range(1, (produced < 4) ? produced : 4);
             else
               offset = random_range(1, (produced < 63) ? produced : 63);
             stream = put_copy(stream, offset, length);

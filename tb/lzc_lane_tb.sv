@@ -782,8 +782,8 @@ module lzc_lane_tb;
     grant_delay_max = 0;
 
     // many short copies, where the decoder's groups split
-    for (int i = 0; i < 1200; i++) begin
-      slow = short_copy_stream(random_range(0, 5));
+    for (int i = 0; i < 2000; i++) begin
+      slow = short_copy_stream(random_range(0, 6));
       add_read_stream(slow.data, slow.count);
     end
     set_traffic(2, 1, 80, 2);

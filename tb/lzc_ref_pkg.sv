@@ -334,8 +334,8 @@ package lzc_ref_pkg;
 
     // Literals and short copies in patterns that end decode groups early: 28 literals then nine
     // 4-byte copies, two literals and two copies, three literals and a copy, a random mix, a random
-    // mix of copies from the last eight bytes, or a random mix up to a tail copy of offset 1 to 4 that
-    // runs to byte 63 across a cycle boundary.
+    // mix of copies from the last eight bytes, a random mix up to a tail copy of offset 1 to 4 that
+    // runs to byte 63 across a cycle boundary, or copies of any length and offset.
     static function stream_t short_copy_stream(int pattern);
       stream_t stream;
       int produced;
@@ -367,6 +367,8 @@ package lzc_ref_pkg;
 
           if (copy) begin
             length = (pattern >= 3) ? random_range(4, 6) : 4;
+            if (pattern == 6)
+              length = random_range(4, (left < 20) ? left : 20);
             if (length > left || left - length < 4)
               length = left;
             if (pattern == 5 && produced >= tail)

@@ -174,15 +174,31 @@ proc sram_branch {sram tap} {
     set tail [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$name"]
     [$head findITerm A] connect $net
     [$head findITerm Y] connect $wire
-    [$tail findITerm A] connect $wire
     [$tail findITerm Y] connect $leaf
     $pin connect $leaf
     lassign [$driver getLocation] driver_x driver_y
     $head setLocation $driver_x [expr {$driver_y + round(0.54 * $micron)}]
     set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
     $tail setLocation [expr {round($x + $side * 3 * $micron)}] [expr {round($y - 2 * $micron)}]
-    foreach inst [list $head $tail] { $inst setPlacementStatus PLACED }
-    return [list $head $tail $wire $leaf]
+    set added [list $head $tail]
+    set nets [list $wire $leaf]
+
+    # A wire of more than 100 um gets a repeater halfway.
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 100 * $micron} {
+        set middle [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_middle_$name"]
+        set second [odb::dbNet_create $block "sram_clock_wire2_$name"]
+        $second setSigType CLOCK
+        [$middle findITerm A] connect $wire
+        [$middle findITerm Y] connect $second
+        [$tail findITerm A] connect $second
+        $middle setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+        lappend added $middle
+        lappend nets $second
+    } else {
+        [$tail findITerm A] connect $wire
+    }
+    foreach inst $added { $inst setPlacementStatus PLACED }
+    return [list $added $nets]
 }
 foreach sram $srams {
     set pin [$sram findITerm clk]
@@ -207,8 +223,8 @@ foreach sram $srams {
         if {($lead >= 70 && $lead <= 110) || $try == 3} break
         set chain [expr {[lindex $tap 2] - $lead}]
         $pin disconnect
-        foreach inst [lrange $added 0 1] { odb::dbInst_destroy $inst }
-        foreach net [lrange $added 2 3] { odb::dbNet_destroy $net }
+        foreach inst [lindex $added 0] { odb::dbInst_destroy $inst }
+        foreach net [lindex $added 1] { odb::dbNet_destroy $net }
     }
     if {$lead < 70 || $lead > 110} { error [format "%s: clock %.1f ps ahead, outside 70 to 110" [$sram getName] $lead] }
     puts [format "%s: clock from %s, %.1f ps ahead at the pin, tap %.1f um away" [$sram getName] \
@@ -268,7 +284,11 @@ report_worst_slack -min
 # repair against the propagated clocks
 # Hold is repaired over both corners with 10 ps in hand, which covers the few ps that flat timing at
 # the top reads worse than the lane alone.
-repair_design -slew_margin 10
+# The scan controls are held by case analysis here, and repair then sees no slew on their nets, where
+# sign-off reads 340 ps against 320 on the scan enable net. They are released for the electrical repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -case_ports
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

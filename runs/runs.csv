@@ -28,3 +28,7 @@ eco2_trial-eco2,2026-12-20,synthesis,6.36,0.00,,,,3074,16254,class priority patc
 eco1_trial-base32-final,2026-12-20,extraction,23.97,0.00,3.43,0.098,0,12606,40083,base at WINDOW 32 from commit 9b83251 routed to time the loop; loop slack 126.6 ps (93.6 ps at placement)
 eco1_trial-newbase32,2026-12-20,synthesis,-169.36,-7321.20,,,,11174,34189,base with the lazy packer from commit eb802db; compressor 6144 and packer 2915 cells; worst path token registers to chunk_held before repair
 eco1_trial-lazy32-newbase,2026-12-20,synthesis,-126.45,-12348.06,,,,11246,34755,ECO 1 patch on commit eb802db changes the compressor alone; 492 cells added (1.44% against 2%; 771 on the old base)
+lzc_lane-12a,2026-12-20,detailed route,1.98,0.00,10.02,0,8,,,SRAMs 96 nm apart and the tree built without the unit regions; 8 M4 markers at the east SRAM pin edge; figures at global route
+lzc_lane-12,2026-12-20,GDS,23.97,0.00,3.43,0,0,12606,40079,1.2 um strip at 40% vertical capacity before the SRAM pin edges; clock gates copied; tree skew 16 ps; 2874 hold buffers (7216 in the HEAD flow); sign-off electrical failed on 13 slews and 9 port buffers
+lzc_lane-13,2026-12-20,GDS,43.95,0.00,4.48,0,0,12621,40333,buffers at 12 ports that meet logic and 10% slew margin; sign-off still read 353 ps on the scan enable net
+lzc_lane-14,2026-12-20,GDS,27.51,0.00,2.57,0,0,12662,40357,RTL with the packer of eb802db; scan controls released for the electrical repairs; repeater on long SRAM clock wires; second router call cleared one short; routed views; runs/lzc_lane-14.rst

@@ -67,11 +67,13 @@ slack,electrical,clocks)::
             note: neither Liberty nor the SDC limits fanout
     PASS  slack        36 of 36 items passed, 705 s
             note: paths that touch fakeram7_64x256 are estimates: the timing views are typical only
+    PASS  clocks       10 of 10 items passed, 1604 s
+    figures: period_ns=0.909 setup_slack_ns=0.03583 hold_slack_ns=0.007039
 
-The worst slew is now 314 ps against 320 (rebuffer1380/A, slow corner). The clocks group had not
-reported when this record was written, 17 minutes into the run, so its verdict is open.
+The worst slew is now 314 ps against 320 (rebuffer1380/A, slow corner). The clocks group took 27
+minutes with four cores, most of it in one timing audit for each mode.
 
-Not checked: the clocks group of sign-off (open, see above), equivalence of the routed netlist with
+Not checked: the other sign-off groups, equivalence of the routed netlist with
 its 112 copied clock gates (the flow's check runs on the placed netlist), sign-off of lzc_lane-13
 beyond the slew report, DRC, LVS, power and IR drop. The top still reads the placed lane's views, and
 its clock tree and global routing were not started.

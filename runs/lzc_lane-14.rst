@@ -71,9 +71,9 @@ slack,electrical,clocks)::
     figures: period_ns=0.909 setup_slack_ns=0.03583 hold_slack_ns=0.007039
 
 The worst slew is now 314 ps against 320 (rebuffer1380/A, slow corner). The clocks group took 27
-minutes with four cores, most of it in one timing audit for each mode.
+minutes with four cores.
 
-Not checked: the other sign-off groups, equivalence of the routed netlist with
-its 112 copied clock gates (the flow's check runs on the placed netlist), sign-off of lzc_lane-13
-beyond the slew report, DRC, LVS, power and IR drop. The top still reads the placed lane's views, and
+Not checked: the other sign-off groups, equivalence of the routed netlist with its 112 copied clock
+gates (the flow's check runs on the placed netlist), sign-off of lzc_lane-13 beyond the slew report,
+DRC, LVS, power and IR drop. The top still reads the placed lane's views, and
 its clock tree and global routing were not started.

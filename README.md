@@ -26,9 +26,9 @@ patches before freeze). Open items are listed in `signoff/pending` and in the ta
 | Compress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
 | Decompress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
 | Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency` on RTL, commit d8de756 |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +27.5 ps routed and extracted; sign-off's slack group passes | run lzc_lane-14 (commit 864a41e) |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +27.5 ps routed and extracted by the flow; sign-off's slack group passes (setup +35.8 ps, hold +7.0 ps over its corners) | run lzc_lane-14 (commit 864a41e) |
 | Lane hold at SS and FF | no negative slack | +2.6 ps routed and extracted | run lzc_lane-14 |
-| Lane clock slew at TT | at most 60 ps | 24.4 ps at the register clock pins (one SRAM clock buffer input at 64.8 ps) | run lzc_lane-14 |
+| Lane clock slew at TT, port-register skew | at most 60 ps, 30 ps | 24.4 ps at the register clock pins (one SRAM clock buffer input at 64.8 ps); sign-off's clocks group passes | run lzc_lane-14 |
 | Lane slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical group passes (worst slew 314 ps of 320) | run lzc_lane-14 |
 | Lane router markers | none | 0 | run lzc_lane-14 |
 | Top setup at SS | no negative slack | -6.65 ps at placement (mem_rd_ready, mem_wr_valid from core_rst_n) | run lzc_top-06 |

@@ -82,6 +82,63 @@ def planned(plan, values):
     return bytes(line), tokens
 
 
+# lazy rule at its threshold
+
+# (lead bytes, running copy length, later copy length, later copy ends at byte 63)
+LAZY_EDGES = (
+    [(lead, 4, 5, False) for lead in range(4)]
+    + [(lead, 4, 6, False) for lead in range(4)]
+    + [(60 - 2 * later - running, running, later, True) for later in range(6, 10) for running in (later - 2, later - 1)]
+    + [(0, 10, 12, False), (1, 11, 12, False)]
+)
+
+
+def lazy_edge_line(values, lead, running, later, at_end):
+    """Line where a copy of running bytes could start at p and a copy of later bytes at p+1.
+
+    The line is a lead, then a s[0..running-2] x, then y s[0..later-1] z, then a s[0..later-1] at p,
+    then zeros unless s ends at byte 63. The copy at p reads the first group and dies at x, the copy
+    at p+1 reads the second and dies at z or at the line end. A lead of five bytes or more is one run.
+    """
+    fresh = iter(values)
+    a, x, y, z, run = (next(fresh) for _ in range(5))
+    shared = [next(fresh) for _ in range(later)]
+    head = [run] * lead if lead >= 5 else [next(fresh) for _ in range(lead)]
+    line = head + [a] + shared[: running - 1] + [x] + [y] + shared + [z] + [a] + shared
+    if not at_end:
+        line += [0] * (LINE_BYTES - len(line))
+    assert len(line) == LINE_BYTES, (lead, running, later)
+    return bytes(line)
+
+
+def lazy_edge_tokens(line, lead, running, later, lazy):
+    """Tokens of lazy_edge_line, from the way the line is built."""
+    tokens = [Literal(line[0]), Copy(1, lead - 1)] if lead >= 5 else [Literal(byte) for byte in line[:lead]]
+    first = lead
+    second = first + running + 1
+    position = second + later + 2
+    tokens += [Literal(byte) for byte in line[first:second]]
+
+    # the second group copies the first one's shared bytes when there are four or more of them
+    tokens.append(Literal(line[second]))
+    if running - 1 >= 4:
+        tokens.append(Copy(running + 1, running - 1))
+        tokens += [Literal(byte) for byte in line[second + running : position]]
+    else:
+        tokens += [Literal(byte) for byte in line[second + 1 : position]]
+
+    if lazy and later >= running + 2:
+        tokens += [Literal(line[position]), Copy(position + 1 - (second + 1), later)]
+    else:
+        tokens.append(Copy(position - first, running))
+        tokens += [Literal(byte) for byte in line[position + running : position + later + 1]]
+
+    zeros = LINE_BYTES - (position + later + 1)
+    if zeros:
+        tokens += [Literal(0), Copy(1, zeros - 1)]
+    return tokens
+
+
 def structured_cases(source):
     """(label, line, greedy tokens or None) for every hand-shaped line."""
     values = source.shuffled(range(1, 256))
@@ -148,6 +205,16 @@ def structured_cases(source):
     # lazy rule: copy(17, 6) at 22 is taken although 23 offers copy(11, 8)
     line = b"abcdx" + b"bcdefgy" + b"cdefghijz" + b"abcdefghij" + bytes(33)
     cases.append(("lazy, later copy taken as it stands", line, None))
+
+    # lazy rule at its threshold, from each position of a group: one byte longer stays greedy, two bytes
+    # longer takes the later copy
+    for lead, running, later, at_end in LAZY_EDGES:
+        line = lazy_edge_line(values, lead, running, later, at_end)
+        position = lead + running + later + 3
+        label = f"lazy edge, copy of {running} at byte {position} and of {later} at the next"
+        label += ", to byte 63" if at_end else ""
+        assert compress(line, lazy=True)[0] == lazy_edge_tokens(line, lead, running, later, lazy=True), label
+        cases.append((label, line, lazy_edge_tokens(line, lead, running, later, lazy=False)))
 
     for index in range(4):
         cases.append((f"incompressible {index}", source.line(), None))

@@ -175,6 +175,96 @@ def test_lazy_takes_the_later_copy_as_it_stands():
                                                 Copy(1, 32)]
 
 
+# lazy rule at its threshold: the later copy one byte longer stays greedy, two bytes longer is taken
+
+def tokens_from(tokens, position):
+    covered = 0
+    for index, token in enumerate(tokens):
+        if covered == position:
+            return tokens[index:]
+        covered += 1 if isinstance(token, Literal) else token.length
+    assert covered == position
+    return []
+
+
+def test_lazy_one_byte_longer_stays_greedy():
+    # at 12 copy(12, 4) dies at byte 16 (2 against 9), at 13 copy(7, 5) dies at byte 18 (4 against 0)
+    line = bytes([1, 6, 7, 8, 2, 3, 6, 7, 8, 9, 10, 4, 1, 6, 7, 8, 9, 10]) + bytes(46)
+    assert line == gen_vectors.lazy_edge_line(range(1, 256), 0, 4, 5, False)
+    head = [Literal(byte) for byte in line[:12]]
+    expected = head + [Copy(12, 4), Literal(9), Literal(10), Literal(0), Copy(1, 45)]
+    assert compress(line)[0] == expected
+    assert compress(line, lazy=True)[0] == expected
+
+
+def test_lazy_two_bytes_longer_takes_the_later_copy():
+    # at 13 copy(13, 4) dies at byte 17, at 14 copy(8, 6) dies at byte 20
+    line = bytes([1, 6, 7, 8, 2, 3, 6, 7, 8, 9, 10, 11, 4, 1, 6, 7, 8, 9, 10, 11]) + bytes(44)
+    assert line == gen_vectors.lazy_edge_line(range(1, 256), 0, 4, 6, False)
+    head = [Literal(byte) for byte in line[:13]]
+    assert compress(line)[0] == head + [Copy(13, 4), Literal(9), Literal(10), Literal(11), Literal(0), Copy(1, 43)]
+    tokens, size, _, stored = compress(line, lazy=True)
+    assert tokens == head + [Literal(1), Copy(8, 6), Literal(0), Copy(1, 43)]
+    assert decompress(stored, size, 1) == (line, False)
+
+
+LAZY_THRESHOLD = [
+    # lead, running length, later length, later copy ends at byte 63, p, copy at p, copy at p+1, later taken
+    (0, 4, 5, False, 12, Copy(12, 4), Copy(7, 5), False),
+    (1, 4, 5, False, 13, Copy(12, 4), Copy(7, 5), False),
+    (2, 4, 5, False, 14, Copy(12, 4), Copy(7, 5), False),
+    (3, 4, 5, False, 15, Copy(12, 4), Copy(7, 5), False),
+    (0, 4, 6, False, 13, Copy(13, 4), Copy(8, 6), True),
+    (1, 4, 6, False, 14, Copy(13, 4), Copy(8, 6), True),
+    (2, 4, 6, False, 15, Copy(13, 4), Copy(8, 6), True),
+    (3, 4, 6, False, 16, Copy(13, 4), Copy(8, 6), True),
+    (44, 4, 6, True, 57, Copy(13, 4), Copy(8, 6), True),
+    (43, 5, 6, True, 57, Copy(14, 5), Copy(8, 6), False),
+    (41, 5, 7, True, 56, Copy(15, 5), Copy(9, 7), True),
+    (40, 6, 7, True, 56, Copy(16, 6), Copy(9, 7), False),
+    (38, 6, 8, True, 55, Copy(17, 6), Copy(10, 8), True),
+    (37, 7, 8, True, 55, Copy(18, 7), Copy(10, 8), False),
+    (35, 7, 9, True, 54, Copy(19, 7), Copy(11, 9), True),
+    (34, 8, 9, True, 54, Copy(20, 8), Copy(11, 9), False),
+    (0, 10, 12, False, 25, Copy(25, 10), Copy(14, 12), True),
+    (1, 11, 12, False, 27, Copy(26, 11), Copy(14, 12), False),
+]
+
+
+@pytest.mark.parametrize("lead, running, later, at_end, position, copy, later_copy, taken", LAZY_THRESHOLD)
+def test_lazy_threshold(lead, running, later, at_end, position, copy, later_copy, taken):
+    line = gen_vectors.lazy_edge_line(range(1, 256), lead, running, later, at_end)
+    assert line[position] == 1
+    zeros = 64 - position - later - 1
+    assert (zeros == 0) == at_end
+    tail = [Literal(0), Copy(1, zeros - 1)] if zeros else []
+    greedy = [copy] + [Literal(byte) for byte in line[position + running : position + later + 1]] + tail
+    lazy = [Literal(1), later_copy] + tail if taken else greedy
+
+    greedy_tokens = compress(line)[0]
+    lazy_tokens, size, raw, stored = compress(line, lazy=True)
+    assert tokens_from(greedy_tokens, position) == greedy
+    assert tokens_from(lazy_tokens, position) == lazy
+    assert lazy_tokens[: len(lazy_tokens) - len(lazy)] == greedy_tokens[: len(greedy_tokens) - len(greedy)]
+    assert not raw
+    assert decompress(stored, size, beats_for_size(size)) == (line, False)
+
+
+def test_lazy_threshold_rows_cover_every_group_position():
+    for taken in (False, True):
+        rows = [row for row in LAZY_THRESHOLD if row[7] == taken]
+        assert {row[4] % 4 for row in rows if not row[3]} == {0, 1, 2, 3}
+        assert {row[4] % 4 for row in rows if row[3]} == {0, 1, 2, 3}
+        assert [row[:4] for row in rows] == [row for row in gen_vectors.LAZY_EDGES if (row[2] - row[1] >= 2) == taken]
+
+
+def test_lazy_longest_copy_stays():
+    # A later copy starts at byte 2 at the earliest, so only the copy at byte 1 can reach 63 bytes, and
+    # nothing can be two bytes longer than it.
+    line = bytes([0xA5]) * 64
+    assert compress(line, lazy=True)[0] == [Literal(0xA5), Copy(1, 63)]
+
+
 def test_window_limits_offset():
     line = distinct(40) + distinct(24)
     assert compress(line)[0][-1] == Copy(40, 24)

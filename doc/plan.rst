@@ -96,13 +96,15 @@ reads byte 0 or byte 1, which are the two literals.
 Lazy matching (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first functional ECO changes the rule, and the base revision ships without it. Take a position p where
-a copy could start, and let L be the length of the copy that the greedy rule starts there. If the copy that
-the greedy rule would start at p+1 is at least L+2 bytes long, the compressor emits a literal at p and then
-that later copy, exactly as the greedy rule gives it. Otherwise it emits the copy at p. The later copy is not
-tested again at p+2, so the hardware needs one later candidate set beside the running one and never a third.
-The literal at p leaves in the same token slot as the later copy, ahead of it, which the base packer
-already accepts.
+The first functional ECO changes the rule, and the base revision ships without it. Take a position p where a
+copy could start, and let L be the length of the copy that the greedy rule starts there. If the copy that the
+greedy rule would start at p+1 is at least L+2 bytes long, the compressor emits a literal at p and then that
+later copy, exactly as the greedy rule gives it. Otherwise it emits the copy at p. Counted in positions, the
+copy at p ends at byte p+L-1, and the later candidate set must still cover byte p+L+1, the third position
+after the running copy's last byte. A later copy that is only one byte longer ends at byte p+L and is passed
+over. The later copy is not tested again at p+2, so the hardware needs one later candidate set beside the
+running one and never a third. The literal at p leaves in the same token slot as the later copy, ahead of it,
+which the base packer already accepts.
 
 In a line that begins ``abcdxbcdefgy`` and continues with ``abcdefg`` at byte 12, the greedy rule codes
 bytes 12 to 15 as copy(12, 4), because byte 16 (e) differs from byte 4 (x). Position 13 offers copy(8, 6),
@@ -838,12 +840,13 @@ cells before placement adds its buffers. New flops join existing clock leaves an
 revision ships without the ECOs, and both revisions are delivered.
 
 ECO 1 changes the selection loop itself, because the lazy rule needs a second candidate set, started one
-position later, and a decision that waits until it has outlived the first by two positions. The lazy version
-is therefore written as an RTL change before RTL freeze, synthesized and placed like the base, and its loop
-is timed. The routed base must leave on the selection loop, at the slow corner with extracted parasitics, at
-least the delay that the lazy version adds plus what the loop loses between placement and routing. The
-change must also stay within 2% of the lane's cells. If either fails, the selector is restructured before
-freeze. WINDOW is not reduced to make the ECO fit.
+position later, and a decision that waits until the running copy has ended and the later set is seen to cover
+three positions beyond its last byte, which makes the later copy at least two bytes longer. The lazy version
+is therefore written as an RTL change before RTL freeze, synthesized and placed like the base, and its loop is
+timed. The routed base must leave on the selection loop, at the slow corner with extracted parasitics, at
+least the delay that the lazy version adds plus what the loop loses between placement and routing. The change
+must also stay within 2% of the lane's cells. If either fails, the selector is restructured before freeze.
+WINDOW is not reduced to make the ECO fit.
 
 The trial at WINDOW 32 met the timing condition, with 126.6 ps left on the routed loop against 99 to 118 ps
 added, but the first lazy patch added 771 cells to the compressor and packer against a limit of 679 (2.27%).

@@ -15,8 +15,9 @@ patches apply together, in either order, to give the ECO revision. Each RTL patc
    * - eco1_lazy_matching.patch
      - rtl/lzc_compressor.sv
      - Lazy matching. The selection loop carries a later candidate set beside the running one and
-       switches to it when it covers two positions more. The literal left in front of the later copy
-       goes out in that copy's token slot, which the base packer already accepts.
+       switches to it when the running copy ends at byte e and the later set still covers byte e+3, so
+       the later copy is at least two bytes longer. The literal left in front of the later copy goes out
+       in that copy's token slot, which the base packer already accepts.
    * - eco1_tb.patch
      - tb/lzc_ref_pkg.sv, tb/lzc_lane_tb.sv, tb/lzc_top_tb.sv, tb/README.rst
      - The benches' reference compresses by the lazy rule, and the lane bench reads the lazy vectors of

@@ -199,6 +199,20 @@ architecture, in the same form. Rows 17 and 18 are still open.
        the compressor alone and adds 492 cells to a lane of 34,189 (1.44%, limit 684).
      - ECO 1 trial, section on the packer moved into the base (eco1_trial-newbase32 and
        eco1_trial-lazy32-newbase), with the lane and top bench runs on the base and with both ECOs
+   * - 20
+     - The plan's ECO limits said that the lazy decision waits until the later set has outlived the first
+       by two positions. With a copy of length 4 at p (bytes p to p+3) and one of length 5 at p+1 (bytes
+       p+1 to p+5), the later set outlives the first at p+4 and p+5, so read that way the rule takes a
+       copy only one byte longer, where the requirement asks for two.
+     - low
+     - The rule section, the reference model, the bench reference and the ECO 1 selector all compare
+       lengths already, and the selector switches only when the running copy ends at byte e and the later
+       set still covers e+3. The plan and the ECO notes now give the rule in these terms.
+     - model tests ``test_lazy_one_byte_longer_stays_greedy``,
+       ``test_lazy_two_bytes_longer_takes_the_later_copy`` and ``test_lazy_threshold`` (18 lines where the
+       later copy is exactly one or two bytes longer, from each position of a group, some ending at byte
+       63), and the lane bench ``test=compress`` with both ECOs on compress_lazy_window32.hex, which holds
+       those lines
 
 Later changes to the architecture get the same review before they are built, and their findings are added
 to this table.

@@ -22,6 +22,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
+        top-cts top-groute top-route top-finish top-gds top-routed-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -140,6 +141,9 @@ $(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib: $(LANE)/final.odb fl
 $(LANE)/final/lzc_lane_fast.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
 	CORNER=FF $(call lane_stage,flow/lane_final_views.tcl,final_views_fast)
 
+$(LANE)/final/lzc_lane_typical.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+	CORNER=TT $(call lane_stage,flow/lane_final_views.tcl,final_views_typical)
+
 $(LANE)/final_clock.rpt: $(LANE)/final.odb flow/lane_clock_report.tcl $(LANE_SDC) $(FLOW_COMMON)
 	CORNER=TT $(call lane_stage,flow/lane_clock_report.tcl,final_clock)
 	@cp $(LANE)/final_clock.log $@
@@ -147,7 +151,8 @@ $(LANE)/final_clock.rpt: $(LANE)/final.odb flow/lane_clock_report.tcl $(LANE_SDC
 
 lane-clock-report: $(LANE)/final_clock.rpt
 
-lane-final-views: $(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib $(LANE)/final/lzc_lane_fast.lib
+lane-final-views: $(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib $(LANE)/final/lzc_lane_typical.lib \
+    $(LANE)/final/lzc_lane_fast.lib
 
 runs/lzc_lane_routed.png: $(LANE)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE)/final.def IMAGE=$(LANE)/routed.png RESOLUTION=0.25 ROUTING=1 \
@@ -183,15 +188,31 @@ $(LANE)/lzc_lane_typical.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC
 
 lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_typical.lib $(LANE)/lzc_lane_fast.lib
 
-# top layout, with the lanes as abstracts
-TOP_VIEWS := $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib
+# top layout, with the routed lane as an abstract
+# The top follows the content of the lane's hand-off views through a stamp, not their rules, so that no
+# top target can start a rebuild of the lane's stages. Make them first with lane-final-views and lane-gds.
+LANE_VIEWS := $(LANE)/final
+TOP_VIEWS := $(LANE_VIEWS)/lzc_lane.lef $(LANE_VIEWS)/lzc_lane_slow.lib $(LANE_VIEWS)/lzc_lane_typical.lib \
+    $(LANE_VIEWS)/lzc_lane_fast.lib
 
-define top_stage
-	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(LANE)/lzc_lane.lef LANE_LIB=$(LANE)/lzc_lane_slow.lib \
-	    $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
+define view_stamp
+	@for view in $(1); do test -f $$view || { echo "$$view is missing, make it with lane-final-views or lane-gds"; exit 1; }; done
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "$@: lane views changed"; fi
 endef
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/lane_views.inputs: FORCE | $(TOP)
+	$(call view_stamp,$(TOP_VIEWS))
+
+$(TOP)/lane_gds.inputs: FORCE | $(TOP)
+	$(call view_stamp,$(LANE)/final.gds)
+
+define top_stage
+	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(LANE_VIEWS)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
+	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
+endef
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs flow/top_floorplan.tcl $(TOP_SDC) $(FLOW_COMMON)
 	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/top_grid.tcl $(FLOW_COMMON)
@@ -214,6 +235,39 @@ $(TOP)/7_place.odb: $(TOP)/6_stitch.odb flow/top_place.tcl $(TOP_SDC) $(FLOW_COM
 	$(call top_stage,flow/top_place.tcl,7_place)
 	@grep -E "^(worst slack|tns)" $(TOP)/7_place.log
 
+# top clock trees, routing, GDS and pictures, one database and DEF per stage
+TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl
+
+$(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
+	$(call top_stage,flow/top_cts.tcl,8_cts)
+	@grep -E "^(worst slack|tns)" $(TOP)/8_cts.log | tail -3
+
+$(TOP)/9_groute.odb: $(TOP)/8_cts.odb flow/top_groute.tcl $(TOP_SDC) $(TOP_CORNERS)
+	$(call top_stage,flow/top_groute.tcl,9_groute)
+	@grep -E "^(worst slack|tns)" $(TOP)/9_groute.log | tail -3
+
+$(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(TOP_SDC) $(TOP_CORNERS)
+	$(call top_stage,flow/top_route.tcl,10_route)
+	@grep -E "^(router violations|antenna violations)" $(TOP)/10_route.log
+
+# The finishing stage also writes final.def, final.v and the extracted final.spef.
+$(TOP)/final.odb: $(TOP)/10_route.odb flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
+	$(call top_stage,flow/top_finish.tcl,final)
+	@grep -E "^(worst slack|tns)" $(TOP)/final.log
+
+# The lane goes into the top's GDS as its own routed layout.
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/lane_gds.inputs flow/gds_merge.py
+	$(KLAYOUT) -zz -rd def_file=$(TOP)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(LANE_VIEWS)/lzc_lane.lef" \
+	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds" \
+	    -rd allow_empty='^fakeram7_64x256$$' -r flow/gds_merge.py > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+	@tail -1 $(TOP)/gds.log
+
+runs/lzc_top_routed.png: $(TOP)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def EXTRA_LEF=$(LANE_VIEWS)/lzc_lane.lef IMAGE=$(TOP)/routed.png RESOLUTION=0.5 ROUTING=1 \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/routed_picture.log 2>&1 || { tail $(TOP)/routed_picture.log; exit 1; }
+	$(CONVERT) $(TOP)/routed.png -colors 16 PNG8:$@
+
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb
 top-pins: $(TOP)/3_pins.odb
@@ -221,9 +275,15 @@ top-scan: $(TOP)/4_scan.odb
 top-global: $(TOP)/5_global.odb
 top-stitch: $(TOP)/6_stitch.odb
 top-place: $(TOP)/7_place.odb
+top-cts: $(TOP)/8_cts.odb
+top-groute: $(TOP)/9_groute.odb
+top-route: $(TOP)/10_route.odb
+top-finish: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-routed-picture: runs/lzc_top_routed.png
 
 runs/lzc_top_placed.png: $(TOP)/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(LANE)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(LANE_VIEWS)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
 	$(CONVERT) $(TOP)/placed.png -resize 50% -colors 16 PNG8:$@
 

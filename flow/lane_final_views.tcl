@@ -22,6 +22,6 @@ report_worst_slack -min
 # Each corner is written in a session of its own, since with several loaded every view would get the
 # slow clock-to-output.
 file mkdir $env(BUILD)/final
-set view [dict get {SS slow FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name lzc_lane_$view -cell_name lzc_lane $env(BUILD)/final/lzc_lane_$view.lib
 if {$view eq "slow"} { write_abstract_lef -bloat_occupied_layers $env(BUILD)/final/lzc_lane.lef }

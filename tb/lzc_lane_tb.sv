@@ -137,6 +137,7 @@ module lzc_lane_tb;
   int     grant_percent = 100;
   int     burst_grants [5] = '{100, 25, 100, 60, 100};
   int     grant_delay_max = 0;
+  int     read_grant_spacing = 0;
   int     hold_chance = 0;
   bit     count_stalls = 0;
 
@@ -454,6 +455,8 @@ module lzc_lane_tb;
         read_last_grant = cycle;
         if (grant_delay_max > 0)
           read_hold_until = cycle + random_range(0, grant_delay_max);
+        if (read_grant_spacing > 0)
+          read_hold_until = cycle + read_grant_spacing;
       end
     end
   endfunction
@@ -926,6 +929,100 @@ module lzc_lane_tb;
         fail("no line could start within 24 cycles of the release");
       wait_idle(20000);
     end
+    run_scan();
+  endtask
+
+  // scan_mode alone
+  // The mode holds every SRAM chip enable low, so a line that passes an SRAM in it is built from the
+  // words that SRAM gave last. A line that finds the raw_out stage empty would send word 0 straight from
+  // the decompressor, so the raw_out grants wait until the next line is finished.
+  task automatic run_scan();
+    line_t letters;
+    line_t pattern4;
+    line_t pattern2;
+    line_t first;
+    line_t second;
+    line_t raw;
+    packed_line_t first_packed;
+    packed_line_t second_packed;
+    packed_line_t held_packed;
+    packed_line_t read_packed;
+    stream_t stream;
+    expanded_t held_expanded;
+    bit enable;
+
+    letters = distinct_bytes(6);
+    for (int i = 0; i < 64; i++) begin
+      pattern4[8*i +: 8] = byte_at(letters, i % 4);
+      pattern2[8*i +: 8] = byte_at(letters, 4 + i % 2);
+    end
+    first = {pattern4[255:0], pattern2[255:0]};
+    second = {pattern2[255:0], pattern4[255:0]};
+    first_packed = compress_line(first, 1, WINDOW);
+    second_packed = compress_line(second, 1, WINDOW);
+    held_packed = compress_line(pattern4, 1, WINDOW);
+    held_expanded = '{error: 1'b0, data: {pattern2[255:0], pattern2[255:0]}};
+    if (first_packed.size > 32 || second_packed.size > 32 || held_packed.size > 32)
+      fail("bench: a scan line does not fit one beat");
+
+    // the raw and outgoing SRAMs give their last words
+    set_traffic(0, 0, 100, 0);
+    grant_delay_max = 0;
+    for (int i = 0; i < 4; i++)
+      add_write(first, 1);
+    traffic_on = 1;
+    wait_idle(4000);
+
+    // F1 staged, F2 finished, F3 and F4 waiting, with raw_out grants held
+    read_hold_until = cycle + 1000000;
+    add_read(second_packed.image, second_packed.size, 1, '{error: 1'b0, data: second});
+    for (int i = 0; i < 3; i++)
+      add_read(second_packed.image, second_packed.size, 1, held_expanded);
+    repeat (150) @(negedge core_clk);
+    if (raw_out_offer !== 1'b1 || read_queue.size() != 0)
+      fail("scan: F1 is not offered before scan_mode rises");
+
+    scan_mode = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      raw = mixed_line();
+      enable = (i % 4 != 3);
+      if (enable)
+        add_write_expected(raw, 1, held_packed.size, {256'd0, first_packed.image[255:0]});
+      else
+        add_write_expected(raw, 0, 7'd64, {2{first_packed.image[255:0]}});
+    end
+
+    // the decompressor reads F's word in place of each line, so a copy of offset 0 passes too
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2) begin
+        stream = '0;
+        stream = put_literal(stream, 8'(random32()));
+        stream = put_copy(stream, 0, random_range(4, 63));
+        for (int k = 0; k < 12; k++)
+          stream = put_literal(stream, 8'(random32()));
+        read_packed.image = stream.data;
+        read_packed.size = 7'(stream_size(stream));
+      end else begin
+        read_packed = compress_line(periodic_line(random_range(8, 26)), 1, WINDOW);
+      end
+      if (read_packed.size < second_packed.size || read_packed.size > 32)
+        fail($sformatf("bench: scan line of size %0d against F's %0d", read_packed.size, second_packed.size));
+      add_read(read_packed.image, read_packed.size, 1, held_expanded);
+    end
+    read_grant_spacing = 60;
+    read_hold_until = cycle + 60;
+    wait_idle(8000);
+    scan_mode = 1'b0;
+    read_grant_spacing = 0;
+    read_hold_until = 0;
+    $display("scan: 12 compress and 15 decompress lines with scan_mode at 1");
+
+    // normal lines after the mode
+    for (int i = 0; i < 8; i++) begin
+      add_write(mixed_line(), 1);
+      add_read_line(mixed_line(), 1);
+    end
+    wait_idle(4000);
   endtask
 
   // sequence

@@ -171,3 +171,45 @@ packer (commit eb802db) was synthesized only, not placed, routed or checked for 
 packer's timing after repair is therefore not known. It was measured at WINDOW 32 only.
 The base benches never reach the literal and copy pair in one slot, because the base compressor does not
 produce it. Only the ECO copy's benches exercise it.
+
+Lazy threshold lines
+--------------------
+
+A second reading of the plan asked whether the lazy rule switches for a later copy only one byte longer,
+because the ECO limits said that the later set must outlive the running one by two positions. The model,
+the bench reference and the patched selector all compare lengths, and the selector switches only when the
+running copy has ended at byte e and the later set still covers e+3. To show this on the RTL, the vectors
+gained 18 lines where the later copy is exactly one byte longer (the greedy copy stays) or exactly two
+bytes longer (the literal and the later copy), with the running copy starting in each of the four
+positions of a group, and with the later copy ending at byte 63 in eight of them.
+
+We applied the four ECO patches with ``patch -p1 -F0`` to a copy of commit 26aae26 and ran the sign-off
+configuration's design and bench groups for the lane inside the copy. The compress run read all 284
+records of compress_lazy_window32.hex, the 18 lines among them, and every bench item passed::
+
+    compress: 284 records from tests/cases/compress_lazy_window32.hex, 57 sent again disabled, 200 random
+    PASS  design       14 of 14 items passed, 29 s
+    PASS  bench        8 of 8 items passed, 109 s
+
+To see that the runs can fail, we changed the patched selector in a scratch copy so that it switches when
+the later set covers e+2, which is a copy one byte longer. The compress run then stopped at 20 errors and
+the reset run had 4::
+
+    fail run/test=compress: BENCH FAIL: 20 errors in compress, after: ERROR cycle 1234 (compress):
+      packed_out tag 6198 beat 0 data ...a4180011e8ef00099452ed79a54a22976bcc8e, expected ...
+
+By the model, that rule stores 23 of the 284 lines differently at WINDOW 32. Nine of them are the new
+one-byte lines, and the other 14 were already in the vectors, so the earlier benches would have caught
+such a selector as well.
+
+=========================  ==========================  ==========================
+Figure                     before                      after
+=========================  ==========================  ==========================
+compress records           266                         284
+directed threshold lines   2 (the plan's examples)     20
+lazy selector, bench       8 of 8 items                8 of 8 items
+one-byte selector, bench   not run                     fails compress and reset
+=========================  ==========================  ==========================
+
+Not checked: the lazy RTL at WINDOW 63 against compress_lazy.hex, because the lane bench runs at the
+lane's WINDOW of 32, and the top bench on the new vectors.

@@ -78,8 +78,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core reset
-# core_rst_n is asserted asynchronously and released through the reset synchronizers, so it has no clocked
-# budget. It keeps a bound of one core period to the synchronizers and to the edge gates of the handshake
-# outputs, and hold is not checked.
+# core_rst_n may fall or rise at any time and only the reset synchronizer's first flop samples it, so it
+# has no clocked budget and no path to an output. A bound of one core period keeps its wire short, and hold
+# is not checked.
 set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

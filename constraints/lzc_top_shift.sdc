@@ -84,8 +84,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core reset
-# core_rst_n is asserted asynchronously and released through the reset synchronizers, so it has no clocked
-# budget. It keeps a bound of one core period to the synchronizers and to the edge gates of the handshake
-# outputs, and hold is not checked.
+# The tester holds core_rst_n inactive in this mode, where it bypasses the synchronizer and reaches the
+# reset of every core register. It keeps a bound of one shift period, and hold is not checked.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

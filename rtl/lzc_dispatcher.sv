@@ -7,8 +7,7 @@
 module lzc_dispatcher (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         west_rst_n,
-  input  logic         east_rst_n,
+  input  logic         edge_rst_n,
   input  logic         scan_en,
   input  logic         compress_enable,
 
@@ -59,15 +58,16 @@ module lzc_dispatcher (
   lzc_input_buffer #(
     .WIDTH (WEST_WIDTH)
   ) u_west (
-    .clk       (clk),
-    .rst_n     (west_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (host_wr_valid),
-    .in_ready  (host_wr_ready),
-    .in_data   ({compress_enable, host_wr_tag, host_wr_data}),
-    .out_valid (west_valid),
-    .out_data  ({west_compress, west_tag, west_data}),
-    .out_pop   (write_send)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (edge_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (host_wr_valid),
+    .in_ready    (host_wr_ready),
+    .in_data     ({compress_enable, host_wr_tag, host_wr_data}),
+    .out_valid   (west_valid),
+    .out_data    ({west_compress, west_tag, west_data}),
+    .out_pop     (write_send)
   );
 
   // write rotation
@@ -118,15 +118,16 @@ module lzc_dispatcher (
   lzc_input_buffer #(
     .WIDTH (EAST_WIDTH)
   ) u_east (
-    .clk       (clk),
-    .rst_n     (east_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (mem_rd_valid),
-    .in_ready  (mem_rd_ready),
-    .in_data   ({mem_rd_last, mem_rd_class, mem_rd_size, mem_rd_tag, mem_rd_data}),
-    .out_valid (east_valid),
-    .out_data  ({east_last, east_class, east_size, east_tag, east_data}),
-    .out_pop   (read_send)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (edge_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (mem_rd_valid),
+    .in_ready    (mem_rd_ready),
+    .in_data     ({mem_rd_last, mem_rd_class, mem_rd_size, mem_rd_tag, mem_rd_data}),
+    .out_valid   (east_valid),
+    .out_data    ({east_last, east_class, east_size, east_tag, east_data}),
+    .out_pop     (read_send)
   );
 
   // read rotation

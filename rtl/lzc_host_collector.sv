@@ -11,7 +11,7 @@ module lzc_host_collector #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              west_rst_n,
+  input  logic              edge_rst_n,
   input  logic              scan_en,
 
   // lanes
@@ -179,16 +179,17 @@ module lzc_host_collector #(
     .DEPTH         (DEPTH),
     .CONTROL_WIDTH (3)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (west_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (repeat_valid),
-    .in_data   ({repeat_last, repeat_error, repeat_class, repeat_tag, repeat_data}),
-    .out_valid (host_rd_valid),
-    .out_ready (host_rd_ready),
-    .out_data  ({host_rd_last, host_rd_error, host_rd_class, host_rd_tag, host_rd_data}),
-    .took      (took),
-    .sent      (sent)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid_rst_n (edge_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (repeat_valid),
+    .in_data     ({repeat_last, repeat_error, repeat_class, repeat_tag, repeat_data}),
+    .out_valid   (host_rd_valid),
+    .out_ready   (host_rd_ready),
+    .out_data    ({host_rd_last, host_rd_error, host_rd_class, host_rd_tag, host_rd_data}),
+    .took        (took),
+    .sent        (sent)
   );
 
   // counter events, one cycle after the transfer

@@ -9,6 +9,7 @@ module lzc_input_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -73,19 +74,26 @@ module lzc_input_buffer #(
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       head_pointer <= 1'b0;
-      ready_q <= 1'b0;
       accepted_q <= 1'b0;
     end else begin
       filled <= filled_next;
       write_pointer <= write_now;
       read_pointer <= read_pointer ^ pop;
       head_pointer <= read_pointer ^ pop;
-      ready_q <= ready_next;
       accepted_q <= in_valid & ready_q;
     end
   end
 
-  // falls with the edge reset before the next clock edge
-  assign in_ready = ready_q & rst_n;
+  // The ready register is reset a cycle ahead of the rest, so the last beat that it lets in still finds
+  // the buffer running.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign in_ready = ready_q;
 
 endmodule

@@ -12,7 +12,7 @@ module lzc_mem_collector #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              east_rst_n,
+  input  logic              edge_rst_n,
   input  logic              scan_en,
 
   // lanes
@@ -162,16 +162,17 @@ module lzc_mem_collector #(
     .DEPTH         (DEPTH),
     .CONTROL_WIDTH (1)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (east_rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (repeat_valid),
-    .in_data   ({repeat_last, repeat_size, repeat_tag, repeat_data}),
-    .out_valid (mem_wr_valid),
-    .out_ready (mem_wr_ready),
-    .out_data  ({mem_wr_last, mem_wr_size, mem_wr_tag, mem_wr_data}),
-    .took      (took),
-    .sent      (sent)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid_rst_n (edge_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (repeat_valid),
+    .in_data     ({repeat_last, repeat_size, repeat_tag, repeat_data}),
+    .out_valid   (mem_wr_valid),
+    .out_ready   (mem_wr_ready),
+    .out_data    ({mem_wr_last, mem_wr_size, mem_wr_tag, mem_wr_data}),
+    .took        (took),
+    .sent        (sent)
   );
 
   // counter events, one cycle after the transfer

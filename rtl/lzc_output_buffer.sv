@@ -11,6 +11,7 @@ module lzc_output_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             valid_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -83,11 +84,15 @@ module lzc_output_buffer #(
   );
 
   // The top bits of the word are control outputs (last, error, class), which must be known from reset on,
-  // so they sit in a few reset flops beside the gated register and read 0 while no beat is held.
+  // so they sit in a few reset flops beside the gated register and read 0 while no beat is held. With the
+  // valid flop they take their reset a cycle ahead of the queue, so the pins fall on a clock edge while
+  // the logic behind them still counts the last beat out.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!valid_rst_n) begin
+      hold_valid <= 1'b0;
       hold_control <= '0;
     end else if (load) begin
+      hold_valid <= head_valid;
       hold_control <= head_data[WIDTH-1 -: CONTROL_WIDTH] & {CONTROL_WIDTH{head_valid}};
     end
   end
@@ -102,7 +107,6 @@ module lzc_output_buffer #(
       read_select <= DEPTH'(1);
       took_q <= 1'b0;
       sent_q <= 1'b0;
-      hold_valid <= 1'b0;
     end else begin
       filled <= filled_now | (write_select & {DEPTH{in_valid}});
       if (in_valid) begin
@@ -111,13 +115,10 @@ module lzc_output_buffer #(
       read_select <= read_now;
       took_q <= load & head_valid;
       sent_q <= out_ready & hold_valid;
-      if (load) begin
-        hold_valid <= head_valid;
-      end
     end
   end
 
-  assign out_valid = hold_valid & rst_n;
+  assign out_valid = hold_valid;
   assign out_data = hold_data;
   assign took = took_q;
   assign sent = sent_q;

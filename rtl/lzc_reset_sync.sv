@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted at once, released on the second clock edge
+// Reset synchronizer: the pin is sampled on the clock, so the reset both asserts and releases on an edge
 module lzc_reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -9,17 +9,14 @@ module lzc_reset_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      held <= meta;
-    end
+  // Assertion is synchronized too, so that no output of the design falls between clock edges, where a
+  // neighbour could sample it inside its setup window.
+  always_ff @(posedge clk) begin
+    meta <= arst_n;
+    held <= meta;
   end
 
-  // These two flops are not scanned, so shift mode takes the port directly.
+  // scan mode takes the port directly
   assign rst_n = scan_mode ? arst_n : held;
 
 endmodule

@@ -58,32 +58,27 @@ module lzc_top (
   output logic [33:0]  scan_out
 );
 
-  // core resets
+  // core reset
+  // One synchronizer serves the whole core domain, so every part sees the reset on the same edge. The
+  // handshake registers at the edges are reset a cycle before the logic behind them and released with it,
+  // so no port takes or offers a beat while that logic is in reset.
+  logic core_rst_n_synced;
   logic core_rst_n_central;
-  logic core_rst_n_west;
-  logic core_rst_n_east;
+  logic edge_rst_n;
   logic [7:0] lane_rst_n;
 
   lzc_reset_sync u_reset_central (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_rst_n_central)
+    .rst_n     (core_rst_n_synced)
   );
 
-  lzc_reset_sync u_reset_west (
-    .clk       (core_clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n_west)
-  );
+  always_ff @(posedge core_clk) begin
+    core_rst_n_central <= core_rst_n_synced;
+  end
 
-  lzc_reset_sync u_reset_east (
-    .clk       (core_clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n_east)
-  );
+  assign edge_rst_n = core_rst_n_synced & core_rst_n_central;
 
   // one register per lane, placed beside its lane
   always_ff @(posedge core_clk) begin
@@ -138,8 +133,7 @@ module lzc_top (
   lzc_dispatcher u_dispatcher (
     .clk             (core_clk),
     .rst_n           (core_rst_n_central),
-    .west_rst_n      (core_rst_n_west),
-    .east_rst_n      (core_rst_n_east),
+    .edge_rst_n      (edge_rst_n),
     .scan_en         (scan_en),
     .compress_enable (compress_enable),
     .host_wr_valid   (host_wr_valid),
@@ -218,7 +212,7 @@ module lzc_top (
   lzc_mem_collector u_mem_collector (
     .clk          (core_clk),
     .rst_n        (core_rst_n_central),
-    .east_rst_n   (core_rst_n_east),
+    .edge_rst_n   (edge_rst_n),
     .scan_en      (scan_en),
     .offer        (packed_out_offer),
     .grant        (packed_out_grant),
@@ -240,7 +234,7 @@ module lzc_top (
   lzc_host_collector u_host_collector (
     .clk           (core_clk),
     .rst_n         (core_rst_n_central),
-    .west_rst_n    (core_rst_n_west),
+    .edge_rst_n    (edge_rst_n),
     .scan_en       (scan_en),
     .offer         (raw_out_offer),
     .offer_class   (raw_out_offer_class),

@@ -76,7 +76,9 @@
       "+test=ahb_reset +seed=5",
       "+test=control +seed=6",
       "+test=malformed",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=reset_beats +seed=7",
+      "+test=read_after_write +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

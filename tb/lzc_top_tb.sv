@@ -165,9 +165,43 @@ module lzc_top_tb;
   control_event_t control_events[$];
 
   // core reset tracking
+  // core_rst_n as sampled on the last four rising edges, newest in bit 0. The design holds its handshake
+  // outputs at 0 after every edge where the sample two or three edges back was low.
+  logic [3:0] reset_samples = '1;
   bit     in_core_reset = 1;
-  longint core_release_cycle = 0;
-  int     core_reset_age = 0;
+  realtime last_rise = 0.0;
+
+  // neighbours that stop between the two beats of a line: none, host_wr, mem_rd, mem_wr or host_rd
+  localparam int HOLD_NONE = -1;
+  localparam int HOLD_HOST_WR = 0;
+  localparam int HOLD_MEM_RD = 1;
+  localparam int HOLD_MEM_WR = 2;
+  localparam int HOLD_HOST_RD = 3;
+  int     hold_port = HOLD_NONE;
+
+  // Controller model of the read-after-write run. Each address keeps every version that mem_wr has
+  // delivered, and a read takes the version of the last write commanded before it.
+  typedef struct {
+    logic [511:0] image;
+    logic [6:0]   size;
+  } memory_word_t;
+
+  typedef struct {
+    int    address;
+    int    version;
+    line_t expected;
+    bit    waited;
+  } read_command_t;
+
+  memory_word_t  versions [int][$];
+  int            write_address [logic [15:0]];
+  int            writes_commanded [int];
+  line_t         latest_line [int];
+  read_command_t read_commands [$];
+  bit     address_traffic = 0;
+  bit     hold_reads = 1;
+  int     reads_held = 0;
+  int     reads_served = 0;
 
   // figures
   longint latency_worst = 0;
@@ -284,7 +318,7 @@ module lzc_top_tb;
       if (write_wait > 0) begin
         write_wait--;
       end else if (write_beat == 1) begin
-        write_presenting = 1;
+        write_presenting = hold_port != HOLD_HOST_WR;
       end else if (write_traffic && write_queue.size() > 0) begin
         write_current = write_queue.pop_front();
         write_presenting = 1;
@@ -313,6 +347,8 @@ module lzc_top_tb;
 
     write_presenting = 0;
     if (write_beat == 0) begin
+      if (address_traffic)
+        command_write(write_current);
       enable_choices($realtime + low_ns, write_current.allow_compressed, write_current.allow_raw);
       write_expected.push_back(write_current);
       write_beat = 1;
@@ -320,6 +356,8 @@ module lzc_top_tb;
     end else begin
       write_expected[$].complete = 1;
       write_expected[$].done_cycle = cycle;
+      if (address_traffic)
+        command_read(write_current);
       write_beat = 0;
       write_wait = random_range(0, write_gap_max);
     end
@@ -333,7 +371,7 @@ module lzc_top_tb;
       if (read_wait > 0) begin
         read_wait--;
       end else if (read_beat > 0) begin
-        read_presenting = 1;
+        read_presenting = hold_port != HOLD_MEM_RD;
       end else if (read_traffic && read_queue.size() > 0) begin
         read_current = read_queue.pop_front();
         read_presenting = 1;
@@ -413,6 +451,8 @@ module lzc_top_tb;
     end
 
     mem_wr_ready = ready_pattern(mem_wr_ready_mode, mem_wr_stretch, mem_wr_ready);
+    if (hold_port == HOLD_MEM_WR && mem_wr_beat == 1)
+      mem_wr_ready = 1'b0;
     if (in_core_reset)
       mem_wr_ready = random32() % 2;
     transfer = mem_wr_valid === 1'b1 && mem_wr_ready;
@@ -458,6 +498,10 @@ module lzc_top_tb;
 
     mem_wr_beat++;
     if (mem_wr_beat >= beats) begin
+      if (write_address.exists(line.tag)) begin
+        versions[write_address[line.tag]].push_back('{image: image, size: size});
+        write_address.delete(line.tag);
+      end
       void'(write_expected.pop_front());
       mem_wr_beat = 0;
       written_times.push_back($realtime + low_ns);
@@ -496,6 +540,8 @@ module lzc_top_tb;
     end
 
     host_rd_ready = ready_pattern(host_rd_ready_mode, host_rd_stretch, host_rd_ready);
+    if (hold_port == HOLD_HOST_RD && host_rd_beat == 1)
+      host_rd_ready = 1'b0;
     if (in_core_reset)
       host_rd_ready = random32() % 2;
     transfer = host_rd_valid === 1'b1 && host_rd_ready;
@@ -593,6 +639,7 @@ module lzc_top_tb;
     host_rd_beat = 0;
     mem_wr_held = 0;
     host_rd_held = 0;
+    hold_port = HOLD_NONE;
     written_times.delete();
     raw_times.delete();
     read_times.delete();
@@ -603,6 +650,49 @@ module lzc_top_tb;
     if (host_wr_ready !== 1'b0 || mem_rd_ready !== 1'b0 || host_rd_valid !== 1'b0 || mem_wr_valid !== 1'b0)
       fail($sformatf("host_wr_ready %b mem_rd_ready %b host_rd_valid %b mem_wr_valid %b %0s", host_wr_ready,
                      mem_rd_ready, host_rd_valid, mem_wr_valid, when));
+  endfunction
+
+  // The host sends a write's command to the controller with its first beat. Right after host_wr has taken
+  // the last beat it reads the same address, and now and then another one, and expects the data it wrote
+  // last.
+  function automatic void command_write(write_line_t line);
+    if (write_address.exists(line.tag))
+      writes_commanded[write_address[line.tag]]++;
+  endfunction
+
+  function automatic void command_read(write_line_t line);
+    int address;
+    if (!write_address.exists(line.tag))
+      return;
+    address = write_address[line.tag];
+    latest_line[address] = line.raw;
+    read_commands.push_back('{address: address, version: writes_commanded[address], expected: line.raw, waited: 0});
+    if (random_range(0, 3) == 0) begin
+      address = random_range(0, versions.size() - 1);
+      read_commands.push_back('{address: address, version: writes_commanded[address],
+                                expected: latest_line[address], waited: 0});
+    end
+  endfunction
+
+  // The controller serves reads in command order and holds one until every write to its address that was
+  // commanded before it has left mem_wr.
+  function automatic void serve_read_commands();
+    read_command_t command;
+    memory_word_t word;
+    while (read_commands.size() > 0) begin
+      command = read_commands[0];
+      if (hold_reads && versions[command.address].size() <= command.version) begin
+        read_commands[0].waited = 1;
+        return;
+      end
+      word = hold_reads ? versions[command.address][command.version] : versions[command.address][$];
+      add_read(word.image, word.size, beats_for_size(word.size), fresh_read_tag());
+      read_queue[$].expected.error = 0;
+      read_queue[$].expected.data = command.expected;
+      void'(read_commands.pop_front());
+      reads_served++;
+      reads_held += command.waited;
+    end
   endfunction
 
   // clocks
@@ -629,28 +719,37 @@ module lzc_top_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  always @(posedge core_clk) begin
+    last_rise = $realtime;
+    reset_samples = {reset_samples[2:0], core_rst_n === 1'b1};
+  end
+
+  // The handshake outputs come straight from registers, so they change only on a rising edge of core_clk,
+  // also when core_rst_n falls between two edges.
+  always @(host_wr_ready or mem_rd_ready or host_rd_valid or mem_wr_valid)
+    if ($realtime > 0.0 && $realtime != last_rise)
+      fail($sformatf("host_wr_ready %b mem_rd_ready %b host_rd_valid %b mem_wr_valid %b changed %0.3f ns after an edge",
+                     host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid, $realtime - last_rise));
+
   // Inputs change at the falling edge and outputs are read there, so each cycle's
   // handshake is decided from values that are stable around the rising edge.
   always @(negedge core_clk) begin
     measure = cycle >= measure_start && cycle < measure_end;
-    if (core_rst_n !== 1'b1) begin
+
+    // Beats still transfer up to the edge where the ports fall. From there on the neighbours drop every line
+    // in flight and start again at a first beat after release.
+    if (!reset_samples[2] || !reset_samples[3]) begin
       if (!in_core_reset)
         drop_core_lines();
       in_core_reset = 1;
-      core_reset_age++;
-      if (checking || core_reset_age > 4)
-        check_gated_outputs("in core reset");
-    end else if (in_core_reset) begin
+      check_gated_outputs("two or three edges after core_rst_n was sampled low");
+    end else if (in_core_reset && &reset_samples) begin
       in_core_reset = 0;
-      core_release_cycle = cycle;
-      core_reset_age = 0;
       checking = 1;
     end
 
-    // the gated outputs stay low until a cycle after the edge synchronizers release
-    if (!in_core_reset && cycle - core_release_cycle <= 1)
-      check_gated_outputs("within two cycles of the core reset release");
-
+    if (address_traffic)
+      serve_read_commands();
     if (checking) begin
       monitor_mem_wr();
       monitor_host_rd();
@@ -898,7 +997,8 @@ module lzc_top_tb;
     if (!draining)
       return;
     if (write_queue.size() > 0 || write_presenting || write_beat != 0 || write_expected.size() > 0
-        || read_queue.size() > 0 || read_presenting || read_beat != 0 || read_in_flight > 0)
+        || read_queue.size() > 0 || read_presenting || read_beat != 0 || read_in_flight > 0
+        || read_commands.size() > 0)
       drain_quiet = 0;
     else
       drain_quiet++;
@@ -1086,9 +1186,13 @@ module lzc_top_tb;
 
   task automatic run_core_reset();
     int waited;
-    string cases [5] = '{"a host_wr beat", "a mem_rd beat", "a mem_wr beat", "a host_rd beat", "beats on all four"};
+    real fall_offset;
+    realtime fall_time;
+    logic [3:0] outputs_at_fall;
+    string cases [6] = '{"a host_wr beat", "a mem_rd beat", "a mem_wr beat", "a host_rd beat", "beats on all four",
+                         "beats on all four, for the shortest reset"};
 
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 6; round++) begin
       fill_mixed(80, 12);
       set_traffic(0, 0, 4, 4);
       write_traffic = 1;
@@ -1096,13 +1200,13 @@ module lzc_top_tb;
       core_cycles(random_range(150, 300));
 
       // for beats on all four, hold the outputs while the lanes still have room
-      if (round == 4) begin
+      if (round >= 4) begin
         set_traffic(3, 0, 0, 0);
         core_cycles(300);
         set_traffic(0, 0, 5, 5);
       end
 
-      // assert in a cycle where the chosen port is in the middle of a transfer
+      // a cycle in which the chosen port transfers at the next edge
       fill_mixed(80, 12);
       waited = 0;
       forever begin
@@ -1110,34 +1214,58 @@ module lzc_top_tb;
         #(0.2 * period_ns);
         if ((round == 0 && host_wr_valid && host_wr_ready) || (round == 1 && mem_rd_valid && mem_rd_ready)
             || (round == 2 && mem_wr_valid && mem_wr_ready) || (round == 3 && host_rd_valid && host_rd_ready)
-            || (round == 4 && host_wr_valid && host_wr_ready && mem_rd_valid && mem_rd_ready && mem_wr_valid
+            || (round >= 4 && host_wr_valid && host_wr_ready && mem_rd_valid && mem_rd_ready && mem_wr_valid
                 && host_rd_valid) || waited >= 2000)
           break;
         waited++;
       end
       if (waited >= 2000)
         fail($sformatf("no cycle with %0s came up for the core reset", cases[round]));
-      #(0.05 * period_ns);
+
+      // core_rst_n falls 300 ps before that edge in even rounds, inside the memory side's 590 ps, and 50 ps
+      // after it in odd ones
+      if (round % 2 == 0) begin
+        #(0.8 * period_ns - 0.3);
+        fall_offset = 0.3;
+      end else begin
+        @(posedge core_clk);
+        #(0.05);
+        fall_offset = period_ns - 0.05;
+      end
+      outputs_at_fall = {host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid};
+      fall_time = $realtime;
       core_rst_n = 1'b0;
-      #(0.05);
-      check_gated_outputs({"just after core_rst_n fell during ", cases[round]});
-      $display("core_reset: asserted during %0s", cases[round]);
+      #(0.25);
+      if ({host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid} !== outputs_at_fall)
+        fail({"handshake outputs changed before the first edge after core_rst_n fell during ", cases[round]});
+      $display("core_reset: asserted %0.3f ns before a rising edge, during %0s", fall_offset, cases[round]);
+
+      // the ports fall on the second edge after the first that samples the reset
+      repeat (3) @(posedge core_clk);
+      #(0.01);
+      check_gated_outputs("on the second edge after core_rst_n was first sampled low");
 
       // AHB keeps working while the core domain is in reset
-      queue_idle(4);
-      queue_expect(STATUS_ADDRESS, 32'h1, "STATUS four hclk cycles into the core reset", 32'hffff_fffd);
-      queue_expect(WRITTEN_ADDRESS, 32'h0, "LINES_WRITTEN in core reset");
-      queue_expect(RAW_ADDRESS, 32'h0, "LINES_RAW in core reset");
-      queue_expect(READ_ADDRESS, 32'h0, "LINES_READ in core reset");
-      queue_expect(ERRORS_ADDRESS, 32'h0, "DECODE_ERRORS in core reset");
-      queue_write(CONTROL_ADDRESS, {30'd0, 1'b1, round[0]});
-      queue_expect(CONTROL_ADDRESS, {30'd0, 1'b1, round[0]}, "CONTROL written in core reset");
-      queue_expect(ID_ADDRESS, ID_VALUE, "ID in core reset");
-      ahb_sync();
-      core_cycles(random_range(2, 12));
+      if (round < 5) begin
+        queue_idle(5);
+        queue_expect(STATUS_ADDRESS, 32'h1, "STATUS five hclk cycles into the core reset", 32'hffff_fffd);
+        queue_expect(WRITTEN_ADDRESS, 32'h0, "LINES_WRITTEN in core reset");
+        queue_expect(RAW_ADDRESS, 32'h0, "LINES_RAW in core reset");
+        queue_expect(READ_ADDRESS, 32'h0, "LINES_READ in core reset");
+        queue_expect(ERRORS_ADDRESS, 32'h0, "DECODE_ERRORS in core reset");
+        queue_write(CONTROL_ADDRESS, {30'd0, 1'b1, round[0]});
+        queue_expect(CONTROL_ADDRESS, {30'd0, 1'b1, round[0]}, "CONTROL written in core reset");
+        queue_expect(ID_ADDRESS, ID_VALUE, "ID in core reset");
+        ahb_sync();
+        core_cycles(random_range(2, 12));
+      end
 
-      // valid stays high through the release, so the first cycle with ready takes a beat
-      #(0.31);
+      // The last round releases after the shortest reset allowed, four core cycles. Valid stays high
+      // through the release, so the first cycle with ready takes a beat.
+      if (round < 5)
+        #(0.31);
+      else
+        #(fall_time + 4.0 * period_ns - $realtime);
       core_rst_n = 1'b1;
       waited = 0;
       while (!(host_wr_ready === 1'b1 && mem_rd_ready === 1'b1) && waited < 40) begin
@@ -1157,6 +1285,102 @@ module lzc_top_tb;
     set_traffic(1, 1, 4, 4);
     wait_drained(8000);
     check_counters("after the core resets");
+  endtask
+
+  // Core reset between the two beats of a line, on each port in turn. The neighbours follow the rule of the
+  // interfaces document: the half-sent line is dropped on both sides, and the next beat after release
+  // starts a line.
+  task automatic run_reset_beats();
+    string ports [4] = '{"host_wr", "mem_rd", "mem_wr", "host_rd"};
+    int waited;
+
+    for (int round = 0; round < 8; round++) begin
+      // raw lines both ways, so that every line on every port has two beats
+      for (int i = 0; i < 100; i++) begin
+        add_write(random_bytes());
+        add_read_line(random_bytes(), 1);
+      end
+      set_traffic(0, 0, 4, 4);
+      write_traffic = 1;
+      read_traffic = 1;
+      core_cycles(random_range(30, 80));
+
+      // the neighbour stops after a first beat
+      hold_port = round % 4;
+      waited = 0;
+      while (!((hold_port == HOLD_HOST_WR && write_beat == 1 && !write_presenting)
+               || (hold_port == HOLD_MEM_RD && read_beat == 1 && !read_presenting)
+               || (hold_port == HOLD_MEM_WR && mem_wr_beat == 1)
+               || (hold_port == HOLD_HOST_RD && host_rd_beat == 1)) && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail($sformatf("no line stopped between its beats on %0s", ports[round % 4]));
+      core_cycles(random_range(1, 6));
+
+      #(random_range(1, 800) / 1000.0);
+      core_rst_n = 1'b0;
+      core_cycles(random_range(4, 20));
+      #(random_range(1, 800) / 1000.0);
+      core_rst_n = 1'b1;
+      $display("reset_beats: core reset between the beats of a %0s line", ports[round % 4]);
+      if (hold_port != HOLD_NONE)
+        fail("the neighbours kept a half-sent line through the core reset");
+
+      // new lines after the release, which must come out whole and alone
+      for (int i = 0; i < 20; i++) begin
+        add_write(random_bytes());
+        add_read_line(random_bytes(), 1);
+      end
+      wait_drained(4000);
+      $display("reset_beats: %0d lines written and %0d read after the release", written_times.size(),
+               read_times.size());
+      if (written_times.size() == 0 || read_times.size() == 0)
+        fail("no line passed after the release");
+    end
+
+    wait_drained(8000);
+    check_counters("after the resets between beats");
+  endtask
+
+  // A write and then a read of the same address. The controller model holds the read until the write's
+  // last beat has left mem_wr, and the host must get the data it wrote.
+  task automatic run_read_after_write();
+    localparam int ADDRESSES = 6;
+    logic [15:0] tag;
+    line_t line;
+
+    for (int address = 0; address < ADDRESSES; address++) begin
+      line = mixed_line();
+      latest_line[address] = line;
+      versions[address].push_back('{image: compress_line(line, 1, WINDOW).image,
+                                    size: compress_line(line, 1, WINDOW).size});
+      writes_commanded[address] = 0;
+    end
+
+    // Writes go to a few addresses, so that a line often meets an earlier one to its address still in flight.
+    for (int i = 0; i < 240; i++) begin
+      add_write((i % 3 == 0) ? random_bytes() : mixed_line());
+      tag = 16'(random32());
+      while (write_address.exists(tag))
+        tag = 16'(random32());
+      write_queue[$].tag = tag;
+      write_address[tag] = random_range(0, ADDRESSES - 1);
+    end
+    address_traffic = 1;
+    set_traffic(4, 1, 4, 0);
+    write_traffic = 1;
+    read_traffic = 1;
+    core_cycles(1500);
+    set_traffic(4, 1, 3, 0);
+    wait_drained(20000);
+    address_traffic = 0;
+
+    $display("read_after_write: %0d reads, %0d of them held for a write to their address", reads_served, reads_held);
+    if (reads_held == 0)
+      fail("no read met a write to its address in flight");
+    check_counters("after the reads after writes");
   endtask
 
   task automatic run_ahb_reset();
@@ -1469,6 +1693,8 @@ module lzc_top_tb;
       "control":      run_control();
       "malformed":    run_malformed();
       "extremes":     run_extremes();
+      "reset_beats":  run_reset_beats();
+      "read_after_write": run_read_after_write();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

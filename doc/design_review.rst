@@ -9,7 +9,8 @@ below with the test or run that covers it. The tests are runs of the lane bench,
 decompressor's unit testbench, and the layout runs are recorded under runs/.
 
 Rows 10 to 19 record where the RTL and the first layouts departed from the plan in ways that change the
-architecture, in the same form. Rows 17 and 18 are still open.
+architecture, in the same form. Rows 20 to 22 come from a second review of the plan by reading alone, and
+each was confirmed by the test named with it before the fix. Row 17 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,7 @@ architecture, in the same form. Rows 17 and 18 are still open.
      - medium
      - Edge synchronizers at the west and east gate host_wr_ready, mem_rd_ready, host_rd_valid and
        mem_wr_valid, so they fall as the reset asserts. Their registers reset to 0 and rise at least a cycle
-       after release.
+       after release. Row 20 replaces the gates.
      - top bench ``test=core_reset``: core reset asserted during a beat on each port. The timing of the
        gates is row 18.
    * - 9
@@ -184,11 +185,10 @@ architecture, in the same form. Rows 17 and 18 are still open.
        lzc_top-05 ten endpoints on these paths missed at placement, by up to 149.7 ps, so a reset that falls
        just after an edge could leave mem_rd_ready high at the next one.
      - medium
-     - Open. lzc_top-06 runs core_rst_n to both edges on a fixed trunk on M6 and M7, with the edge gates and
-       the memory-side output registers fixed beside their pins. The host side and the synchronizers then
-       meet, and the two memory-side outputs miss by 1.9 ps on M6 and M7 values at placement. A reset pin at
-       each edge, or a bound of more than one period with a written reason, remain if the routed trunk
-       misses.
+     - lzc_top-06 ran core_rst_n to both edges on a fixed trunk on M6 and M7, with the edge gates and the
+       memory-side output registers fixed beside their pins. The host side and the synchronizers then met,
+       and the two memory-side outputs still missed by 1.9 ps on M6 and M7 values at placement. Closed by
+       row 20, which removes these paths.
      - runs lzc_top-04, lzc_top-05 and lzc_top-06, and top bench ``test=core_reset`` for the function
    * - 19
      - Lazy matching (ECO 1) as one patch of the compressor and packer adds 771 cells at WINDOW 32, 2.27% of
@@ -199,6 +199,44 @@ architecture, in the same form. Rows 17 and 18 are still open.
        the compressor alone and adds 492 cells to a lane of 34,189 (1.44%, limit 684).
      - ECO 1 trial, section on the packer moved into the base (eco1_trial-newbase32 and
        eco1_trial-lazy32-newbase), with the lane and top bench runs on the base and with both ECOs
+   * - 20
+     - core_rst_n falls 300 ps before a core_clk edge. Through the edge gates of row 8, mem_wr_valid falls
+       about 250 ps before that edge, inside the 590 ps for which the memory controller needs it stable
+       (its ECC logic follows the pin), so some of its flops see 1 and some 0, or go metastable. The other
+       three handshake outputs do the same to their neighbours.
+     - high
+     - The synchronizer samples the assertion as well as the release, and one serves the whole core
+       domain. The four handshake registers are reset on a clock edge and the logic behind them a cycle
+       later, and both leave reset together. The outputs come straight from the registers, so core_rst_n
+       reaches only the synchronizer's first flop. core_clk must run while core_rst_n is low, for at least
+       four cycles, and the ports fall on the third edge that samples it low.
+     - top bench ``test=core_reset``, with core_rst_n falling 300 ps before and 50 ps after a transfer's
+       edge, and every top run, which fails on a handshake output that changes between rising edges (the
+       RTL with the gates fails all of them). At synthesis no path runs from core_rst_n to an output, where
+       before it reached mem_rd_ready and mem_wr_valid.
+   * - 21
+     - The host has sent the first beat of a write when a core reset comes and goes, without resetting the
+       host. The host then sends the second beat with host_wr_last 1, and the design, which counts beats
+       from zero again, takes it as the first beat of a new line. Likewise the controller has taken the
+       first beat of a two-beat line on mem_wr that never gets its second.
+     - medium
+     - A core reset ends a line that is partly transferred on any of the four ports. Both neighbours see
+       the reset, drop the half-sent line, and start again at a first beat after release, as the design
+       does.
+     - top bench ``test=reset_beats``: a reset between the beats of a line on each port, with the bench's
+       neighbours following the rule, and no joined or stale line after it. Copies that keep the
+       dispatcher's or the lane's beat count or an output valid through the reset fail it, and so does a
+       host that sends the second beat after release.
+   * - 22
+     - The host writes a line and then reads its address. The line spends at least 16 cycles in a lane,
+       while the read command reaches the memory controller by another path, so the controller can return
+       the old line before the new one has arrived on mem_wr.
+     - high
+     - A write is visible to reads once its last beat is accepted on mem_wr. The memory controller gets each
+       write's address with its tag, sees the tag again on mem_wr_tag, and holds a read of that address
+       until then, or serves the read from the write's data.
+     - top bench ``test=read_after_write``: 240 writes to six addresses, each followed by a read of its
+       address, with a controller model that holds the reads. Without the hold the run fails on old data.
    * - 20
      - The plan's ECO limits said that the lazy decision waits until the later set has outlived the first
        by two positions. With a copy of length 4 at p (bytes p to p+3) and one of length 5 at p+1 (bytes

@@ -33,7 +33,8 @@ Clocks and resets
      - 1
      - in
      - asynchronous
-     - core reset, active low, asserted at once and released inside through synchronizers
+     - core reset, active low, may change at any time and is sampled on core_clk, which must run while it is
+       low (see Reset of one domain)
    * - hclk
      - 1
      - in
@@ -43,7 +44,8 @@ Clocks and resets
      - 1
      - in
      - hclk
-     - AHB-Lite bus reset, active low, released by the fabric on an hclk edge
+     - AHB-Lite bus reset, active low, synchronous to hclk (the fabric asserts and releases it on an hclk
+       edge), with the AHB-Lite input budget
 
 Host write, raw lines in (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +340,7 @@ ready are both 1, and only transferred beats count.
   beat transfers. A core reset is the only exception (see below).
 * host_wr_ready and mem_rd_ready may fall or rise in any cycle, whether valid is 1 or not.
 * No output of a line port depends combinationally on an input of that port. The readies and valids
-  leave registers, gated only by the core reset.
+  come straight from registers, so they change only on a rising edge of core_clk.
 * There may be cycles with valid low between the two beats of a line, in either direction.
 
 Line framing
@@ -405,9 +407,14 @@ what the ports show.
    * - two reads of one address, or two reads with one tag
      - Each line returns once on host_rd with the tag, class and error of its own mem_rd line. The order on
        host_rd is free. The design never merges or checks tags.
-   * - a write and a read of one address
-     - The two directions are independent. The design neither orders nor forwards between host_wr and
-       mem_rd, and a read returns what the memory side sends.
+   * - a write and then a read of one address
+     - The design has no read command port and neither orders nor forwards between host_wr and mem_rd, so
+       a read returns what the memory side sends. A write becomes visible to reads when its last beat has
+       been accepted on mem_wr, at least 16 cycles after host_wr took it. The memory controller gets each
+       write's address with the tag that the transaction layer puts on host_wr_tag and the design returns
+       on mem_wr_tag. It must hold a read of an address until every write to that address that it got before
+       the read has had its last beat accepted on mem_wr, or serve the read from that write's data. The host
+       then gets the line it wrote. A read that the controller lets through earlier returns the old line.
    * - several lanes with a line to return
      - The host collector grants round-robin among the lanes that offer, starting after the last one granted,
        so an offering lane is served before any other lane is served twice. For verification the order is
@@ -434,6 +441,41 @@ Reset of one domain
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 
+core_rst_n may fall and rise at any time, and the design samples it on core_clk through a two-flop
+synchronizer. core_clk must run while core_rst_n is low, and core_rst_n must stay low for at least four
+core_clk cycles. Let E be the first rising edge of core_clk that samples core_rst_n low. That is the first
+edge after the fall, or the next one if the fall comes within the synchronizer's setup and hold window.
+The handshake outputs change only on rising edges, also around a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - core reset
+   * - E, E+1
+     - The ports work as usual. Beats still transfer on all four.
+   * - E+2
+     - host_wr_ready, mem_rd_ready, host_rd_valid and mem_wr_valid are 0 after this edge. A beat that
+       transfers on this edge is the last one before the reset, and the logic behind the port still takes
+       it.
+   * - E+3
+     - The dispatcher, the collectors and the counters are in reset.
+   * - E+5
+     - The lanes are in reset.
+
+Let R be the first rising edge that samples core_rst_n high again. The four handshake outputs stay 0 after
+edges R to R+2 and may rise after R+3, the edge at which the logic behind them leaves reset.
+host_wr_ready and mem_rd_ready rise within 20 core cycles after core_rst_n rises. At power-up the handshake
+outputs are known from edge E+2 of the first reset on.
+
+A core reset drops every line that has not left the design by edge E+2, including lines whose beats were
+all taken before it. It also ends any line that is partly transferred on one of the four ports, and both
+neighbours must drop that line as well. They see core_rst_n themselves (or a reset that is asserted with
+it), and they go on with the handshake as usual until the design's outputs fall. A line whose last beat has
+not transferred when core_rst_n rises again is dropped on both sides, and the next beat on that port after
+release is the first beat of a line.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
@@ -442,19 +484,22 @@ No port accepts or offers a transfer while the logic behind it is in reset.
      - core reset alone (core_rst_n low)
      - AHB reset alone (hresetn low)
    * - host_wr
-     - host_wr_ready falls as core_rst_n falls, before the next core_clk edge. A line of which one beat was
-       taken is dropped, and the next beat taken after release is the first beat of a line.
+     - host_wr_ready is 0 after edge E+2. A line of which one beat was taken is dropped. The host must not
+       send its second beat after release, because the design counts beats from zero again and would take
+       that beat as the first of a new line. Its next beat is the first beat of a line.
      - not affected
    * - mem_rd
-     - mem_rd_ready falls in the same way. A line partly taken is dropped, and the next beat taken after
-       release starts a line.
+     - mem_rd_ready is 0 after edge E+2. A line partly taken is dropped, and the controller's next beat
+       after release must start a line.
      - not affected
    * - mem_wr
-     - mem_wr_valid falls in the same way and every line in flight is dropped. A line whose first beat has
-       left never sends its second.
+     - mem_wr_valid is 0 after edge E+2 and every line in flight is dropped. A line whose first beat has
+       left never sends its second, and the controller must discard that beat. The next beat after release
+       starts a line.
      - not affected
    * - host_rd
-     - host_rd_valid falls in the same way, with the same outcome as mem_wr.
+     - host_rd_valid is 0 after edge E+2, with the same outcome as mem_wr. The host discards a first beat
+       whose second never came.
      - not affected
    * - AHB-Lite
      - Accesses complete as usual. CONTROL keeps its value, the counters read 0, and STATUS bit 0 reads 1.
@@ -462,12 +507,10 @@ No port accepts or offers a transfer while the logic behind it is in reset.
        CONTROL returns to 0x00000001, error_seen to 0, and the counter copies read 0. After release the
        first snapshot sets error_seen again if DECODE_ERRORS is not 0.
 
-After a core reset the four gated outputs stay low until at least one core cycle after the edge
-synchronizers release, which is two to three core cycles after core_rst_n rises. host_wr_ready and
-mem_rd_ready rise within 20 core cycles after core_rst_n rises. No line that was in flight at the reset ever
-leaves, and the counters start again from 0. STATUS bit 0 reads 1 within four hclk cycles after core_rst_n
-falls and reads 0 again within four hclk cycles after the core domain leaves reset. The counter copies read 0
-from then until the first snapshot after release arrives, within 16 hclk cycles.
+No line that was in flight at the reset ever leaves, and the counters start again from 0. STATUS bit 0
+reads 1 within five hclk cycles after core_rst_n falls and reads 0 again within four hclk cycles after the
+core domain leaves reset. The counter copies read 0 from then until the first snapshot after release
+arrives, within 16 hclk cycles.
 
 After an AHB reset the core domain keeps its traffic and its counts. The reset value of compress_enable (1)
 reaches the core domain like any CONTROL write, and applies by the rule above from the hclk edge where

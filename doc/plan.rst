@@ -32,6 +32,13 @@ offers its oldest finished line and holds at most two finished lines. The host c
 that offer a line in round-robin order, so lines return on host_rd in any order and the host matches them by
 tag.
 
+The design has no read command port. A read command goes from the transaction layer straight to the memory
+controller, while a write's line spends at least 16 cycles in a lane before it leaves on mem_wr, so a read
+that follows a write to the same address could overtake it and return the old line. A write therefore
+becomes visible to reads only when its last beat has been accepted on mem_wr. The memory controller gets
+each write's address with the tag that the design returns on mem_wr_tag, and it holds a read of that address
+until then, or serves the read from the write's data.
+
 Each direction moves one line every two cycles while every lane unit finishes a line in 16 cycles. Every
 unit is built to that rate. A lane that falls behind stalls its rotation (the dispatcher waits for it and
 the ready at the port falls) instead of being skipped, so the order on mem_wr is never at risk.
@@ -453,42 +460,44 @@ core domain's reset state crosses to hclk through a two-flop synchronizer for th
 Core reset
 ~~~~~~~~~~
 
-core_rst_n is asserted asynchronously at its port and released through two-flop synchronizers on core_clk,
-one at the centre and one at each of the west and east edges. Every core register takes a synchronous reset
-from a synchronizer, because no ASAP7 scan flop has an asynchronous reset. The top passes the core reset to
-each lane through a register of its own, and the lane's rst_n is synchronous. The lane registers it once
-more at its edge, so a lane enters and leaves reset two cycles after the central synchronizer.
+core_rst_n may fall and rise at any time. One two-flop synchronizer at the centre samples it on core_clk,
+for its assertion as well as its release, so the reset reaches every core register on a clock edge. Every
+core register takes a synchronous reset, because no ASAP7 scan flop has an asynchronous one. core_clk must
+therefore run while core_rst_n is low, and core_rst_n must stay low for at least four core cycles.
 
-A core reset alone drops every line in flight, in the lanes, the dispatcher and the collectors. No port
-accepts a transfer while the logic behind it is in reset. The four handshake outputs at the edges
-(host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid) are ANDed with the output of the edge synchronizer,
-so they fall as the reset is asserted, before the next clock edge, and no beat is taken by logic in reset.
-Their registers reset to 0 and rise no earlier than one cycle after the synchronizer releases, so the
-release is never seen at a port through the gate. Both rotations start again at lane 0. AHB accesses go on
-completing, the control registers keep their values, the counter copies read zero, and STATUS bit 0 reads 1.
+The synchronizer's output resets the four handshake registers at the edges (host_wr_ready, mem_rd_ready,
+host_rd_valid, mem_wr_valid), and a register behind it resets the dispatcher, the collectors and the
+counters a cycle later. The handshake registers leave reset together with that logic. So a beat that a port
+takes on its last edge before it falls still finds the logic behind it running, and no port accepts or offers
+a transfer while that logic is in reset. The outputs come straight from these registers, with no gate after
+them, so they change only on a clock edge and meet their output budgets like any other register output.
+Counting from the first edge that samples core_rst_n low, the ports fall on the third and the logic behind
+them is in reset from the fourth. The top passes the reset on to each lane through a register of its own,
+and the lane registers it once more at its edge, so the lanes are in reset from the sixth edge. The release
+takes the same path, and the ports may rise on the fourth edge that samples core_rst_n high.
 
-For the gated outputs to fall before the next clock edge, core_rst_n must reach the asynchronous pins of
-the edge synchronizers within one core period, and the four gated outputs through the edge gates within one
-period less the port's output budget. That leaves 319 ps to mem_rd_ready and mem_wr_valid and 499 ps to
-host_wr_ready and host_rd_valid, and the constraints bound the reset's paths to exactly that. core_rst_n
-enters at the north centre, about 590 um of wire from the east outputs, and this requirement is not met
-yet. In lzc_top-05 ten of the 13 endpoints that missed at placement lay on these paths. lzc_top-06 brings
-core_rst_n to both edges on a fixed trunk of buffers on M6 and M7 and fixes the edge gates and the
-memory-side output registers beside their pins. The synchronizers and the host side then meet, but
-mem_rd_ready and mem_wr_valid still miss by 1.9 ps on M6 and M7 values (6.7 ps on the platform's values),
-and only as placement estimates, with the trunk not yet routed. If the trunk cannot close it, the
-alternatives are a reset pin at each edge, which changes the port list, or a bound of more than one
-period with its reason in the constraints, which lets the outputs fall a cycle later than promised here.
+A core reset drops every line in flight, in the lanes, the dispatcher and the collectors, and ends any line
+that is partly transferred on one of the four ports. Both rotations start again at lane 0, and each port
+starts again at a first beat. The host and the memory controller must drop such a line as well, so both
+need to see the core reset. AHB accesses go on completing, the control registers keep their values, the
+counter copies read zero, and STATUS bit 0 reads 1. The interfaces document gives the exact cycles.
+
+We first let the synchronizers assert asynchronously and gated the four outputs with their output. The
+outputs then fell as soon as core_rst_n did, up to a whole cycle before the next edge, where the neighbours
+need them stable 410 or 590 ps ahead, and the path from core_rst_n through the gates to mem_rd_ready and
+mem_wr_valid missed its 319 ps at placement even on a trunk of buffers on M6 and M7. With the assertion
+synchronized, core_rst_n reaches only the synchronizer's first flop, and no path runs from it to an output.
 
 AHB reset
 ~~~~~~~~~
 
-hresetn is the AHB-Lite bus reset, which the fabric releases on an hclk edge. It is used directly as the
-synchronous reset of the hclk registers and timed as an AHB input, so the slave leaves reset on the same edge
-as the master, and an AHB access in the first cycle after hresetn rises is taken. An AHB reset alone returns
-the control registers to their reset values and clears the counter copies until the next snapshot. Core
-traffic continues. The core domain takes the reset value of CONTROL through its synchronizer and applies it
-from the next line on.
+hresetn is the AHB-Lite bus reset, which the fabric drives from an hclk register, so it asserts and releases
+on an hclk edge. It is synchronous to hclk, used directly as the synchronous reset of the hclk registers and
+timed as an AHB input (1.25 ns, with no false path), so the slave leaves reset on the same edge as the master,
+and an AHB access in the first cycle after hresetn rises is taken. An AHB reset alone returns the control
+registers to their reset values and clears the counter copies until the next snapshot. Core traffic continues.
+The core domain takes the reset value of CONTROL through its synchronizer and applies it from the next line
+on.
 
 Modes
 ~~~~~
@@ -515,11 +524,12 @@ The constraints and the limits use these names for the clocks and the modes.
 Scan
 ~~~~
 
-Scan is full. Every flop is on a chain except those of the reset synchronizers, which scan_mode bypasses so
-that the tester drives the resets directly. The tester holds core_rst_n and hresetn inactive during shift. A
-chain never mixes clocks. Each lane has four chains, stitched by location after placement (the RTL ties
-the lane's scan_out to 0). The top has one chain on core_clk for its own flops and one on hclk, and it brings
-out the lanes' 32 chains, so it has 34. The SRAMs are not scanned, and scan_mode holds their chip enables low.
+Scan is full and every flop is on a chain, the reset synchronizer's included. scan_mode bypasses that
+synchronizer, so that the tester drives the core reset directly. The tester holds core_rst_n and hresetn
+inactive during shift. A chain never mixes clocks. Each lane has four chains, stitched by location after
+placement (the RTL ties the lane's scan_out to 0). The top has one chain on core_clk for its own flops and one
+on hclk, and it brings out the lanes' 32 chains, so it has 34. The SRAMs are not scanned, and scan_mode holds
+their chip enables low.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -872,7 +882,6 @@ Status
 ------
 
 RTL freeze has not been declared. WINDOW is set to 32, and until freeze the lane outline and the cell
-counts above follow the latest synthesis and may still change. Two points are open. The read latency meets
-its 26 cycles with no margin, and the core reset does not yet reach the memory-side gated outputs within its
-bound (see Read latency and Core reset). Figures that rest on the SRAM's typical-only view (SRAM read and
-write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.
+counts above follow the latest synthesis and may still change. One point is open. The read latency meets
+its 26 cycles with no margin (see Read latency). Figures that rest on the SRAM's typical-only view (SRAM read
+and write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.

@@ -12,10 +12,15 @@ BUILD := build
 LANE := $(BUILD)/lzc_lane
 TOP := $(BUILD)/lzc_top
 RTL := $(sort $(wildcard rtl/*.sv))
+# The lane is synthesized from its own modules alone, so that a change to a top module leaves it as it is.
+LANE_RTL := $(shell python3 flow/module_files.py lzc_lane rtl)
+ifeq ($(LANE_RTL),)
+$(error the lane's RTL files could not be listed)
+endif
 
 LANE_SDC := constraints/lzc_lane_func.sdc
 TOP_SDC := constraints/lzc_top_func.sdc
-LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(addprefix $(LANE)/rtl/,$(notdir $(RTL)))"
+LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(addprefix $(LANE)/rtl/,$(notdir $(LANE_RTL)))"
 TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(RTL)))"
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
@@ -40,14 +45,14 @@ $(LANE) $(TOP):
 # change while a build runs. The stamp holds a hash of that copy and the other inputs and is rewritten
 # only when the hash changes, so synthesis follows content, not dates.
 define content_stamp
-	@rm -rf $(1)/rtl.new && mkdir -p $(1)/rtl.new && cp $(RTL) $(1)/rtl.new/
+	@rm -rf $(1)/rtl.new && mkdir -p $(1)/rtl.new && cp $(4) $(1)/rtl.new/
 	@{ cd $(1)/rtl.new && sha256sum *.sv; cd $(CURDIR) && sha256sum $(2); echo '$(3)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -rf $@.new $(1)/rtl.new; \
 	else rm -rf $(1)/rtl && mv $(1)/rtl.new $(1)/rtl && mv $@.new $@ && echo "$@: inputs changed"; fi
 endef
 
 $(LANE)/synth.inputs: FORCE | $(LANE)
-	$(call content_stamp,$(LANE),$(LANE_SDC) tools/synth.tcl,$(SYNTH) $(LANE_SYNTH_WORDS))
+	$(call content_stamp,$(LANE),$(LANE_SDC) tools/synth.tcl,$(SYNTH) $(LANE_SYNTH_WORDS),$(LANE_RTL))
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
 	$(SYNTH) $(LANE_SYNTH_WORDS) > $(LANE)/synth.log 2>&1 || { tail -20 $(LANE)/synth.log; exit 1; }
@@ -56,7 +61,7 @@ $(LANE)/synth.v: $(LANE)/synth.inputs
 lane-synth: $(LANE)/synth.v
 
 $(TOP)/synth.inputs: FORCE | $(TOP)
-	$(call content_stamp,$(TOP),$(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS))
+	$(call content_stamp,$(TOP),$(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS),$(RTL))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTH) $(TOP_SYNTH_WORDS) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }

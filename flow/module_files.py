@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+"""Print the RTL files of one module and every module below it, one module per file."""
+
+import re
+import sys
+from pathlib import Path
+
+top, folder = sys.argv[1], Path(sys.argv[2])
+files = {path.stem: path for path in folder.glob("*.sv")}
+instance = re.compile(r"^\s*(\w+)\s+(?:#\s*\(|\w+\s*\()", re.MULTILINE)
+
+# walk the instances from the top
+found = []
+pending = [top]
+while pending:
+    name = pending.pop()
+    if name in found:
+        continue
+    if name not in files:
+        sys.exit(f"module {name} has no file {name}.sv in {folder}")
+    found.append(name)
+    text = re.sub(r"//.*", "", files[name].read_text())
+    pending.extend(word for word in instance.findall(text) if word in files)
+
+print(" ".join(str(files[name]) for name in sorted(found)))

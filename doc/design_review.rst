@@ -9,8 +9,9 @@ below with the test or run that covers it. The tests are runs of the lane bench,
 decompressor's unit testbench, and the layout runs are recorded under runs/.
 
 Rows 10 to 19 record where the RTL and the first layouts departed from the plan in ways that change the
-architecture, in the same form. Rows 20 to 22 come from a second review of the plan by reading alone, and
-each was confirmed by the test named with it before the fix. Row 17 is still open.
+architecture, in the same form. Rows 20 to 23 come from a second review of the plan by reading alone.
+Rows 20 to 22 were each confirmed by the test named with it before the fix, and row 23 found the plan's
+wording at fault but not the design. Row 17 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +238,7 @@ each was confirmed by the test named with it before the fix. Row 17 is still ope
        until then, or serves the read from the write's data.
      - top bench ``test=read_after_write``: 240 writes to six addresses, each followed by a read of its
        address, with a controller model that holds the reads. Without the hold the run fails on old data.
-   * - 20
+   * - 23
      - The plan's ECO limits said that the lazy decision waits until the later set has outlived the first
        by two positions. With a copy of length 4 at p (bytes p to p+3) and one of length 5 at p+1 (bytes
        p+1 to p+5), the later set outlives the first at p+4 and p+5, so read that way the rule takes a

@@ -194,11 +194,12 @@ $(LANE)/lzc_lane_typical.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC
 lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_typical.lib $(LANE)/lzc_lane_fast.lib
 
 # top layout, with the routed lane as an abstract
-# The top follows the content of the lane's hand-off views through a stamp, not their rules, so that no
-# top target can start a rebuild of the lane's stages. Make them first with lane-final-views and lane-gds.
+# The top follows the content of the routed lane and its hand-off views through a stamp, not their rules,
+# so that no top target can start a rebuild of the lane's stages. Make them first with lane-final-views
+# and lane-gds. The top's router reads an abstract of its own with the shapes along the lane's edge.
 LANE_VIEWS := $(LANE)/final
-TOP_VIEWS := $(LANE_VIEWS)/lzc_lane.lef $(LANE_VIEWS)/lzc_lane_slow.lib $(LANE_VIEWS)/lzc_lane_typical.lib \
-    $(LANE_VIEWS)/lzc_lane_fast.lib
+TOP_VIEWS := $(LANE)/final.odb $(LANE_VIEWS)/lzc_lane.lef $(LANE_VIEWS)/lzc_lane_slow.lib \
+    $(LANE_VIEWS)/lzc_lane_typical.lib $(LANE_VIEWS)/lzc_lane_fast.lib
 
 define view_stamp
 	@for view in $(1); do test -f $$view || { echo "$$view is missing, make it with lane-final-views or lane-gds"; exit 1; }; done
@@ -212,12 +213,15 @@ $(TOP)/lane_views.inputs: FORCE | $(TOP)
 $(TOP)/lane_gds.inputs: FORCE | $(TOP)
 	$(call view_stamp,$(LANE)/final.gds)
 
+$(TOP)/lzc_lane.lef: $(TOP)/lane_views.inputs tools/lane_abstract.tcl
+	BUILD=$(TOP) LANE_DB=$(LANE)/final.odb $(PNR) tools/lane_abstract.tcl > $(TOP)/lane_abstract.log 2>&1 || { tail $(TOP)/lane_abstract.log; exit 1; }
+
 define top_stage
-	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(LANE_VIEWS)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
+	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
 	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
 endef
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs flow/top_floorplan.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs $(TOP)/lzc_lane.lef flow/top_floorplan.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
 	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/top_grid.tcl $(FLOW_COMMON)
@@ -233,15 +237,15 @@ $(TOP)/5_global.odb: $(TOP)/4_scan.odb flow/top_global.tcl $(TOP_SDC) $(FLOW_COM
 	$(call top_stage,flow/top_global.tcl,5_global)
 
 # Chains 0 to 31 run through the lanes. The top's own flops form chain 32 on core_clk and 33 on hclk.
-$(TOP)/6_stitch.odb: $(TOP)/5_global.odb flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON)
-	SCAN_CHAINS="core_clk 32 hclk 33" $(call top_stage,flow/scan_stitch.tcl,6_stitch)
+$(TOP)/6_stitch.odb: $(TOP)/5_global.odb flow/top_stitch.tcl flow/scan_stitch.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+	SCAN_CHAINS="core_clk 32 hclk 33" $(call top_stage,flow/top_stitch.tcl,6_stitch)
 
-$(TOP)/7_place.odb: $(TOP)/6_stitch.odb flow/top_place.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/7_place.odb: $(TOP)/6_stitch.odb flow/top_place.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
 	$(call top_stage,flow/top_place.tcl,7_place)
 	@grep -E "^(worst slack|tns)" $(TOP)/7_place.log
 
 # top clock trees, routing, GDS and pictures, one database and DEF per stage
-TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl
+TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl flow/top_checks.tcl
 
 $(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
 	$(call top_stage,flow/top_cts.tcl,8_cts)
@@ -263,13 +267,13 @@ $(TOP)/final.odb: $(TOP)/10_route.odb flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNE
 # The lane goes into the top's GDS as its own routed layout.
 $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/lane_gds.inputs flow/gds_merge.py
 	$(KLAYOUT) -zz -rd def_file=$(TOP)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(LANE_VIEWS)/lzc_lane.lef" \
+	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(TOP)/lzc_lane.lef" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds" \
 	    -rd allow_empty='^fakeram7_64x256$$' -r flow/gds_merge.py > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
 	@tail -1 $(TOP)/gds.log
 
 runs/lzc_top_routed.png: $(TOP)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def EXTRA_LEF=$(LANE_VIEWS)/lzc_lane.lef IMAGE=$(TOP)/routed.png RESOLUTION=0.5 ROUTING=1 \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def EXTRA_LEF=$(TOP)/lzc_lane.lef IMAGE=$(TOP)/routed.png RESOLUTION=0.5 ROUTING=1 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/routed_picture.log 2>&1 || { tail $(TOP)/routed_picture.log; exit 1; }
 	$(CONVERT) $(TOP)/routed.png -colors 16 PNG8:$@
 
@@ -288,7 +292,7 @@ top-gds: $(TOP)/final.gds
 top-routed-picture: runs/lzc_top_routed.png
 
 runs/lzc_top_placed.png: $(TOP)/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(LANE_VIEWS)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(TOP)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
 	$(CONVERT) $(TOP)/placed.png -resize 50% -colors 16 PNG8:$@
 

@@ -1,6 +1,7 @@
 # top outline, lane rows and the spine
 
 source flow/checks.tcl
+source flow/top_checks.tcl
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -10,7 +11,7 @@ read_liberty $env(LANE_LIB)
 read_verilog $env(BUILD)/synth.v
 link_design lzc_top
 read_constraints $env(SDC)
-require_constrained_endpoints
+require_top_constrained
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -63,7 +63,7 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "lzc_lane"
-lef = "build/lzc_lane/final/lzc_lane.lef"
+lef = "build/lzc_top/lzc_lane.lef"
 gds = "build/lzc_lane/final.gds"
 lib = { slow = "build/lzc_lane/final/lzc_lane_slow.lib", typical = "build/lzc_lane/final/lzc_lane_typical.lib", fast = "build/lzc_lane/final/lzc_lane_fast.lib" }
 

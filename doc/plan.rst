@@ -570,9 +570,8 @@ lzc_top-05) runs from west to east and holds all top logic. Host pins are on the
 memory pins on the east edge, and the AHB-Lite pins, clocks and resets on the north edge over the central
 channel (between lanes 1 and 2). Scan pins are on the south edge. The repeater registers of the broadcast and
 collector buses sit near the middle of the spine and the AHB-Lite slave under the central channel. The port
-registers, the edge synchronizers and the edge gates are fixed beside their pins, and core_rst_n runs from its
-pin to both edges on a fixed trunk of buffers on M6 and M7. The top routes on M1 to M7, and over the lanes
-only on M6 and M7. Its grid of M6 and M7 straps covers the die and lands on the lanes' M5 pins.
+registers are fixed beside their pins. The top routes on M1 to M7, and over the lanes only on M6 and M7. Its
+grid of M6 and M7 straps covers the die and lands on the lanes' M5 pins.
 
 
 Clocking plan

@@ -21,7 +21,7 @@ foreach vt {RVT LVT} {
 read_liberty $nldm/fakeram7_64x256.lib
 
 # Every plain flop must have a scan twin, so DFFHQNx1 is the only one left (swapped to SDFHx1 in layout).
-# The reset synchronizers keep DFFASRHQNx1. Scan flops and latches come from the RTL only.
+# Scan flops and latches come from the RTL only, and no flop has an asynchronous reset.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* SDF* DHL* DLL*}
 
 set_thread_count 4

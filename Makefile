@@ -218,7 +218,7 @@ $(TOP)/lzc_lane.lef: $(TOP)/lane_views.inputs tools/lane_abstract.tcl
 
 define top_stage
 	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
-	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
+	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
 endef
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs $(TOP)/lzc_lane.lef flow/top_floorplan.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
@@ -251,7 +251,7 @@ $(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
 	$(call top_stage,flow/top_cts.tcl,8_cts)
 	@grep -E "^(worst slack|tns)" $(TOP)/8_cts.log | tail -3
 
-$(TOP)/9_groute.odb: $(TOP)/8_cts.odb flow/top_groute.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/9_groute.odb: $(TOP)/8_cts.odb flow/top_groute.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
 	$(call top_stage,flow/top_groute.tcl,9_groute)
 	@grep -E "^(worst slack|tns)" $(TOP)/9_groute.log | tail -3
 
@@ -275,7 +275,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/lane_gds.inputs flow/gds_merge.py
 runs/lzc_top_routed.png: $(TOP)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def EXTRA_LEF=$(TOP)/lzc_lane.lef IMAGE=$(TOP)/routed.png RESOLUTION=0.5 ROUTING=1 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/routed_picture.log 2>&1 || { tail $(TOP)/routed_picture.log; exit 1; }
-	$(CONVERT) $(TOP)/routed.png -colors 16 PNG8:$@
+	$(CONVERT) $(TOP)/routed.png -resize 60% -colors 16 PNG8:$@
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb

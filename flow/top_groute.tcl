@@ -22,6 +22,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair on the routes, then the routes again for what moved
+# The router's own repair settings, if any, come from the file that PNR_SETTINGS names.
+if {[info exists env(PNR_SETTINGS)] && $env(PNR_SETTINGS) ne ""} { source $env(PNR_SETTINGS) }
 repair_timing -setup
 
 # The electrical repair goes by placement estimates. On the routes it buffered every net into or over a

@@ -72,3 +72,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped to scan flops and stitched into one chain on each clock after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.compress_enable_q", "u_ahb_regs.ack_q"]
+reason = "hclk control bits into core_clk, each through its own two-flop synchronizer: compress_enable, and the acknowledge of the counters' toggle handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.request_q", "core_rst_n_central"]
+reason = "core_clk bits into hclk, each through its own two-flop synchronizer: the snapshot request of the toggle handshake, and the core domain's reset state for STATUS and the counter copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.u_snapshot.q"]
+to = ["u_ahb_regs.lines_written_q", "u_ahb_regs.lines_raw_q", "u_ahb_regs.lines_read_q", "u_ahb_regs.decode_errors_q", "u_ahb_regs.error_seen_q"]
+reason = "the counters' snapshot is loaded only as the request toggles and is then held until the acknowledge returns, and the hclk side copies it, or compares its error count, only in the cycle in which the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset may change at any time and is sampled on core_clk by the reset synchronizer, for its assertion as well as its release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.*"]
+to = ["scan_out[33]"]
+modes = ["func"]
+reason = "scan_out[33] shows the last flop of the hclk chain, which nothing outside samples in functional mode, while the functional constraints give every scan output a budget on core_clk"

@@ -515,18 +515,15 @@ module lzc_top_smoke_tb;
   endtask
 
   // ------------------------------------------------------------------ core reset alone
+  // core_rst_n falls 300 ps after an edge, so the next edge is E, the first to sample it low. E and E+1
+  // transfer as usual and E+2 is the last edge that can, so the lines in flight are dropped after it.
   task automatic core_reset_pulse(int cycles);
-    bit west_seen;
-    bit east_seen;
     @(posedge core_clk);
     #300;
     core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
     #1;
-    if (host_wr_ready || mem_rd_ready || host_rd_valid || mem_wr_valid) begin
-      fail("handshake outputs did not fall with the core reset");
-    end
     in_core_reset = 1'b1;
-    // the lanes drop every line in flight
     write_busy = 1'b0;
     read_busy = 1'b0;
     write_order.delete();
@@ -534,39 +531,74 @@ module lzc_top_smoke_tb;
     read_expect.delete();
     mem_beat = 0;
     host_beat = 0;
-    for (int step = 0; step < cycles; step++) begin
-      @(posedge core_clk);
-      #1;
-      if (host_wr_ready || mem_rd_ready || host_rd_valid || mem_wr_valid) begin
-        fail("handshake output high in core reset");
-      end
-    end
+    repeat (cycles - 3) @(posedge core_clk);
     count_written = 0;
     count_raw = 0;
     count_read = 0;
     count_errors = 0;
+    release_core_reset();
+  endtask
+
+  // core_rst_n rises 200 ps after an edge, so the next edge is R, the first to sample it high
+  task automatic release_core_reset();
+    @(posedge core_clk);
     #200;
     core_rst_n = 1'b1;
     in_core_reset = 1'b0;
-    // the handshake outputs stay low in the cycle after each edge synchronizer releases
-    west_seen = 1'b0;
-    east_seen = 1'b0;
-    for (int step = 0; step < 8; step++) begin
-      @(posedge core_clk);
-      if (!west_seen && dut.core_rst_n_west) begin
-        west_seen = 1'b1;
-        if (host_wr_ready || host_rd_valid) begin
-          fail("west handshake output high in the cycle after the reset release");
-        end
+  endtask
+
+  // ------------------------------------------------------------------ handshake outputs around a core reset
+  // Counted from the edges' own samples of core_rst_n, so the checks hold for every reset, the first too.
+  // The outputs must be 0 after E+2 and up to R+2, and host_wr_ready and mem_rd_ready must each be 1 after
+  // some edge up to R+19, the last edge within 20 cycles of the rise.
+  time last_core_edge = 0;
+  int  low_samples = 0;
+  int  high_samples = 0;
+  bit  host_wr_ready_seen = 1'b0;
+  bit  mem_rd_ready_seen = 1'b0;
+  string edge_name;
+
+  function automatic logic [3:0] handshake_outputs();
+    return {host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid};
+  endfunction
+
+  always @(posedge core_clk) begin
+    last_core_edge = $time;
+    if (core_rst_n !== 1'b1) begin
+      if (high_samples > 0) begin
+        low_samples = 0;
       end
-      if (!east_seen && dut.core_rst_n_east) begin
-        east_seen = 1'b1;
-        if (mem_rd_ready || mem_wr_valid) begin
-          fail("east handshake output high in the cycle after the reset release");
-        end
+      low_samples++;
+      high_samples = 0;
+    end else begin
+      high_samples++;
+    end
+    #1;
+    if (low_samples >= 3 && high_samples <= 3 && handshake_outputs() !== 4'b0000) begin
+      edge_name = high_samples == 0 ? $sformatf("E+%0d", low_samples - 1) : $sformatf("R+%0d", high_samples - 1);
+      fail($sformatf("host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid %04b after edge %s, expected 0000",
+                     handshake_outputs(), edge_name));
+    end
+    if (high_samples <= 3) begin
+      host_wr_ready_seen = 1'b0;
+      mem_rd_ready_seen = 1'b0;
+    end else if (high_samples <= 20) begin
+      host_wr_ready_seen |= host_wr_ready === 1'b1;
+      mem_rd_ready_seen |= mem_rd_ready === 1'b1;
+      if (high_samples == 20 && !(host_wr_ready_seen && mem_rd_ready_seen)) begin
+        fail($sformatf("host_wr_ready %0s and mem_rd_ready %0s within 20 cycles of the core reset release",
+                       host_wr_ready_seen ? "rose" : "did not rise", mem_rd_ready_seen ? "rose" : "did not rise"));
       end
     end
-  endtask
+  end
+
+  // no output may fall with core_rst_n, or change anywhere else between edges
+  always @(host_wr_ready, mem_rd_ready, host_rd_valid, mem_wr_valid) begin
+    if ($time > 0 && $time != last_core_edge) begin
+      fail($sformatf("handshake outputs changed to %04b %0d ps after a core_clk edge", handshake_outputs(),
+                     $time - last_core_edge));
+    end
+  end
 
   // ------------------------------------------------------------------ throughput
   int read_ready_low = 0;
@@ -683,10 +715,7 @@ module lzc_top_smoke_tb;
     repeat (4) @(posedge hclk);
 
     // core reset release, then a transfer in the first cycle it can happen
-    @(posedge core_clk);
-    #200;
-    core_rst_n = 1'b1;
-    in_core_reset = 1'b0;
+    release_core_reset();
     write_lines_left = 1;
     wait_core(4);
     if (!host_wr_valid) begin

@@ -27,7 +27,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
-        top-cts top-groute top-route top-finish top-gds top-routed-picture \
+        top-cts top-groute top-route top-eco top-finish top-gds top-routed-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -259,8 +259,13 @@ $(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(TOP_SDC) $(TOP_COR
 	$(call top_stage,flow/top_route.tcl,10_route)
 	@grep -E "^(router violations|antenna violations)" $(TOP)/10_route.log
 
+# Setup, hold and slews are mended once more on extracted wires, and the changed nets routed again.
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/top_eco.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
+	$(call top_stage,flow/top_eco.tcl,11_eco)
+	@grep -E "^(worst slack|tns|router violations)" $(TOP)/11_eco.log
+
 # The finishing stage also writes final.def, final.v and the extracted final.spef.
-$(TOP)/final.odb: $(TOP)/10_route.odb flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/final.odb: $(TOP)/11_eco.odb flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
 	$(call top_stage,flow/top_finish.tcl,final)
 	@grep -E "^(worst slack|tns)" $(TOP)/final.log
 
@@ -287,6 +292,7 @@ top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
 top-groute: $(TOP)/9_groute.odb
 top-route: $(TOP)/10_route.odb
+top-eco: $(TOP)/11_eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-routed-picture: runs/lzc_top_routed.png

@@ -2,7 +2,7 @@
 #
 # Variables: def_file, out_file, tech_file (the platform's .lyt, for its layer map), lef_files and
 # gds_files (lists separated by spaces), allow_empty (a regular expression of cells that may have no
-# layout). Cells stay instances of their own layouts.
+# layout). Cells stay instances of their own layouts, and a hardened block keeps its hierarchy.
 
 import re
 import sys
@@ -27,18 +27,42 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # cells from their own layouts
-library = pya.Layout()
+# Each file is read into a layout of its own, and a name found in several files takes the first. A
+# hardened block brings its own copies of the standard cells, which are matched to the design's by name,
+# so that every cell name stays single.
+sources = {}
+libraries = []
 for path in words("gds_files"):
+    library = pya.Layout()
     library.read(path)
-replaced = 0
-for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index():
-        continue
-    source = library.cell(cell.name)
-    if source is None:
-        continue
+    libraries.append(library)
+    for cell in library.each_cell():
+        sources.setdefault(cell.name, cell)
+
+filled = set()
+
+
+def fill(cell, source):
     cell.clear()
-    cell.copy_tree(source)
+    cell.copy_shapes(source)
+    for instance in source.each_inst():
+        child = instance.cell
+        target = layout.cell(child.name)
+        if target is None:
+            target = layout.create_cell(child.name)
+        if child.name not in filled:
+            fill(target, sources.get(child.name, child))
+        array = instance.dcell_inst
+        array.cell_index = target.cell_index()
+        cell.insert(array)
+    filled.add(cell.name)
+
+
+replaced = 0
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index() or cell.name in filled or cell.name not in sources:
+        continue
+    fill(cell, sources[cell.name])
     replaced += 1
 
 # Every LEF macro in the design must have come from a layout file, except those allowed to be empty.
@@ -48,7 +72,7 @@ for path in words("lef_files"):
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 allowed = re.compile(globals().get("allow_empty", "^$"))
 missing = sorted(cell.name for cell in layout.each_cell()
-                 if cell.name in macros and library.cell(cell.name) is None and not allowed.match(cell.name))
+                 if cell.name in macros and cell.name not in sources and not allowed.match(cell.name))
 if missing:
     print("cells without a layout: " + " ".join(missing[:20]))
     sys.exit(1)

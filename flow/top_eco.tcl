@@ -1,0 +1,54 @@
+# repair of the routed top on extracted wires, and the routes again for what changed
+
+source flow/checks.tcl
+source flow/top_clocks.tcl
+read_db $env(BUILD)/10_route.odb
+source flow/corners.tcl
+read_liberty -corner slow $env(LANE_LIB)
+read_liberty -corner fast $env(LANE_FAST_LIB)
+set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $env(BUILD)/11_eco_before.spef
+read_spef -corner slow $env(BUILD)/11_eco_before.spef
+read_spef -corner fast $env(BUILD)/11_eco_before.spef
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# repairs
+# Slews are repaired by placement estimates, for the reason given in the global routing stage.
+global_route -start_incremental
+if {[info exists env(PNR_SETTINGS)] && $env(PNR_SETTINGS) ne ""} { source $env(PNR_SETTINGS) }
+repair_timing -setup
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+read_spef -corner slow $env(BUILD)/11_eco_before.spef
+read_spef -corner fast $env(BUILD)/11_eco_before.spef
+
+# Repair brings the top to about 35.4% SLVT cells, over the specification's 35%. Cells on paths with
+# slack go back to a slower threshold, at the same size, down to 5 ps of slack.
+repair_timing -recover_power 100 -skip_size_down -setup_margin 5
+unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# routes of the changed nets
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+}
+puts "router violations $violations"
+
+write_db $env(BUILD)/11_eco.odb
+write_def $env(BUILD)/11_eco.def

@@ -1,0 +1,39 @@
+# fill, extraction and timing of the routed top
+
+source flow/checks.tcl
+source flow/top_clocks.tcl
+read_db $env(BUILD)/11_eco.odb
+source flow/corners.tcl
+read_liberty -corner slow $env(LANE_LIB)
+read_liberty -corner fast $env(LANE_FAST_LIB)
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+
+# fill
+# Only plain fillers go in after routing, because decap cells bring pins that the wires may pass too close to.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+require_legal_macros
+require_connected_supplies
+
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_db $env(BUILD)/final.odb
+write_def $env(BUILD)/final.def
+write_verilog $env(BUILD)/final.v
+
+# timing at both corners on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $env(BUILD)/final.spef
+read_spef -corner slow $env(BUILD)/final.spef
+read_spef -corner fast $env(BUILD)/final.spef
+report_top_clocks [dict create slow $env(LANE_LIB) fast $env(LANE_FAST_LIB)]
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $env(BUILD)/final_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $env(BUILD)/final_hold.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $env(BUILD)/final_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $env(BUILD)/final_electrical.rpt
+report_design_area

@@ -17,6 +17,21 @@ module lzc_reset_sync (
   end
 
   // scan mode takes the port directly
-  assign rst_n = scan_mode ? arst_n : held;
+  // The select is built from cells, because synthesis mapped a plain mux with a redundant term through
+  // which the pin reached the reset tree in functional mode without passing the two flops.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (scan_mode),
+    .A2 (arst_n),
+    .B1 (functional),
+    .B2 (held),
+    .Y  (rst_n)
+  );
 
 endmodule

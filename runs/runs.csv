@@ -32,3 +32,4 @@ lzc_lane-12a,2026-12-20,detailed route,1.98,0.00,10.02,0,8,,,SRAMs 96 nm apart a
 lzc_lane-12,2026-12-20,GDS,23.97,0.00,3.43,0,0,12606,40079,1.2 um strip at 40% vertical capacity before the SRAM pin edges; clock gates copied; tree skew 16 ps; 2874 hold buffers (7216 in the HEAD flow); sign-off electrical failed on 13 slews and 9 port buffers
 lzc_lane-13,2026-12-20,GDS,43.95,0.00,4.48,0,0,12621,40333,buffers at 12 ports that meet logic and 10% slew margin; sign-off still read 353 ps on the scan enable net
 lzc_lane-14,2026-12-20,GDS,27.51,0.00,2.57,0,0,12662,40357,RTL with the packer of eb802db; scan controls released for the electrical repairs; repeater on long SRAM clock wires; second router call cleared one short; routed views; runs/lzc_lane-14.rst
+lzc_lane-signoff-01,2026-12-20,sign-off,35.83,0.00,7.04,0,0,12662,40357,first whole sign-off of lzc_lane-14: FAIL on the port net names (2d7e1ed) then SIGNOFF PASS with --record (f3f9f33); runs/lzc_lane-signoff-01.rst

@@ -44,9 +44,9 @@ steps=(model vectors lane_function top_function top_known_outputs top_known_outp
 step model python3 -m pytest -q tests/test_model.py
 step vectors python3 tests/gen_vectors.py --check
 
-# specification, testbenches and mutants on RTL, one group per level
-step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out "$out/lane_function" &
-step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out "$out/top_function" &
+# specification, testbenches, coverage and mutants on RTL, one group per level
+step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function" &
+step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function" &
 
 # no control output of the top unknown after reset, in a four-state run of the RTL
 (

@@ -561,12 +561,12 @@ M5, and the M5 straps are its supply pins.
 Top
 ~~~
 
-The die is a 2:1 rectangle whose width follows from the lane (801.8 x 401.2 um in lzc_top-05, see Die
-outline). The lanes stand in two rows of four with the spine between them. The north row is placed as drawn,
+The die is a 2:1 rectangle whose width follows from the lane (791.4 x 395.8 um, frozen with the RTL, see
+Die outline). The lanes stand in two rows of four with the spine between them. The north row is placed as drawn,
 with its ports facing south, and the south row is mirrored about the x axis, with its ports facing north.
 Lanes 0 to 3 form the north row from west to east, and lanes 4 to 7 the south row. Plain channels of 10.8 um
-separate neighbouring lanes, and 5.4 um lie between the lanes and the die edge. The spine (93.4 um high in
-lzc_top-05) runs from west to east and holds all top logic. Host pins are on the west edge of the spine,
+separate neighbouring lanes, and 5.4 um lie between the lanes and the die edge. The spine (94.5 um between
+the rows) runs from west to east and holds all top logic. Host pins are on the west edge of the spine,
 memory pins on the east edge, and the AHB-Lite pins, clocks and resets on the north edge over the central
 channel (between lanes 1 and 2). Scan pins are on the south edge. The repeater registers of the broadcast and
 collector buses sit near the middle of the spine and the AHB-Lite slave under the central channel. The port
@@ -628,7 +628,7 @@ tables.
    * - outline
      - 165 x 128 um
      - 189.6 x 147.4 um
-     - not yet fixed
+     - 187.056 x 145.260 um, frozen
 
 The flow sizes the lane from the synthesized netlist. It counts each flop as the scan flop it becomes, adds
 10% for taps, clock tree, repair and hold buffers, adds the SRAMs, divides by 0.46 and keeps the planned ratio
@@ -639,8 +639,9 @@ height, which leaves about 123 um between them for the logic and a 54 um band al
 freeze.
 
 Routed at WINDOW 63 (lzc_lane-10), the lane measured 45% at placement and 48% routed, over the 46% target,
-because hold repair added 5,649 buffers, more than the 10% allowance covers. The allowance is to be checked
-again before the outline is fixed.
+because hold repair added 5,649 buffers, more than the 10% allowance covers. At WINDOW 32 the allowance
+held. The routed lane of lzc_lane-14 has 12,662 um² of cells, taps and SRAMs in a core of 187.056 x 145.260
+um (27,172 um²), which is 46.6%, so that outline is the lane's frozen outline.
 
 A lane has 1,133 pins (four ports of 275 to 283 pins, and clock, reset, compress_enable and ten scan pins).
 The 189.6 um port edge has about 5,270 M3 tracks and 3,950 M5 tracks, so the pins use about one track in
@@ -655,24 +656,33 @@ clearance from each row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 16 32 16 18 18
 
    * - dimension
      - arithmetic
      - plan
      - lzc_top-05
+     - frozen
    * - width
      - 4 lanes + 3 channels + 2 edges
      - 4 x 165 + 3 x 12 + 2 x 7 = 710 um
      - 4 x 189.6 + 3 x 10.8 + 2 x 5.4 = 801.8 um
+     - 4 x 187.056 + 3 x 10.8 + 2 x 5.4 = 791.424 um
    * - height
-     - half the width
+     - half the width, in whole rows
      - 355 um
      - 401.2 um
+     - 395.820 um
    * - spine
      - height less 2 lanes, 2 edges and 2 clearances
      - 75 um
      - 93.4 um
+     - 92.5 um
+   * - die area
+     -
+     - 252,050 um²
+     - 321,682 um²
+     - 313,262 um²
 
 Spine wires
 ~~~~~~~~~~~
@@ -880,7 +890,10 @@ model takes the same parameter, and the compress vectors exist for both settings
 Status
 ------
 
-RTL freeze has not been declared. WINDOW is set to 32, and until freeze the lane outline and the cell
-counts above follow the latest synthesis and may still change. One point is open. The read latency meets
+The RTL is frozen at commit d1e5710, with WINDOW at 32. The lane's outline is 187.056 x 145.260 um
+(27,172 um² at 46.6% utilization) and the die's 791.424 x 395.820 um (313,262 um²), as derived under Lane
+area and Die outline. From here on an RTL change needs a reason from a report, a review or a failing test,
+given in its commit and in the run records. The two ECOs stay patches in eco/, applied to copies. One
+point is open. The read latency meets
 its 26 cycles with no margin (see Read latency). Figures that rest on the SRAM's typical-only view (SRAM read
 and write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.

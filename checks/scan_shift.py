@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift a pattern and its complement through every scan chain of a lane netlist in Verilator."""
+"""Shift a pattern and its complement through every scan chain of the lane or the top netlist in Verilator."""
 
 import argparse
 import os
@@ -14,20 +14,53 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 STAGES = ["final.v", "7_place.v"]
 EXTRA_BITS = 64
+DEPTH = 64
+
+# The reset synchronizers of the top are the only other sequential cells. They hold no chain, and the kit's
+# model is replaced for the same reason as the scan flop's.
+RESET_FLOP_MODEL = """`timescale 1ns/1ps
+module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
+endmodule
+"""
+
+
+def expand(pin, value):
+    """Bit-level pins of one connection; a concatenation lists its bits from the most significant."""
+    value = value.strip()
+    if not value.startswith("{"):
+        return [(pin, value)]
+    bits = [bit.strip() for bit in value[1:-1].split(",")]
+    return [(f"{pin}[{len(bits) - 1 - index}]", bit) for index, bit in enumerate(bits)]
 
 
 class Netlist:
-    def __init__(self, text):
+    def __init__(self, text, blocks=None):
+        """blocks maps a module that this netlist instantiates to its traced chains by index."""
+        self.blocks = blocks or {}
         self.masters = {}
         self.pins = {}
         self.loads = {}
+        self.drivers = {}
         self.assigns = {}
+        self.sources = {}
+        self.inputs = set()
         for statement in text.split(";"):
             statement = statement.strip()
-            if not statement or statement.startswith(("module", "input", "output", "wire", "endmodule")):
+            if not statement or statement.startswith(("module", "output", "wire", "endmodule")):
+                continue
+            if statement.startswith("input"):
+                self.inputs.add(statement.split()[-1])
                 continue
             if statement.startswith("assign"):
                 match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
@@ -35,41 +68,49 @@ class Netlist:
                     raise ValueError(f"unparsed assign: {statement[:80]}")
                 target, source = match.groups()
                 self.assigns.setdefault(source, []).append(target)
+                self.sources[target] = source
                 continue
             match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
             if not match:
                 raise ValueError(f"unparsed statement: {statement[:80]}")
             master, name, body = match.groups()
             self.masters[name] = master
-            connections = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)", body, re.S))
+            connections = {}
+            for pin, value in re.findall(r"\.(\w+)\(\s*(\{.*?\}|.*?)\s*\)", body, re.S):
+                connections.update(expand(pin, value))
             self.pins[name] = connections
             for pin, net in connections.items():
                 self.loads.setdefault(net, []).append((name, pin))
+                if pin in ("Y", "GCLK") and (REPEATER.match(master) or CLOCK_GATE.match(master)):
+                    self.drivers[net] = name
 
     def scan_flops(self):
         return [name for name, master in self.masters.items() if SCAN_FLOP.match(master)]
 
     def next_stops(self, net):
-        """Scan inputs and scan outputs that a net reaches through repeaters, with the inversions on the way."""
+        """Scan inputs, block chains and scan outputs that a net reaches through repeaters, with the inversions on
+        the way."""
         stops = []
         frontier = [(net, 0)]
         visited = set()
-        for _ in range(16):
+        for _ in range(DEPTH):
             following = []
             for current, inverted in frontier:
                 if current in visited:
                     continue
                 visited.add(current)
+                match = re.match(r"scan_out\[(\d+)\]$", current)
+                if match:
+                    stops.append(("out", int(match.group(1)), inverted))
                 for target in self.assigns.get(current, []):
-                    match = re.match(r"scan_out\[(\d+)\]$", target)
-                    if match:
-                        stops.append(("out", int(match.group(1)), inverted))
-                    else:
-                        following.append((target, inverted))
+                    following.append((target, inverted))
                 for instance, pin in self.loads.get(current, []):
                     master = self.masters[instance]
+                    block = re.match(r"scan_in\[(\d+)\]$", pin)
                     if pin == "SI" and SCAN_FLOP.match(master):
                         stops.append(("flop", instance, inverted))
+                    elif block and master in self.blocks:
+                        stops.append(("block", (instance, int(block.group(1))), inverted))
                     elif pin == "A" and REPEATER.match(master) and "Y" in self.pins[instance]:
                         flip = 1 if INVERTER.match(master) else 0
                         following.append((self.pins[instance]["Y"], inverted ^ flip))
@@ -77,10 +118,12 @@ class Netlist:
         return stops
 
     def trace(self, port):
-        """Follow one chain from its scan input. Returns the flops in order, the scan output reached and
-        the number of inversions, or raises ValueError where the chain forks or ends."""
+        """Follow one chain from its scan input. Returns its flops in order, with those of blocks as
+        instance/flop, the scan output reached, the number of inversions and the blocks passed, or raises
+        ValueError where the chain forks or ends."""
         flops = []
         inversions = 0
+        passed = []
         net = port
         seen = set()
         while True:
@@ -91,15 +134,52 @@ class Netlist:
             kind, target, inverted = stops[0]
             inversions += inverted
             if kind == "out":
-                return flops, target, inversions
+                return flops, target, inversions, passed
             if target in seen:
                 raise ValueError(f"{port}: chain loops at {target}")
             seen.add(target)
+            if kind == "block":
+                instance, index = target
+                chain = self.blocks[self.masters[instance]].get(index)
+                if chain is None:
+                    raise ValueError(f"{port}: chain {index} of {instance} does not trace")
+                flops += [f"{instance}/{flop}" for flop in chain["flops"]]
+                inversions += chain["inversions"]
+                passed.append(f"{instance} chain {index}")
+                net = self.pins[instance].get(f"scan_out[{chain['output']}]")
+                if net is None:
+                    raise ValueError(f"{port}: scan_out[{chain['output']}] of {instance} is open")
+                continue
             flops.append(target)
             inversions += 1
             net = self.pins[target].get("QN")
             if net is None:
                 raise ValueError(f"{port}: {target} has no QN connection")
+
+    def clock_root(self, net):
+        """The input port that a clock net comes from through repeaters and clock gates, or a word on why
+        none is found."""
+        for _ in range(DEPTH):
+            if net in self.inputs:
+                return net
+            if net in self.sources:
+                net = self.sources[net]
+                continue
+            instance = self.drivers.get(net)
+            if instance is None:
+                return f"undriven net {net}"
+            net = self.pins[instance].get("CLK" if CLOCK_GATE.match(self.masters[instance]) else "A")
+        return f"no port within {DEPTH} cells"
+
+    def flop_clock(self, flop, block_clocks):
+        """The clock port of a flop; a block's flop counts from the net on the block's clock pin."""
+        if "/" in flop:
+            instance, inner = flop.split("/", 1)
+            port = block_clocks[self.masters[instance]].get(inner, "unknown")
+            net = self.pins[instance].get(port)
+            return self.clock_root(net) if net else f"open pin {instance}/{port}"
+        net = self.pins[flop].get("CLK")
+        return self.clock_root(net) if net else f"open pin {flop}/CLK"
 
 
 def pick_netlist(folder):
@@ -109,7 +189,41 @@ def pick_netlist(folder):
     return max(found, key=lambda path: path.stat().st_mtime)
 
 
-def write_bench(path, chains, module, seed):
+def read_netlist(path):
+    """Netlist text without physical cells and with every threshold mapped to the RVT model, and its module."""
+    text = Path(path).read_text()
+    module = re.search(r"^\s*module\s+(\w+)", text, re.M)
+    if not module:
+        raise ValueError(f"no module in {path}")
+    text = "\n".join(line for line in text.splitlines() if not PHYSICAL.match(line))
+    return re.sub(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", text), module.group(1)
+
+
+def ports_of(text):
+    """(direction, width, name) of each port of the first module in a netlist."""
+    found = []
+    for direction, high, low, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
+        found.append((direction, int(high) - int(low) + 1 if high else 1, name))
+    return found
+
+
+def connection(direction, name):
+    if name in ("core_clk", "hclk", "clk"):
+        return "clock"
+    if name in ("scan_en", "scan_mode"):
+        return "1'b1"
+    if name == "scan_in":
+        return "scan_in"
+    if name == "scan_out":
+        return "scan_out"
+    if direction == "output":
+        return ""
+    if name.endswith(("rst_n", "resetn")):
+        return "'1"
+    return "'0"
+
+
+def write_bench(path, chains, module, ports, seed):
     generator = random.Random(seed)
     longest = max(length for length, _ in chains)
     half = longest + EXTRA_BITS
@@ -127,16 +241,10 @@ def write_bench(path, chains, module, seed):
         lines.append(f"  integer checked_{index} = 0;")
         lines.append(f"  integer missed_{index} = 0;")
 
-    # the lane in shift mode, functional inputs at zero
+    # the design in shift mode, resets inactive, functional inputs at zero
+    connections = [f".{name}({connection(direction, name)})" for direction, _, name in ports]
     lines.append(f"  {module} dut (")
-    lines.append("    .core_clk(clock), .rst_n(1'b1), .scan_en(1'b1), .scan_mode(1'b1),")
-    lines.append("    .scan_in(scan_in), .scan_out(scan_out),")
-    lines.append("    .compress_enable(1'b0), .raw_in_valid(1'b0), .raw_in_data('0), .raw_in_last(1'b0), .raw_in_tag('0),")
-    lines.append("    .packed_out_grant(1'b0), .packed_in_valid(1'b0), .packed_in_data('0), .packed_in_last(1'b0),")
-    lines.append("    .packed_in_tag('0), .packed_in_class(1'b0), .packed_in_size('0), .raw_out_grant(1'b0),")
-    lines.append("    .raw_in_ready(), .packed_out_offer(), .packed_out_valid(), .packed_out_data(), .packed_out_last(),")
-    lines.append("    .packed_out_tag(), .packed_out_size(), .packed_in_ready(), .raw_out_offer(), .raw_out_offer_class(),")
-    lines.append("    .raw_out_valid(), .raw_out_data(), .raw_out_last(), .raw_out_tag(), .raw_out_class(), .raw_out_error());")
+    lines += [f"    {text}," for text in connections[:-1]] + [f"    {connections[-1]});"]
 
     # 10 ns shift clock, inputs change at the falling edge
     lines.append("  integer cycle;")
@@ -166,48 +274,12 @@ def run(command, log, timeout):
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", help="lane netlist (default: the newest of final.v and 7_place.v in --build)")
-    parser.add_argument("--build", default="build/lzc_lane")
-    parser.add_argument("--chains", type=int, default=4)
-    parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
-    parser.add_argument("--own-models", nargs="+", default=["checks/asap7_sequential_models.v", "models/fakeram7_64x256.sv"])
-    parser.add_argument("--work", default="/tmp/lzc-checks/scan_shift")
-    parser.add_argument("--verilator", default="verilator")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for the build and again for the run")
-    parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
-
-    # netlist copy without physical cells, every threshold mapped to the RVT model
-    try:
-        netlist_path = Path(args.netlist) if args.netlist else pick_netlist(Path(args.build))
-        text = netlist_path.read_text()
-    except OSError as error:
-        print(f"FAIL cannot read the netlist: {error}")
-        return 1
-    print(f"netlist {netlist_path}")
-    module = re.search(r"^\s*module\s+(\w+)", text, re.M)
-    if not module:
-        print("FAIL no module in the netlist")
-        return 1
-    text = "\n".join(line for line in text.splitlines() if not PHYSICAL.match(line))
-    text = re.sub(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", text)
-
-    # chains from the netlist's connections
-    try:
-        netlist = Netlist(text)
-    except ValueError as error:
-        print(f"FAIL cannot read the netlist: {error}")
-        return 1
-    flops = netlist.scan_flops()
-    chains = []
-    failures = []
-    on_chain = set()
-    for index in range(args.chains):
+def trace_chains(netlist, count, blocks_clocks, failures):
+    """Traces chains 0 to count - 1. Returns {index: chain} and prints one line per chain."""
+    traced = {}
+    for index in range(count):
         try:
-            members, output, inversions = netlist.trace(f"scan_in[{index}]")
+            members, output, inversions, passed = netlist.trace(f"scan_in[{index}]")
         except ValueError as error:
             failures.append(f"chain {index} does not trace: {error}")
             continue
@@ -216,22 +288,102 @@ def main():
         if not members:
             failures.append(f"chain {index} holds no flop")
             continue
-        on_chain.update(members)
-        chains.append((len(members), inversions))
-        print(f"chain {index}: {len(members)} flops, {inversions} inversions, scan_out[{output}] {'inverted' if inversions & 1 else 'true'}")
+        clocks = {}
+        for flop in members:
+            clocks.setdefault(netlist.flop_clock(flop, blocks_clocks), []).append(flop)
+        untraced = [clock for clock in clocks if clock not in netlist.inputs]
+        if untraced:
+            failures.append(f"chain {index} has flops with no clock port: {untraced[0]} (first {clocks[untraced[0]][0]})")
+        elif len(clocks) != 1:
+            detail = ", ".join(f"{len(flops)} on {clock} (first {flops[0]})" for clock, flops in sorted(clocks.items()))
+            failures.append(f"chain {index} mixes clocks: {detail}")
+        traced[index] = {"flops": members, "output": output, "inversions": inversions,
+                         "clocks": sorted(clocks), "passed": passed}
+        through = f", through {', '.join(passed)}" if passed else ""
+        print(f"chain {index}: {len(members)} flops on {' '.join(sorted(clocks))}, {inversions} inversions, "
+              f"scan_out[{output}] {'inverted' if inversions & 1 else 'true'}{through}")
+    return traced
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", help="lane netlist (default: the newest of final.v and 7_place.v in --build)")
+    parser.add_argument("--build", default="build/lzc_lane")
+    parser.add_argument("--top-netlist", help="shift the top's chains, with the lane netlist linked in for its lanes")
+    parser.add_argument("--chains", type=int, help="chains of the design (default 4 for the lane, 34 for the top)")
+    parser.add_argument("--lane-chains", type=int, default=4)
+    parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--own-models", nargs="+", default=["checks/asap7_sequential_models.v", "models/fakeram7_64x256.sv"])
+    parser.add_argument("--work", default="/tmp/lzc-checks/scan_shift")
+    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for the build and again for the run")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    top_mode = args.top_netlist is not None
+    count = args.chains or (34 if top_mode else args.lane_chains)
+
+    # netlists without physical cells, every threshold mapped to the RVT model
+    try:
+        lane_path = Path(args.netlist) if args.netlist else pick_netlist(Path(args.build))
+        lane_text, lane_module = read_netlist(lane_path)
+        if top_mode:
+            top_text, top_module = read_netlist(args.top_netlist)
+    except (OSError, ValueError) as error:
+        print(f"FAIL cannot read the netlist: {error}")
+        return 1
+    print(f"{'lane netlist' if top_mode else 'netlist'} {lane_path}")
+    if top_mode:
+        print(f"top netlist {args.top_netlist}")
+
+    # chains from the netlists' connections
+    failures = []
+    try:
+        lane = Netlist(lane_text)
+        top = Netlist(top_text, {lane_module: {}}) if top_mode else None
+    except ValueError as error:
+        print(f"FAIL cannot read the netlist: {error}")
+        return 1
+    if top_mode:
+        lane_chains = trace_chains(lane, args.lane_chains, {}, failures)
+        if failures:
+            for failure in failures:
+                print(f"FAIL lane {failure}")
+            return 1
+        lane_clocks = {flop: lane.flop_clock(flop, {}) for flop in lane.scan_flops()}
+        top.blocks[lane_module] = lane_chains
+        text, module = top_text, top_module
+        instances = [name for name, master in top.masters.items() if master == lane_module]
+        flops = top.scan_flops() + [f"{instance}/{flop}" for instance in instances for flop in lane.scan_flops()]
+        traced = trace_chains(top, count, {lane_module: lane_clocks}, failures)
+    else:
+        text, module = lane_text, lane_module
+        flops = lane.scan_flops()
+        traced = trace_chains(lane, count, {}, failures)
+    on_chain = set(flop for chain in traced.values() for flop in chain["flops"])
     if len(on_chain) != len(flops):
         failures.append(f"the chains hold {len(on_chain)} of {len(flops)} scan flops")
+    ports = ports_of(text)
+    widths = {name: width for _, width, name in ports}
+    if widths.get("scan_in") != count or widths.get("scan_out") != count:
+        failures.append(f"scan ports of {widths.get('scan_in')} and {widths.get('scan_out')} bits for {count} chains")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
         return 1
+    chains = [(len(traced[index]["flops"]), traced[index]["inversions"]) for index in range(count)]
 
     # build and run
     work = Path(args.work)
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
+    sources = [work / "netlist.v"]
     (work / "netlist.v").write_text(text)
-    write_bench(work / "scan_shift_tb.sv", chains, module.group(1), args.seed)
+    if top_mode:
+        (work / "lane.v").write_text(lane_text)
+        (work / "reset_flop.v").write_text(RESET_FLOP_MODEL)
+        sources += [work / "lane.v", work / "reset_flop.v"]
+    write_bench(work / "scan_shift_tb.sv", chains, module, ports, args.seed)
     kit = sorted(str(path) for path in Path(args.models).glob("*.v") if "_SEQ_" not in path.name)
     if not kit:
         print(f"FAIL no cell models in {args.models}")
@@ -239,7 +391,7 @@ def main():
     command = [args.verilator, "--binary", "--timing", "-j", str(args.jobs), "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps",
                "--top-module", "scan_shift_tb", "-Mdir", str(work / "obj"), "-o", "scan_shift",
-               str(work / "scan_shift_tb.sv"), str(work / "netlist.v")] + args.own_models + kit
+               str(work / "scan_shift_tb.sv")] + [str(source) for source in sources] + args.own_models + kit
     start = time.time()
     try:
         status = run(command, work / "build.log", args.timeout)
@@ -276,7 +428,9 @@ def main():
             failures.append(f"chain {index} shifted wrongly ({missed} of {checked} bits missed)")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"lzc_lane scan shift: {len(chains)} chains, {len(on_chain)} flops, {len(failures)} misses")
+    clocks = sorted(set(clock for chain in traced.values() for clock in chain["clocks"]))
+    print(f"{module} scan shift: {len(chains)} chains, {len(on_chain)} flops, clocks {' '.join(clocks)}, "
+          f"{len(failures)} misses, {'fail' if failures else 'pass'}")
     return 1 if failures else 0
 
 

@@ -20,9 +20,25 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# repairs
-# Slews are repaired by placement estimates, for the reason given in the global routing stage.
+# edits, with the routes of what they touch updated at the end
 global_route -start_incremental
+
+# port registers early on the tree
+# Routing the clock nets left a port register 31.4 ps ahead of the mean at the slow corner, where the
+# port budgets allow 30. Each port register more than 24 ps ahead gets a buffer in front of its clock pin.
+set ports [dict create {*}[concat {*}[lmap name [port_registers] { list [string map {\\ {}} $name] 1 }]]]
+set arrivals [dict get [::clock_arrival::sinks core_clk] slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set delayed 0
+dict for {pin time} $arrivals {
+    if {$mean - $time <= 24 || ![dict exists $ports [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name port_clock_delay -net_name port_clock_delay
+    incr delayed
+}
+puts "port registers delayed: $delayed"
+
+# setup, slews and hold
+# Slews are repaired by placement estimates, for the reason given in the global routing stage.
 if {[info exists env(PNR_SETTINGS)] && $env(PNR_SETTINGS) ne ""} { source $env(PNR_SETTINGS) }
 repair_timing -setup
 estimate_parasitics -placement
@@ -36,7 +52,7 @@ read_spef -corner fast $env(BUILD)/11_eco_before.spef
 # slack go back to a slower threshold, at the same size, down to 5 ps of slack.
 repair_timing -recover_power 100 -skip_size_down -setup_margin 5
 unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

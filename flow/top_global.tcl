@@ -90,12 +90,46 @@ proc fix_at_edge {side inst y} {
     $inst setPlacementStatus FIRM
 }
 
+# registers behind a few gates of logic from an input, up to the given depth
+proc logic_registers {term depth} {
+    set found {}
+    set front [list [$term getNet]]
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                if {[$master isSequential]} {
+                    lappend found [$iterm getInst]
+                    continue
+                }
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                }
+            }
+        }
+        set front [lsort -unique $next]
+    }
+    lsort -unique $found
+}
+
 foreach {side ports} {west host_* east mem_*} {
     set count 0
     foreach term [$block getBTerms] {
         if {![string match $ports [$term getName]]} continue
         set registers [port_registers $term]
-        if {[llength $registers] > 4} continue
+        # An input that drives an enable (mem_wr_ready, host_rd_ready) reaches its few control
+        # registers through logic alone. Those are fixed beside the pin too, since placement left the
+        # memory side's took_q in the middle of the spine, with the logic that it shares with
+        # hold_control beside the pin, which then missed by 68 ps on extracted wires.
+        if {[llength $registers] > 4 || ![llength $registers]} {
+            if {[$term getIoType] ne "INPUT"} continue
+            set registers [logic_registers $term 5]
+            if {[llength $registers] > 8} continue
+            if {[llength $registers]} { puts "[$term getName]: [llength $registers] registers behind its logic" }
+        }
         set box [$term getBBox]
         foreach inst $registers {
             if {[$inst isFixed]} continue

@@ -33,3 +33,6 @@ lzc_lane-12,2026-12-20,GDS,23.97,0.00,3.43,0,0,12606,40079,1.2 um strip at 40% v
 lzc_lane-13,2026-12-20,GDS,43.95,0.00,4.48,0,0,12621,40333,buffers at 12 ports that meet logic and 10% slew margin; sign-off still read 353 ps on the scan enable net
 lzc_lane-14,2026-12-20,GDS,27.51,0.00,2.57,0,0,12662,40357,RTL with the packer of eb802db; scan controls released for the electrical repairs; repeater on long SRAM clock wires; second router call cleared one short; routed views; runs/lzc_lane-14.rst
 lzc_lane-signoff-01,2026-12-20,sign-off,35.83,0.00,7.04,0,0,12662,40357,first whole sign-off of lzc_lane-14: FAIL on the port net names (2d7e1ed) then SIGNOFF PASS with --record (f3f9f33); runs/lzc_lane-signoff-01.rst
+lzc_top-07,2026-12-20,GDS,3.00,0.00,10.43,0,0,225585,46567,first routed top on 47cb2ed with the routed lane; own lane abstract for the router; repair stage on extracted wires; SLVT 32.8%; one port register 31.4 ps ahead of the mean; runs/lzc_top-07.rst
+lzc_top-08,2026-12-20,GDS,-68.49,-656.39,12.78,0,0,224784,43623,RTL d1e5710; took_q left in the middle of the spine; hold_control and the memory output gate enables behind mem_wr_ready miss; SLVT 32.6%
+lzc_top-09,2026-12-20,GDS,-43.51,-1863.99,12.15,0,0,224910,45762,RTL d1e5710; control registers of mem_wr_ready and host_rd_ready fixed at the pins; clock buffers before 127 early port registers; only the memory output gate enables miss; SLVT 32.4%

@@ -23,6 +23,38 @@ report_worst_slack -min
 # edits, with the routes of what they touch updated at the end
 global_route -start_incremental
 
+# clock gates ahead of the tree
+# A gate drives a branch of the tree, so its clock arrives early, and the enable of the memory output
+# register's gate, from mem_wr_ready, missed by 43.5 ps while its registers stood 22 ps ahead of the
+# mean. Each gate whose registers are on average more than 15 ps ahead gets a buffer before its clock
+# pin, which moves the gate and its registers later together.
+set arrivals [dict get [::clock_arrival::sinks core_clk] slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set block [ord::get_db_block]
+set gate_of {}
+dict for {pin time} $arrivals {
+    set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+    for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            dict lappend gate_of [$driver getName] [expr {$time - $mean}]
+            break
+        }
+        if {![regexp {^(BUF|CKINV|INV|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set delayed_gates {}
+dict for {gate offsets} $gate_of {
+    if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] >= -15} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $gate/CLK] -buffer_name gate_clock_delay -net_name gate_clock_delay
+    lappend delayed_gates $gate
+}
+puts "clock gates delayed: [llength $delayed_gates]"
+
 # port registers early on the tree
 # Routing the clock nets left a port register 31.4 ps ahead of the mean at the slow corner, where the
 # port budgets allow 30. Each port register more than 24 ps ahead gets a buffer in front of its clock pin.

@@ -1,9 +1,10 @@
-lzc_top-07 to lzc_top-09: clock trees, routing and GDS of the top
+lzc_top-07 to lzc_top-10: clock trees, routing and GDS of the top
 ==================================================================
 
 These are the first routed tops, each built from synthesis to GDS with the routed lane of lzc_lane-14
 as its block. lzc_top-07 is on the RTL with the synchronized core reset (commit 47cb2ed), and lzc_top-08
-and lzc_top-09 are on d1e5710, which only rebuilds the reset synchronizer's scan select. The routed lane
+to lzc_top-10 are on d1e5710, which only rebuilds the reset synchronizer's scan select. lzc_top-10 is
+lzc_top-09 with one more step in the repair stage, from the same routes. The routed lane
 is 187.056 um wide where the placed views of the earlier tops gave 186.192 um, so the die grows to
 791.4 x 395.8 um. The lane pins kept their order but moved along the edge, and the floorplan follows the
 LEF, so nothing was set by hand. With the edge gates and the reset trunk gone, the global placement
@@ -22,13 +23,16 @@ lzc_top-08 (d1e5710)        -0.2 / -0.2     -149.6 / -4017  -102.4 / -1878  -68.
                             / -6.3          / +2.9          / +10.0         / +12.8
 lzc_top-09 (d1e5710)        +35.2 / 0       -94.8 / -1534   -69.9 / -3165   -43.5 / -1864
                             / -6.3          / +2.1          / +10.0         / +12.2
+lzc_top-10 (d1e5710)        as lzc_top-09   as lzc_top-09   as lzc_top-09   -18.6 / -222
+                                                                            / +6.9
 ==========================  ==============  ==============  ==============  ==============
 
 Every run routed with no router markers and no global routing overflow (up to 185 gcell edges over the
-adjusted capacity, all with free tracks). lzc_top-09, which build/lzc_top holds, has 45,762 cells
-besides taps and fill after 16,245 from synthesis, 14,838 of them SLVT (32.4%), and 9,473 hold buffers
-(6,001 at the tree, 2,119 on the global routes and 1,353 in the repair stage). Its run from global
-placement to the picture took 13 minutes, of which detailed routing took 5.
+adjusted capacity, all with free tracks). lzc_top-10, which build/lzc_top holds, has 46,132 cells
+besides taps and fill after 16,245 from synthesis, 14,933 of them SLVT (32.4%), and 9,802 hold buffers
+(6,001 at the tree, 2,119 on the global routes and 1,682 in the repair stage). The run of lzc_top-09
+from global placement to the picture took 13 minutes, of which detailed routing took 5, and the repair
+stage of lzc_top-10 with finishing and GDS 5 more.
 
 Clock trees
 -----------
@@ -37,18 +41,18 @@ The lanes' clock pins are sinks of the core_clk tree. The tree builder reads eac
 from the clock tree path arcs of its timing view (124 to 246 ps at the slow corner, 82 to 148 ps at the
 fast one) and drives the lane pins early by that much, so that the lane flops and the top's registers
 see the same edge. flow/top_clocks.tcl counts every register of the top and, apart, those on port paths
-and the lanes' pins. On the finished lzc_top-09::
+and the lanes' pins. On the finished lzc_top-10::
 
-    clock core_clk slow: 7178 registers, insertion mean 536.3 ps, 507.5 to 561.4, skew 53.9 ps
-    clock core_clk slow: 1672 port registers, -24.6 to +15.4 ps from the mean, worst 24.6 ps
-    clock core_clk fast: 7178 registers, insertion mean 317.6 ps, 302.9 to 333.4, skew 30.5 ps
-    clock core_clk fast: 1672 port registers, -12.8 to +7.8 ps from the mean, worst 12.8 ps
+    clock core_clk slow: 7178 registers, insertion mean 541.8 ps, 506.4 to 561.4, skew 55.0 ps
+    clock core_clk slow: 1672 port registers, -23.9 to +14.7 ps from the mean, worst 23.9 ps
+    clock core_clk fast: 7178 registers, insertion mean 320.1 ps, 303.4 to 333.4, skew 30.0 ps
+    clock core_clk fast: 1672 port registers, -7.9 to +11.2 ps from the mean, worst 11.2 ps
 
 The lane pins arrive between 296 and 307 ps at the slow corner, so the lanes' latest flops stand 5 to
 17 ps after the top's mean. hclk has 150 registers within 1.1 ps. The tree itself keeps the port registers
 within 9 ps of the mean on placement estimates. Routing the clock nets widened that to 31.4 ps in
 lzc_top-07, over the 30 ps allowed, so the repair stage puts a buffer before the clock pin of each port
-register more than 24 ps ahead of the mean (127 registers in lzc_top-09).
+register more than 24 ps ahead of the mean (127 registers in lzc_top-09, 14 in lzc_top-10).
 
 Each clock gate that clocks more than 32 registers is copied for groups of up to 32 that lie together,
 as in the lane. With the east output register's gate left whole, its clock came 195 ps before the
@@ -89,19 +93,25 @@ buses at about 75 ps a stage on the routes.
 The remaining misses
 --------------------
 
-All endpoints that miss in lzc_top-09 are the enables of the copies of the memory output register's
-clock gate (u_mem_collector.u_output.u_hold.u_gate.u_cell and its copies), which mem_wr_ready drives::
-
-    u_mem_collector.u_output.u_hold.u_gate.u_cell_copy6/ENA (ICGx3_ASAP7_75t_R) 1224.88 1268.39  -43.51
-    u_mem_collector.u_output.u_hold.u_gate.u_cell_copy5/ENA (ICGx3_ASAP7_75t_R) 1225.35 1268.84  -43.49
-
-The input arrives 590 ps after the mean clock, with 5% derate on a tree of about 540 ps, and the gate's
-clock arrives about 80 ps before the registers' because the gate drives a branch of the tree. The ICG
-cell then asks for 83 ps of setup at the slow corner with a 108 ps edge on its enable, which the plan's
+In lzc_top-09 every endpoint that missed was an enable of the copies of the memory output register's
+clock gate (u_mem_collector.u_output.u_hold.u_gate.u_cell and its copies), which mem_wr_ready drives.
+The input arrives 590 ps after the mean clock, with 5% derate on a tree of about 540 ps. The gate's
+clock arrives about 80 ps before the registers', because the gate drives a branch of the tree, and the
+ICG cell asks for 83 ps of setup at the slow corner with a 108 ps edge on its enable, which the plan's
 150 ps for this path does not allow for. Copying the gates for groups of 16 instead of 32 changed
-nothing (-145.9 against -149.6 ps at the tree stage of lzc_top-08). The repair stage did not move this
-path on lzc_top-09. The path needs a change of the design or its budget, such as an enable that the
-register's own mux takes instead of a clock gate, or a registered copy of mem_wr_ready.
+nothing (-145.9 against -149.6 ps at the tree stage of lzc_top-08), and setup repair on the extracted
+wires did not move the path.
+
+The gate's registers stood 22 ps ahead of the mean, so lzc_top-10 delays the gate instead. The repair
+stage now puts a buffer before the clock pin of each gate whose registers are on average more than
+15 ps ahead (91 gates), before the port registers are looked at. The same endpoints still miss, by
+less::
+
+    u_mem_collector.u_output.u_hold.u_gate.u_cell_copy6/ENA (ICGx3_ASAP7_75t_R) 1248.17 1266.77  -18.60
+    u_mem_collector.u_output.u_hold.u_gate.u_cell_copy5/ENA (ICGx3_ASAP7_75t_R) 1248.77 1267.23  -18.46
+
+Closing the rest needs a change of the design or its budget, such as an enable that the register's own
+mux takes instead of a clock gate, or a registered copy of mem_wr_ready.
 
 Not checked here: sign-off's drc, lvs, ir and power groups, the shift mode in the flow's own reports,
 and flat timing through the lanes.

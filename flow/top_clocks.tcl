@@ -2,8 +2,8 @@
 
 # Sign-off's clock figures count the top's own registers alone. This report adds the registers on port
 # paths, which must stay within 30 ps of their clock's mean, and the lanes' clock pins, whose flops see
-# the clock later by the lane's own insertion delay. It uses the arrival measure of the constraints'
-# helper, midway between early and late.
+# the clock later by the lane's own insertion delay. It takes each arrival as the constraints do, from
+# sign-off's clock_arrival procedures, midway between early and late.
 
 # insertion delay of the lane at the first slew of its timing view, in ps
 proc lane_insertion {lib_file} {

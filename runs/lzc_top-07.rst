@@ -29,7 +29,7 @@ lzc_top-10 (d1e5710)        as lzc_top-09   as lzc_top-09   as lzc_top-09   -18.
 
 Every run routed with no router markers and no global routing overflow (up to 185 gcell edges over the
 adjusted capacity, all with free tracks). lzc_top-10, which build/lzc_top holds, has 46,132 cells
-besides taps and fill after 16,245 from synthesis, 14,933 of them SLVT (32.4%), and 9,802 hold buffers
+besides taps and fill after 16,375 from synthesis, 14,933 of them SLVT (32.4%), and 9,802 hold buffers
 (6,001 at the tree, 2,119 on the global routes and 1,682 in the repair stage). The run of lzc_top-09
 from global placement to the picture took 13 minutes, of which detailed routing took 5, and the repair
 stage of lzc_top-10 with finishing and GDS 5 more.

@@ -47,8 +47,14 @@ module lzc_compressor #(
   assign take_word1 = in_valid & have_word0 & ring_free;
 
   // word 1 carries in_last
+  // The check waits for the first reset, because a gate-level run of the top from random start values
+  // can bring beats from the top's registers before the lane's reset has arrived.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n & in_valid & in_ready)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen & rst_n & in_valid & in_ready)
       assert (in_last == have_word0);
   end
 

@@ -102,3 +102,19 @@ from = ["u_ahb_regs.*"]
 to = ["scan_out[33]"]
 modes = ["func"]
 reason = "scan_out[33] shows the last flop of the hclk chain, which nothing outside samples in functional mode, while the functional constraints give every scan output a budget on core_clk"
+
+# AHB-Lite slave without wait states or errors
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave completes every transfer in one cycle with an OKAY response, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are 32-bit words decoded from HADDR[11:2], HTRANS[1] alone tells an active transfer from IDLE and BUSY, and the control register's two bits and the status register's clear bit are the only written fields (HWDATA[1:0])"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wr_last"]
+reason = "a raw line is always two beats, so the dispatcher counts beats and does not read host_wr_last (see the host write table of the interfaces document)"

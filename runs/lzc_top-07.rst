@@ -113,5 +113,28 @@ less::
 Closing the rest needs a change of the design or its budget, such as an enable that the register's own
 mux takes instead of a clock gate, or a registered copy of mem_wr_ready.
 
-Not checked here: sign-off's drc, lvs, ir and power groups, the shift mode in the flow's own reports,
-and flat timing through the lanes.
+Sign-off
+--------
+
+Sign-off's groups were started on lzc_top-10 and passed placement (4 of 4 items) on lzc_top-09, with
+antenna not applicable on ASAP7; the other groups had not reported when this was written. Its own
+timing scripts for the functional mode, run by hand on its extracted lzc_top-10, read:
+
+=======  ===========  ============  =========================
+corner   setup (ps)   hold (ps)     slews over 320 ps
+=======  ===========  ============  =========================
+SS       -24.5 (5)    met           271
+TT       met          met           61
+FF       met          met           48
+=======  ===========  ============  =========================
+
+The setup misses are the same gate enables, 6 ps worse than the flow read. The slews are mostly on the
+scan enable nets (core_rst_n_central/SE 938 ps, the west input buffer's clock gates 556 ps), where the
+flow read 5 misses. Its repairs judge slews by placement estimates, and these nets come out far longer
+on the routes, so the scan enable needs a tree of its own at the tree stage, or a repair on extracted
+wires that does not buffer for crosstalk.
+
+Not checked: sign-off's verdicts for routing, macros, grid, clocks, electrical, sdc, constrained and
+exceptions, the shift mode, sign-off's drc, lvs, ir and power groups, and flat timing through the
+lanes. The constrained group is expected to fail on the reset synchronizer's first D pin until
+core_rst_n gets an input delay (see flow/top_checks.tcl).

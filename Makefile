@@ -12,16 +12,18 @@ BUILD := build
 LANE := $(BUILD)/lzc_lane
 TOP := $(BUILD)/lzc_top
 RTL := $(sort $(wildcard rtl/*.sv))
-# The lane is synthesized from its own modules alone, so that a change to a top module leaves it as it is.
+# Each level is synthesized from its own modules alone, the top reading the lane as a black box, so that a
+# change to one level's modules leaves the other as it is.
 LANE_RTL := $(shell python3 flow/module_files.py lzc_lane rtl)
-ifeq ($(LANE_RTL),)
-$(error the lane's RTL files could not be listed)
+TOP_RTL := $(shell python3 flow/module_files.py lzc_top rtl lzc_lane)
+ifeq ($(and $(LANE_RTL),$(TOP_RTL)),)
+$(error the RTL files of the levels could not be listed)
 endif
 
 LANE_SDC := constraints/lzc_lane_func.sdc
 TOP_SDC := constraints/lzc_top_func.sdc
 LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(addprefix $(LANE)/rtl/,$(notdir $(LANE_RTL)))"
-TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(RTL)))"
+TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(TOP_RTL)))"
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
 
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
@@ -61,7 +63,7 @@ $(LANE)/synth.v: $(LANE)/synth.inputs
 lane-synth: $(LANE)/synth.v
 
 $(TOP)/synth.inputs: FORCE | $(TOP)
-	$(call content_stamp,$(TOP),$(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS),$(RTL))
+	$(call content_stamp,$(TOP),$(TOP_SDC) tools/synth.tcl,$(SYNTH) $(TOP_SYNTH_WORDS),$(TOP_RTL))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTH) $(TOP_SYNTH_WORDS) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }

@@ -81,5 +81,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # core_rst_n may fall or rise at any time and only the reset synchronizer's first flop samples it, so it
 # has no clocked budget and no path to an output. A bound of one core period keeps its wire short, and hold
 # is not checked.
+# The input delay of 0 gives the pin an arrival, without which the timer leaves the first flop unconstrained,
+# and the bound below replaces its setup check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

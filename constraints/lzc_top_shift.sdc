@@ -86,5 +86,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # core reset
 # The tester holds core_rst_n inactive in this mode, where it bypasses the synchronizer and reaches the
 # reset of every core register. It keeps a bound of one shift period, and hold is not checked.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -19,8 +19,10 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--bench", default="checks/top_known_outputs_tb.sv")
     parser.add_argument("--models", nargs="+", default=["models/fakeram7_64x256.sv"])
-    parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                          "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"))
+    # The RTL instantiates clock gates and the reset synchronizer's select as kit cells.
+    cell_folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    parser.add_argument("--cells", nargs="+", default=[os.path.join(cell_folder, name) for name in (
+        "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")])
     parser.add_argument("--work", default="/tmp/lzc-checks/top_known_outputs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -33,7 +35,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot read {args.design}: {error}")
         return 1
-    missing = [path for path in sources + args.models + [args.bench, args.cells] if not Path(path).exists()]
+    missing = [path for path in sources + args.models + args.cells + [args.bench] if not Path(path).exists()]
     if missing:
         print(f"FAIL missing input: {' '.join(missing)}")
         return 1
@@ -41,8 +43,9 @@ def main():
     work = Path(args.work)
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    command = shlex.split(args.sim) + sources + args.models + ["-v", args.cells, args.bench,
-                                                               "--top", "top_known_outputs_tb", "--seed", str(args.seed)]
+    cells = [word for path in args.cells for word in ("-v", path)]
+    command = shlex.split(args.sim) + sources + args.models + cells + [args.bench, "--top", "top_known_outputs_tb",
+                                                                       "--seed", str(args.seed)]
     (work / "command.txt").write_text(" ".join(command) + "\n")
     try:
         with open(work / "sim.log", "w") as log:

@@ -77,5 +77,47 @@ if missing:
     print("cells without a layout: " + " ".join(missing[:20]))
     sys.exit(1)
 
+# placements of hardened blocks
+# The DEF reader did not take the lane from the top's abstract and made a dummy macro of no extent, so a
+# flipped lane (FS) landed below its row. Each block instance is therefore placed again from the DEF, with
+# its LEF size giving the corner that the DEF names.
+sizes = {}
+for path in words("lef_files"):
+    with open(path) as lef:
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1", lef.read(), re.MULTILINE | re.DOTALL):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.MULTILINE)
+            if re.search(r"^\s*CLASS\s+BLOCK", body, re.MULTILINE) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+
+with open(def_file) as design:
+    text = design.read()
+units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+orientations = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FE": (1, True), "FN": (2, True), "FW": (3, True)}
+placed = []
+for cell_name, x, y, orientation in re.findall(
+        r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.MULTILINE):
+    if cell_name in sizes:
+        placed.append((cell_name, float(x) / units, float(y) / units, orientation))
+
+blocks = [instance for instance in top.each_inst() if instance.cell.name in sizes]
+if len(blocks) != len(placed):
+    print(f"{len(placed)} block placements in the DEF, {len(blocks)} block instances in the layout")
+    sys.exit(1)
+for cell_name, x, y, orientation in placed:
+    width, height = sizes[cell_name]
+    rotation, mirror = orientations[orientation]
+    turn = pya.DCplxTrans(1.0, 90.0 * rotation, mirror, 0.0, 0.0)
+    outline = turn * pya.DBox(0.0, 0.0, width, height)
+    wanted = pya.DCplxTrans(x - outline.left, y - outline.bottom) * turn
+    matches = [instance for instance in blocks if instance.cell.name == cell_name and (
+        abs(instance.dcplx_trans.disp.x - x) < 1e-3 and abs(instance.dcplx_trans.disp.y - y) < 1e-3
+        or (instance.dcplx_trans * pya.DBox(0.0, 0.0, width, height)).p1.distance(pya.DPoint(x, y)) < 1e-3)]
+    if len(matches) != 1:
+        print(f"{cell_name} at {x} {y}: {len(matches)} instances match")
+        sys.exit(1)
+    matches[0].dcplx_trans = wanted
+    blocks.remove(matches[0])
+
 layout.write(out_file)
-print(f"{out_file}: {replaced} cells from their layouts, top cell {top.name}")
+print(f"{out_file}: {replaced} cells from their layouts, {len(placed)} blocks placed, top cell {top.name}")

@@ -49,3 +49,13 @@ report; by our reading of the RTL they cannot be seen at the lane's ports. The D
 die's 285 windows, which sign-off draws. Power and IR drop rest on the SRAM's typical Liberty and the
 specification's 3 mW for each SRAM, so they are estimates, and so is every timing path that touches an
 SRAM.
+
+Third run, on the changed assertion
+-----------------------------------
+
+The compressor's beat-order assertion changed after freeze (rtl_after_freeze.rst). It is not synthesized
+and the lane's netlist stayed byte for byte the same, but the lane had to pass a whole run on this RTL
+again. Two tries (with other jobs on the machine) lost the rtl check when the kernel's out-of-memory
+killer stopped the RTL reader, and the second try's own process too. The third, with four cores (-j 4)
+on commit 4d52f42, gave SIGNOFF PASS with the same figures in 54 minutes, and runs/signoff.csv was left
+unchanged by its --record.

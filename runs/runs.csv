@@ -37,3 +37,4 @@ lzc_top-07,2026-12-20,GDS,3.00,0.00,10.43,0,0,225585,46567,first routed top on 4
 lzc_top-08,2026-12-20,GDS,-68.49,-656.39,12.78,0,0,224784,43623,RTL d1e5710; took_q left in the middle of the spine; hold_control and the memory output gate enables behind mem_wr_ready miss; SLVT 32.6%
 lzc_top-09,2026-12-20,GDS,-43.51,-1863.99,12.15,0,0,224910,45762,RTL d1e5710; control registers of mem_wr_ready and host_rd_ready fixed at the pins; clock buffers before 127 early port registers; only the memory output gate enables miss; SLVT 32.4%
 lzc_top-10,2026-12-20,GDS,-18.60,-221.58,6.89,0,0,224946,46132,lzc_top-09 routes with 91 clock gates delayed in the repair stage; only the memory output gate enables behind mem_wr_ready miss; SLVT 32.4%; port registers within 23.9 ps
+lzc_top-signoff-01,2026-12-20,sign-off (partial),-24.50,,29.70,0,,224946,46132,whole run of lzc_top-10 on 9e5ef04 not ended at 80 min; lvs failed on the flipped lanes' GDS placement (merge fixed in c2ea9ac); setup from sign-off's timing scripts, hold from the flat timing check; runs/lzc_top-signoff-01.rst

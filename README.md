@@ -9,48 +9,54 @@ work, and the top level (`lzc_top`) holds the AHB-Lite registers, a dispatcher t
 beats to the lanes, and two 8-to-1 return collectors. Each direction moves one line every two cycles,
 35.2 GB/s. The design is built on ASAP7.
 
-![lzc_top placed: eight lanes in two rows around the spine](runs/lzc_top_placed.png)
+![lzc_top routed: eight lanes in two rows around the spine](runs/lzc_top_routed.png)
 
-The picture is the placed top of run lzc_top-05 (lanes as abstracts of the placed lane).
+The picture is the routed top of run lzc_top-10, with the routed lane of lzc_lane-14 as its block.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbenches, the constraints of both modes and the layout
-flow through placement of both levels are in place, and the lane has been routed with no router
-markers (run lzc_lane-14). No whole sign-off run has been made yet, RTL freeze is not declared, the top has no clock
-tree or routing yet, and neither ECO has been applied to a routed database (both have been tried as RTL
-patches before freeze). Open items are listed in `signoff/pending` and in the table below.
+The RTL is frozen at commit d1e5710 (one later change touched a simulation assertion only, see
+`runs/rtl_after_freeze.rst`). The lane is **signed off**: a whole run of the sign-off command on the
+routed lane gives SIGNOFF PASS (run lzc_lane-signoff-01). The top is routed to GDS with the routed lane as
+its block but is **not signed off**. The misses of its whole sign-off run stand in `signoff/pending` and
+in the table below. Neither ECO has been applied to a routed database yet (both were tried as RTL
+patches before freeze).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
-| Decompress throughput | at least 35,200 MB/s | 35,203 MB/s | top bench `test=workload` on RTL, commit d8de756 |
-| Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency` on RTL, commit d8de756 |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +27.5 ps routed and extracted by the flow; sign-off's slack group passes (setup +35.8 ps, hold +7.0 ps over its corners) | run lzc_lane-14 (commit 864a41e) |
-| Lane hold at SS and FF | no negative slack | +2.6 ps routed and extracted | run lzc_lane-14 |
-| Lane clock slew at TT, port-register skew | at most 60 ps, 30 ps | 24.4 ps at the register clock pins (one SRAM clock buffer input at 64.8 ps); sign-off's clocks group passes | run lzc_lane-14 |
-| Lane slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical group passes (worst slew 314 ps of 320) | run lzc_lane-14 |
-| Lane router markers | none | 0 | run lzc_lane-14 |
-| Top setup at SS | no negative slack | -6.65 ps at placement (mem_rd_ready, mem_wr_valid from core_rst_n) | run lzc_top-06 |
-| Top hold | no negative slack | not measured (no clock tree yet) | |
-| Lane utilization | 46% | 46.61% routed, 45.07% placed | runs/own_checks-01.rst on lzc_lane-12 |
-| Channels between lanes | at most 12 um | 10.80 um | runs/own_checks-01.rst on lzc_top-06 |
-| SLVT share | at most 35% of cells | lane 2.3% routed (lzc_lane-14), top 31.79% placed | runs/lzc_lane-14.rst, runs/own_checks-01.rst |
-| Static IR drop | 3% (1% lane, 2% top) | not measured | |
-| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,189 synthesized at WINDOW 32 (36,314 at 63) | runs/lzc_lane-sizing.rst, runs/eco1_trial.rst |
-| Top cells (estimate 15,000) | | 16,165 synthesized, lanes as black boxes | run eco2_trial-base |
+| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s | top bench `test=workload`, sign-off bench check of run lzc_top-signoff-01 (commit 9e5ef04) |
+| Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency`, same run |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +35.8 ps (sign-off, routed and extracted) | run lzc_lane-signoff-01 (commit 4d52f42, lane of lzc_lane-14) |
+| Lane hold at SS and FF | no negative slack | +17.6 ps at SS, +7.0 ps at FF | run lzc_lane-signoff-01 |
+| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 24.1 ps, 9.9 ps | run lzc_lane-signoff-01 |
+| Lane DRC, LVS, router markers | clean | 0, pass, 0 | run lzc_lane-signoff-01 |
+| Lane static IR drop | at most 1% | 0.35% (2.4 mV) with 3 mW for each SRAM | run lzc_lane-signoff-01 |
+| Lane power | | 37.7 mW at TT on the bench workload, 24.4 mW of it the SRAMs | run lzc_lane-signoff-01 |
+| Top setup at SS | no negative slack | -24.5 ps on the memory output register's clock gate enables behind mem_wr_ready (pending) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top hold at SS and FF | no negative slack | met at SS, TT and FF (sign-off's timing scripts) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top slew, capacitance, fanout | Liberty and SDC limits | 271 slews over 320 ps at SS, most on scan enable nets (pending) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top clocks, port registers within 30 ps of the mean | within 30 ps | port registers -23.9 to +14.7 ps from the mean at SS (own clock report); not yet judged by sign-off | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top DRC and LVS | clean | LVS failed on a GDS merge fault (pending, merge mended); DRC not yet reported | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top static IR drop | at most 2% | not yet reported | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Flat timing of the top with its eight lanes | no negative slack | setup -23.1 ps at SS (same path), hold +29.7 ps (pending) | `checks/flat_timing.py` on lzc_top-10 with the lane of lzc_lane-14 (commit b896c6c) |
+| Lane utilization | 46% | 46.60% (187.056 x 145.260 um, frozen) | run lzc_lane-signoff-01, `make lane-utilization` |
+| Channels between lanes | at most 12 um | 10.80 um, all six | `checks/lane_utilization.py` on the routed top of lzc_top-10 |
+| SLVT share | at most 35% of cells | lane 2.27% (915 of 40,357), top 32.37% (14,933 of 46,132) | `checks/slvt_share.py` on the routed lane and top |
+| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | run lzc_lane-signoff-01, runs/lzc_lane-sizing.rst |
+| Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes | run lzc_top-10 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
 | ECO 2 (top, demand first) cells | at most 2% | 89 added (0.55%), RTL patch before freeze | runs/eco2_trial.rst |
-| Line and branch coverage | at least 90% | lane 99.6% and 98.1%, top 99.0% and 96.2% | runs/own_checks-01.rst (commit ecd1973) |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 25 of 30 and 18 of 20 (pending), top 27 of 30 and 19 of 20 | sign-off mutants on commit edd0156 (lane), CI run of commit 58f9c5c (top) |
-| Scan shift through every chain | all flops shift | lane: 4 chains of 1,996 flops, routed and placed | runs/own_checks-01.rst |
-| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, commit d8de756 |
-| DRC, LVS, power, IR drop, equivalence at sign-off | clean | not run | |
+| Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 3ff2c2d |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | CI of commit 3ff2c2d |
+| Scan shift through every chain | all flops shift | lane 4 chains of 1,996 flops; top 34 chains, 71,336 flops | `checks/scan_shift.py` on the routed lane and top (commit dbfcab1) |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, CI of commit 3ff2c2d |
 
-Figures at placement and global route rest on estimated parasitics, and every figure that involves the
-SRAM rests on its typical-only timing view with a 10% derate, so it is an estimate. The lane's routed
-figures come from run lzc_lane-14, which includes the packer change of commit eb802db but not the
-collector change of commit d8de756 (top only).
+Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
+specification's 3 mW for each SRAM, so it is an estimate. The lane's figures come from its whole sign-off
+run on the routed lane of lzc_lane-14 (`runs/lzc_lane-signoff-01.rst`). The top's whole sign-off run on
+lzc_top-10 had not ended when these figures were written, and `runs/lzc_top-signoff-01.rst` gives what
+it had judged. The own checks that stand in for what the sign-off command does not measure are in
+`checks/` and `runs/own_checks-01.rst`.
 
 ## Layout of the repository
 
@@ -77,10 +83,10 @@ The test command is:
 
     make ci
 
-It runs the model's tests, the sign-off command's lock, design, bench and mutant checks of both levels,
+It runs the model's tests, the sign-off command's lock, design, bench, coverage and mutant checks of both levels,
 the four-state check of the top, the lane flow through placement with an equivalence proof of the placed
 netlist against the RTL, the floorplan and scan target check and the scan shift simulation of the placed
 lane (each also once on a broken copy of its input, which must fail), and the sign-off command's early
 constraint checks of both levels. `make own-checks` runs the project's own checks of what the sign-off
-command does not measure (`checks/checks.mk`). `make lane-place`, `make top-place` and the
-later lane stages build the layouts; `make lane-equiv` proves the placed lane.
+command does not measure (`checks/checks.mk`). `make lane-gds` and `make top-gds` build the
+layouts stage by stage, and `make lane-equiv` proves the placed lane.

@@ -8,14 +8,18 @@ LANE_NETLIST ?= $(firstword $(shell ls -t build/lzc_lane/final.v build/lzc_lane/
 LANE_LATEST_DEF ?= $(firstword $(shell ls -t build/lzc_lane/final.def build/lzc_lane/10_route.def build/lzc_lane/9_groute.def \
     build/lzc_lane/8_cts.def build/lzc_lane/7_place.def 2>/dev/null))
 TOP_PLACED_DEF ?= build/lzc_top/7_place.def
+TOP_PLACED := $(CHECKS_OUT)/top_placed
+TOP_LATEST := $(firstword $(shell ls -t build/lzc_top/final.v $(TOP_PLACED_DEF) 2>/dev/null))
+TOP_NETLIST ?= $(if $(filter %.def,$(TOP_LATEST)),$(TOP_PLACED)/top.v,$(TOP_LATEST))
 
 .PHONY: own-checks own-checks-refuse-bad scan-shift scan-shift-refuses-broken top-known-outputs \
-        top-known-outputs-refuses-unreset slvt-share slvt-share-refuses-bad lane-utilization lane-utilization-refuses-bad
+        top-known-outputs-refuses-unreset slvt-share slvt-share-refuses-bad lane-utilization lane-utilization-refuses-bad \
+        scan-shift-top scan-shift-top-refuses-broken flat-timing flat-timing-refuses-bad eco-limits eco-limits-refuses-bad
 
-own-checks: scan-shift top-known-outputs slvt-share lane-utilization
+own-checks: scan-shift scan-shift-top top-known-outputs slvt-share lane-utilization flat-timing eco-limits
 
-own-checks-refuse-bad: scan-shift-refuses-broken top-known-outputs-refuses-unreset slvt-share-refuses-bad \
-    lane-utilization-refuses-bad
+own-checks-refuse-bad: scan-shift-refuses-broken scan-shift-top-refuses-broken top-known-outputs-refuses-unreset \
+    slvt-share-refuses-bad lane-utilization-refuses-bad flat-timing-refuses-bad eco-limits-refuses-bad
 
 # A broken input must make the check fail, and for the reason given, so a check that can't run doesn't
 # pass here.
@@ -77,3 +81,92 @@ lane-utilization-refuses-bad:
 	$(call must_fail,python3 checks/lane_utilization.py --lane-def $(CHECKS_OUT)/lane_wide_rows.def --stage placed \
 	    --top-def $(TOP_PLACED_DEF),lane_utilization_bad,^FAIL lane utilization)
 	$(call must_fail,python3 checks/lane_utilization.py --top-def $(CHECKS_OUT)/top_wide_channel.def,top_channel_bad,^FAIL channel between)
+
+# netlist and estimated parasitics of the placed top, for checks that run before the top is routed
+TOP_LANE_LEF ?= $(firstword $(wildcard build/lzc_top/lzc_lane.lef build/lzc_lane/lzc_lane.lef))
+TOP_LANE_LIB ?= $(firstword $(wildcard build/lzc_lane/final/lzc_lane_slow.lib build/lzc_lane/lzc_lane_slow.lib))
+
+$(TOP_PLACED)/top.v: $(TOP_PLACED_DEF) checks/def_netlist.tcl
+	@mkdir -p $(@D)
+	DEF=$(TOP_PLACED_DEF) EXTRA_LEF=$(TOP_LANE_LEF) EXTRA_LIB=$(TOP_LANE_LIB) NETLIST=$@.new SPEF=$(@D)/top.spef \
+	    $(OPENROAD) -exit -no_splash checks/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 || { tail $(@D)/def_netlist.log; exit 1; }
+	mv $@.new $@
+
+# scan shift through the top's 34 chains, with the lane netlist linked in
+scan-shift-top: $(filter $(TOP_PLACED)/%,$(TOP_NETLIST))
+	@echo "top netlist $(TOP_NETLIST)$(if $(filter $(TOP_PLACED)/%,$(TOP_NETLIST)), written from $(TOP_PLACED_DEF))"
+	python3 checks/scan_shift.py --top-netlist "$(TOP_NETLIST)" --netlist "$(LANE_NETLIST)" --verilator $(VERILATOR) \
+	    --jobs $(CHECK_JOBS) --work $(CHECKS_OUT)/scan_shift_top
+
+# the first scan flop of the top netlist loses its scan input, which breaks its chain
+scan-shift-top-refuses-broken: $(filter $(TOP_PLACED)/%,$(TOP_NETLIST))
+	@mkdir -p $(CHECKS_OUT)
+	sed -E "0,/\.SI\(/ s/\.SI\([^)]*\)/.SI(1'b0)/" "$(TOP_NETLIST)" > $(CHECKS_OUT)/top_chain_cut.v
+	@! cmp -s "$(TOP_NETLIST)" $(CHECKS_OUT)/top_chain_cut.v
+	$(call must_fail,python3 checks/scan_shift.py --top-netlist $(CHECKS_OUT)/top_chain_cut.v --netlist "$(LANE_NETLIST)" \
+	    --verilator $(VERILATOR) --jobs $(CHECK_JOBS) --work $(CHECKS_OUT)/scan_shift_top_broken,scan_shift_top_broken,^FAIL chain [0-9]+ does not trace)
+
+# Flat timing reads the routed top and lanes. FLAT_STAGE=placed times the placed top with its placement's
+# estimated wires instead, which is a development run and always fails as incomplete.
+FLAT_STAGE ?= final
+FLAT_JOBS ?= 1
+FLAT_THREADS ?= 3
+ifeq ($(FLAT_STAGE),placed)
+FLAT_TOP_NETLIST := $(TOP_PLACED)/top.v
+FLAT_TOP_SPEF := $(TOP_PLACED)/top.spef
+FLAT_INPUTS := $(TOP_PLACED)/top.v
+FLAT_OPTIONS := --development
+else
+FLAT_TOP_NETLIST := build/lzc_top/final.v
+FLAT_TOP_SPEF := build/lzc_top/final.spef
+endif
+FLAT_TIMING = python3 checks/flat_timing.py --lane-netlist $(1) --lane-spef $(2) --top-netlist $(3) --top-spef $(4) \
+    --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) $(FLAT_OPTIONS) --work $(CHECKS_OUT)/$(5)
+
+flat-timing: $(FLAT_INPUTS)
+	$(call FLAT_TIMING,build/lzc_lane/final.v,build/lzc_lane/final.spef,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),flat_timing)
+
+# One session each, functional mode at the slow corner. A lane SPEF whose first net into a scan flop's D
+# carries 1,000 times its capacitance must fail on setup with its worst path ending in a lane, and a top
+# netlist whose fourth lane has its clock pin open must fail on unclocked registers. Both read copies of the
+# top's netlist and SPEF taken together, since the top's build can rewrite them between the two runs.
+flat-timing-refuses-bad: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_OUT)
+	cp $(FLAT_TOP_NETLIST) $(CHECKS_OUT)/top_copy.v
+	cp $(FLAT_TOP_SPEF) $(CHECKS_OUT)/top_copy.spef
+	awk 'function flush() { for (i = 1; i <= count; i++) print held[i]; count = 0 } \
+	    function scale(   i, part) { part = ""; for (i = 1; i <= count; i++) { \
+	        if (held[i] == "*CAP") { part = "cap"; continue } else if (held[i] ~ /^\*(RES|END)/) part = ""; \
+	        if (i == 1 || part == "cap") { $$0 = held[i]; $$NF = $$NF * 1000; held[i] = $$0 } } } \
+	    /^\*D_NET/ { flush(); inside = 1 } \
+	    inside { held[++count] = $$0; if (!done && $$0 ~ /:D I \*D SDF/) hit = 1; \
+	        if ($$0 ~ /^\*END/) { if (hit) { scale(); done = 1; hit = 0 }; flush(); inside = 0 }; next } \
+	    { print } END { flush() }' build/lzc_lane/final.spef > $(CHECKS_OUT)/lane_heavy_net.spef
+	@! cmp -s build/lzc_lane/final.spef $(CHECKS_OUT)/lane_heavy_net.spef
+	sed -E '/^ *lzc_lane +\\g_lane\[3\]\.u_lane /,/\);/ s/\.core_clk\([^)]*\)/.core_clk()/' $(CHECKS_OUT)/top_copy.v \
+	    > $(CHECKS_OUT)/top_lane_clock_open.v
+	@! cmp -s $(CHECKS_OUT)/top_copy.v $(CHECKS_OUT)/top_lane_clock_open.v
+	$(call must_fail,$(call FLAT_TIMING,build/lzc_lane/final.v,$(CHECKS_OUT)/lane_heavy_net.spef,$(CHECKS_OUT)/top_copy.v,$(CHECKS_OUT)/top_copy.spef,flat_timing_heavy_net) \
+	    --mode func=constraints/lzc_top_func.sdc --corner SS,flat_timing_heavy_net,^FAIL func SS: setup slack -[0-9.]+ ps.* to g_lane\[[0-9]\]\.u_lane/)
+	$(call must_fail,$(call FLAT_TIMING,build/lzc_lane/final.v,build/lzc_lane/final.spef,$(CHECKS_OUT)/top_lane_clock_open.v,$(CHECKS_OUT)/top_copy.spef,flat_timing_clock_open) \
+	    --mode func=constraints/lzc_top_func.sdc --corner SS,flat_timing_clock_open,^FAIL func SS: [0-9]+ (no clock|unconstrained endpoints))
+
+# ECO against its base, by DEF: ECO_DEF names the ECO's routed DEF
+ECO_LEVEL ?= lzc_lane
+ECO_BASE_DEF ?= build/$(ECO_LEVEL)/final.def
+ECO_DEF ?=
+
+eco-limits:
+	python3 checks/eco_limits.py --base "$(ECO_BASE_DEF)" --eco "$(ECO_DEF)"
+
+# A copy of the base with five cells moved and three added must pass, one with every 25th cell moved must fail.
+eco-limits-refuses-bad:
+	@mkdir -p $(CHECKS_OUT)
+	cp $(ECO_BASE_DEF) $(CHECKS_OUT)/eco_base.def
+	awk '/^COMPONENTS / {$$2 += 3} / [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ \+ PLACED / && !/FILLER|TAPCELL|DECAP/ && seen++ < 8 \
+	    { if (seen <= 5) $$7 += 540; else { print; $$2 = "eco_added_" seen } } { print }' \
+	    $(CHECKS_OUT)/eco_base.def > $(CHECKS_OUT)/eco_small.def
+	awk '/ [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ \+ PLACED / && !/FILLER|TAPCELL|DECAP/ && ++seen % 25 == 0 { $$7 += 540 } { print }' \
+	    $(CHECKS_OUT)/eco_base.def > $(CHECKS_OUT)/eco_large.def
+	python3 checks/eco_limits.py --base $(CHECKS_OUT)/eco_base.def --eco $(CHECKS_OUT)/eco_small.def
+	$(call must_fail,python3 checks/eco_limits.py --base $(CHECKS_OUT)/eco_base.def --eco $(CHECKS_OUT)/eco_large.def,eco_limits_large,^FAIL ECO changes)

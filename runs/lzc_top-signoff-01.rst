@@ -54,6 +54,15 @@ if the cell had no extent, with their origin at the DEF corner, so they lay belo
 The merge now places every block instance again from the DEF with its LEF size (commit c2ea9ac), and a
 GDS written that way has all eight lanes on their outlines. LVS and DRC have not yet been run on it.
 
+Later results
+-------------
+
+By 95 minutes the run had also given: power PASS 4 of 4, parasitics PASS, corners PASS, slack FAIL on
+setup at SS in the functional mode (-24.5 ps from mem_wr_ready to the memory output register's gate
+enables, 98 of 19,545 endpoints, -488.6 ps in all; hold met everywhere), and electrical FAIL on 270 slews
+over 320 ps at SS (938 ps at the core reset synchronizer's scan enable) and on 21 AHB-Lite ports that
+meet logic with no buffer. The paragraph below was written before those lines came in.
+
 Still to be judged
 ------------------
 

@@ -32,12 +32,12 @@ patches before freeze).
 | Lane DRC, LVS, router markers | clean | 0, pass, 0 | run lzc_lane-signoff-01 |
 | Lane static IR drop | at most 1% | 0.35% (2.4 mV) with 3 mW for each SRAM | run lzc_lane-signoff-01 |
 | Lane power | | 37.7 mW at TT on the bench workload, 24.4 mW of it the SRAMs | run lzc_lane-signoff-01 |
-| Top setup at SS | no negative slack | -24.5 ps on the memory output register's clock gate enables behind mem_wr_ready (pending) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
-| Top hold at SS and FF | no negative slack | met at SS, TT and FF (sign-off's timing scripts) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
-| Top slew, capacitance, fanout | Liberty and SDC limits | 271 slews over 320 ps at SS, most on scan enable nets (pending) | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
-| Top clocks, port registers within 30 ps of the mean | within 30 ps | port registers -23.9 to +14.7 ps from the mean at SS (own clock report); not yet judged by sign-off | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
-| Top DRC and LVS | clean | LVS failed on a GDS merge fault (pending, merge mended); DRC not yet reported | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
-| Top static IR drop | at most 2% | not yet reported | run lzc_top-10 (flow and sign-off's timing scripts), run lzc_top-signoff-01 (commit 9e5ef04) |
+| Top setup at SS | no negative slack | -24.5 ps on the memory output register's clock gate enables behind mem_wr_ready, 98 endpoints (pending) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
+| Top hold at SS and FF | no negative slack | met at SS, TT and FF (sign-off's slack check) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
+| Top slew, capacitance, fanout | Liberty and SDC limits | 270 slews over 320 ps at SS, most on scan enable nets, and 21 AHB-Lite ports without a buffer (pending) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
+| Top clocks, port registers within 30 ps of the mean | within 30 ps | port registers -23.9 to +14.7 ps from the mean at SS (own clock report); not yet judged by sign-off | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
+| Top DRC and LVS | clean | LVS failed on a GDS merge fault (pending, merge mended); DRC not yet reported | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
+| Top static IR drop | at most 2% | not yet reported | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
 | Flat timing of the top with its eight lanes | no negative slack | setup -23.1 ps at SS (same path), hold +29.7 ps (pending) | `checks/flat_timing.py` on lzc_top-10 with the lane of lzc_lane-14 (commit b896c6c) |
 | Lane utilization | 46% | 46.60% (187.056 x 145.260 um, frozen) | run lzc_lane-signoff-01, `make lane-utilization` |
 | Channels between lanes | at most 12 um | 10.80 um, all six | `checks/lane_utilization.py` on the routed top of lzc_top-10 |

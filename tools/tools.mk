@@ -9,3 +9,4 @@ EQUIV_REFERENCE = gatesyn ref --threads 4 --top lzc_lane --remove-port scan_out 
     --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 EQUIV_JOB = tools/lzc_lane_equiv.yaml
 PNR_SETTINGS = tools/pnr_settings.tcl
+PNR_OPTIONS = tools/pnr_options.tcl

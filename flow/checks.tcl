@@ -1,5 +1,14 @@
 # checks that stop a stage
 
+# Options of the placer and router's own come from the file that PNR_OPTIONS names. Without it, repairs
+# take no further options and the count of router markers is OpenROAD's.
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+} else {
+    set ::repair_design_options {}
+    proc route_markers {} { detailed_route_num_drvs }
+}
+
 # Each query of a constraint file must find something. OpenSTA only warns, so the queries are wrapped while
 # the file is read and an empty answer becomes an error.
 proc read_constraints {file} {

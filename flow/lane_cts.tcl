@@ -287,7 +287,7 @@ report_worst_slack -min
 # The scan controls are held by case analysis here, and repair then sees no slew on their nets, where
 # sign-off reads 340 ps against 320 on the scan enable net. They are released for the electrical repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -case_ports
+repair_design -slew_margin 10 {*}$::repair_design_options
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -46,7 +46,7 @@ report_worst_slack -min
 # Slews keep 10% in hand, since sign-off's extraction read the scan enable net 5% over the limit where
 # the routes' estimate read it within. The scan controls leave case analysis for that repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -case_ports
+repair_design -slew_margin 10 {*}$::repair_design_options
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -9,13 +9,13 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 # detailed routing
 detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
-set violations [finish_route]
+set violations [route_markers]
 
 # A second call goes on from the wires of the first. On the lane with the packer of eb802db the first
 # call left one M4 short at the lower east SRAM's pin edge, which the second cleared.
 if {$violations > 0} {
     detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
-    set violations [finish_route]
+    set violations [route_markers]
 }
 puts "router violations $violations"
 

@@ -66,6 +66,13 @@ foreach gate [$block getInsts] {
 }
 if {!$gates} { error "no clock gates found" }
 puts "clock gates: $gates, copies added: $copies"
+
+# The memory output register's gates, behind mem_wr_ready, missed setup by 24.5 ps at sign-off on
+# lzc_top-10 as RVT cells. Every gate that an input port reaches takes the SLVT master of its size before
+# the tree is built, so that the tree sees its delay.
+set faster 0
+foreach gate [port_clock_gates] { incr faster [slvt_clock_gate $gate] }
+puts "clock gates on port paths made SLVT: $faster"
 global_connect
 detailed_placement
 
@@ -76,6 +83,50 @@ detailed_placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 70 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# buffers at ports that meet logic
+# The AHB-Lite address, transfer and control inputs reach decoding gates directly, and sign-off's
+# electrical check wants a buffer at each port that meets logic (21 ports on lzc_top-10). Each such port
+# gets a buffer of its own, placed inside the core next to its pin. Ports on a register, a buffer, an
+# inverter or a lane's pin keep theirs; clock nets are left to the tree.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![$master isSequential] && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] _} [$port getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "port_buffer_$name"]
+    set inner [odb::dbNet_create $block "port_net_$name"]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    } else {
+        $port disconnect
+        $port connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets on the trees
@@ -92,7 +143,7 @@ report_worst_slack -min
 # The scan controls leave case analysis for the electrical repair, which would otherwise see no slew on
 # the scan enable net. Hold keeps 10 ps in hand at both corners.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 10 {*}$::repair_design_options
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}

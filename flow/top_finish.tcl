@@ -36,4 +36,8 @@ report_checks -path_delay max -group_path_count 20 -format end > $env(BUILD)/fin
 report_checks -path_delay min -group_path_count 20 -format end > $env(BUILD)/final_hold.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $env(BUILD)/final_paths.rpt
 report_check_types -max_slew -max_capacitance -violators > $env(BUILD)/final_electrical.rpt
+# The scan controls, held at 0 by case analysis above, carry slews too; sign-off reads them in both modes.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -violators > $env(BUILD)/final_electrical_scan.rpt
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_design_area

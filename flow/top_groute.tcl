@@ -32,7 +32,7 @@ repair_timing -setup
 # one BUFx3 (700 ps slews), which this repair mends.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 10 {*}$::repair_design_options
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
 unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}

@@ -11,12 +11,12 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # detailed routing
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+set violations [route_markers]
 
 # A second call goes on from the wires of the first and clears what is left in most runs.
 if {$violations > 0} {
     detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/10_route_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
+    set violations [route_markers]
 }
 puts "router violations $violations"
 

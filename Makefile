@@ -24,7 +24,7 @@ LANE_SDC := constraints/lzc_lane_func.sdc
 TOP_SDC := constraints/lzc_top_func.sdc
 LANE_SYNTH_WORDS := top=lzc_lane out=$(LANE) sdc=$(LANE_SDC) keep="lzc_compressor* lzc_packer* lzc_lane_compress_ctrl* lzc_lane_packed_out_ctrl* lzc_decompressor* lzc_lane_decompress_ctrl* lzc_lane_raw_out_ctrl*" rtl="$(addprefix $(LANE)/rtl/,$(notdir $(LANE_RTL)))"
 TOP_SYNTH_WORDS := top=lzc_top out=$(TOP) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(TOP)/rtl/,$(notdir $(TOP_RTL)))"
-FLOW_COMMON := flow/checks.tcl flow/libraries.tcl
+FLOW_COMMON := flow/checks.tcl flow/libraries.tcl $(PNR_OPTIONS)
 
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
@@ -41,6 +41,13 @@ top: top-place
 
 $(LANE) $(TOP):
 	mkdir -p $@
+
+# Each layout stage follows its scripts and constraints by content: a stamp holds their hashes and is
+# rewritten only when one of them changes, so that new dates alone, as in a fresh checkout, redo nothing.
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "$@: inputs changed"; fi
 
 # synthesis
 # Each level synthesizes a copy of the RTL, which the equivalence check reads too, since the sources can
@@ -73,28 +80,35 @@ top-synth: $(TOP)/synth.v
 
 # lane layout, one database and DEF per stage
 define lane_stage
-	BUILD=$(LANE) SDC=$(LANE_SDC) $(PNR) $(1) > $(LANE)/$(2).log 2>&1 || { tail -30 $(LANE)/$(2).log; exit 1; }
+	BUILD=$(LANE) SDC=$(LANE_SDC) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) $(1) > $(LANE)/$(2).log 2>&1 || { tail -30 $(LANE)/$(2).log; exit 1; }
 endef
 
-$(LANE)/1_floorplan.odb: $(LANE)/synth.v flow/lane_floorplan.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/1_floorplan.inputs: STAGE_INPUTS = flow/lane_floorplan.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE)/1_floorplan.inputs
 	$(call lane_stage,flow/lane_floorplan.tcl,1_floorplan)
 
-$(LANE)/2_grid.odb: $(LANE)/1_floorplan.odb flow/lane_grid.tcl $(FLOW_COMMON)
+$(LANE)/2_grid.inputs: STAGE_INPUTS = flow/lane_grid.tcl $(FLOW_COMMON)
+$(LANE)/2_grid.odb: $(LANE)/1_floorplan.odb $(LANE)/2_grid.inputs
 	$(call lane_stage,flow/lane_grid.tcl,2_grid)
 
-$(LANE)/3_pins.odb: $(LANE)/2_grid.odb flow/lane_pins.tcl flow/pins.tcl $(FLOW_COMMON)
+$(LANE)/3_pins.inputs: STAGE_INPUTS = flow/lane_pins.tcl flow/pins.tcl $(FLOW_COMMON)
+$(LANE)/3_pins.odb: $(LANE)/2_grid.odb $(LANE)/3_pins.inputs
 	$(call lane_stage,flow/lane_pins.tcl,3_pins)
 
-$(LANE)/4_scan.odb: $(LANE)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(LANE)/4_scan.inputs: STAGE_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON)
+$(LANE)/4_scan.odb: $(LANE)/3_pins.odb $(LANE)/4_scan.inputs
 	$(call lane_stage,flow/scan_swap.tcl,4_scan)
 
-$(LANE)/5_global.odb: $(LANE)/4_scan.odb flow/lane_global.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/5_global.inputs: STAGE_INPUTS = flow/lane_global.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/5_global.odb: $(LANE)/4_scan.odb $(LANE)/5_global.inputs
 	$(call lane_stage,flow/lane_global.tcl,5_global)
 
-$(LANE)/6_stitch.odb: $(LANE)/5_global.odb flow/scan_stitch.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/6_stitch.inputs: STAGE_INPUTS = flow/scan_stitch.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/6_stitch.odb: $(LANE)/5_global.odb $(LANE)/6_stitch.inputs
 	SCAN_CHAINS="core_clk {0 1 2 3}" $(call lane_stage,flow/scan_stitch.tcl,6_stitch)
 
-$(LANE)/7_place.odb: $(LANE)/6_stitch.odb flow/lane_place.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/7_place.inputs: STAGE_INPUTS = flow/lane_place.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/7_place.odb: $(LANE)/6_stitch.odb $(LANE)/7_place.inputs
 	$(call lane_stage,flow/lane_place.tcl,7_place)
 	@grep -E "^(worst slack|tns)" $(LANE)/7_place.log
 
@@ -107,28 +121,33 @@ lane-stitch: $(LANE)/6_stitch.odb
 lane-place: $(LANE)/7_place.odb
 
 # lane clock tree, routing, GDS and hand-off views, one database and DEF per stage
-LANE_CORNERS := flow/checks.tcl flow/corners.tcl
+LANE_CORNERS := flow/checks.tcl flow/corners.tcl $(PNR_OPTIONS)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 KLAYOUT ?= klayout
 
-$(LANE)/8_cts.odb: $(LANE)/7_place.odb flow/lane_cts.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/8_cts.inputs: STAGE_INPUTS = flow/lane_cts.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/8_cts.odb: $(LANE)/7_place.odb $(LANE)/8_cts.inputs
 	$(call lane_stage,flow/lane_cts.tcl,8_cts)
 	@grep -E "^(worst slack|tns)" $(LANE)/8_cts.log | tail -3
 
-$(LANE)/9_groute.odb: $(LANE)/8_cts.odb flow/lane_groute.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/9_groute.inputs: STAGE_INPUTS = flow/lane_groute.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/9_groute.odb: $(LANE)/8_cts.odb $(LANE)/9_groute.inputs
 	$(call lane_stage,flow/lane_groute.tcl,9_groute)
 	@grep -E "^(worst slack|tns)" $(LANE)/9_groute.log | tail -3
 
-$(LANE)/10_route.odb: $(LANE)/9_groute.odb flow/lane_route.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/10_route.inputs: STAGE_INPUTS = flow/lane_route.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/10_route.odb: $(LANE)/9_groute.odb $(LANE)/10_route.inputs
 	$(call lane_stage,flow/lane_route.tcl,10_route)
 	@grep -E "^(router violations|antenna violations)" $(LANE)/10_route.log
 
 # The finishing stage also writes final.def, final.v and the extracted final.spef.
-$(LANE)/final.odb: $(LANE)/10_route.odb flow/lane_finish.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/final.inputs: STAGE_INPUTS = flow/lane_finish.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(LANE)/final.odb: $(LANE)/10_route.odb $(LANE)/final.inputs
 	$(call lane_stage,flow/lane_finish.tcl,final)
 	@grep -E "^(worst slack|tns)" $(LANE)/final.log
 
-$(LANE)/final.gds: $(LANE)/final.odb flow/gds_merge.py
+$(LANE)/final_gds.inputs: STAGE_INPUTS = flow/gds_merge.py
+$(LANE)/final.gds: $(LANE)/final.odb $(LANE)/final_gds.inputs
 	$(KLAYOUT) -zz -rd def_file=$(LANE)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
@@ -142,16 +161,18 @@ lane-finish: $(LANE)/final.odb
 lane-gds: $(LANE)/final.gds
 
 # hand-off views of the routed lane, each corner's Liberty in a session of its own
-$(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final_views.inputs: STAGE_INPUTS = flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final/lzc_lane.lef $(LANE)/final/lzc_lane_slow.lib: $(LANE)/final.odb $(LANE)/final_views.inputs
 	CORNER=SS $(call lane_stage,flow/lane_final_views.tcl,final_views_slow)
 
-$(LANE)/final/lzc_lane_fast.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final/lzc_lane_fast.lib: $(LANE)/final.odb $(LANE)/final_views.inputs
 	CORNER=FF $(call lane_stage,flow/lane_final_views.tcl,final_views_fast)
 
-$(LANE)/final/lzc_lane_typical.lib: $(LANE)/final.odb flow/lane_final_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final/lzc_lane_typical.lib: $(LANE)/final.odb $(LANE)/final_views.inputs
 	CORNER=TT $(call lane_stage,flow/lane_final_views.tcl,final_views_typical)
 
-$(LANE)/final_clock.rpt: $(LANE)/final.odb flow/lane_clock_report.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final_clock.inputs: STAGE_INPUTS = flow/lane_clock_report.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/final_clock.rpt: $(LANE)/final.odb $(LANE)/final_clock.inputs
 	CORNER=TT $(call lane_stage,flow/lane_clock_report.tcl,final_clock)
 	@cp $(LANE)/final_clock.log $@
 	@grep -E "^clock pins" $@
@@ -184,13 +205,14 @@ lane-equiv: $(LANE)/7_place.odb $(LANE)/synth.v flow/lane_equiv_netlist.tcl $(EQ
 	@tail -3 $(LANE_EQUIV)/check.log
 
 # lane views for the top, from the placed lane
-$(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/views.inputs: STAGE_INPUTS = flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib: $(LANE)/7_place.odb $(LANE)/views.inputs
 	CORNER=SS $(call lane_stage,flow/lane_views.tcl,views_slow)
 
-$(LANE)/lzc_lane_fast.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/lzc_lane_fast.lib: $(LANE)/7_place.odb $(LANE)/views.inputs
 	CORNER=FF $(call lane_stage,flow/lane_views.tcl,views_fast)
 
-$(LANE)/lzc_lane_typical.lib: $(LANE)/7_place.odb flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON)
+$(LANE)/lzc_lane_typical.lib: $(LANE)/7_place.odb $(LANE)/views.inputs
 	CORNER=TT $(call lane_stage,flow/lane_views.tcl,views_typical)
 
 lane-views: $(LANE)/lzc_lane.lef $(LANE)/lzc_lane_slow.lib $(LANE)/lzc_lane_typical.lib $(LANE)/lzc_lane_fast.lib
@@ -215,64 +237,78 @@ $(TOP)/lane_views.inputs: FORCE | $(TOP)
 $(TOP)/lane_gds.inputs: FORCE | $(TOP)
 	$(call view_stamp,$(LANE)/final.gds)
 
-$(TOP)/lzc_lane.lef: $(TOP)/lane_views.inputs tools/lane_abstract.tcl
+$(TOP)/abstract.inputs: STAGE_INPUTS = tools/lane_abstract.tcl
+$(TOP)/lzc_lane.lef: $(TOP)/lane_views.inputs $(TOP)/abstract.inputs
 	BUILD=$(TOP) LANE_DB=$(LANE)/final.odb $(PNR) tools/lane_abstract.tcl > $(TOP)/lane_abstract.log 2>&1 || { tail $(TOP)/lane_abstract.log; exit 1; }
 
 define top_stage
 	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
-	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
+	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
 endef
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs $(TOP)/lzc_lane.lef flow/top_floorplan.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/1_floorplan.inputs: STAGE_INPUTS = flow/top_floorplan.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/lane_views.inputs $(TOP)/lzc_lane.lef $(TOP)/1_floorplan.inputs
 	$(call top_stage,flow/top_floorplan.tcl,1_floorplan)
 
-$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/top_grid.tcl $(FLOW_COMMON)
+$(TOP)/2_grid.inputs: STAGE_INPUTS = flow/top_grid.tcl $(FLOW_COMMON)
+$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb $(TOP)/2_grid.inputs
 	$(call top_stage,flow/top_grid.tcl,2_grid)
 
-$(TOP)/3_pins.odb: $(TOP)/2_grid.odb flow/top_pins.tcl flow/pins.tcl $(FLOW_COMMON)
+$(TOP)/3_pins.inputs: STAGE_INPUTS = flow/top_pins.tcl flow/pins.tcl $(FLOW_COMMON)
+$(TOP)/3_pins.odb: $(TOP)/2_grid.odb $(TOP)/3_pins.inputs
 	$(call top_stage,flow/top_pins.tcl,3_pins)
 
-$(TOP)/4_scan.odb: $(TOP)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(TOP)/4_scan.inputs: STAGE_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON)
+$(TOP)/4_scan.odb: $(TOP)/3_pins.odb $(TOP)/4_scan.inputs
 	$(call top_stage,flow/scan_swap.tcl,4_scan)
 
-$(TOP)/5_global.odb: $(TOP)/4_scan.odb flow/top_global.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/5_global.inputs: STAGE_INPUTS = flow/top_global.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/5_global.odb: $(TOP)/4_scan.odb $(TOP)/5_global.inputs
 	$(call top_stage,flow/top_global.tcl,5_global)
 
 # Chains 0 to 31 run through the lanes. The top's own flops form chain 32 on core_clk and 33 on hclk.
-$(TOP)/6_stitch.odb: $(TOP)/5_global.odb flow/top_stitch.tcl flow/scan_stitch.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/6_stitch.inputs: STAGE_INPUTS = flow/top_stitch.tcl flow/scan_stitch.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/6_stitch.odb: $(TOP)/5_global.odb $(TOP)/6_stitch.inputs
 	SCAN_CHAINS="core_clk 32 hclk 33" $(call top_stage,flow/top_stitch.tcl,6_stitch)
 
-$(TOP)/7_place.odb: $(TOP)/6_stitch.odb flow/top_place.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/7_place.inputs: STAGE_INPUTS = flow/top_place.tcl flow/top_checks.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(TOP)/7_place.odb: $(TOP)/6_stitch.odb $(TOP)/7_place.inputs
 	$(call top_stage,flow/top_place.tcl,7_place)
 	@grep -E "^(worst slack|tns)" $(TOP)/7_place.log
 
 # top clock trees, routing, GDS and pictures, one database and DEF per stage
 TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl flow/top_checks.tcl
 
-$(TOP)/8_cts.odb: $(TOP)/7_place.odb flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/8_cts.inputs: STAGE_INPUTS = flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/8_cts.odb: $(TOP)/7_place.odb $(TOP)/8_cts.inputs
 	$(call top_stage,flow/top_cts.tcl,8_cts)
 	@grep -E "^(worst slack|tns)" $(TOP)/8_cts.log | tail -3
 
-$(TOP)/9_groute.odb: $(TOP)/8_cts.odb flow/top_groute.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/9_groute.inputs: STAGE_INPUTS = flow/top_groute.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/9_groute.odb: $(TOP)/8_cts.odb $(TOP)/9_groute.inputs
 	$(call top_stage,flow/top_groute.tcl,9_groute)
 	@grep -E "^(worst slack|tns)" $(TOP)/9_groute.log | tail -3
 
-$(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/10_route.inputs: STAGE_INPUTS = flow/top_route.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/10_route.odb: $(TOP)/9_groute.odb $(TOP)/10_route.inputs
 	$(call top_stage,flow/top_route.tcl,10_route)
 	@grep -E "^(router violations|antenna violations)" $(TOP)/10_route.log
 
 # Setup, hold and slews are mended once more on extracted wires, and the changed nets routed again.
-$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/top_eco.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/11_eco.inputs: STAGE_INPUTS = flow/top_eco.tcl $(PNR_SETTINGS) $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/11_eco.inputs
 	$(call top_stage,flow/top_eco.tcl,11_eco)
 	@grep -E "^(worst slack|tns|router violations)" $(TOP)/11_eco.log
 
 # The finishing stage also writes final.def, final.v and the extracted final.spef.
-$(TOP)/final.odb: $(TOP)/11_eco.odb flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/final.inputs: STAGE_INPUTS = flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/final.odb: $(TOP)/11_eco.odb $(TOP)/final.inputs
 	$(call top_stage,flow/top_finish.tcl,final)
 	@grep -E "^(worst slack|tns)" $(TOP)/final.log
 
 # The lane goes into the top's GDS as its own routed layout.
-$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/lane_gds.inputs flow/gds_merge.py
+$(TOP)/final_gds.inputs: STAGE_INPUTS = flow/gds_merge.py
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/lane_gds.inputs $(TOP)/final_gds.inputs
 	$(KLAYOUT) -zz -rd def_file=$(TOP)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(TOP)/lzc_lane.lef" \
 	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds" \

@@ -17,6 +17,22 @@ check_placement -verbose
 require_legal_macros
 require_connected_supplies
 
+# port net names
+# The port buffers of the tree stage moved each buffered output port onto a new net and left the port's
+# name on the inner net, which the netlist then writes as a second driver of the port (sign-off's
+# structure and equivalence checks failed lzc_top-13 on 12 such outputs). Each port's net takes the port's
+# name back here, before any netlist or parasitics are written, as in the lane's finishing stage.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    set name [$port getName]
+    set inner [$block findNet $name]
+    if {$net eq "NULL" || $inner eq "NULL" || $inner eq $net} continue
+    $inner rename "port_logic_[string map {[ _ ] _} $name]"
+    $net rename $name
+    puts "port net renamed: $name"
+}
+
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_db $env(BUILD)/final.odb
 write_def $env(BUILD)/final.def

@@ -123,8 +123,11 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either side of the target")
     parser.add_argument("--top-def", default="build/lzc_top/7_place.def")
     parser.add_argument("--top-flow", nargs="+", default=["flow/top_global.tcl", "flow/top_place.tcl"])
-    parser.add_argument("--lane-lef", default="build/lzc_lane/lzc_lane.lef")
+    parser.add_argument("--lane-lef", help="the lane's abstract: by default the routed lane's view, else the placed lane's")
     args = parser.parse_args()
+    if args.lane_lef is None:
+        routed = Path(args.lane_build) / "final" / "lzc_lane.lef"
+        args.lane_lef = str(routed if routed.exists() else Path(args.lane_build) / "lzc_lane.lef")
 
     failures = []
     for measure in (utilization, channels):

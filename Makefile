@@ -29,7 +29,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl $(PNR_OPTIONS)
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
-        top-cts top-groute top-route top-eco top-finish top-gds top-routed-picture \
+        top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -300,9 +300,15 @@ $(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/11_eco.inputs
 	$(call top_stage,flow/top_eco.tcl,11_eco)
 	@grep -E "^(worst slack|tns|router violations)" $(TOP)/11_eco.log
 
+# Registers behind input ports that keep under 15 ps of setup take SLVT masters, with no wire changed.
+$(TOP)/12_vt.inputs: STAGE_INPUTS = flow/top_vt_eco.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(TOP)/12_vt.odb: $(TOP)/11_eco.odb $(TOP)/12_vt.inputs
+	$(call top_stage,flow/top_vt_eco.tcl,12_vt)
+	@grep -E "^(worst slack|tns|registers behind)" $(TOP)/12_vt.log
+
 # The finishing stage also writes final.def, final.v and the extracted final.spef.
 $(TOP)/final.inputs: STAGE_INPUTS = flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
-$(TOP)/final.odb: $(TOP)/11_eco.odb $(TOP)/final.inputs
+$(TOP)/final.odb: $(TOP)/12_vt.odb $(TOP)/final.inputs
 	$(call top_stage,flow/top_finish.tcl,final)
 	@grep -E "^(worst slack|tns)" $(TOP)/final.log
 
@@ -331,6 +337,7 @@ top-cts: $(TOP)/8_cts.odb
 top-groute: $(TOP)/9_groute.odb
 top-route: $(TOP)/10_route.odb
 top-eco: $(TOP)/11_eco.odb
+top-vt: $(TOP)/12_vt.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-routed-picture: runs/lzc_top_routed.png

@@ -144,10 +144,10 @@ proc slvt_clock_gate {inst} {
 # hold buffers that setup cannot afford
 # Hold repair at the tree stage pads the paths from input ports into their registers against the clocks
 # of that stage. Later changes to the tree can leave such a path short of setup while it keeps far more
-# hold slack than it needs. For each register input that keeps less setup slack than the margin, the buffers that hold repair put
-# at its end (named hold*, each driving only the next one or the pin) are taken out from the last one
-# back, as long as the hold slack at both corners stays above the margin, counting each buffer's delay
-# on the early path at that corner, and until the setup miss is covered with the margin to spare.
+# hold slack than it needs. For each register input with less setup slack than setup_margin, the buffers
+# that hold repair put at its end (named hold*, each driving only the next one or the pin) are taken out
+# from the last one back, as long as the hold slack at both corners stays above margin, counting each
+# buffer's delay on the early path at that corner, and until the setup slack reaches setup_margin.
 proc path_cells {text} {
     # instance, cell and delay of each stage of a path report, in order
     set cells {}
@@ -161,8 +161,8 @@ proc path_cells {text} {
     return $cells
 }
 
-proc trim_hold_buffers {margin} {
-    sta::with_output_to_variable text { report_checks -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 -format end }
+proc trim_hold_buffers {setup_margin margin} {
+    sta::with_output_to_variable text { report_checks -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1 -format end }
     set ends {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+/D)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin slack]} { lappend ends $pin $slack }
@@ -193,7 +193,7 @@ proc trim_hold_buffers {margin} {
         }
         set fast_left [expr {[dict get $hold fast slack] - $margin}]
         set slow_left [expr {[dict get $hold slow slack] - $margin}]
-        set needed [expr {$margin - $slack}]
+        set needed [expr {$setup_margin - $slack}]
         set gained 0.0
         set taken {}
         foreach entry $chain {

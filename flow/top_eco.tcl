@@ -46,7 +46,7 @@ proc route_changes {} {
 # buffers go, keeping 10 ps of hold in hand at both corners, before hold repair, so that hold repair sees
 # the faster registers too.
 proc finish_round {} {
-    puts "hold buffers taken out: [trim_hold_buffers 10]"
+    puts "hold buffers taken out: [trim_hold_buffers 10 10]"
     puts "registers and clock gates made SLVT: [slvt_late_registers]"
     unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
     repair_timing -hold -hold_margin 10

@@ -2,7 +2,7 @@
 
 source flow/checks.tcl
 source flow/top_clocks.tcl
-read_db $env(BUILD)/11_eco.odb
+read_db $env(BUILD)/12_vt.odb
 source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)

@@ -38,3 +38,8 @@ lzc_top-08,2026-12-20,GDS,-68.49,-656.39,12.78,0,0,224784,43623,RTL d1e5710; too
 lzc_top-09,2026-12-20,GDS,-43.51,-1863.99,12.15,0,0,224910,45762,RTL d1e5710; control registers of mem_wr_ready and host_rd_ready fixed at the pins; clock buffers before 127 early port registers; only the memory output gate enables miss; SLVT 32.4%
 lzc_top-10,2026-12-20,GDS,-18.60,-221.58,6.89,0,0,224946,46132,lzc_top-09 routes with 91 clock gates delayed in the repair stage; only the memory output gate enables behind mem_wr_ready miss; SLVT 32.4%; port registers within 23.9 ps
 lzc_top-signoff-01,2026-12-20,sign-off (partial),-24.50,,29.70,0,,224946,46132,whole run of lzc_top-10 on 9e5ef04 not ended at 80 min; lvs failed on the flipped lanes' GDS placement (merge fixed in c2ea9ac); setup from sign-off's timing scripts, hold from the flat timing check; runs/lzc_top-signoff-01.rst
+lzc_lane-15,2026-12-20,GDS,27.42,0.00,2.57,0,0,12662,40357,lzc_lane-14 rebuilt from synthesis on the committed flow (second router call in the stage); same figures to global routing; runs/lzc_top-11.rst
+lzc_lane-signoff-02,2026-12-20,sign-off,35.75,0.00,7.04,0,0,12662,40357,whole run of lzc_lane-15: SIGNOFF PASS with --record in 59 minutes; runs/lzc_top-11.rst
+lzc_top-11,2026-12-20,GDS,-21.28,-110.01,9.24,0,0,,,SLVT clock gates behind input ports; buffers at 34 ports that meet logic; scan enable nets repaired with the case-analysis ports; 285 scan enable pins still at 447 to 727 ps; hold buffers before the dispatcher's east registers cost setup
+lzc_top-12,2026-12-20,GDS,-18.50,-478.66,10.17,0,0,,,repair stage in two rounds on extracted wires: slews repaired there with the other nets held; surplus hold buffers taken out; still 113 clock gates delayed
+lzc_top-13,2026-12-20,GDS,12.26,0.00,5.22,0,0,225255,45236,only the one gate whose enable needs it delayed; no slew over its limit in either mode; SLVT 29.7%; port registers within 24.1 ps; runs/lzc_top-11.rst

@@ -11,52 +11,58 @@ beats to the lanes, and two 8-to-1 return collectors. Each direction moves one l
 
 ![lzc_top routed: eight lanes in two rows around the spine](runs/lzc_top_routed.png)
 
-The picture is the routed top of run lzc_top-10, with the routed lane of lzc_lane-14 as its block.
+The picture is the routed top of run lzc_top-13, with the routed lane of lzc_lane-15 as its block.
 
 ## Status
 
 The RTL is frozen at commit d1e5710 (one later change touched a simulation assertion only, see
 `runs/rtl_after_freeze.rst`). The lane is **signed off**: a whole run of the sign-off command on the
-routed lane gives SIGNOFF PASS (run lzc_lane-signoff-01). The top is routed to GDS with the routed lane as
-its block but is **not signed off**. The misses of its whole sign-off run stand in `signoff/pending` and
-in the table below. Neither ECO has been applied to a routed database yet (both were tried as RTL
-patches before freeze).
+routed lane of lzc_lane-15 gives SIGNOFF PASS (run lzc_lane-signoff-02). The top is routed to GDS with the
+routed lane as its block and is **not signed off**. Its second whole sign-off run, on lzc_top-13
+(lzc_top-signoff-02), had judged every check but DRC, routing, IR drop, macros, clocks and the constraint
+checks after two hours, still in the DRC deck, when the working session ended and stopped it: all
+passed but slack, which fails setup at SS by 0.9 ps on two registers behind mem_rd_tag and mem_rd_data
+(listed in `signoff/pending`). A scripted ECO stage on the routed database (`flow/top_vt_eco.tcl`, stage
+12_vt) gives the registers behind input ports that keep under 15 ps of setup the SLVT master of their
+size; run on a copy of lzc_top-13's database it swapped 38 registers, for +14.8 ps of setup and +5.2 ps
+of hold in the flow's extracted timing, and no sign-off run has judged its result yet. Neither functional
+ECO has been applied to a routed database yet (both were tried as RTL patches before freeze).
+`runs/lzc_top-11.rst` and `runs/lzc_top-signoff-02.rst` describe the runs.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s | top bench `test=workload`, sign-off bench check of run lzc_top-signoff-01 (commit 9e5ef04) |
+| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s | top bench `test=workload`, sign-off bench check of run lzc_top-signoff-02 (commit e21d4dc) |
 | Read latency without contention | at most 26 cycles | 26 cycles (no margin) | top bench `test=latency`, same run |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +35.8 ps (sign-off, routed and extracted) | run lzc_lane-signoff-01 (commit 4d52f42, lane of lzc_lane-14) |
-| Lane hold at SS and FF | no negative slack | +17.6 ps at SS, +7.0 ps at FF | run lzc_lane-signoff-01 |
-| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 24.1 ps, 9.9 ps | run lzc_lane-signoff-01 |
-| Lane DRC, LVS, router markers | clean | 0, pass, 0 | run lzc_lane-signoff-01 |
-| Lane static IR drop | at most 1% | 0.35% (2.4 mV) with 3 mW for each SRAM | run lzc_lane-signoff-01 |
-| Lane power | | 37.7 mW at TT on the bench workload, 24.4 mW of it the SRAMs | run lzc_lane-signoff-01 |
-| Top setup at SS | no negative slack | -24.5 ps on the memory output register's clock gate enables behind mem_wr_ready, 98 endpoints (pending) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Top hold at SS and FF | no negative slack | met at SS, TT and FF (sign-off's slack check) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Top slew, capacitance, fanout | Liberty and SDC limits | 270 slews over 320 ps at SS, most on scan enable nets, and 21 AHB-Lite ports without a buffer (pending) | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Top clocks, port registers within 30 ps of the mean | within 30 ps | port registers -23.9 to +14.7 ps from the mean at SS (own clock report); not yet judged by sign-off | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Top DRC and LVS | clean | LVS failed on a GDS merge fault (pending, merge mended); DRC not yet reported | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Top static IR drop | at most 2% | not yet reported | run lzc_top-signoff-01 on lzc_top-10 (commit 9e5ef04) |
-| Flat timing of the top with its eight lanes | no negative slack | setup -23.1 ps at SS (same path), hold +29.7 ps (pending) | `checks/flat_timing.py` on lzc_top-10 with the lane of lzc_lane-14 (commit b896c6c) |
-| Lane utilization | 46% | 46.60% (187.056 x 145.260 um, frozen) | run lzc_lane-signoff-01, `make lane-utilization` |
-| Channels between lanes | at most 12 um | 10.80 um, all six | `checks/lane_utilization.py` on the routed top of lzc_top-10 |
-| SLVT share | at most 35% of cells | lane 2.27% (915 of 40,357), top 32.37% (14,933 of 46,132) | `checks/slvt_share.py` on the routed lane and top |
-| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | run lzc_lane-signoff-01, runs/lzc_lane-sizing.rst |
-| Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes | run lzc_top-10 |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +35.8 ps (sign-off, routed and extracted) | run lzc_lane-signoff-02 (lane of lzc_lane-15) |
+| Lane hold at SS and FF | no negative slack | +15.6 ps at SS, +7.0 ps at FF | run lzc_lane-signoff-02 |
+| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 24.1 ps, 9.9 ps | run lzc_lane-signoff-02 |
+| Lane DRC, LVS, router markers | clean | 0, pass, 0 | run lzc_lane-signoff-02 |
+| Lane static IR drop | at most 1% | 0.35% (2.4 mV) with 3 mW for each SRAM | run lzc_lane-signoff-02 |
+| Lane power | | 37.7 mW at TT on the bench workload, 24.4 mW of it the SRAMs | run lzc_lane-signoff-02 |
+| Top setup at SS | no negative slack | -0.9 ps on 2 of 19,545 endpoints, mem_rd_tag[11] and mem_rd_data[116] into the dispatcher's east registers (pending); the flow read +12.3 ps | run lzc_top-signoff-02 on lzc_top-13 (commit e21d4dc) |
+| Top hold at SS and FF | no negative slack | +39.0 ps at SS, +22.8 ps at TT, +10.3 ps at FF | run lzc_top-signoff-02 on lzc_top-13 |
+| Top slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over, every port buffered (electrical PASS 13 of 13) | run lzc_top-signoff-02 on lzc_top-13 |
+| Top clocks, port registers within 30 ps of the mean | within 30 ps | port registers -24.1 to +21.9 ps from the mean at SS (own clock report); not yet judged by sign-off | flow/top_clocks.tcl on lzc_top-13 |
+| Top DRC and LVS | clean | LVS PASS 7 of 7; DRC not reported (still in the deck after two hours) | run lzc_top-signoff-02 on lzc_top-13 |
+| Top static IR drop | at most 2% | not yet reported | run lzc_top-signoff-02 on lzc_top-13 |
+| Flat timing of the top with its eight lanes | no negative slack | setup -1.76 ps at SS on 9 endpoints (the path of the sign-off miss), hold +8.88 ps at FF (pending) | `checks/flat_timing.py` on lzc_top-13 with the lane of lzc_lane-15 (commit 70b3ade) |
+| Lane utilization | 46% | 46.60% (187.056 x 145.260 um, frozen) | run lzc_lane-signoff-02, `make lane-utilization` |
+| Channels between lanes | at most 12 um | 10.80 um, all six | `checks/lane_utilization.py` on the routed top of lzc_top-13 |
+| SLVT share | at most 35% of cells | lane 2.27% (915 of 40,357), top 29.68% (13,426 of 45,236) | `checks/slvt_share.py` on the routed lane of lzc_lane-15 and top of lzc_top-13 |
+| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | run lzc_lane-signoff-02, runs/lzc_lane-sizing.rst |
+| Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes; 45,236 placed besides taps and fill | run lzc_top-13 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
 | ECO 2 (top, demand first) cells | at most 2% | 89 added (0.55%), RTL patch before freeze | runs/eco2_trial.rst |
 | Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 3ff2c2d |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | CI of commit 3ff2c2d |
-| Scan shift through every chain | all flops shift | lane 4 chains of 1,996 flops; top 34 chains, 71,336 flops | `checks/scan_shift.py` on the routed lane and top (commit dbfcab1) |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | runs lzc_lane-signoff-02 and lzc_top-signoff-02 |
+| Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops | `checks/scan_shift.py` on the routed top of lzc_top-13 with the lane netlist of lzc_lane-15 (commit 3a8f411); the lane alone last on lzc_lane-14 (commit dbfcab1) |
 | No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, CI of commit 3ff2c2d |
 
 Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
 specification's 3 mW for each SRAM, so it is an estimate. The lane's figures come from its whole sign-off
-run on the routed lane of lzc_lane-14 (`runs/lzc_lane-signoff-01.rst`). The top's whole sign-off run on
-lzc_top-10 had not ended when these figures were written, and `runs/lzc_top-signoff-01.rst` gives what
-it had judged. The own checks that stand in for what the sign-off command does not measure are in
-`checks/` and `runs/own_checks-01.rst`.
+run on the routed lane of lzc_lane-15 (`runs/lzc_top-11.rst`), the top's from its whole sign-off run on
+lzc_top-13 as far as it went (`runs/lzc_top-signoff-02.rst`). The own checks that stand in for what the
+sign-off command does not measure are in `checks/`, with earlier results in `runs/own_checks-01.rst`.
 
 ## Layout of the repository
 

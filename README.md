@@ -53,10 +53,10 @@ ECO has been applied to a routed database yet (both were tried as RTL patches be
 | Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes; 45,236 placed besides taps and fill | run lzc_top-13 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
 | ECO 2 (top, demand first) cells | at most 2% | 89 added (0.55%), RTL patch before freeze | runs/eco2_trial.rst |
-| Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 3ff2c2d |
+| Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 115419e (17 of 17 steps passed, 24 minutes, in a fresh clone with an empty HOME) |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | runs lzc_lane-signoff-02 and lzc_top-signoff-02 |
 | Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops | `checks/scan_shift.py` on the routed top of lzc_top-13 with the lane netlist of lzc_lane-15 (commit 3a8f411); the lane alone last on lzc_lane-14 (commit dbfcab1) |
-| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, CI of commit 3ff2c2d |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, CI of commit 115419e |
 
 Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
 specification's 3 mW for each SRAM, so it is an estimate. The lane's figures come from its whole sign-off

@@ -3,9 +3,9 @@ lzc_top-signoff-02: the second whole sign-off run of the top
 
 The run judged the routed top of lzc_top-13 (runs/lzc_top-11.rst) with the routed lane of lzc_lane-15
 as its block, on commit e21d4dc, with 4 cores and --record. The lane had passed its own whole run on the
-same GDS and RTL first (lzc_lane-signoff-02). The run had not ended when this record was written, 2 hours
-10 minutes in, in the DRC deck, and the end of the working session stops it. It wrote no report.json and
-no figures to runs/signoff.csv.
+same GDS and RTL first (lzc_lane-signoff-02). It was stopped after 2 hours 30 minutes, still in the DRC
+deck with about 200 of the 640 windows it had cut done, so that the build could take the threshold stage
+(lzc_top-15) within the working session. It wrote no report.json and no figures to runs/signoff.csv.
 
 Two earlier starts on lzc_top-13 were stopped:
 
@@ -49,8 +49,8 @@ slack        FAIL 35 of 36: setup at SS in the functional mode -0.9 ps, mem_rd_t
 antenna      N/A, the kit has no antenna rules
 ===========  =========================================================================================
 
-Not reported when this record was written: drc (about 150 of the die's windows through the deck), routing,
-macros, ir, clocks, sdc, constrained, exceptions, levels, goals and record.
+Not reported when the run was stopped: drc, routing, macros, ir, clocks, sdc, constrained, exceptions,
+levels, goals and record.
 
 The setup miss
 --------------
@@ -61,6 +61,11 @@ u_host_collector.u_repeat_line.q[5] at 580 ps, while the capturing register's cl
 30 ps of uncertainty come off. The path holds six hold buffers, 174 ps at the slow corner. The project's flat timing of the top with its eight lane netlists (checks/flat_timing.py
 on lzc_top-13) reads the same path at -1.76 ps (9 endpoints), and hold at +8.88 ps at FF.
 
-The threshold stage 12_vt (flow/top_vt_eco.tcl) was written for this miss and run once on a copy of
-lzc_top-13's repair-stage database: both failing registers are among the 38 it made SLVT, whose setup
-time is about 10 ps shorter. No sign-off run has judged a top built with it.
+The threshold stage 12_vt (flow/top_vt_eco.tcl) was written for this miss. On lzc_top-13's repair-stage
+database it makes 38 registers SLVT, both failing ones among them, whose setup time is about 10 ps
+shorter, and keeps one as it was for hold; the finished top, lzc_top-15, reads +12.0 ps of setup and
++5.5 ps of hold in the flow, with no slew over its limit. A run of sign-off's slack and electrical checks
+alone on lzc_top-15 (signoff run --only slack,electrical, 8 cores) had written its functional slow-corner
+reports when the working session ended, 15 minutes in: the worst setup path is mem_rd_data[130] into
+g_entry[1].q[130] at +1.1 ps, and hold there is +19.0 ps, with no path violated. Its other corners and
+modes and its verdict had not come, and no whole run has judged lzc_top-15.

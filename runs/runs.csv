@@ -43,3 +43,5 @@ lzc_lane-signoff-02,2026-12-20,sign-off,35.75,0.00,7.04,0,0,12662,40357,whole ru
 lzc_top-11,2026-12-20,GDS,-21.28,-110.01,9.24,0,0,,,SLVT clock gates behind input ports; buffers at 34 ports that meet logic; scan enable nets repaired with the case-analysis ports; 285 scan enable pins still at 447 to 727 ps; hold buffers before the dispatcher's east registers cost setup
 lzc_top-12,2026-12-20,GDS,-18.50,-478.66,10.17,0,0,,,repair stage in two rounds on extracted wires: slews repaired there with the other nets held; surplus hold buffers taken out; still 113 clock gates delayed
 lzc_top-13,2026-12-20,GDS,12.26,0.00,5.22,0,0,225255,45236,only the one gate whose enable needs it delayed; no slew over its limit in either mode; SLVT 29.7%; port registers within 24.1 ps; runs/lzc_top-11.rst
+lzc_top-14,2026-12-20,GDS,3.87,0.00,5.54,0,0,225240,,lzc_top-13's flow with hold buffers taken out down to 25 ps of setup in the repair stage, built from synthesis in a separate folder; setup came out at +3.9 ps, worse than lzc_top-13, so the change was not kept
+lzc_top-15,2026-12-20,GDS,11.97,0.00,5.54,0,0,225255,45236,lzc_top-13 with the threshold stage 12_vt on the routed database: 38 registers behind input ports made SLVT; no wire changed

@@ -11,7 +11,7 @@ beats to the lanes, and two 8-to-1 return collectors. Each direction moves one l
 
 ![lzc_top routed: eight lanes in two rows around the spine](runs/lzc_top_routed.png)
 
-The picture is the routed top of run lzc_top-13, with the routed lane of lzc_lane-15 as its block.
+The picture is the routed top of run lzc_top-15 (lzc_top-13 with 38 registers made SLVT, no wire changed), with the routed lane of lzc_lane-15 as its block.
 
 ## Status
 
@@ -20,14 +20,17 @@ The RTL is frozen at commit d1e5710 (one later change touched a simulation asser
 routed lane of lzc_lane-15 gives SIGNOFF PASS (run lzc_lane-signoff-02). The top is routed to GDS with the
 routed lane as its block and is **not signed off**. Its second whole sign-off run, on lzc_top-13
 (lzc_top-signoff-02), had judged every check but DRC, routing, IR drop, macros, clocks and the constraint
-checks after two hours, still in the DRC deck, when the working session ended and stopped it: all
-passed but slack, which fails setup at SS by 0.9 ps on two registers behind mem_rd_tag and mem_rd_data
-(listed in `signoff/pending`). A scripted ECO stage on the routed database (`flow/top_vt_eco.tcl`, stage
-12_vt) gives the registers behind input ports that keep under 15 ps of setup the SLVT master of their
-size; run on a copy of lzc_top-13's database it swapped 38 registers, for +14.8 ps of setup and +5.2 ps
-of hold in the flow's extracted timing, and no sign-off run has judged its result yet. Neither functional
-ECO has been applied to a routed database yet (both were tried as RTL patches before freeze).
-`runs/lzc_top-11.rst` and `runs/lzc_top-signoff-02.rst` describe the runs.
+checks when it was stopped after two and a half hours, still in the DRC deck: all passed but slack, which
+fails setup at SS by 0.9 ps on two registers behind mem_rd_tag and mem_rd_data (listed in
+`signoff/pending`). A scripted ECO stage on the routed database (`flow/top_vt_eco.tcl`, stage 12_vt) gives
+the registers behind input ports that keep under 15 ps of setup the SLVT master of their size, with no
+wire changed; the top built with it, lzc_top-15, which build/ holds and the picture shows, reads +12.0 ps
+of setup and +5.5 ps of hold in the flow. A run of sign-off's slack and electrical checks alone on
+lzc_top-15 had written its functional slow-corner reports when the working session ended: setup +1.1 ps
+(mem_rd_data[130] into the dispatcher's east register q[130]) and hold +19.0 ps there, with no path
+violated; its other corners and its verdict had not come. No whole sign-off run has judged lzc_top-15 yet.
+Neither functional ECO has been applied to a routed database yet (both were tried as RTL patches before
+freeze). `runs/lzc_top-11.rst` and `runs/lzc_top-signoff-02.rst` describe the runs.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|

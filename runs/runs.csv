@@ -45,3 +45,4 @@ lzc_top-12,2026-12-20,GDS,-18.50,-478.66,10.17,0,0,,,repair stage in two rounds 
 lzc_top-13,2026-12-20,GDS,12.26,0.00,5.22,0,0,225255,45236,only the one gate whose enable needs it delayed; no slew over its limit in either mode; SLVT 29.7%; port registers within 24.1 ps; runs/lzc_top-11.rst
 lzc_top-14,2026-12-20,GDS,3.87,0.00,5.54,0,0,225240,,lzc_top-13's flow with hold buffers taken out down to 25 ps of setup in the repair stage, built from synthesis in a separate folder; setup came out at +3.9 ps, worse than lzc_top-13, so the change was not kept
 lzc_top-15,2026-12-20,GDS,11.97,0.00,5.54,0,0,225255,45236,lzc_top-13 with the threshold stage 12_vt on the routed database: 38 registers behind input ports made SLVT; no wire changed
+lzc_top-signoff-03,2026-12-20,sign-off,1.13,0.00,4.92,0,0,225255,45236,whole run of lzc_top-15 on 4e04405 with 12 cores and --record in 2 h 35 min: every check passes but ir (2.48% VDD and 2.66% VSS against 2% at lane 0); runs/lzc_top-signoff-03.rst

@@ -30,6 +30,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl $(PNR_OPTIONS)
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
         top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture \
+        eco2-synth eco2-patch eco2-apply eco2-finish eco2-gds \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -356,6 +357,59 @@ runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl
 	$(CONVERT) $(LANE)/placed.png -colors 16 PNG8:$@
 
 lane-picture: runs/lzc_lane_placed.png
+
+# ECO 2 on the routed top
+# The patches go into a copy of the sources, which synthesis reads as it reads the base. The patch of the
+# routed database is worked out from the two synthesized netlists and the base top's final netlist, and
+# applied to the base top's final database, whose clock tree and other cells stay where they are.
+ECO2 := $(BUILD)/lzc_top_eco2
+ECO2_PATCHES := eco/eco2_class_priority.patch eco/eco2_tb.patch
+ECO2_SYNTH_WORDS := top=lzc_top out=$(ECO2) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(ECO2)/src/rtl/,$(notdir $(TOP_RTL)))"
+
+$(ECO2)/src.inputs: STAGE_INPUTS = $(ECO2_PATCHES) $(RTL) $(wildcard tb/*.sv) tools/synth.tcl $(TOP_SDC)
+$(ECO2)/synth.v: $(ECO2)/src.inputs
+	rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src && cp -r rtl tb $(ECO2)/src/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2)/src -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(SYNTH) $(ECO2_SYNTH_WORDS) > $(ECO2)/synth.log 2>&1 || { tail -20 $(ECO2)/synth.log; exit 1; }
+	@grep -m1 "cells$$" $(ECO2)/synth_cells.rpt
+
+$(ECO2)/patch.inputs: STAGE_INPUTS = flow/eco_patch.py
+$(ECO2)/patch.tcl: $(ECO2)/synth.v $(TOP)/synth.v $(TOP)/final.odb $(ECO2)/patch.inputs
+	python3 flow/eco_patch.py --base $(TOP)/synth.v --eco $(ECO2)/synth.v --database $(TOP)/final.v \
+	    --prefix eco2_ --out $@ > $(ECO2)/patch.log 2>&1 || { tail -20 $(ECO2)/patch.log; exit 1; }
+	@grep -m1 "changed endpoints" $(ECO2)/patch.log || true
+
+define eco2_stage
+	BUILD=$(ECO2) BASE_DB=$(TOP)/final.odb PATCH=$(ECO2)/patch.tcl TOP_LAYER=M7 SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef \
+	    LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) \
+	    PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO2)/$(3).log 2>&1 || { tail -30 $(ECO2)/$(3).log; exit 1; }
+endef
+
+$(ECO2)/eco.inputs: STAGE_INPUTS = flow/eco_apply.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(ECO2)/eco.odb: $(ECO2)/patch.tcl $(ECO2)/eco.inputs
+	$(call eco2_stage,,flow/eco_apply.tcl,eco)
+	@grep -E "^(worst slack|tns|router violations|registers removed)" $(ECO2)/eco.log
+
+$(ECO2)/final.inputs: STAGE_INPUTS = flow/top_finish.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(ECO2)/final.odb: $(ECO2)/eco.odb $(ECO2)/final.inputs
+	$(call eco2_stage,FINISH_FROM=eco,flow/top_finish.tcl,final)
+	@grep -E "^(worst slack|tns)" $(ECO2)/final.log
+
+$(ECO2)/final.gds: $(ECO2)/final.odb $(TOP)/lane_gds.inputs $(TOP)/final_gds.inputs
+	$(KLAYOUT) -zz -rd def_file=$(ECO2)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(TOP)/lzc_lane.lef" \
+	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds" \
+	    -rd allow_empty='^fakeram7_64x256$$' -r flow/gds_merge.py > $(ECO2)/gds.log 2>&1 || { tail $(ECO2)/gds.log; exit 1; }
+	@tail -1 $(ECO2)/gds.log
+
+$(ECO2)/design.json: $(ECO2)/synth.v design.json flow/eco_design.py
+	python3 flow/eco_design.py --source $(ECO2)/src --run "+test=class_priority" --out $@
+
+eco2-synth: $(ECO2)/synth.v
+eco2-patch: $(ECO2)/patch.tcl
+eco2-apply: $(ECO2)/eco.odb
+eco2-finish: $(ECO2)/final.odb
+eco2-gds: $(ECO2)/final.gds $(ECO2)/design.json
 
 clean-lane:
 	rm -rf $(LANE)

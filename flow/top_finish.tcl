@@ -2,7 +2,9 @@
 
 source flow/checks.tcl
 source flow/top_clocks.tcl
-read_db $env(BUILD)/12_vt.odb
+# An ECO finishes its own database in the same way.
+set start [expr {[info exists env(FINISH_FROM)] ? $env(FINISH_FROM) : "12_vt"}]
+read_db $env(BUILD)/$start.odb
 source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)

@@ -1,0 +1,14 @@
+# ECO revision of the top: the host collector serves demand lines first (ECO 2)
+include = ["signoff/lzc_top.limits.toml", "signoff/lzc_top.common.toml"]
+design = "build/lzc_top_eco2/design.json"
+
+[files]
+synth = "build/lzc_top_eco2/synth.v"
+def = "build/lzc_top_eco2/final.def"
+gds = "build/lzc_top_eco2/final.gds"
+
+# The patch is a script on the base top's routed database. The clock tree, ports, pins and outline stay.
+[frozen]
+start = "build/lzc_top/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "ECO 2 changes the arbiter of the host collector and the logic that reads its grant, by a script on the routed base top"

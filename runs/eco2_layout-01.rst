@@ -1,0 +1,75 @@
+eco2_layout-01: ECO 2 as a script on the routed top
+===================================================
+
+ECO 2 (demand lines first in the host collector, eco/eco2_class_priority.patch) was applied to the routed
+top of lzc_top-15 with ``make eco2-gds``, on commit 5a7eef7. Make copies rtl/ and tb/ into
+build/lzc_top_eco2/src, applies both ECO 2 patches there and synthesizes the top from the copy with the
+base script and constraints. Then:
+
+1. flow/eco_patch.py compares the base and ECO synthesis netlists with the base top's final netlist. An
+   endpoint is changed if its simulated value differs (512 random patterns) or if it reads another set of
+   registers and inputs. For each changed endpoint it walks the ECO netlist's fan-in and copies a cell only
+   where no net of the database computes the same values from the same registers.
+2. flow/eco_apply.tcl takes the base top's final database, takes the fill out and holds every placed cell.
+   It adds the copied cells and the new registers (as scan flops), moves the changed endpoints onto the new
+   logic, removes the old logic that is left without loads and the registers that the ECO drops (their
+   scan chain bridged), and places each new cell at the centre of its drivers and loads. Each new register
+   takes the clock leaf and scan enable of the nearest register on core_clk and follows it in its chain.
+   Detailed placement then moves only the new cells, the changed nets are routed again, and setup and hold
+   are repaired on extracted wires with a 5 ps margin and routed once more.
+3. The top's finishing stage fills, extracts and writes the views, and the GDS is merged as the base's.
+
+The patch
+---------
+
+The changed endpoints are the eight grant_q registers and two bits of the credit count (credit[1] and
+credit[2]). No endpoint differed in simulation, since a grant needs every grant_q low, which random states
+seldom give; all ten were found by the registers they read. The credit bits read the old round-robin state
+through the OR of the grant, whose value the ECO does not change, so they are copied only because their
+old logic reads registers that the ECO removes. The ECO also needs offer_class_q, which the base synthesis
+had dropped as unread.
+
+=====================================  ==========
+figure                                 value
+=====================================  ==========
+changed endpoints                      10
+registers added                        24 (after_demand, after_prefetch, offer_class_q)
+registers removed                      8 (after_last)
+cells copied from the ECO netlist      122
+database nets reused                   14
+old cells removed                      70
+repair buffers, setup / hold           354 / 29
+=====================================  ==========
+
+Before repair the copied credit logic missed by 568.5 ps on extracted wires: a chain of 15 unsized cells
+from offer_q to credit[1], among them a full adder of 238 ps. Repair brought it to +11.5 ps.
+
+Results
+-------
+
+==========================================  ==================================================
+check                                       result
+==========================================  ==================================================
+setup, hold in the flow (final stage)       +11.49 ps, +5.55 ps
+ECO limits (checks/eco_limits.py)           529 added, 298 moved or resized, 78 removed: 1.83%
+                                            of 45,236 cells against 2%, pass
+SLVT share (checks/slvt_share.py)           29.92%, pass
+sign-off, --only on signoff/lzc_top_eco     lock, structure, equiv (against the ECO synthesis),
+                                            rtl (against the patched RTL), bench (15 of 15,
+                                            the class_priority run among them): PASS
+                                            frozen: FAIL on clock_tree, 32 changes, the 24
+                                            added and 8 removed registers, now listed under
+                                            except; ports, pins, pin order and outline PASS
+==========================================  ==================================================
+
+Not run on the ECO top: a whole sign-off run, flat timing and scan shift. The ECO lane (ECO 1) is not
+built, so the ECO top still holds the base lane.
+
+Five earlier tries of the layout stage, by hand on the same inputs, are not kept. Two stopped on faults of
+the stage: an old register's own logic still read it (the stage now cuts a removed register's input
+first), and a held cell had been removed before it was released. The third placed each new cell at the
+centre of every pin on its nets, which pulled cells on a reset net towards its root, and missed by
+858.6 ps before repair, which then took 1,706 buffers. Taking only each cell's drivers and loads, then
+the nearest buffered copy of a reused net, then spreading chains of new cells evenly brought the miss to
+720.0, 643.1 and 568.5 ps, and the repair buffers to 1,109, 502 and 354. The last is the stage as
+committed.

@@ -24,8 +24,10 @@ against the specification's 2%, at lane 0 (listed in `signoff/pending`). Setup i
 by 4.9 ps there, DRC, LVS and routing are clean, and the own flat timing, scan shift and SLVT checks pass
 on the same top. The drop sits in the M5 to M6 cuts and the M6 strap through which each lane's current
 enters the top's grid; lzc_top-16, which halves the pitch of the top's M6 and M7 straps, is the next try.
-Neither functional ECO has been signed off. ECO 2 has been applied as a script to the routed top
-(`flow/eco_patch.py`, `flow/eco_apply.tcl`, `make eco2-gds`), see `runs/eco2_layout-01.rst`.
+Neither functional ECO has been signed off. ECO 2 has been applied as a script to the routed top of
+lzc_top-15 (`flow/eco_patch.py`, `flow/eco_apply.tcl`, `make eco2-gds`), where sign-off proves it equal to
+the patched RTL and its bench passes, see `runs/eco2_layout-01.rst`. ECO 1 has not been applied to the
+routed lane.
 `runs/lzc_top-signoff-03.rst` describes the top's run.
 
 | Target (specification) | Limit | Measured | Source |
@@ -52,7 +54,7 @@ Neither functional ECO has been signed off. ECO 2 has been applied as a script t
 | Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | run lzc_lane-signoff-02, runs/lzc_lane-sizing.rst |
 | Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes; 45,236 placed besides taps and fill | run lzc_top-13 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
-| ECO 2 (top, demand first) cells | at most 2% | 89 added (0.55%), RTL patch before freeze | runs/eco2_trial.rst |
+| ECO 2 (top, demand first) cells | at most 2% | 529 added and 298 moved or resized, 1.83% of 45,236, by the script on the routed top of lzc_top-15; equivalence to the patched RTL and its bench pass in sign-off | `checks/eco_limits.py` and sign-off checks of run eco2_layout-01, runs/eco2_layout-01.rst |
 | Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 115419e (17 of 17 steps passed, 24 minutes, in a fresh clone with an empty HOME) |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | runs lzc_lane-signoff-02 and lzc_top-signoff-03 |
 | Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops | `checks/scan_shift.py` on the routed top of lzc_top-15 with the lane netlist of lzc_lane-15 (commit 4e04405); the lane alone last on lzc_lane-14 (commit dbfcab1) |
@@ -95,4 +97,6 @@ netlist against the RTL, the floorplan and scan target check and the scan shift 
 lane (each also once on a broken copy of its input, which must fail), and the sign-off command's early
 constraint checks of both levels. `make own-checks` runs the project's own checks of what the sign-off
 command does not measure (`checks/checks.mk`). `make lane-gds` and `make top-gds` build the
-layouts stage by stage, and `make lane-equiv` proves the placed lane.
+layouts stage by stage, and `make lane-equiv` proves the placed lane. `make eco2-gds` applies ECO 2 to the routed top
+in a patched copy of the sources (build/lzc_top_eco2), and `signoff/lzc_top_eco.toml` is its sign-off
+configuration.

@@ -1,6 +1,7 @@
 # functional ECO on a routed database, from the patch of flow/eco_patch.py
 
 source flow/checks.tcl
+source flow/top_clocks.tcl
 read_db $env(BASE_DB)
 source flow/corners.tcl
 if {[info exists env(LANE_LIB)]} {
@@ -340,8 +341,13 @@ report_worst_slack -min
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded > $env(BUILD)/eco_paths.rpt
 
 # repair of what the patch left short, routed again
+# After setup, nets over 90% of the slew limit on their extracted wires are repaired with every other net
+# held, as in the base top's repair stage. Run ahead of setup repair, it left setup repair to resize cells
+# alone, 98 ps short. The class outputs of the lanes, which only the ECO reads, run from the lanes' own
+# output drivers to the collector in the spine.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+repair_slow_nets 288
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,34 @@
+lzc_top-16 and lzc_top-17: denser top grid for the IR drop
+==========================================================
+
+The whole run lzc_top-signoff-03 failed the top's static IR drop at 2.48% (VDD) and 2.66% (VSS) against
+2%, at the lanes (runs/lzc_top-signoff-03.rst). The check puts each lane's power into the grid as one
+load, and its current map shows 33 of lane 0's 54 mA leaving through the M5 to M6 cuts of one M6 strap and
+then along that strap to the M7 straps, 21.6 um apart. Each crossing of a lane pin and an M6 strap has
+two V5 cuts, and each M6 to M7 crossing 28 V6 cuts. With sign-off's sheet resistances (M6 0.38 ohm a
+square on a 0.288 um strap) the M6 segment between two M7 straps, loaded along its length with about
+3.8 mA, accounts for most of the drop, the V5 cuts for most of the rest.
+
+Both tries were built from synthesis with only flow/top_grid.tcl changed, lzc_top-16 on commit a1e05ce and
+lzc_top-17 on commit 233c4ec (whose top flow is the same), each in a folder of its own, and judged by sign-off's IR check alone (signoff run --only ir -D top=FOLDER).
+
+=====================================  ===============  ===============  ===============
+figure                                 lzc_top-15       lzc_top-16       lzc_top-17
+=====================================  ===============  ===============  ===============
+M6 / M7 strap pitch (um)               10.8 / 21.6      5.4 / 10.8       10.8 / 10.8
+IR drop VDD / VSS, at lane 0           2.48% / 2.66%    1.42% / 1.52%    see below
+setup / hold in the flow (ps)          +11.97 / +5.54   -8.00 / +3.71    +9.40 / +5.92
+SLVT share (limit 35%)                 29.76%           35.41%           36.74%
+=====================================  ===============  ===============  ===============
+
+lzc_top-16 meets the drop with room, but its timing got worse: the flow ends 8.0 ps short, on the
+mem_rd_data paths into the dispatcher's east registers, and repair left 35.41% of the cells SLVT, over the
+specification's 35%. lzc_top-17 keeps the M6 straps and doubles only the M7 straps, which shortens the
+loaded M6 segments by half. It meets setup and hold in the flow, but the SLVT share came out at 36.74%.
+Both differ from lzc_top-15 from the clock tree stage on. After the tree lzc_top-15 had 13.98% SLVT cells
+and lzc_top-17 29.65%, and after global routing 29.41% against 39.53%, so the tree stage's repair met
+timing differently on the changed routing resources, and the later recovery of threshold voltages did not
+bring lzc_top-17 back under 35%.
+
+Neither grid is kept, and flow/top_grid.tcl stays at lzc_top-15's pitches. The next step is to hold the
+SLVT share on the denser grid, whose drop is then met.

@@ -2,7 +2,7 @@ eco2_layout-01: ECO 2 as a script on the routed top
 ===================================================
 
 ECO 2 (demand lines first in the host collector, eco/eco2_class_priority.patch) was applied to the routed
-top of lzc_top-15 with ``make eco2-gds``, on commit 5a7eef7. Make copies rtl/ and tb/ into
+top of lzc_top-15 with ``make eco2-gds``, first on commit 5a7eef7 and again with the slew repair below. Make copies rtl/ and tb/ into
 build/lzc_top_eco2/src, applies both ECO 2 patches there and synthesizes the top from the copy with the
 base script and constraints. Then:
 
@@ -15,8 +15,8 @@ base script and constraints. Then:
    logic, removes the old logic that is left without loads and the registers that the ECO drops (their
    scan chain bridged), and places each new cell at the centre of its drivers and loads. Each new register
    takes the clock leaf and scan enable of the nearest register on core_clk and follows it in its chain.
-   Detailed placement then moves only the new cells, the changed nets are routed again, and setup and hold
-   are repaired on extracted wires with a 5 ps margin and routed once more.
+   Detailed placement then moves only the new cells, the changed nets are routed again, and setup, slews
+   over 90% of their limit and hold are repaired on extracted wires and routed once more.
 3. The top's finishing stage fills, extracts and writes the views, and the GDS is merged as the base's.
 
 The patch
@@ -38,28 +38,32 @@ registers removed                      8 (after_last)
 cells copied from the ECO netlist      122
 database nets reused                   14
 old cells removed                      70
-repair buffers, setup / hold           354 / 29
+repair buffers, setup / slew / hold    354 / 9 / 29
 =====================================  ==========
 
 Before repair the copied credit logic missed by 568.5 ps on extracted wires: a chain of 15 unsized cells
-from offer_q to credit[1], among them a full adder of 238 ps. Repair brought it to +11.5 ps.
+from offer_q to credit[1], among them a full adder of 238 ps. Repair brought it to +11.3 ps.
 
 Results
 -------
 
+The first build (commit 5a7eef7) passed lock, structure, equiv, rtl and bench in sign-off, and met slack
+(setup +0.5 ps at SS, hold +4.9 ps at FF), but failed electrical: ten pins over the 320 ps slew limit, up
+to 752 ps at SS, on the lanes' raw_out_offer_class outputs, which only the ECO reads and which run from
+the lanes' own drivers to the collector. It also failed frozen on the clock tree, with the 24 added and 8
+removed registers, which are now listed under except. The stage now repairs slews over 90% of the limit
+after setup repair, with every other net held, which put 9 buffers on 7 nets.
+
 ==========================================  ==================================================
-check                                       result
+check (second build)                        result
 ==========================================  ==================================================
-setup, hold in the flow (final stage)       +11.49 ps, +5.55 ps
-ECO limits (checks/eco_limits.py)           529 added, 298 moved or resized, 78 removed: 1.83%
+setup, hold in the flow (final stage)       +11.34 ps, +5.55 ps
+ECO limits (checks/eco_limits.py)           538 added, 298 moved or resized, 78 removed: 1.85%
                                             of 45,236 cells against 2%, pass
 SLVT share (checks/slvt_share.py)           29.92%, pass
-sign-off, --only on signoff/lzc_top_eco     lock, structure, equiv (against the ECO synthesis),
-                                            rtl (against the patched RTL), bench (15 of 15,
-                                            the class_priority run among them): PASS
-                                            frozen: FAIL on clock_tree, 32 changes, the 24
-                                            added and 8 removed registers, now listed under
-                                            except; ports, pins, pin order and outline PASS
+sign-off, --only on signoff/lzc_top_eco     equiv (against the ECO synthesis), rtl (against the
+                                            patched RTL), structure, frozen (32 clock tree
+                                            changes allowed): PASS
 ==========================================  ==================================================
 
 Not run on the ECO top: a whole sign-off run, flat timing and scan shift. The ECO lane (ECO 1) is not
@@ -71,5 +75,10 @@ first), and a held cell had been removed before it was released. The third place
 centre of every pin on its nets, which pulled cells on a reset net towards its root, and missed by
 858.6 ps before repair, which then took 1,706 buffers. Taking only each cell's drivers and loads, then
 the nearest buffered copy of a reused net, then spreading chains of new cells evenly brought the miss to
-720.0, 643.1 and 568.5 ps, and the repair buffers to 1,109, 502 and 354. The last is the stage as
-committed.
+720.0, 643.1 and 568.5 ps, and the repair buffers to 1,109, 502 and 354. The last is the stage of commit 5a7eef7.
+
+Two tries at the slew repair are not kept either. repair_design on placement estimates over the whole top
+ahead of setup repair resized 2,467 cells and added 839 buffers, left one router violation, and extraction
+then stopped on an open net. Repairing only the slow nets on extracted wires, but ahead of setup repair,
+left setup repair to resize cells alone, and it stopped 98 ps short. After setup repair it added the 9
+buffers above and setup repair worked as before.

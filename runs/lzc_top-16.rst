@@ -16,7 +16,7 @@ lzc_top-17 on commit 233c4ec (whose top flow is the same), each in a folder of i
 figure                                 lzc_top-15       lzc_top-16       lzc_top-17
 =====================================  ===============  ===============  ===============
 M6 / M7 strap pitch (um)               10.8 / 21.6      5.4 / 10.8       10.8 / 10.8
-IR drop VDD / VSS, at lane 0           2.48% / 2.66%    1.42% / 1.52%    see below
+IR drop VDD / VSS, at lane 0           2.48% / 2.66%    1.42% / 1.52%    1.78% / 1.97%
 setup / hold in the flow (ps)          +11.97 / +5.54   -8.00 / +3.71    +9.40 / +5.92
 SLVT share (limit 35%)                 29.76%           35.41%           36.74%
 =====================================  ===============  ===============  ===============
@@ -24,11 +24,12 @@ SLVT share (limit 35%)                 29.76%           35.41%           36.74%
 lzc_top-16 meets the drop with room, but its timing got worse: the flow ends 8.0 ps short, on the
 mem_rd_data paths into the dispatcher's east registers, and repair left 35.41% of the cells SLVT, over the
 specification's 35%. lzc_top-17 keeps the M6 straps and doubles only the M7 straps, which shortens the
-loaded M6 segments by half. It meets setup and hold in the flow, but the SLVT share came out at 36.74%.
-Both differ from lzc_top-15 from the clock tree stage on. After the tree lzc_top-15 had 13.98% SLVT cells
-and lzc_top-17 29.65%, and after global routing 29.41% against 39.53%, so the tree stage's repair met
-timing differently on the changed routing resources, and the later recovery of threshold voltages did not
-bring lzc_top-17 back under 35%.
+loaded M6 segments by half. It meets the drop, with little room on VSS, and setup and hold in the flow,
+but the SLVT share came out at 36.74%.
+In lzc_top-17 the share was 29.65% after the clock tree stage (whose setup repair added 3,098 buffers
+and changed the threshold of 12,278 cells), 39.53% after global routing and 36.63% after the repair stage,
+whose threshold recovery did not bring it under 35%. The stage logs of lzc_top-15 in the build folder are
+not complete enough to compare stage by stage.
 
 Neither grid is kept, and flow/top_grid.tcl stays at lzc_top-15's pitches. The next step is to hold the
-SLVT share on the denser grid, whose drop is then met.
+SLVT share under 35% on one of the denser grids, whose drop is then met.

@@ -23,7 +23,10 @@ on lzc_top-15 (commit 4e04405), passes every check but IR drop, which reads 2.48
 against the specification's 2%, at lane 0 (listed in `signoff/pending`). Setup is met by 1.1 ps and hold
 by 4.9 ps there, DRC, LVS and routing are clean, and the own flat timing, scan shift and SLVT checks pass
 on the same top. The drop sits in the M5 to M6 cuts and the M6 strap through which each lane's current
-enters the top's grid; lzc_top-16, which halves the pitch of the top's M6 and M7 straps, is the next try.
+enters the top's grid. With the M6 and M7 strap pitches halved (lzc_top-16) the drop is met, at 1.42% and
+1.52%, but 35.41% of the cells end up SLVT and setup misses in the flow. With only the M7 pitch halved
+(lzc_top-17) it is met at 1.78% and 1.97%, and timing in the flow, but 36.74% of the cells end up SLVT.
+Neither grid is kept yet (`runs/lzc_top-16.rst`).
 Neither functional ECO has been signed off. ECO 2 has been applied as a script to the routed top of
 lzc_top-15 (`flow/eco_patch.py`, `flow/eco_apply.tcl`, `make eco2-gds`), where sign-off proves it equal to
 the patched RTL and its bench passes, see `runs/eco2_layout-01.rst`. ECO 1 has not been applied to the
@@ -54,7 +57,7 @@ routed lane.
 | Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | run lzc_lane-signoff-02, runs/lzc_lane-sizing.rst |
 | Top cells (estimate 15,000) | | 16,375 synthesized, lanes as black boxes; 45,236 placed besides taps and fill | run lzc_top-13 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 492 added (1.44%), RTL patch before freeze | runs/eco1_trial.rst |
-| ECO 2 (top, demand first) cells | at most 2% | 529 added and 298 moved or resized, 1.83% of 45,236, by the script on the routed top of lzc_top-15; equivalence to the patched RTL and its bench pass in sign-off | `checks/eco_limits.py` and sign-off checks of run eco2_layout-01, runs/eco2_layout-01.rst |
+| ECO 2 (top, demand first) cells | at most 2% | 538 added and 298 moved or resized, 1.85% of 45,236, by the script on the routed top of lzc_top-15; equivalence to the patched RTL and its bench pass in sign-off | `checks/eco_limits.py` and sign-off checks of run eco2_layout-01, runs/eco2_layout-01.rst |
 | Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 96.25% | CI of commit 115419e (17 of 17 steps passed, 24 minutes, in a fresh clone with an empty HOME) |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 27 of 30 and 19 of 20 | runs lzc_lane-signoff-02 and lzc_top-signoff-03 |
 | Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops | `checks/scan_shift.py` on the routed top of lzc_top-15 with the lane netlist of lzc_lane-15 (commit 4e04405); the lane alone last on lzc_lane-14 (commit dbfcab1) |

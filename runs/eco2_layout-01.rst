@@ -63,10 +63,14 @@ ECO limits (checks/eco_limits.py)           538 added, 298 moved or resized, 78 
 SLVT share (checks/slvt_share.py)           29.92%, pass
 sign-off, --only on signoff/lzc_top_eco     equiv (against the ECO synthesis), rtl (against the
                                             patched RTL), structure, frozen (32 clock tree
-                                            changes allowed): PASS
+                                            changes allowed), electrical (13 of 13) and slack
+                                            (36 of 36): PASS. Setup +0.4 ps at SS (mem_rd_data
+                                            into the dispatcher, as in the base), hold +4.9 ps
+                                            at FF
 ==========================================  ==================================================
 
-Not run on the ECO top: a whole sign-off run, flat timing and scan shift. The ECO lane (ECO 1) is not
+The bench was judged on the first build only, as it runs on the RTL. Not run on the ECO top: a whole
+sign-off run, flat timing and scan shift, and its IR drop is the base top's miss. The ECO lane (ECO 1) is not
 built, so the ECO top still holds the base lane.
 
 Five earlier tries of the layout stage, by hand on the same inputs, are not kept. Two stopped on faults of

@@ -47,5 +47,5 @@ lzc_top-14,2026-12-20,GDS,3.87,0.00,5.54,0,0,225240,,lzc_top-13's flow with hold
 lzc_top-15,2026-12-20,GDS,11.97,0.00,5.54,0,0,225255,45236,lzc_top-13 with the threshold stage 12_vt on the routed database: 38 registers behind input ports made SLVT; no wire changed
 lzc_top-signoff-03,2026-12-20,sign-off,1.13,0.00,4.92,0,0,225255,45236,whole run of lzc_top-15 on 4e04405 with 12 cores and --record in 2 h 35 min: every check passes but ir (2.48% VDD and 2.66% VSS against 2% at lane 0); runs/lzc_top-signoff-03.rst
 lzc_top-16,2026-12-20,GDS,-8.00,-80.36,3.71,0,0,224878,45297,lzc_top-15's flow with M6 and M7 straps at half the pitch (5.4 and 10.8 um): IR drop 1.42% VDD and 1.52% VSS in sign-off's ir check alone; SLVT 35.41% and setup missed in the flow; not kept; runs/lzc_top-16.rst
-eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,ECO 2 by script on the routed top of lzc_top-15: 538 cells added and 298 moved or resized (1.85%); sign-off equiv and rtl against the patched RTL, bench, frozen and structure pass; runs/eco2_layout-01.rst
+eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,ECO 2 by script on the routed top of lzc_top-15: 538 cells added and 298 moved or resized (1.85%); sign-off equiv and rtl against the patched RTL, bench, frozen, structure, electrical and slack (setup +0.4 ps, hold +4.9 ps) pass; runs/eco2_layout-01.rst
 lzc_top-17,2026-12-20,GDS,9.40,0.00,5.92,0,0,225349,,lzc_top-15's flow with M7 straps at half the pitch (10.8 um): IR drop 1.78% VDD and 1.97% VSS in sign-off's ir check alone; setup and hold met in the flow but SLVT 36.74%; not kept; runs/lzc_top-16.rst

@@ -29,7 +29,8 @@ enters the top's grid. With the M6 and M7 strap pitches halved (lzc_top-16) the 
 Neither grid is kept yet (`runs/lzc_top-16.rst`).
 Neither functional ECO has been signed off. ECO 2 has been applied as a script to the routed top of
 lzc_top-15 (`flow/eco_patch.py`, `flow/eco_apply.tcl`, `make eco2-gds`), where sign-off proves it equal to
-the patched RTL and its bench passes, see `runs/eco2_layout-01.rst`. ECO 1 has not been applied to the
+the patched RTL, its bench passes, and slack, electrical and frozen checks pass (no whole run yet), see
+`runs/eco2_layout-01.rst`. ECO 1 has not been applied to the
 routed lane.
 `runs/lzc_top-signoff-03.rst` describes the top's run.
 

@@ -1,5 +1,5 @@
-lzc_top-16 and lzc_top-17: denser top grid for the IR drop
-==========================================================
+lzc_top-16 to lzc_top-18: denser top grid for the IR drop
+=========================================================
 
 The whole run lzc_top-signoff-03 failed the top's static IR drop at 2.48% (VDD) and 2.66% (VSS) against
 2%, at the lanes (runs/lzc_top-signoff-03.rst). The check puts each lane's power into the grid as one
@@ -31,5 +31,11 @@ and changed the threshold of 12,278 cells), 39.53% after global routing and 36.6
 whose threshold recovery did not bring it under 35%. The stage logs of lzc_top-15 in the build folder are
 not complete enough to compare stage by stage.
 
+lzc_top-18 was lzc_top-17 with two more rounds of threshold recovery in the repair stage, at 7 and 4 ps
+of setup margin instead of 10, until under 34% SLVT. Neither round changed a cell (the repair log shows no
+resized cell), and the share came out at 36.49% with setup +9.5 ps and hold +5.9 ps in the flow, so the
+recovery command is not the lever here. That change is not kept either.
+
 Neither grid is kept, and flow/top_grid.tcl stays at lzc_top-15's pitches. The next step is to hold the
-SLVT share under 35% on one of the denser grids, whose drop is then met.
+SLVT share under 35% on one of the denser grids, whose drop is then met, for example by keeping SLVT out
+of the clock tree stage's repair or by an own pass that swaps SLVT cells with slack back to LVT.

@@ -1,4 +1,4 @@
-# modes, ports, macros, scan and crossings of the top, shared by the base and the ECO revision
+# modes, ports, macros, scan and crossings of the top, common to the base and the ECO revision
 
 [[mode]]
 name = "func"

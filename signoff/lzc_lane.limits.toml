@@ -27,3 +27,9 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0 }
+
+# lane outline, 187.056 x 145.260 um at 46% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 27171.5
+max = 27172.0

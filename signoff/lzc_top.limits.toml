@@ -50,6 +50,12 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
+# AHB-Lite bus reset, synchronous to hclk and timed as an AHB-Lite input
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 # top metal
 [routing]
 top_layer = "M7"
@@ -72,3 +78,9 @@ min = 35200
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 26
+
+# die outline, 791.424 x 395.820 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 313261.0
+max = 313262.0

@@ -76,6 +76,7 @@
       "+test=ahb_reset +seed=5",
       "+test=control +seed=6",
       "+test=malformed",
+      "+test=back_to_back +seed=9",
       "+test=extremes",
       "+test=reset_beats +seed=7",
       "+test=read_after_write +seed=8"

@@ -1151,9 +1151,20 @@ module lzc_top_tb;
       if (kind == 7)
         worst_slow = latency_worst;
     end
+
+    // the slowest lines again, 0 to 4 cycles later, at every offset from the collector's last grant
+    for (int pause = 0; pause < 5; pause++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int lane = 0; lane < 8; lane++) begin
+          core_cycles(pause);
+          add_read_stream(worst_decode_stream(offsets[kind]));
+          wait_drained(400);
+        end
     $display("latency: worst %0d cycles over the 41-literal lines, %0d with the short-copy lines, %0d over all",
              worst_literals, worst_slow, latency_worst);
     $display("FIGURE read_latency_cycles %0d", latency_worst);
+    if (latency_worst > 26)
+      fail($sformatf("a read took %0d cycles without contention, more than 26", latency_worst));
   endtask
 
   task automatic run_backpressure();
@@ -1556,6 +1567,54 @@ module lzc_top_tb;
     check_counters("after the malformed lines");
   endtask
 
+  // 28 literals and nine short copies, whose groups end early, so the token ring is still full when the
+  // last quad is fetched
+  function automatic stream_t split_copy_stream(int offset);
+    stream_t stream;
+    line_t letters;
+    letters = distinct_bytes(28);
+    stream = '0;
+    for (int i = 0; i < 28; i++)
+      stream = put_literal(stream, byte_at(letters, i));
+    for (int i = 0; i < 9; i++)
+      stream = put_copy(stream, offset, 4);
+    return stream;
+  endfunction
+
+  // A slow line in one lane, then the lane's next line as soon as the rotation brings it there. The seven
+  // lines between go to the other lanes on one beat each, so the next line reaches the lane while the slow
+  // one is still being expanded.
+  task automatic run_back_to_back();
+    int lane;
+
+    set_traffic(0, 0, 0, 0);
+    read_traffic = 1;
+    for (int target = 0; target < 8; target++)
+      for (int first = 0; first < 3; first++)
+        for (int second = 0; second < 4; second++) begin
+          for (int position = 0; position < 16; position++) begin
+            lane = (read_dispatched + position) % 8;
+            if (lane != target)
+              add_read_line('0, 1);
+            else if (position < 8)
+              case (first)
+                0: add_read_stream(split_copy_stream(random_range(1, 15)));
+                1: add_read_stream(worst_decode_stream(random_range(1, 41)));
+                default: add_read_line(random_bytes(), 1);
+              endcase
+            else
+              case (second)
+                0: add_read_line('0, 1);
+                1: add_read_line(mixed_line(), 1);
+                2: add_read_line(random_bytes(), 1);
+                default: add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
+              endcase
+          end
+          wait_drained(1000);
+        end
+    check_counters("after the lines back to back");
+  endtask
+
   // lines that stress the format at its limits
   function automatic line_t exact_384_line();
     line_t letters;
@@ -1692,6 +1751,7 @@ module lzc_top_tb;
       "ahb_reset":    run_ahb_reset();
       "control":      run_control();
       "malformed":    run_malformed();
+      "back_to_back": run_back_to_back();
       "extremes":     run_extremes();
       "reset_beats":  run_reset_beats();
       "read_after_write": run_read_after_write();

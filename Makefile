@@ -424,3 +424,4 @@ ci:
 
 # own checks of what the sign-off command does not measure
 include checks/checks.mk
+include flow/eco1.mk

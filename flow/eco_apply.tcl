@@ -341,18 +341,23 @@ report_worst_slack -min
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded > $env(BUILD)/eco_paths.rpt
 
 # repair of what the patch left short, routed again
-# After setup, nets over 90% of the slew limit on their extracted wires are repaired with every other net
-# held, as in the base top's repair stage. Run ahead of setup repair, it left setup repair to resize cells
-# alone, 98 ps short. The class outputs of the lanes, which only the ECO reads, run from the lanes' own
-# output drivers to the collector in the spine.
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_slow_nets 288
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-route_changes
+# A level that repairs in another way names its own script in ECO_REPAIR, which runs here instead.
+if {[info exists env(ECO_REPAIR)]} {
+    source $env(ECO_REPAIR)
+} else {
+    # After setup, nets over 90% of the slew limit on their extracted wires are repaired with every other
+    # net held, as in the base top's repair stage. Run ahead of setup repair, it left setup repair to resize
+    # cells alone, 98 ps short. The class outputs of the lanes, which only the ECO reads, run from the
+    # lanes' own output drivers to the collector in the spine.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    repair_slow_nets 288
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    route_changes
+}
 
 write_db $env(BUILD)/eco.odb
 write_def $env(BUILD)/eco.def

@@ -516,6 +516,7 @@ class Patch:
         self.cuts = {}
         self.reused = set()
         self.ties = {}
+        self.blocked = set()
 
     def new_net(self, name=None):
         name = name or f'{self.prefix}net_{len(self.nets) + 1}'
@@ -589,7 +590,7 @@ class Patch:
         # A base net is reused only where the database net of that name computes the same function, because
         # timing repair may have given a name to other logic.
         for name in sorted(self.signatures.get(signature, []), key=lambda name: name != net):
-            if self.database_value(name) == signature[0]:
+            if name not in self.blocked and self.database_value(name) == signature[0]:
                 self.reused.add(name)
                 return self.cut(name, ('base', name))
         return None
@@ -658,6 +659,107 @@ def value_of(source, base_values, anchor, mask):
     return base_values[source[1]] if source[0] == 'base' else anchor(source[1])
 
 
+# inputs of a kept module's cells that come from outside it, {net: [(instance, pin)]}
+def module_inputs(netlist, prefix):
+    found = collections.defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        if not name.startswith(prefix):
+            continue
+        cell = netlist.cells[master]
+        for pin, net in pins.items():
+            if cell.pins[pin] != 'input' or pin in cell.clocks:
+                continue
+            source = netlist.drivers.get(net, ('constant',))
+            if source[0] == 'constant' or (source[0] == 'pin' and source[1].startswith(prefix)):
+                continue
+            found[net].append((name, pin))
+    return found
+
+
+# A module whose own logic the ECO keeps reads its changed inputs from the new logic instead. The changed
+# inputs are found in the synthesis netlists, where the module's cells carry its prefix, and each old input
+# takes the new one that agrees with it on most patterns. Every endpoint behind a moved pin must then compute
+# the ECO netlist's function, or the module is not rewired.
+def rewire(module, base, eco, database, values, supports, gates, eco_ends, mask, clocks):
+    prefix = module + '.'
+    base_inputs, eco_inputs = module_inputs(base, prefix), module_inputs(eco, prefix)
+    if not base_inputs or not eco_inputs:
+        fail(f'no cell of module {module} reads a net from outside it')
+    base_values, eco_values = values['base'], values['eco']
+    old_values = {base_values[net] for net in base_inputs} - {eco_values[net] for net in eco_inputs}
+    new_nets = sorted(net for net in eco_inputs if eco_values[net] not in {base_values[net] for net in base_inputs})
+    old_values -= {0, mask} | clocks
+    if not old_values:
+        return [], set(), set()
+    if not new_nets:
+        fail(f'module {module}: {len(old_values)} inputs lose their function and no new input is found')
+    choice = {}
+    for value in old_values:
+        choice[value] = max(new_nets, key=lambda net: (bin(~(value ^ eco_values[net]) & mask).count('1'), net))
+
+    # moved pins of the database's cells
+    database_values, database_supports = values['database'], supports['database']
+    instances = dict(database.instances)
+    preset_values, preset_supports = {}, {}
+    pins = []
+    for name, (master, connections) in database.instances.items():
+        if not name.startswith(prefix):
+            continue
+        cell = database.cells[master]
+        for pin, net in connections.items():
+            if cell.pins[pin] != 'input' or pin in cell.clocks or database_values.get(net) not in choice:
+                continue
+            new = choice[database_values[net]]
+            placeholder = f'rewired:{new}'
+            preset_values[placeholder] = eco_values[new]
+            preset_supports[placeholder] = supports['eco'][new]
+            instances[name] = (master, {**instances[name][1], pin: placeholder})
+            pins.append((name, pin, new))
+    if not pins:
+        fail(f'module {module}: no database pin reads the {len(old_values)} changed inputs')
+
+    # logic behind the moved pins, and the endpoints that it reaches
+    affected, ends = set(), set()
+    queue = []
+    for name, pin, new in pins:
+        if database.kind(name) == 'logic':
+            queue += outputs(database, name)
+        else:
+            ends.add((name, pin))
+    while queue:
+        net = queue.pop()
+        if net in affected:
+            continue
+        affected.add(net)
+        for load, pin in database.loads.get(net, []):
+            if load == 'assign':
+                queue.append(pin)
+            elif load == '':
+                ends.add(('', pin))
+            elif database.kind(load) == 'logic':
+                queue += outputs(database, load)
+            elif pin not in database.cells[database.instances[load][0]].clocks:
+                ends.add((load, pin))
+    rewired = types.SimpleNamespace(path=f'{database.path} rewired', cells=database.cells,
+                                    drivers=database.drivers, instances=instances)
+    kept_values = {net: value for net, value in database_values.items() if net not in affected}
+    kept_supports = {net: support for net, support in database_supports.items() if net not in affected}
+    new_values = propagate(rewired, sorted(affected), *gates['value'], {**kept_values, **preset_values})
+    new_supports = propagate(rewired, sorted(affected), *gates['support'], {**kept_supports, **preset_supports})
+    wrong = []
+    for key in sorted(ends):
+        name, pin = key
+        net = instances[name][1][pin] if name else pin
+        value = preset_values[net] if net in preset_values else new_values.get(net, database_values.get(net))
+        support = preset_supports[net] if net in preset_supports else new_supports.get(net, database_supports.get(net))
+        if key not in eco_ends or value != eco_values[eco_ends[key]] or support != supports['eco'][eco_ends[key]]:
+            wrong.append(key)
+    if wrong:
+        fail(f'module {module}: rewiring {len(pins)} pins leaves {len(wrong)} endpoints unlike the ECO netlist, '
+             f'first {wrong[0][0] or "port"} {wrong[0][1]}')
+    return pins, affected, ends
+
+
 def unloaded_cells(database, cells, removed, patch):
     lost = collections.Counter()
     for name in removed:
@@ -706,6 +808,8 @@ def main():
     parser.add_argument('--prefix', required=True, help='prefix of new instance and net names')
     parser.add_argument('--out', required=True, help='Tcl patch to write')
     parser.add_argument('--patterns', type=int, default=512, help='random patterns')
+    parser.add_argument('--rewire', nargs='*', default=[],
+                        help='instance of a module whose logic stays, its changed inputs moved onto the new logic')
     arguments = parser.parse_args()
     if arguments.patterns < 3:
         fail('--patterns must be at least 3')
@@ -787,11 +891,31 @@ def main():
         if name in database.instances:
             fail(f'the database already has an instance {name}')
 
+    # modules that keep their logic, with their changed inputs moved
+    # Synthesis may give an unchanged module another structure around a changed input (the packer around the
+    # compressor's token outputs), so copying its cones costs far more than moving the pins that read the input.
+    database_values = {}
+    rewired_pins, blocked = [], set()
+    if arguments.rewire:
+        propagate(database, list(database.drivers), value_leaf, evaluate, database_values)
+        values = {'base': base_values, 'eco': eco_values, 'database': database_values}
+        supports = {'eco': eco_supports,
+                    'database': propagate(database, list(database.drivers), support_leaf, union)}
+        gates = {'value': (value_leaf, evaluate), 'support': (support_leaf, union)}
+        for module in arguments.rewire:
+            pins, affected, ends = rewire(module, base, eco, database, values, supports, gates, eco_ends, mask, clocks)
+            fixed = [key for key in changed if key in ends]
+            print(f'module {module}: {len(pins)} pins moved, {len(ends)} endpoints behind them, '
+                  f'{len(fixed)} of them changed')
+            changed = [key for key in changed if key not in ends]
+            rewired_pins += pins
+            blocked |= affected
+
     # cones
     patch = Patch(arguments.prefix, cells, eco, database)
     patch.mask, patch.clocks = mask, clocks
     patch.eco_values, patch.eco_supports = eco_values, eco_supports
-    database_values = {}
+    patch.blocked = blocked
     patch.database_value = lambda net: propagate(database, [net], value_leaf, evaluate, database_values)[net]
     patch.signatures = collections.defaultdict(list)
     for net, value in base_values.items():
@@ -807,6 +931,8 @@ def main():
         elif database.ports.get(key[1]) != 'output':
             fail(f'the database has no output port {key[1]}')
         patch.endpoints.append((*key, patch.resolve(eco_ends[key])))
+    for name, pin, net in rewired_pins:
+        patch.endpoints.append((name, pin, patch.resolve(net)))
     registers = []
     for name in added:
         master, pins = eco.instances[name]
@@ -843,6 +969,7 @@ def main():
         preset.update((net, anchor((name, pin))) for pin, net in nets.items())
     targets = [(net, eco_ends[(instance, pin)]) for instance, pin, net in patch.endpoints
                if (instance, pin) in eco_ends]
+    targets += [(patch.names[net], net) for name, pin, net in rewired_pins]
     for name, master, connections, clock in registers:
         targets += [(net, eco.instances[name][1][pin]) for pin, net in zip(connections[::2], connections[1::2])
                     if cells[master].pins[pin] == 'input']
@@ -859,6 +986,8 @@ def main():
     # Tcl data
     summary = {'changed_endpoints': len(changed), 'new_registers': len(added), 'removed_registers': len(removed),
                'copied_cells': len(patch.new_cells), 'reused_nets': len(patch.reused)}
+    if arguments.rewire:
+        summary['rewired_pins'] = len(rewired_pins)
     with open(arguments.out, 'w') as stream:
         stream.write(f'# written by flow/eco_patch.py from {arguments.base} and {arguments.eco}; do not edit\n'
                      '# eco_cells: {name master {pin net ...}}, where an empty net leaves the pin open\n'
@@ -877,7 +1006,8 @@ def main():
         tcl_set(stream, 'eco_removed_loads', readers)
 
     # summary
-    print(f'changed endpoints: {len(changed)} ({len(by_value)} differ in simulation, the rest in their anchors)')
+    simulated = sum(key in by_value for key in changed)
+    print(f'changed endpoints: {len(changed)} ({simulated} differ in simulation, the rest in their anchors)')
     for instance, pin in changed:
         print(f'    {instance or "port"} {pin}')
     print(f'new registers: {len(added)}')

@@ -1,7 +1,9 @@
 # fill, extraction and timing of the routed lane
 
 source flow/checks.tcl
-read_db $env(BUILD)/10_route.odb
+# An ECO finishes its own database in the same way.
+set start [expr {[info exists env(FINISH_FROM)] ? $env(FINISH_FROM) : "10_route"}]
+read_db $env(BUILD)/$start.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_constraints $env(SDC)

@@ -50,3 +50,4 @@ lzc_top-16,2026-12-20,GDS,-8.00,-80.36,3.71,0,0,224878,45297,lzc_top-15's flow w
 eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,ECO 2 by script on the routed top of lzc_top-15: 538 cells added and 298 moved or resized (1.85%); sign-off equiv and rtl against the patched RTL, bench, frozen, structure, electrical and slack (setup +0.4 ps, hold +4.9 ps) pass; runs/eco2_layout-01.rst
 lzc_top-17,2026-12-20,GDS,9.40,0.00,5.92,0,0,225349,,lzc_top-15's flow with M7 straps at half the pitch (10.8 um): IR drop 1.78% VDD and 1.97% VSS in sign-off's ir check alone; setup and hold met in the flow but SLVT 36.74%; not kept; runs/lzc_top-16.rst
 lzc_top-18,2026-12-20,GDS,9.52,0.00,5.92,0,0,,,lzc_top-17 with two more threshold recovery rounds (7 and 4 ps margin) in the repair stage: no cell changed and SLVT 36.49%; not kept; runs/lzc_top-16.rst
+eco1_layout-01,2026-12-20,GDS,17.76,0.00,8.18,0,0,12762,41171,ECO 1 by script on the routed lane of lzc_lane-15 with the packer rewired: 1061 cells added (2.63% against 2%; 735 of them the patch); sign-off structure frozen equiv rtl bench electrical and slack pass (setup +27.0 ps on the selection loop at SS; hold +8.8 ps at FF); runs/eco1_layout-01.rst

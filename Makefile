@@ -29,7 +29,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl $(PNR_OPTIONS)
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
-        top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture \
+        top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture top-grid-estimate \
         eco2-synth eco2-patch eco2-apply eco2-finish eco2-gds \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -255,6 +255,13 @@ $(TOP)/2_grid.inputs: STAGE_INPUTS = flow/top_grid.tcl $(FLOW_COMMON)
 $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb $(TOP)/2_grid.inputs
 	$(call top_stage,flow/top_grid.tcl,2_grid)
 
+# own estimate of the grid's drop at the lanes, with each lane at its sign-off power (lzc_lane-signoff-02)
+LANE_POWER_W ?= 0.0377
+top-grid-estimate: $(TOP)/2_grid.odb
+	DEF=$(TOP)/2_grid.def LANE_LEF=$(TOP)/lzc_lane.lef LANE_POWER_W=$(LANE_POWER_W) OUT=$(TOP) \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/grid_estimate.tcl > $(TOP)/grid_estimate.log 2>&1 || { tail $(TOP)/grid_estimate.log; exit 1; }
+	@grep -E "^(Net|Percentage drop)" $(TOP)/grid_estimate.log
+
 $(TOP)/3_pins.inputs: STAGE_INPUTS = flow/top_pins.tcl flow/pins.tcl $(FLOW_COMMON)
 $(TOP)/3_pins.odb: $(TOP)/2_grid.odb $(TOP)/3_pins.inputs
 	$(call top_stage,flow/top_pins.tcl,3_pins)
@@ -416,6 +423,39 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)
+
+# whole sign-off of both levels
+# Each level is built to GDS and judged by the sign-off command, one whole run at a time, with the lane
+# first because the top's run reads the lane's. The own checks run beside them where memory allows: the
+# lane's scan shift and the four-state run while the top is built, the top's checks before its sign-off
+# run, whose mutant proofs take most of the machine's memory. Any miss that signoff/pending does not list
+# ends the target with an error.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_RUNS := $(BUILD)/signoff-runs
+SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks
+
+.PHONY: signoff signoff-lane signoff-top signoff-own-lane signoff-own-top
+signoff:
+	@mkdir -p $(SIGNOFF_RUNS)
+	@date -u +"start %F %T" > $(SIGNOFF_RUNS)/time.txt
+	$(MAKE) -j 3 signoff-top
+	@date -u +"end %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	@cat $(SIGNOFF_RUNS)/time.txt
+
+signoff-lane: lane-gds lane-final-views
+	signoff run signoff/lzc_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > $(SIGNOFF_RUNS)/lzc_lane.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_RUNS)/lzc_lane.log; exit $$status
+
+signoff-own-lane: lane-gds
+	$(MAKE) $(SIGNOFF_CHECKS) scan-shift top-known-outputs
+
+signoff-own-top: top-gds signoff-own-lane
+	$(MAKE) $(SIGNOFF_CHECKS) scan-shift-top flat-timing lane-utilization slvt-share
+
+signoff-top: top-gds signoff-lane signoff-own-top
+	signoff run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_RUNS)/lzc_top.log 2>&1; \
+	    status=$$?; tail -3 $(SIGNOFF_RUNS)/lzc_top.log; exit $$status
 
 # landing checks: model, benches and mutants, the lane flow through placement with its equivalence, the
 # floorplan and scan targets, and the early constraint checks of both levels

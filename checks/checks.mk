@@ -8,6 +8,7 @@ LANE_NETLIST ?= $(firstword $(shell ls -t build/lzc_lane/final.v build/lzc_lane/
 LANE_LATEST_DEF ?= $(firstword $(shell ls -t build/lzc_lane/final.def build/lzc_lane/10_route.def build/lzc_lane/9_groute.def \
     build/lzc_lane/8_cts.def build/lzc_lane/7_place.def 2>/dev/null))
 TOP_PLACED_DEF ?= build/lzc_top/7_place.def
+TOP_LATEST_DEF ?= $(firstword $(wildcard build/lzc_top/final.def) $(TOP_PLACED_DEF))
 TOP_PLACED := $(CHECKS_OUT)/top_placed
 TOP_LATEST := $(firstword $(shell ls -t build/lzc_top/final.v $(TOP_PLACED_DEF) 2>/dev/null))
 TOP_NETLIST ?= $(if $(filter %.def,$(TOP_LATEST)),$(TOP_PLACED)/top.v,$(TOP_LATEST))
@@ -60,7 +61,7 @@ top-known-outputs-refuses-unreset:
 # SLVT share of each level
 slvt-share:
 	python3 checks/slvt_share.py --level lzc_lane --def "$(LANE_LATEST_DEF)"
-	python3 checks/slvt_share.py --level lzc_top --def $(TOP_PLACED_DEF)
+	python3 checks/slvt_share.py --level lzc_top --def $(TOP_LATEST_DEF)
 
 # every RVT cell of the placed top turned SLVT
 slvt-share-refuses-bad:

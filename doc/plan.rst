@@ -571,7 +571,7 @@ memory pins on the east edge, and the AHB-Lite pins, clocks and resets on the no
 channel (between lanes 1 and 2). Scan pins are on the south edge. The repeater registers of the broadcast and
 collector buses sit near the middle of the spine and the AHB-Lite slave under the central channel. The port
 registers are fixed beside their pins. The top routes on M1 to M7, and over the lanes only on M6 and M7. Its
-grid of M6 and M7 straps covers the die and lands on the lanes' M5 pins.
+grid has two regions, the spine and the lanes, both with supply pins on M7 (see Top power grid).
 
 
 Clocking plan
@@ -845,8 +845,53 @@ Static IR drop is at most 3% per rail in all, and it is divided between the leve
 The lane gets 1% of the supply, measured from its M5 pins, and the top gets 2%, measured to the lane pins.
 Each SRAM is taken at 3 mW, which is 12 mW a lane and 96 mW for the 32 SRAMs of the die.
 
-SLVT cells are held to at most 35% of each level's cells. Synthesis maps to RVT and LVT, and SLVT is left to
-timing repair, which brought 5.2% of the lane's cells to SLVT in lzc_lane-06.
+Top power grid
+~~~~~~~~~~~~~~
+
+A lane draws 37.7 mW at the typical corner on the bench workload (lzc_lane-signoff-02), which is 54 mA on
+each rail. It enters the top through the lane's supply pins, vertical M5 straps of 0.12 um in VDD and VSS
+pairs every 5.4 um, 35 of each across the lane. The sign-off drop analysis loads each of these pins at its
+midpoint, on the lane's centre line, so almost all of a lane's current leaves its pins within a few microns
+of that line. We use the sheet and cut resistances of the platform's wire model (M5 0.46 and M6 0.38 ohm a
+square, one V5 cut 11.8 ohm and one V6 cut 8.2 ohm).
+
+In the spine, rails on M1 and M2 reach horizontal M6 straps of 0.288 um every 10.8 um through M5 straps, and
+vertical M7 straps of 0.544 um every 21.6 um, the supply pins, cross them. The spine's buses run on M4 and
+M6, so these pitches stay. The spine itself dropped 1.3% at worst (its east end, lzc_top-signoff-03).
+
+With that grid over the lanes too, the lane pins met an M6 strap every 10.8 um, so a strap 1.5 um from the
+centre line carried 33 of lane 0's 54 mA along up to 10.8 um of 0.288 um M6 (1.3 ohm a micron) to the M7
+straps. The drop came to 2.48% on VDD and 2.66% on VSS, against the top's 2%. Each lane therefore has a
+grid of its own. M6 straps of 0.288 um run every 5.4 um, with one VDD and VSS pair set on the lane's centre
+line, and M7 straps of 0.544 um run every 10.8 um, each set right above one of the lane's M5 pins, so most of
+the current goes straight up through the cuts and hardly runs along M6. The lane's M7 straps are supply pins
+of the top as well. Over the lanes the top has no buses, so the denser straps cost it nothing.
+
+We sized this grid with an own estimate (flow/grid_estimate.tcl, make top-grid-estimate), which solves the
+grid of the top after its grid stage with each lane loaded at 37.7 mW and the spine left unloaded. On the
+grid of lzc_top-15 it gives the same 2.48% and 2.66% as the sign-off run, since the lanes' drop does not
+depend on the spine's load.
+
+======================================================  =========  =========
+grid over the lanes (estimate, lanes loaded alone)       VDD        VSS
+======================================================  =========  =========
+M6 every 10.8 um, M7 every 21.6 um (lzc_top-15)          2.48%      2.66%
+M6 every 5.4 um, M7 every 10.8 um over the pins          0.34%      0.34%
+the same, M6 pair 2.7 um off the centre line             1.41%      1.41%
+the same, M7 every 5.4 um                                0.21%      0.21%
+======================================================  =========  =========
+
+The chosen grid leaves most of the 2% to spare, which ECOs and a later change of the lane keep. Even with
+its M6 straps placed worst against the lane's centre line it stays under 2%.
+
+SLVT cells are held to at most 35% of each level's cells. Synthesis maps to RVT and LVT. In the lane, SLVT
+is left to timing repair, which brought 2.27% of its cells to SLVT in lzc_lane-15. At the top, repair at
+every stage used to reach for SLVT first, and the share climbed to 29.8% (lzc_top-15), and to 36.7% once the
+grid took more tracks (lzc_top-17). The placement, clock tree and global routing repairs of the top now
+leave SLVT out, and it is given only where a path still misses on extracted wires: by the setup repair of
+the repair stage, on the paths it mends, and by the threshold stage, which swaps cells one at a time along
+each path that keeps under 5 ps, without moving a wire. That left 5.30% of the top's cells SLVT in
+lzc_top-21, with setup and hold met.
 
 ECO limits
 ~~~~~~~~~~

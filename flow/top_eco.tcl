@@ -7,6 +7,8 @@ source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
 set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+# SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
+set_dont_use *_ASAP7_75t_SL
 set ::clock_tree_built 1
 read_constraints $env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -21,6 +23,9 @@ proc extracted_timing {name} {
     read_spef -corner slow $env(BUILD)/$name.spef
     read_spef -corner fast $env(BUILD)/$name.spef
     read_constraints $env(SDC)
+    # a set_load read after the parasitics is timed wrongly until they are read again
+    read_spef -corner slow $env(BUILD)/$name.spef
+    read_spef -corner fast $env(BUILD)/$name.spef
     report_worst_slack -max
     report_tns
     report_worst_slack -min
@@ -133,7 +138,12 @@ read_constraints $env(SDC)
 # Slews are repaired by placement estimates, for the reason given in the global routing stage, and then
 # the nets still over 90% of the limit on their extracted wires alone.
 if {[info exists env(PNR_SETTINGS)] && $env(PNR_SETTINGS) ne ""} { source $env(PNR_SETTINGS) }
+# Setup repair on extracted wires is the first that may use SLVT, and only on the paths it mends. Without
+# it lzc_top-20 ended this stage at -35.9 ps and the threshold stage left one path at -2.6 ps, from
+# mem_wr_ready into a register that the tree clocks 94 ps early.
+unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 10
+set_dont_use *_ASAP7_75t_SL
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 {*}$::repair_design_options
@@ -152,7 +162,9 @@ finish_round
 # slews and hold are repaired once more on extracted wires.
 extracted_timing 11_eco_round1
 global_route -start_incremental
+unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 10
+set_dont_use *_ASAP7_75t_SL
 repair_slow_nets 288
 finish_round
 

@@ -45,6 +45,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $env(BUILD)/final.spef
 read_spef -corner slow $env(BUILD)/final.spef
 read_spef -corner fast $env(BUILD)/final.spef
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the timing they are read in, so they are read again on extracted wires (see the threshold stage).
+read_constraints $env(SDC)
+read_spef -corner slow $env(BUILD)/final.spef
+read_spef -corner fast $env(BUILD)/final.spef
 report_top_clocks [dict create slow $env(LANE_LIB) fast $env(LANE_FAST_LIB)]
 report_clock_skew
 report_worst_slack -max

@@ -7,6 +7,8 @@ source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
 set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+# SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
+set_dont_use *_ASAP7_75t_SL
 set ::clock_tree_built 1
 read_constraints $env(SDC)
 set_wire_rc -clock -layer M5

@@ -11,6 +11,8 @@ require_top_constrained
 # The spine's buses run up to 400 um. Repair strung them with the weakest buffers, at about 75 ps a
 # stage on the routes, so buffers start at x4 at the top.
 set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
+# SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
+set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 estimate_parasitics -placement

@@ -1,14 +1,13 @@
 # last setup misses of the routed top, mended by threshold swaps alone
 
-# Sign-off read the paths from input ports into their registers about 13 ps worse than the flow on
-# lzc_top-13: -0.9 ps into the dispatcher's east register q[267] from mem_rd_tag[11], where the flow read
-# +12.3 ps. It takes the port budgets from the register nearest the mean arrival of its own timing, one
-# corner at a time, and the flow's sessions hold both corners. So each register whose worst setup path
-# starts at an input port and keeps under 15 ps here takes the SLVT master of its size. Its setup time
-# at the slow corner is about 10 ps shorter (SDFHx1, 14 against 23 to 25 ps over the first slews of the
-# Liberty table), and it has the same outline and pins, so no wire changes. A swap that takes the hold
-# slack at the register's input or on the paths it launches under 5 ps, or lower where it was lower, is
-# taken back, and hold must stay over 3 ps in all.
+# Each register whose worst setup path starts at an input port and keeps under 5 ps here takes the SLVT
+# master of its size. Its setup time at the slow corner is about 10 ps shorter (SDFHx1, 14 against 23 to
+# 25 ps over the first slews of the Liberty table), and it has the same outline and pins, so no wire
+# changes. A swap that takes the hold slack at the register's input or on the paths it launches under
+# 5 ps, or lower where it was lower, is taken back, and hold must stay over 3 ps in all.
+# The bound was 15 ps while the flow read these paths 11 to 13 ps better than sign-off. On lzc_top-15,
+# 5 ps on budgets read on extracted wires takes in all 74 input paths that 15 ps took in before, and 20
+# more.
 
 source flow/checks.tcl
 source flow/top_clocks.tcl
@@ -23,12 +22,22 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $env(BUILD)/12_vt_before.spef
 read_spef -corner slow $env(BUILD)/12_vt_before.spef
 read_spef -corner fast $env(BUILD)/12_vt_before.spef
+
+# port budgets on extracted wires
+# The constraints take the register nearest the mean clock arrival of the timing they are read in. Read
+# before the parasitics, they took an east dispatcher register that stands at the mean on unrouted clock
+# nets but 12 ps ahead of it on extracted wires, as the capturing east registers do. Sign-off picks its
+# register on extracted wires. So the constraints are read again here, and the parasitics once more after
+# them, because a set_load read later is timed wrongly until then.
+read_constraints $env(SDC)
+read_spef -corner slow $env(BUILD)/12_vt_before.spef
+read_spef -corner fast $env(BUILD)/12_vt_before.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
 set block [ord::get_db_block]
-sta::with_output_to_variable text { report_checks -path_delay max -slack_max 15 -group_path_count 5000 -endpoint_path_count 1 -format end }
+sta::with_output_to_variable text { report_checks -path_delay max -slack_max 5 -group_path_count 5000 -endpoint_path_count 1 -format end }
 set candidates {}
 foreach line [split $text \n] {
     if {[regexp {^(\S+)/(D|ENA)\s+\((\S+)_ASAP7_75t_(R|L)\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> inst pin size vt slack]} {
@@ -62,6 +71,57 @@ foreach {inst pin size slack} $candidates {
     incr swapped
 }
 puts "registers behind input ports made SLVT: $swapped"
+
+# cells on the paths still short of setup
+# Repair keeps SLVT out, so what still keeps under 5 ps takes it here, one cell at a time along the
+# endpoint's worst path from the endpoint back, until the endpoint has 5 ps. A swap keeps the outline
+# and pins, and is taken back where it would bring the hold slack through the cell under 5 ps, or lower
+# where it was lower.
+proc slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> size] || [regexp {^(TAP|FILL|DECAP)} $name]} { return NULL }
+    return [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+}
+set path_swaps 0
+set short_ends 0
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 5]
+    if {![llength $ends]} break
+    set before_round $path_swaps
+    foreach end $ends {
+        set pins [lreverse [[$end path] pins]]
+        set endpoint [lindex $pins 0]
+        if {[get_property $endpoint slack_max] >= 5} continue
+        set seen {}
+        foreach pin $pins {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [dict exists $seen [get_full_name $cell]]} continue
+            dict set seen [get_full_name $cell] 1
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} continue
+            set faster [slvt_master $inst]
+            if {$faster eq "NULL"} continue
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {![llength $outputs]} continue
+            set before [lmap item $outputs { get_property $item slack_min }]
+            set slower [$inst getMaster]
+            $inst swapMaster $faster
+            set kept 1
+            foreach old $before new [lmap item $outputs { get_property $item slack_min }] {
+                if {$new < min($old, 5.0)} { set kept 0 }
+            }
+            if {!$kept} {
+                $inst swapMaster $slower
+                continue
+            }
+            incr path_swaps
+            if {[get_property $endpoint slack_max] >= 5} break
+        }
+    }
+    puts "round $round: [llength $ends] endpoints under 5 ps, [expr {$path_swaps - $before_round}] cells made SLVT"
+    if {$path_swaps == $before_round} break
+}
+puts "cells on short paths made SLVT: $path_swaps"
 
 report_worst_slack -max
 report_tns

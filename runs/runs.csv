@@ -51,3 +51,6 @@ eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,ECO 2 by script on the 
 lzc_top-17,2026-12-20,GDS,9.40,0.00,5.92,0,0,225349,,lzc_top-15's flow with M7 straps at half the pitch (10.8 um): IR drop 1.78% VDD and 1.97% VSS in sign-off's ir check alone; setup and hold met in the flow but SLVT 36.74%; not kept; runs/lzc_top-16.rst
 lzc_top-18,2026-12-20,GDS,9.52,0.00,5.92,0,0,,,lzc_top-17 with two more threshold recovery rounds (7 and 4 ps margin) in the repair stage: no cell changed and SLVT 36.49%; not kept; runs/lzc_top-16.rst
 eco1_layout-01,2026-12-20,GDS,17.76,0.00,8.18,0,0,12762,41171,ECO 1 by script on the routed lane of lzc_lane-15 with the packer rewired: 1061 cells added (2.63% against 2%; 735 of them the patch); sign-off structure frozen equiv rtl bench electrical and slack pass (setup +27.0 ps on the selection loop at SS; hold +8.8 ps at FF); runs/eco1_layout-01.rst
+lzc_top-19,2026-12-21,GDS,4.85,0.00,2.44,0,0,225257,48821,lzc_top-15's flow with a grid of its own over each lane (own estimate 0.34% drop) and port budgets read on extracted wires; SLVT open to every repair: 31.13%; not kept; runs/lzc_top-19.rst
+lzc_top-20,2026-12-21,GDS,-2.60,-2.60,3.27,0,0,225484,49191,lzc_top-19 with SLVT kept out of every repair and given by path swaps in the threshold stage: 1.50% SLVT but one path from mem_wr_ready left at -2.6 ps; not kept; runs/lzc_top-19.rst
+lzc_top-21,2026-12-21,GDS,8.59,0.00,5.04,0,0,225454,49396,lzc_top-20 with SLVT open to the repair stage's setup repair on extracted wires: 5.30% SLVT; the top of record; runs/lzc_top-19.rst

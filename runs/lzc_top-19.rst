@@ -1,0 +1,72 @@
+lzc_top-19 to lzc_top-21: a grid over each lane, SLVT by path, budgets on extracted wires
+==========================================================================================
+
+The whole run lzc_top-signoff-03 on lzc_top-15 failed the top's static IR drop alone, at 2.48% on VDD and
+2.66% on VSS against 2%. Denser straps over the whole die met the drop (lzc_top-16 and lzc_top-17) but took
+tracks from the spine's buses, and the repairs then pushed the SLVT share over 35%. These three builds
+take on the three causes one by one. Each was built from synthesis with the flow of commit 6aac7f1 or a
+step before it, in a folder of its own, with 4 threads.
+
+Grid over the lanes
+-------------------
+
+The sign-off drop analysis loads each lane pin (a vertical M5 strap) at its midpoint, and with M6 straps
+every 10.8 um and M7 straps every 21.6 um, 33 of lane 0's 54 mA left through one M6 strap and ran up to
+10.8 um along it. flow/top_grid.tcl now gives every lane instance a grid of its own, M6 every 5.4 um with a
+VDD and VSS pair on the lane's centre line and M7 every 10.8 um straight above every other pair of lane
+pins. The lane's M7 straps are made supply pins of the top, as the spine's are. The spine keeps its
+pitches. The own estimate (make top-grid-estimate, lanes loaded at 37.7 mW each, spine unloaded) gives the
+same 2.48% and 2.66% as sign-off on the old grid, and 0.34% on both rails on the new one (doc/plan.rst,
+Top power grid, has the table). The grid is the same in all three builds.
+
+Port budgets on extracted wires
+-------------------------------
+
+runs/flow_signoff_timing.rst found that the threshold and finishing stages read the constraints before the
+parasitics, so the port budgets counted from an east dispatcher register that stands at the mean clock
+arrival only on unrouted clock nets, and the flow read the input paths 11 to 13 ps better than sign-off.
+Both stages, and the repair stage's extracted timing, now read the constraints on extracted wires and the
+parasitics again after them. The threshold stage's bound went from 15 to 5 ps. On lzc_top-15's repair
+database the flow then reads -1.51 ps, where it read +10 ps before, which is what sign-off saw.
+
+SLVT by path
+------------
+
+lzc_top-19 kept the old rule, with SLVT open to every repair. lzc_top-20 kept it out of every repair. The
+threshold stage then swaps cells to SLVT one at a time along the worst path of each endpoint that keeps
+under 5 ps, from the endpoint back, and takes back any swap that brings the hold slack through the cell
+under 5 ps. lzc_top-20 ended the repair stage at -35.9 ps, and the swaps left one path at -2.6 ps, from
+mem_wr_ready into u_mem_collector.u_output.hold_control, every cell of it already SLVT and its register
+clocked 94 ps before the mean. lzc_top-21 lets the repair stage's setup repair on extracted wires use SLVT
+on the paths it mends, and keeps it out of placement, tree and global routing repair.
+
+=====================================  ===============  ===============  ===============  ===============
+figure                                 lzc_top-15       lzc_top-19       lzc_top-20       lzc_top-21
+=====================================  ===============  ===============  ===============  ===============
+SLVT after placement                   26.08%           27.44%           0.38%            0.38%
+SLVT after the clock tree              13.98%           19.47%           0.28%            0.28%
+SLVT after global routing              29.41%           33.98%           0.23%            0.23%
+SLVT after the repair stage            29.68%           30.19%           0.19%            4.61%
+SLVT after the threshold stage         29.76%           31.13%           1.50%            5.30%
+setup after global routing (ps)        n/a              -106.5           -71.1            -71.1
+setup after the repair stage (ps)      n/a              -0.5             -35.9            +3.8
+cells made SLVT by the path swaps                       189              476              306
+setup / hold, final stage (ps)         +11.97 / +5.54   +4.85 / +2.44    -2.60 / +3.27    +8.59 / +5.04
+cells (no taps or fill)                45,236           48,821           49,191           49,396
+=====================================  ===============  ===============  ===============  ===============
+
+The setup figures of lzc_top-15 were read with the old budgets, which are 11 to 13 ps too kind. The
+stage logs of lzc_top-15 do not hold setup after global routing and after the repair stage on the same
+budgets, so those cells are left empty. lzc_top-21 keeps the cell count of lzc_top-19 within 1.2%, with
+about 12,600 fewer SLVT cells. The port registers stand within 24.0 ps of the mean at the slow corner
+(final stage's report), inside the 30 ps of the port budgets.
+
+lzc_top-21 is the top of record. Its database replaced lzc_top-15's in build/lzc_top, and the whole
+sign-off run lzc_top-signoff-04 judges it (runs/lzc_top-signoff-04.rst).
+
+Not checked
+-----------
+
+lzc_top-19 and lzc_top-20 were judged in the flow only. A sign-off IR check on lzc_top-19 was stopped
+before it reported, to leave the machine to the whole run on lzc_top-21. The own grid estimate leaves the
+spine unloaded, so it says nothing about the spine's own drop (1.3% in lzc_top-signoff-03).

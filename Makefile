@@ -29,7 +29,7 @@ FLOW_COMMON := flow/checks.tcl flow/libraries.tcl $(PNR_OPTIONS)
 .PHONY: ci all lane lane-synth lane-floorplan lane-grid lane-pins lane-scan lane-global lane-stitch lane-place \
         lane-cts lane-groute lane-route lane-finish lane-gds lane-final-views lane-clock-report lane-routed-picture \
         lane-picture lane-equiv lane-views top top-synth top-floorplan top-grid top-pins top-scan top-global top-stitch top-place top-picture \
-        top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture top-grid-estimate \
+        top-cts top-groute top-route top-eco top-vt top-finish top-gds top-routed-picture top-grid-estimate top-grid-picture \
         eco2-synth eco2-patch eco2-apply eco2-finish eco2-gds \
         clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -349,6 +349,13 @@ top-vt: $(TOP)/12_vt.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-routed-picture: runs/lzc_top_routed.png
+
+# the grid over lane 0 and the channel east of it, from the grid stage
+runs/lzc_top_lane_grid.png: $(TOP)/2_grid.odb flow/picture.tcl
+	DEF=$(TOP)/2_grid.def EXTRA_LEF=$(TOP)/lzc_lane.lef GRID=1 AREA="140 290 230 345" RESOLUTION=0.025 IMAGE=$@ \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP)/grid_picture.log 2>&1 || { tail $(TOP)/grid_picture.log; exit 1; }
+
+top-grid-picture: runs/lzc_top_lane_grid.png
 
 runs/lzc_top_placed.png: $(TOP)/7_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/7_place.def EXTRA_LEF=$(TOP)/lzc_lane.lef IMAGE=$(TOP)/placed.png RESOLUTION=0.25 \

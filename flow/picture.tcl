@@ -9,7 +9,11 @@ read_def $env(DEF)
 
 # cells, macros and pins, and with ROUTING the signal and clock wires; the grid and the regions would hide them
 set options {}
-if {[info exists env(ROUTING)]} {
+if {[info exists env(AREA)]} { lappend options -area $env(AREA) }
+if {[info exists env(GRID)]} {
+    foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} { lappend options -display_option [list Layers/$layer false] }
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Instances/Macro false}
+} elseif {[info exists env(ROUTING)]} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 } else {
     foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }

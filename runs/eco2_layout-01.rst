@@ -86,3 +86,22 @@ ahead of setup repair resized 2,467 cells and added 839 buffers, left one router
 then stopped on an open net. Repairing only the slow nets on extracted wires, but ahead of setup repair,
 left setup repair to resize cells alone, and it stopped 98 ps short. After setup repair it added the 9
 buffers above and setup repair worked as before.
+
+On the top of lzc_top-21
+------------------------
+
+The same stage, unchanged, was run on the top of lzc_top-21 (commit 76a1fa6, build/lzc_top_eco2), with the
+base lane. The patch is the same (10 changed endpoints, 24 registers added, 8 removed, 122 cells copied),
+but the patched top missed setup by 514.2 ps before repair, into u_host_collector.credit[2] and the
+arbiter's after_prefetch registers, where it missed by 568.5 ps on lzc_top-15. Setup repair then added 618
+buffers, slew repair 7 and hold repair 61.
+
+==========================================  ==================================================
+setup, hold in the flow (final stage)       +5.68 ps, +5.03 ps
+ECO limits (checks/eco_limits.py)           832 added, 309 moved or resized, 78 removed: 2.31%
+                                            of 49,396 cells against 2%, FAIL
+==========================================  ==================================================
+
+The ECO now misses its limit on the new base, and the cause is the number of setup buffers, not the patch.
+The base of lzc_top-21 gives SLVT only by path, while the stage's repair still has every threshold, so the
+comparison with lzc_top-15 is not like for like. No sign-off check was run on this build.

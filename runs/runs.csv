@@ -54,3 +54,4 @@ eco1_layout-01,2026-12-20,GDS,17.76,0.00,8.18,0,0,12762,41171,ECO 1 by script on
 lzc_top-19,2026-12-21,GDS,4.85,0.00,2.44,0,0,225257,48821,lzc_top-15's flow with a grid of its own over each lane (own estimate 0.34% drop) and port budgets read on extracted wires; SLVT open to every repair: 31.13%; not kept; runs/lzc_top-19.rst
 lzc_top-20,2026-12-21,GDS,-2.60,-2.60,3.27,0,0,225484,49191,lzc_top-19 with SLVT kept out of every repair and given by path swaps in the threshold stage: 1.50% SLVT but one path from mem_wr_ready left at -2.6 ps; not kept; runs/lzc_top-19.rst
 lzc_top-21,2026-12-21,GDS,8.59,0.00,5.04,0,0,225454,49396,lzc_top-20 with SLVT open to the repair stage's setup repair on extracted wires: 5.30% SLVT; the top of record; runs/lzc_top-19.rst
+eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,ECO 2 by the unchanged script on the routed top of lzc_top-21: 832 cells added and 309 moved or resized, 2.31% against 2% (FAIL); 514.2 ps short before repair, 618 setup buffers; no sign-off check; runs/eco2_layout-01.rst

@@ -1,4 +1,4 @@
-// Simulation models of the ASAP7 sequential cells that the lane netlist uses, for Verilator only.
+// Simulation models of the ASAP7 sequential cells that the lane and top netlists use, for Verilator only.
 // The kit's models build these cells from sequential UDP tables, which Verilator evaluates without
 // flop semantics: two kit SDFHx1 cells in a row pass a bit through both on one clock edge. These
 // models replace the kit's sequential file in the scan shift check and are not layout or timing views.
@@ -10,6 +10,28 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input D, SE, SI, CLK;
 
   always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+// stronger scan flops that repair may size to
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
 endmodule
 
 // clock gates, latch open while CLK is low

@@ -33,11 +33,11 @@ $(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1)/base.inputs $(ECO1)/patch.inputs
 	@grep -m1 "changed endpoints" $(ECO1)/patch.log || true
 
 define eco1_stage
-	BUILD=$(ECO1) BASE_DB=$(LANE)/final.odb PATCH=$(ECO1)/patch.tcl ECO_REPAIR=flow/lane_eco_repair.tcl TOP_LAYER=M5 \
-	    SDC=$(LANE_SDC) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO1)/$(3).log 2>&1 || { tail -30 $(ECO1)/$(3).log; exit 1; }
+	BUILD=$(ECO1) BASE_DB=$(LANE)/final.odb PATCH=$(ECO1)/patch.tcl ECO_PLACE=incremental ECO_REPAIR=flow/lane_eco_repair.tcl \
+	    TOP_LAYER=M5 SDC=$(LANE_SDC) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO1)/$(3).log 2>&1 || { tail -30 $(ECO1)/$(3).log; exit 1; }
 endef
 
-$(ECO1)/eco.inputs: STAGE_INPUTS = flow/eco_apply.tcl flow/lane_eco_repair.tcl flow/top_clocks.tcl $(LANE_SDC) $(LANE_CORNERS)
+$(ECO1)/eco.inputs: STAGE_INPUTS = flow/eco1.mk flow/eco_apply.tcl flow/lane_eco_repair.tcl flow/top_clocks.tcl $(LANE_SDC) $(LANE_CORNERS)
 $(ECO1)/eco.odb: $(ECO1)/patch.tcl $(ECO1)/eco.inputs
 	$(call eco1_stage,,flow/eco_apply.tcl,eco)
 	@grep -E "^(worst slack|tns|router violations|registers removed)" $(ECO1)/eco.log

@@ -211,6 +211,14 @@ for {set round 0} {$round < 30} {incr round} {
     }
 }
 
+# A level may have the placer place its new cells again from these places, by its wire model and with
+# every old cell still locked (ECO_PLACE=incremental). The centres above weigh every neighbour alike,
+# whatever its net, and leave the long select nets of a wide patch longer than they need to be.
+if {[info exists env(ECO_PLACE)]} {
+    if {$env(ECO_PLACE) ne "incremental"} { error "ECO_PLACE is $env(ECO_PLACE), not incremental" }
+    global_placement -incremental
+}
+
 # nearest copy of a buffered net
 # A net that the patch reuses may drive a buffer tree (a reset, an enable). A new cell's input takes the
 # copy of the signal whose driver is nearest, so that the root's driver does not get a wire across the die.

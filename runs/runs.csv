@@ -55,3 +55,5 @@ lzc_top-19,2026-12-21,GDS,4.85,0.00,2.44,0,0,225257,48821,lzc_top-15's flow with
 lzc_top-20,2026-12-21,GDS,-2.60,-2.60,3.27,0,0,225484,49191,lzc_top-19 with SLVT kept out of every repair and given by path swaps in the threshold stage: 1.50% SLVT but one path from mem_wr_ready left at -2.6 ps; not kept; runs/lzc_top-19.rst
 lzc_top-21,2026-12-21,GDS,8.59,0.00,5.04,0,0,225454,49396,lzc_top-20 with SLVT open to the repair stage's setup repair on extracted wires: 5.30% SLVT; the top of record; runs/lzc_top-19.rst
 eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,ECO 2 by the unchanged script on the routed top of lzc_top-21: 832 cells added and 309 moved or resized, 2.31% against 2% (FAIL); 514.2 ps short before repair, 618 setup buffers; no sign-off check; runs/eco2_layout-01.rst
+eco1_layout-02,2026-12-21,GDS,27.18,0.00,2.36,0,0,12732,40847,ECO 1 on lzc_lane-15 with the new cells placed again by the placer (old cells locked) and sized before any buffer; new registers sized by their loads; slow nets and hold repaired on the ECO's nets only: 737 cells added (1.83% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +1.4 ps at FF on the scan hop later_set[23] to prefix_held[92]); runs/eco1_layout-01.rst
+eco1_layout-03,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-02 with hold repaired on the ECO's nets to an 8 ps margin (4 buffers): 741 cells added (1.84% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +6.2 ps at FF); runs/eco1_layout-01.rst

@@ -105,3 +105,10 @@ ECO limits (checks/eco_limits.py)           832 added, 309 moved or resized, 78 
 The ECO now misses its limit on the new base, and the cause is the number of setup buffers, not the patch.
 The base of lzc_top-21 gives SLVT only by path, while the stage's repair still has every threshold, so the
 comparison with lzc_top-15 is not like for like. No sign-off check was run on this build.
+
+With the lane's placement step (eco2_layout-03) the same script, run with ECO_PLACE=incremental so that
+the new cells are placed again with every old cell locked, missed by 144.6 ps before repair instead of
+514.2 ps. Setup repair added 265 buffers instead of 618, but it resized old cells, and the ECO changed 490
+added and 675 moved or resized cells, 2.36% of 49,396 (FAIL), with +3.32 ps setup and +5.10 ps hold in
+the flow. The top's repair still sizes old cells and buffers freely. The lane's repair (sizing the new
+cells first, with every old cell locked) has not been tried on the top.

@@ -57,3 +57,4 @@ lzc_top-21,2026-12-21,GDS,8.59,0.00,5.04,0,0,225454,49396,lzc_top-20 with SLVT o
 eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,ECO 2 by the unchanged script on the routed top of lzc_top-21: 832 cells added and 309 moved or resized, 2.31% against 2% (FAIL); 514.2 ps short before repair, 618 setup buffers; no sign-off check; runs/eco2_layout-01.rst
 eco1_layout-02,2026-12-21,GDS,27.18,0.00,2.36,0,0,12732,40847,ECO 1 on lzc_lane-15 with the new cells placed again by the placer (old cells locked) and sized before any buffer; new registers sized by their loads; slow nets and hold repaired on the ECO's nets only: 737 cells added (1.83% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +1.4 ps at FF on the scan hop later_set[23] to prefix_held[92]); runs/eco1_layout-01.rst
 eco1_layout-03,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-02 with hold repaired on the ECO's nets to an 8 ps margin (4 buffers): 741 cells added (1.84% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +6.2 ps at FF); runs/eco1_layout-01.rst
+eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,eco2_layout-02 with the new cells placed again with every old cell locked (ECO_PLACE=incremental): 144.6 ps short before repair; 490 added and 675 moved or resized, 2.36% against 2% (FAIL); runs/eco2_layout-01.rst

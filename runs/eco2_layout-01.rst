@@ -108,7 +108,8 @@ comparison with lzc_top-15 is not like for like. No sign-off check was run on th
 
 With the lane's placement step (eco2_layout-03) the same script, run with ECO_PLACE=incremental so that
 the new cells are placed again with every old cell locked, missed by 144.6 ps before repair instead of
-514.2 ps. Setup repair added 265 buffers instead of 618, but it resized old cells, and the ECO changed 490
-added and 675 moved or resized cells, 2.36% of 49,396 (FAIL), with +3.32 ps setup and +5.10 ps hold in
-the flow. The top's repair still sizes old cells and buffers freely. The lane's repair (sizing the new
-cells first, with every old cell locked) has not been tried on the top.
+514.2 ps. Setup repair added 265 buffers instead of 618, but 675 old cells were moved or resized, so the
+ECO changed 490 added and 675 moved or resized cells, 2.36% of 49,396 (FAIL), with +3.32 ps setup and
++5.10 ps hold in the flow. Which step moved or resized the old cells was not traced. The top's repair may
+size old cells and buffer freely, and the lane's repair (sizing the new cells first, with every old cell
+locked) has not been tried on the top.

@@ -140,8 +140,11 @@ read_constraints $env(SDC)
 if {[info exists env(PNR_SETTINGS)] && $env(PNR_SETTINGS) ne ""} { source $env(PNR_SETTINGS) }
 # Setup repair on extracted wires is the first that may use SLVT, and only on the paths it mends. Without
 # it lzc_top-20 ended this stage at -35.9 ps and the threshold stage left one path at -2.6 ps, from
-# mem_wr_ready into a register that the tree clocks 94 ps early.
+# mem_wr_ready into a register that the tree clocks 94 ps early. Releasing SLVT releases the barred thin
+# cells' and small buffers' SLVT masters too, so those are barred again (lzc_top-21 took HB1xp67 cells).
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHL* DLL* SDF* ICG* BUFx2_ASAP7* BUFx3_ASAP7*}
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred_cells
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
 estimate_parasitics -placement
@@ -163,6 +166,7 @@ finish_round
 extracted_timing 11_eco_round1
 global_route -start_incremental
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred_cells
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
 repair_slow_nets 288

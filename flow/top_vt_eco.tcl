@@ -73,25 +73,35 @@ foreach {inst pin size slack} $candidates {
 puts "registers behind input ports made SLVT: $swapped"
 
 # cells on the paths still short of setup
-# Repair keeps SLVT out, so what still keeps under 5 ps takes it here, one cell at a time along the
-# endpoint's worst path from the endpoint back, until the endpoint has 5 ps. A swap keeps the outline
+# Repair keeps SLVT out, so what still keeps under 15 ps takes it here, one cell at a time along the
+# endpoint's worst path from the endpoint back, until the endpoint has 15 ps. A swap keeps the outline
 # and pins, and is taken back where it would bring the hold slack through the cell under 5 ps, or lower
-# where it was lower.
+# where it was lower. The margin covers what sign-off's extraction adds to long nets: on lzc_top-21 it
+# read a path from u_host_collector.u_output.took_q, which the flow read at over +8.6 ps, at -1.1 ps.
+set path_margin 15
+# Cells of the clock network are left alone: a faster capture clock takes from every path it ends.
 proc slvt_master {inst} {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> size] || [regexp {^(TAP|FILL|DECAP)} $name]} { return NULL }
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> size] || [regexp {^(TAP|FILL|DECAP|ICG)} $name]} { return NULL }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} { return NULL }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK"} { return NULL }
+        }
+    }
     return [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
 }
 set path_swaps 0
 set short_ends 0
 for {set round 0} {$round < 10} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 5]
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $path_margin]
     if {![llength $ends]} break
     set before_round $path_swaps
     foreach end $ends {
         set pins [lreverse [[$end path] pins]]
         set endpoint [lindex $pins 0]
-        if {[get_property $endpoint slack_max] >= 5} continue
+        if {[get_property $endpoint slack_max] >= $path_margin} continue
         set seen {}
         foreach pin $pins {
             set cell [get_cells -quiet -of_objects $pin]
@@ -115,10 +125,10 @@ for {set round 0} {$round < 10} {incr round} {
                 continue
             }
             incr path_swaps
-            if {[get_property $endpoint slack_max] >= 5} break
+            if {[get_property $endpoint slack_max] >= $path_margin} break
         }
     }
-    puts "round $round: [llength $ends] endpoints under 5 ps, [expr {$path_swaps - $before_round}] cells made SLVT"
+    puts "round $round: [llength $ends] endpoints under $path_margin ps, [expr {$path_swaps - $before_round}] cells made SLVT"
     if {$path_swaps == $before_round} break
 }
 puts "cells on short paths made SLVT: $path_swaps"

@@ -34,10 +34,10 @@ proc extracted_timing {name} {
 # routes of the changed nets
 proc route_changes {} {
     global env
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
     set violations [route_markers]
     if {$violations > 0} {
-        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $env(BUILD)/11_eco_drc.rpt -verbose 1
         set violations [route_markers]
     }
     puts "router violations $violations"

@@ -61,8 +61,40 @@ budgets, so those cells are left empty. lzc_top-21 keeps the cell count of lzc_t
 about 12,600 fewer SLVT cells. The port registers stand within 24.0 ps of the mean at the slow corner
 (final stage's report), inside the 30 ps of the port budgets.
 
-lzc_top-21 is the top of record. Its database replaced lzc_top-15's in build/lzc_top, and the whole
-sign-off run lzc_top-signoff-04 judges it (runs/lzc_top-signoff-04.rst).
+lzc_top-21 went to a whole sign-off run, lzc_top-signoff-04 (runs/lzc_top-signoff-04.rst). It failed
+two checks, each on one item, and both led to a change of the flow.
+
+lzc_top-22 and lzc_top-23
+-------------------------
+
+Sign-off read one path of lzc_top-21 at -1.1 ps, from u_host_collector.u_output.took_q through six SLVT
+buffers to u_hold.q[127], which the flow read at more than +8.6 ps. Sign-off's extraction gives long nets
+more delay than the router's (runs/flow_signoff_timing.rst found up to 39 ps on the spine's longest nets),
+so the threshold stage now swaps cells on every path under 15 ps instead of 5. Its first try at 15 ps
+made setup worse, -29.9 ps, and broke the stage's own hold bound. It had swapped cells of the clock
+network too, whose faster clocks take from every path they capture. The stage now leaves every cell that
+drives a clock net or a clock pin alone, and the same run then ended at +14.4 ps. The repair stage's release of SLVT had also released the SLVT masters of the barred thin
+cells, and lzc_top-21 held HB1xp67 and BUFx2 SLVT cells; those are barred again. With both changes the
+top is lzc_top-22.
+
+The one DRC marker of lzc_top-signoff-04 (V0.M1.AUX.3 at 317.78, 197.24) lies on an OR2x2's B pin, where
+the router joined two V1 cuts with a piece of M1, which widened the metal over the cell's V0 cut. The
+top's detailed routing now starts at M2, as its global routing always did, so the router draws no M1.
+lzc_top-23 is lzc_top-22 with that change, rebuilt from synthesis in a new folder (in about ten minutes
+with 4 threads).
+
+=====================================  ===============  ===============  ===============
+figure                                 lzc_top-21       lzc_top-22       lzc_top-23
+=====================================  ===============  ===============  ===============
+cells made SLVT by the path swaps      306              1,075            577
+SLVT share                             5.30%            5.28%            1.42%
+router markers                         0                0                0
+setup / hold, final stage (ps)         +8.59 / +5.04    +14.41 / +3.69   +10.06 / +4.27
+cells (no taps or fill)                49,396           50,214           48,861
+=====================================  ===============  ===============  ===============
+
+lzc_top-23 is the top of record. The sign-off checks run on it so far are listed in
+runs/lzc_top-signoff-04.rst.
 
 Not checked
 -----------

@@ -58,3 +58,5 @@ eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,ECO 2 by the unchanged 
 eco1_layout-02,2026-12-21,GDS,27.18,0.00,2.36,0,0,12732,40847,ECO 1 on lzc_lane-15 with the new cells placed again by the placer (old cells locked) and sized before any buffer; new registers sized by their loads; slow nets and hold repaired on the ECO's nets only: 737 cells added (1.83% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +1.4 ps at FF on the scan hop later_set[23] to prefix_held[92]); runs/eco1_layout-01.rst
 eco1_layout-03,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-02 with hold repaired on the ECO's nets to an 8 ps margin (4 buffers): 741 cells added (1.84% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +6.2 ps at FF); runs/eco1_layout-01.rst
 eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,eco2_layout-02 with the new cells placed again with every old cell locked (ECO_PLACE=incremental): 144.6 ps short before repair; 490 added and 675 moved or resized, 2.36% against 2% (FAIL); runs/eco2_layout-01.rst
+lzc_top-22,2026-12-21,GDS,14.41,0.00,3.69,0,0,225641,50214,lzc_top-21 with the threshold stage's path swaps at 15 ps and clock-network cells left alone; SLVT 5.28%; superseded by lzc_top-23 before any sign-off check ended; runs/lzc_top-19.rst
+lzc_top-23,2026-12-21,GDS,10.06,0.00,4.27,0,0,225453,48861,lzc_top-22 routed from M2 up (no router M1) and rebuilt from synthesis: 0 router markers; SLVT 1.42%; the top of record; runs/lzc_top-19.rst

@@ -72,7 +72,7 @@ sign-off run, and the ECO top has not been built with the ECO lane.
 | Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 97.04% | run lzc_lane-signoff-02, run lzc_top-signoff-04 on lzc_top-21 (commit 6aac7f1) |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 29 of 30 and 19 of 20 | runs lzc_lane-signoff-02 and lzc_top-signoff-04, runs/mutants-01.rst |
 | Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops; lane 4 chains, 8,001 flops | `checks/scan_shift.py` on the routed tops of lzc_top-21 and lzc_top-23 with the lane netlist of lzc_lane-15, and on the lane alone |
-| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs` on commit 6aac7f1 |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, with the own checks of lzc_top-21 (runs/lzc_top-signoff-04.rst) |
 
 Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
 specification's 3 mW for each SRAM, so it is an estimate. The lane's figures come from its whole sign-off

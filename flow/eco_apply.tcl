@@ -9,7 +9,7 @@ if {[info exists env(LANE_LIB)]} {
     read_liberty -corner fast $env(LANE_FAST_LIB)
 }
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 set top_layer $env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 source $env(PATCH)
@@ -342,7 +342,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $env(BUILD)/eco_before_repair.spef
 read_spef -corner slow $env(BUILD)/eco_before_repair.spef
 read_spef -corner fast $env(BUILD)/eco_before_repair.spef
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -258,3 +258,39 @@ proc repair_slow_nets {limit} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     return [dict size $nets]
 }
+
+# hold budgets of the ports against the fast corner's own reference register
+# The constraints take one reference register for the port budgets of a clock, the one nearest the mean
+# arrival at every corner loaded, and sign-off, which times one corner at a time, takes the one nearest
+# the mean at that corner. With both corners loaded the flow's fast-corner hold on port paths was kinder
+# than sign-off's: on lzc_top-23 the flow read +4.27 ps from mem_rd_data[13] into the dispatcher's east
+# register g_entry[1].q[13], and sign-off -2.5 ps. So after the constraints are read, each -min budget of
+# the file is given once more (-add_delay) against the register nearest the fast corner's mean. Hold is
+# then judged against both references, the worse counting; the -max budgets are left as read.
+proc read_top_constraints {file} {
+    read_constraints $file
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    set arrivals {}
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
+    set added 0
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay \{\*\}\$(\w+) -min (\S+) (.+)$} $line -> side var value ports]} continue
+        set words [set ::$var]
+        set clock [lindex $words [expr {[lsearch $words -clock] + 1}]]
+        if {![dict exists $arrivals $clock]} {
+            set pins [dict get [::clock_arrival::sinks $clock] fast]
+            set mean [::clock_arrival::mean $pins]
+            set best ""
+            dict for {pin time} $pins {
+                if {$best eq "" || abs($time - $mean) < $gap} { set best $pin; set gap [expr {abs($time - $mean)}] }
+            }
+            dict set arrivals $clock $best
+            puts [format "fast-corner reference of %s: %s, %.2f ps from the mean" $clock [get_full_name $best] $gap]
+        }
+        uplevel #0 [list set_${side}_delay -clock $clock -reference_pin [dict get $arrivals $clock] -min $value -add_delay [uplevel #0 [list subst $ports]]]
+        incr added
+    }
+    if {!$added} { error "no -min port budget found in $file" }
+}

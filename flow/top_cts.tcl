@@ -10,7 +10,7 @@ read_liberty -corner fast $env(LANE_FAST_LIB)
 set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 # SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
 set_dont_use *_ASAP7_75t_SL
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -133,7 +133,7 @@ estimate_parasitics -placement
 
 # port budgets on the trees
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 require_top_constrained
 estimate_parasitics -placement
 set lane_views [dict create slow $env(LANE_LIB) fast $env(LANE_FAST_LIB)]

@@ -10,7 +10,7 @@ set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 # SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
 set_dont_use *_ASAP7_75t_SL
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # timing on extracted wires
@@ -22,7 +22,7 @@ proc extracted_timing {name} {
     write_spef $env(BUILD)/$name.spef
     read_spef -corner slow $env(BUILD)/$name.spef
     read_spef -corner fast $env(BUILD)/$name.spef
-    read_constraints $env(SDC)
+    read_top_constraints $env(SDC)
     # a set_load read after the parasitics is timed wrongly until they are read again
     read_spef -corner slow $env(BUILD)/$name.spef
     read_spef -corner fast $env(BUILD)/$name.spef
@@ -132,7 +132,7 @@ dict for {pin time} $arrivals {
     incr delayed
 }
 puts "port registers delayed: $delayed"
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 
 # setup, slews and hold
 # Slews are repaired by placement estimates, for the reason given in the global routing stage, and then

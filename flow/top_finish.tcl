@@ -9,7 +9,7 @@ source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 
 # fill
 # Only plain fillers go in after routing, because decap cells bring pins that the wires may pass too close to.
@@ -47,7 +47,7 @@ read_spef -corner slow $env(BUILD)/final.spef
 read_spef -corner fast $env(BUILD)/final.spef
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick
 # from the timing they are read in, so they are read again on extracted wires (see the threshold stage).
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 read_spef -corner slow $env(BUILD)/final.spef
 read_spef -corner fast $env(BUILD)/final.spef
 report_top_clocks [dict create slow $env(LANE_LIB) fast $env(LANE_FAST_LIB)]

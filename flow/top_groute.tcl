@@ -10,7 +10,7 @@ set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7*}
 # SLVT is given out only by the threshold stage, path by path, to hold the share well under 35%
 set_dont_use *_ASAP7_75t_SL
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 set_wire_rc -clock -layer M5
 
 # The top routes on M2 to M7, and over the lanes, whose views block M1 to M5, only on M6 and M7.

@@ -4,7 +4,12 @@
 # master of its size. Its setup time at the slow corner is about 10 ps shorter (SDFHx1, 14 against 23 to
 # 25 ps over the first slews of the Liberty table), and it has the same outline and pins, so no wire
 # changes. A swap that takes the hold slack at the register's input or on the paths it launches under
-# 5 ps, or lower where it was lower, is taken back, and hold must stay over 3 ps in all.
+# hold_margin, or lower where it was lower, is taken back, and hold must stay over 3 ps in all.
+# hold_margin is the repair stage's hold margin. It was 5 ps until lzc_top-23, where the path pass below
+# made the five hold buffers from mem_rd_data[13] into the dispatcher's east register SLVT, one by one,
+# taking that path's fast-corner hold from 10.15 to 4.27 ps in the flow, and sign-off read -2.5 ps: the
+# flow's fast corner is timed against the fast reference register too now (read_top_constraints), but
+# sign-off's extraction still reads this kind of path about 4.4 ps worse.
 # The bound was 15 ps while the flow read these paths 11 to 13 ps better than sign-off. On lzc_top-15,
 # 5 ps on budgets read on extracted wires takes in all 74 input paths that 15 ps took in before, and 20
 # more.
@@ -16,7 +21,7 @@ source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
 set ::clock_tree_built 1
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $env(BUILD)/12_vt_before.spef
@@ -29,13 +34,14 @@ read_spef -corner fast $env(BUILD)/12_vt_before.spef
 # nets but 12 ps ahead of it on extracted wires, as the capturing east registers do. Sign-off picks its
 # register on extracted wires. So the constraints are read again here, and the parasitics once more after
 # them, because a set_load read later is timed wrongly until then.
-read_constraints $env(SDC)
+read_top_constraints $env(SDC)
 read_spef -corner slow $env(BUILD)/12_vt_before.spef
 read_spef -corner fast $env(BUILD)/12_vt_before.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+set hold_margin 10.0
 set block [ord::get_db_block]
 sta::with_output_to_variable text { report_checks -path_delay max -slack_max 5 -group_path_count 5000 -endpoint_path_count 1 -format end }
 set candidates {}
@@ -60,7 +66,7 @@ foreach {inst pin size slack} $candidates {
     set after [lmap item $pins { get_property $item slack_min }]
     set kept 1
     foreach old $before new $after {
-        if {$new < min($old, 5.0)} { set kept 0 }
+        if {$new < min($old, $hold_margin)} { set kept 0 }
     }
     if {!$kept} {
         $cell swapMaster $slower
@@ -75,7 +81,7 @@ puts "registers behind input ports made SLVT: $swapped"
 # cells on the paths still short of setup
 # Repair keeps SLVT out, so what still keeps under 15 ps takes it here, one cell at a time along the
 # endpoint's worst path from the endpoint back, until the endpoint has 15 ps. A swap keeps the outline
-# and pins, and is taken back where it would bring the hold slack through the cell under 5 ps, or lower
+# and pins, and is taken back where it would bring the hold slack through the cell under hold_margin, or lower
 # where it was lower. The margin covers what sign-off's extraction adds to long nets: on lzc_top-21 it
 # read a path from u_host_collector.u_output.took_q, which the flow read at over +8.6 ps, at -1.1 ps.
 set path_margin 15
@@ -118,7 +124,7 @@ for {set round 0} {$round < 10} {incr round} {
             $inst swapMaster $faster
             set kept 1
             foreach old $before new [lmap item $outputs { get_property $item slack_min }] {
-                if {$new < min($old, 5.0)} { set kept 0 }
+                if {$new < min($old, $hold_margin)} { set kept 0 }
             }
             if {!$kept} {
                 $inst swapMaster $slower

@@ -431,38 +431,70 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)
 
-# whole sign-off of both levels
-# Each level is built to GDS and judged by the sign-off command, one whole run at a time, with the lane
-# first because the top's run reads the lane's. The own checks run beside them where memory allows: the
-# lane's scan shift and the four-state run while the top is built, the top's checks before its sign-off
-# run, whose mutant proofs take most of the machine's memory. Any miss that signoff/pending does not list
-# ends the target with an error.
+# whole sign-off of both revisions and both levels
+# The four whole runs go one at a time, in the order lane, top, ECO lane, ECO top, because each takes most
+# of the machine. Builds and own checks run beside them where memory allows: the lane's scan shift and the
+# four-state run while the top is built, the top's checks before its run, whose mutant proofs take most of
+# the memory, and the ECO builds and checks during the base top's run. Each whole run leaves a verdict
+# file once it passes or all it misses is in signoff/pending, so an interrupted make signoff starts again
+# at the first level without one. Any other miss ends the target with an error.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
 SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks
+ECO_SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks-eco LANE_NETLIST=$(ECO1)/final.v \
+    LANE_LATEST_DEF=$(ECO1)/final.def TOP_NETLIST=$(ECO2)/final.v TOP_LATEST_DEF=$(ECO2)/final.def \
+    FLAT_LANE_NETLIST=$(ECO1)/final.v FLAT_LANE_SPEF=$(ECO1)/final.spef FLAT_TOP_NETLIST=$(ECO2)/final.v \
+    FLAT_TOP_SPEF=$(ECO2)/final.spef
+SIGNOFF_CONFIGS := $(wildcard signoff/*.toml) signoff/pending
 
-.PHONY: signoff signoff-lane signoff-top signoff-own-lane signoff-own-top
+# signoff_run,config,jobs: the run's log, and its verdict file when the run ends with exit status 0
+define signoff_run
+	@mkdir -p $(SIGNOFF_RUNS)
+	@date -u +"$(1) start %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	signoff run signoff/$(1).toml -j $(2) --record > $(SIGNOFF_RUNS)/$(1).log 2>&1; \
+	    status=$$?; date -u +"$(1) end %F %T" >> $(SIGNOFF_RUNS)/time.txt; tail -3 $(SIGNOFF_RUNS)/$(1).log; \
+	    if [ $$status -eq 0 ]; then tail -1 $(SIGNOFF_RUNS)/$(1).log > $(SIGNOFF_RUNS)/$(1).verdict; fi; exit $$status
+endef
+
+.PHONY: signoff signoff-base signoff-eco signoff-own-lane signoff-own-top signoff-own-eco
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
-	@date -u +"start %F %T" > $(SIGNOFF_RUNS)/time.txt
-	$(MAKE) -j 3 signoff-top
-	@date -u +"end %F %T" >> $(SIGNOFF_RUNS)/time.txt
-	@cat $(SIGNOFF_RUNS)/time.txt
+	@date -u +"make signoff start %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top_eco.verdict
+	@date -u +"make signoff end %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	@cat $(SIGNOFF_RUNS)/time.txt $(SIGNOFF_RUNS)/*.verdict
 
-signoff-lane: lane-gds lane-final-views
-	signoff run signoff/lzc_lane.toml -j $(SIGNOFF_LANE_JOBS) --record > $(SIGNOFF_RUNS)/lzc_lane.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_RUNS)/lzc_lane.log; exit $$status
+signoff-base:
+	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top.verdict
 
-signoff-own-lane: lane-gds
+signoff-eco: signoff-base
+	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top_eco.verdict
+
+$(SIGNOFF_RUNS)/lzc_lane.verdict: $(LANE)/final.gds $(LANE_VIEWS)/lzc_lane_slow.lib $(LANE_VIEWS)/lzc_lane_typical.lib \
+    $(LANE_VIEWS)/lzc_lane_fast.lib $(SIGNOFF_CONFIGS)
+	$(call signoff_run,lzc_lane,$(SIGNOFF_LANE_JOBS))
+
+signoff-own-lane: $(LANE)/final.gds
 	$(MAKE) $(SIGNOFF_CHECKS) scan-shift top-known-outputs
 
-signoff-own-top: top-gds signoff-own-lane
+signoff-own-top: $(TOP)/final.gds signoff-own-lane
 	$(MAKE) $(SIGNOFF_CHECKS) scan-shift-top flat-timing lane-utilization slvt-share
 
-signoff-top: top-gds signoff-lane signoff-own-top
-	signoff run signoff/lzc_top.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_RUNS)/lzc_top.log 2>&1; \
-	    status=$$?; tail -3 $(SIGNOFF_RUNS)/lzc_top.log; exit $$status
+$(SIGNOFF_RUNS)/lzc_top.verdict: $(TOP)/final.gds $(SIGNOFF_RUNS)/lzc_lane.verdict $(SIGNOFF_CONFIGS) | signoff-own-top
+	$(call signoff_run,lzc_top,$(SIGNOFF_JOBS))
+
+signoff-own-eco: $(ECO2)/final.gds eco1-gds eco1-cells
+	$(MAKE) $(ECO_SIGNOFF_CHECKS) scan-shift scan-shift-top flat-timing slvt-share
+	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_lane ECO_DEF=$(ECO1)/final.def eco-limits
+	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_top ECO_DEF=$(ECO2)/final.def eco-limits
+
+$(SIGNOFF_RUNS)/lzc_lane_eco.verdict: $(ECO1)/final.gds $(SIGNOFF_RUNS)/lzc_top.verdict $(SIGNOFF_CONFIGS) | eco1-gds
+	$(call signoff_run,lzc_lane_eco,$(SIGNOFF_LANE_JOBS))
+
+$(SIGNOFF_RUNS)/lzc_top_eco.verdict: $(ECO2)/final.gds $(SIGNOFF_RUNS)/lzc_lane_eco.verdict $(SIGNOFF_CONFIGS) | eco2-gds \
+    signoff-own-eco
+	$(call signoff_run,lzc_top_eco,$(SIGNOFF_JOBS))
 
 # landing checks: model, benches and mutants, the lane flow through placement with its equivalence, the
 # floorplan and scan targets, and the early constraint checks of both levels

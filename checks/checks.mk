@@ -110,6 +110,8 @@ scan-shift-top-refuses-broken: $(filter $(TOP_PLACED)/%,$(TOP_NETLIST))
 # Flat timing reads the routed top and lanes. FLAT_STAGE=placed times the placed top with its placement's
 # estimated wires instead, which is a development run and always fails as incomplete.
 FLAT_STAGE ?= final
+FLAT_LANE_NETLIST ?= build/lzc_lane/final.v
+FLAT_LANE_SPEF ?= build/lzc_lane/final.spef
 FLAT_JOBS ?= 1
 FLAT_THREADS ?= 3
 ifeq ($(FLAT_STAGE),placed)
@@ -125,7 +127,7 @@ FLAT_TIMING = python3 checks/flat_timing.py --lane-netlist $(1) --lane-spef $(2)
     --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) $(FLAT_OPTIONS) --work $(CHECKS_OUT)/$(5)
 
 flat-timing: $(FLAT_INPUTS)
-	$(call FLAT_TIMING,build/lzc_lane/final.v,build/lzc_lane/final.spef,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),flat_timing)
+	$(call FLAT_TIMING,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),flat_timing)
 
 # One session each, functional mode at the slow corner. A lane SPEF whose first net into a scan flop's D
 # carries 1,000 times its capacitance must fail on setup with its worst path ending in a lane, and a top

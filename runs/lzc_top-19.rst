@@ -93,8 +93,45 @@ setup / hold, final stage (ps)         +8.59 / +5.04    +14.41 / +3.69   +10.06 
 cells (no taps or fill)                49,396           50,214           48,861
 =====================================  ===============  ===============  ===============
 
-lzc_top-23 is the top of record. The sign-off checks run on it so far are listed in
-runs/lzc_top-signoff-04.rst.
+The sign-off checks run on lzc_top-23 are listed in runs/lzc_top-signoff-04.rst. Its fast-corner
+reports read hold at -2.5 ps from mem_rd_data[13] into u_dispatcher.u_east.g_entry[1].q[13].
+
+lzc_top-24
+----------
+
+Two things made that path look safe in the flow. First, the constraints take one reference register for a
+clock's port budgets, the one nearest the mean arrival at every corner loaded. Sign-off times one corner
+at a time and so takes the register nearest the fast corner's mean for fast-corner hold, while the flow,
+with both corners loaded, took u_counters.event_q[1] for both. In a session on lzc_top-23's final database
+the path read +4.27 ps as the flow read it and +1.92 ps against the fast corner's own register
+(g_entry[1].q[86]). The stages from the clock tree on now read the constraints through
+read_top_constraints (flow/top_clocks.tcl), which gives every -min port budget once more against the fast
+corner's register, so that the worse of the two counts. Setup is unchanged by it.
+
+Second, the threshold stage had made the path's five hold buffers SLVT one by one for setup, taking its
+hold from 10.15 ps at the end of the repair stage to 4.27 ps, because a swap was only refused below 5 ps.
+Its swaps must now keep the repair stage's hold margin of 10 ps. The 4.4 ps that remain between +1.92
+and sign-off's -2.5 ps come from sign-off's extraction, which moves the capture register's clock 4 ps
+later than the reference's on this path.
+
+lzc_top-24 is lzc_top-23's flow with both changes, rebuilt from the clock tree stage (commit 08c1d73).
+
+=====================================  ===============  ===============
+figure                                 lzc_top-23       lzc_top-24
+=====================================  ===============  ===============
+hold buffers taken out, repair stage   33 and 57        80 and 356
+registers made SLVT behind inputs      0                76
+cells made SLVT by the path swaps      577              807
+SLVT share                             1.42%            2.51%
+router markers                         0                0
+setup / hold, final stage (ps)         +10.06 / +4.27   +5.82 / +7.63
+cells (no taps or fill)                48,861           49,112
+=====================================  ===============  ===============
+
+The hold figure of lzc_top-23 is the old reading. The one endpoint under 15 ps of setup on lzc_top-24
+is u_mem_collector.u_output.hold_control, from mem_wr_ready through six SLVT cells, a port path of the
+kind on which the flow and sign-off agree within 0.5 ps. The worst hold in the flow is +7.63 ps, at the
+scan input of an east dispatcher register.
 
 Not checked
 -----------

@@ -60,3 +60,4 @@ eco1_layout-03,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-02 wit
 eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,eco2_layout-02 with the new cells placed again with every old cell locked (ECO_PLACE=incremental): 144.6 ps short before repair; 490 added and 675 moved or resized, 2.36% against 2% (FAIL); runs/eco2_layout-01.rst
 lzc_top-22,2026-12-21,GDS,14.41,0.00,3.69,0,0,225641,50214,lzc_top-21 with the threshold stage's path swaps at 15 ps and clock-network cells left alone; SLVT 5.28%; superseded by lzc_top-23 before any sign-off check ended; runs/lzc_top-19.rst
 lzc_top-23,2026-12-21,GDS,10.06,0.00,4.27,0,0,225453,48861,lzc_top-22 routed from M2 up (no router M1) and rebuilt from synthesis: 0 router markers; SLVT 1.42%; the top of record; runs/lzc_top-19.rst
+lzc_top-24,2026-12-21,GDS,5.82,0.00,7.63,0,0,226308,49112,lzc_top-23 with fast-corner hold of port paths against the fast corner's own reference register and a 10 ps hold floor for threshold swaps; rebuilt from the clock tree; SLVT 2.51%; runs/lzc_top-19.rst

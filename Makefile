@@ -504,3 +504,4 @@ ci:
 # own checks of what the sign-off command does not measure
 include checks/checks.mk
 include flow/eco1.mk
+include flow/handoff.mk

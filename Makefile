@@ -373,12 +373,36 @@ runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl
 lane-picture: runs/lzc_lane_placed.png
 
 # ECO 2 on the routed top
-# The patches go into a copy of the sources, which synthesis reads as it reads the base. The patch of the
-# routed database is worked out from the two synthesized netlists and the base top's final netlist, and
-# applied to the base top's final database, whose clock tree and other cells stay where they are.
+# The patches go into a copy of the sources, which synthesis reads as it reads the base. The copy takes the
+# patches of both ECOs, because the ECO top holds the ECO lane and its bench runs the lane's sources. The
+# patch of the routed database is worked out from the two synthesized netlists and the base top's final
+# netlist, and applied to the base top's final database, whose clock tree and other cells stay where they
+# are. The base top and the ECO lane (flow/eco1.mk) are read through stamps of their content and never
+# through their rules, so that no target here can start a rebuild of the base top or of either lane.
 ECO2 := $(BUILD)/lzc_top_eco2
-ECO2_PATCHES := eco/eco2_class_priority.patch eco/eco2_tb.patch
+ECO2_PATCHES := eco/eco1_lazy_matching.patch eco/eco1_tb.patch eco/eco2_class_priority.patch eco/eco2_tb.patch
 ECO2_SYNTH_WORDS := top=lzc_top out=$(ECO2) sdc=$(TOP_SDC) blackbox=lzc_lane rtl="$(addprefix $(ECO2)/src/rtl/,$(notdir $(TOP_RTL)))"
+ECO2_BASE := $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def $(TOP)/final.odb
+ECO2_LANE = $(ECO1)/final
+ECO2_LANE_VIEWS = $(ECO1)/final.odb $(ECO2_LANE)/lzc_lane.lef $(ECO2_LANE)/lzc_lane_slow.lib \
+    $(ECO2_LANE)/lzc_lane_typical.lib $(ECO2_LANE)/lzc_lane_fast.lib
+
+# eco2_stamp,files,target that makes them,what changed
+define eco2_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "$$file is missing, make it with $(2)"; exit 1; }; done
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "$@: $(3) changed"; fi
+endef
+
+$(ECO2)/base.inputs: FORCE
+	$(call eco2_stamp,$(ECO2_BASE),top-gds,base top)
+
+$(ECO2)/lane_views.inputs: FORCE
+	$(call eco2_stamp,$(ECO2_LANE_VIEWS),eco1-gds,ECO lane)
+
+$(ECO2)/lane_gds.inputs: FORCE
+	$(call eco2_stamp,$(ECO1)/final.gds,eco1-gds,ECO lane)
 
 $(ECO2)/src.inputs: STAGE_INPUTS = $(ECO2_PATCHES) $(RTL) $(wildcard tb/*.sv) tools/synth.tcl $(TOP_SDC)
 $(ECO2)/synth.v: $(ECO2)/src.inputs
@@ -388,19 +412,26 @@ $(ECO2)/synth.v: $(ECO2)/src.inputs
 	@grep -m1 "cells$$" $(ECO2)/synth_cells.rpt
 
 $(ECO2)/patch.inputs: STAGE_INPUTS = flow/eco_patch.py
-$(ECO2)/patch.tcl: $(ECO2)/synth.v $(TOP)/synth.v $(TOP)/final.odb $(ECO2)/patch.inputs
+$(ECO2)/patch.tcl: $(ECO2)/synth.v $(ECO2)/base.inputs $(ECO2)/patch.inputs
 	python3 flow/eco_patch.py --base $(TOP)/synth.v --eco $(ECO2)/synth.v --database $(TOP)/final.v \
 	    --prefix eco2_ --out $@ > $(ECO2)/patch.log 2>&1 || { tail -20 $(ECO2)/patch.log; exit 1; }
 	@grep -m1 "changed endpoints" $(ECO2)/patch.log || true
 
+# abstract of the ECO lane, made as the base top's is made from the base lane
+# The ECO database keeps the base abstract's lane, whose pins are the same, and the GDS merge and sign-off
+# read this one.
+$(ECO2)/abstract.inputs: STAGE_INPUTS = tools/lane_abstract.tcl
+$(ECO2)/lzc_lane.lef: $(ECO2)/lane_views.inputs $(ECO2)/abstract.inputs
+	BUILD=$(ECO2) LANE_DB=$(ECO1)/final.odb $(PNR) tools/lane_abstract.tcl > $(ECO2)/lane_abstract.log 2>&1 || { tail $(ECO2)/lane_abstract.log; exit 1; }
+
 define eco2_stage
-	BUILD=$(ECO2) BASE_DB=$(TOP)/final.odb PATCH=$(ECO2)/patch.tcl TOP_LAYER=M7 SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef \
-	    LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) \
-	    PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO2)/$(3).log 2>&1 || { tail -30 $(ECO2)/$(3).log; exit 1; }
+	BUILD=$(ECO2) BASE_DB=$(TOP)/final.odb PATCH=$(ECO2)/patch.tcl ECO_PLACE=incremental ECO_REPAIR=flow/top_eco_repair.tcl \
+	    BOTTOM_LAYER=M2 TOP_LAYER=M7 SDC=$(TOP_SDC) LANE_LIB=$(ECO2_LANE)/lzc_lane_slow.lib LANE_FAST_LIB=$(ECO2_LANE)/lzc_lane_fast.lib \
+	    PNR_SETTINGS=$(PNR_SETTINGS) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO2)/$(3).log 2>&1 || { tail -30 $(ECO2)/$(3).log; exit 1; }
 endef
 
-$(ECO2)/eco.inputs: STAGE_INPUTS = flow/eco_apply.tcl $(TOP_SDC) $(TOP_CORNERS)
-$(ECO2)/eco.odb: $(ECO2)/patch.tcl $(ECO2)/eco.inputs
+$(ECO2)/eco.inputs: STAGE_INPUTS = flow/eco_apply.tcl flow/top_eco_repair.tcl $(TOP_SDC) $(TOP_CORNERS)
+$(ECO2)/eco.odb: $(ECO2)/patch.tcl $(ECO2)/lane_views.inputs $(ECO2)/eco.inputs
 	$(call eco2_stage,,flow/eco_apply.tcl,eco)
 	@grep -E "^(worst slack|tns|router violations|registers removed)" $(ECO2)/eco.log
 
@@ -409,20 +440,28 @@ $(ECO2)/final.odb: $(ECO2)/eco.odb $(ECO2)/final.inputs
 	$(call eco2_stage,FINISH_FROM=eco,flow/top_finish.tcl,final)
 	@grep -E "^(worst slack|tns)" $(ECO2)/final.log
 
-$(ECO2)/final.gds: $(ECO2)/final.odb $(TOP)/lane_gds.inputs $(TOP)/final_gds.inputs
+# The ECO lane goes into the ECO top's GDS as its own routed layout.
+$(ECO2)/final_gds.inputs: STAGE_INPUTS = flow/gds_merge.py
+$(ECO2)/final.gds: $(ECO2)/final.odb $(ECO2)/lzc_lane.lef $(ECO2)/lane_gds.inputs $(ECO2)/final_gds.inputs
 	$(KLAYOUT) -zz -rd def_file=$(ECO2)/final.def -rd out_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(TOP)/lzc_lane.lef" \
-	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds" \
+	    -rd lef_files="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_64x256.lef $(ECO2)/lzc_lane.lef" \
+	    -rd gds_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO1)/final.gds" \
 	    -rd allow_empty='^fakeram7_64x256$$' -r flow/gds_merge.py > $(ECO2)/gds.log 2>&1 || { tail $(ECO2)/gds.log; exit 1; }
 	@tail -1 $(ECO2)/gds.log
 
 $(ECO2)/design.json: $(ECO2)/synth.v design.json flow/eco_design.py
 	python3 flow/eco_design.py --source $(ECO2)/src --run "+test=class_priority" --out $@
 
+# cells added, moved and removed against the base top
+$(ECO2)/eco_cells.csv: $(ECO2)/final.odb $(ECO2)/base.inputs flow/eco_cells.py checks/eco_limits.py
+	python3 flow/eco_cells.py --base $(TOP)/final.def --eco $(ECO2)/final.def --out $@
+
 eco2-synth: $(ECO2)/synth.v
 eco2-patch: $(ECO2)/patch.tcl
 eco2-apply: $(ECO2)/eco.odb
 eco2-finish: $(ECO2)/final.odb
+.PHONY: eco2-cells
+eco2-cells: $(ECO2)/eco_cells.csv
 eco2-gds: $(ECO2)/final.gds $(ECO2)/design.json
 
 clean-lane:
@@ -484,7 +523,7 @@ signoff-own-top: $(TOP)/final.gds signoff-own-lane
 $(SIGNOFF_RUNS)/lzc_top.verdict: $(TOP)/final.gds $(SIGNOFF_RUNS)/lzc_lane.verdict $(SIGNOFF_CONFIGS) | signoff-own-top
 	$(call signoff_run,lzc_top,$(SIGNOFF_JOBS))
 
-signoff-own-eco: $(ECO2)/final.gds eco1-gds eco1-cells
+signoff-own-eco: $(ECO2)/final.gds eco1-gds eco1-cells eco2-cells
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) scan-shift scan-shift-top flat-timing slvt-share
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_lane ECO_DEF=$(ECO1)/final.def eco-limits
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_top ECO_DEF=$(ECO2)/final.def eco-limits

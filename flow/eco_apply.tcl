@@ -11,6 +11,7 @@ if {[info exists env(LANE_LIB)]} {
 set ::clock_tree_built 1
 read_top_constraints $env(SDC)
 set top_layer $env(TOP_LAYER)
+set bottom_layer $env(BOTTOM_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 source $env(PATCH)
 puts "patch: $eco_summary"
@@ -260,6 +261,51 @@ foreach inst $added {
 }
 puts "new cell inputs moved to a nearer buffered copy: $moved_inputs"
 
+# new loads far from an old register
+# A register's old loads sit beside it, so new loads far away slow every old path through its output. On
+# lzc_top-24 the patch hung 15 arbiter cells on the core reset register, 115 to 155 um away. Its output
+# slew rose to 549 ps and its delay from 87 to 282 ps, old reset paths lost about 300 ps, and 47 old
+# endpoints missed setup, by up to 35 ps. So new loads whose centre lies more than 60 um from their register
+# take a buffer of their own, placed by the register. The lane's ECO has none over 50 um.
+set register_loads [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $new_nets [$net getName]]} continue
+        dict lappend register_loads [$net getName] $iterm
+    }
+}
+set load_buffers 0
+dict for {name iterms} $register_loads {
+    set net [find_net $name]
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "NULL" || [[$driver getMaster] getType] ne "CORE" || ![[$driver getMaster] isSequential]} continue
+    lassign [centre $driver] x y
+    set places [lmap iterm $iterms { centre [$iterm getInst] }]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
+    if {$distance <= 60} continue
+    set buffer_name eco_load_buffer_$load_buffers
+    if {[$block findInst $buffer_name] ne "NULL"} { error "instance $buffer_name exists already" }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+    set output [odb::dbNet_create $block eco_load_net_$load_buffers]
+    connect $buffer A $net
+    connect $buffer Y $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    incr load_buffers
+    puts [format "new loads of %s: %d, %.1f um away, on %s" [$driver getName] [llength $iterms] $distance $buffer_name]
+}
+puts "buffers for new loads of old registers: $load_buffers"
+
 # clocks and scan of the new registers
 # Each new register takes the clock leaf and scan enable of the nearest register on the same clock source
 # whose output feeds the next scan input directly, and follows it in the chain.
@@ -326,11 +372,11 @@ global_route -end_incremental
 
 # routes of the changed nets
 proc route_changes {} {
-    global env top_layer
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $env(BUILD)/eco_drc.rpt -verbose 1
+    global env top_layer bottom_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $env(BUILD)/eco_drc.rpt -verbose 1
     set violations [route_markers]
     if {$violations > 0} {
-        detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $env(BUILD)/eco_drc.rpt -verbose 1
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $env(BUILD)/eco_drc.rpt -verbose 1
         set violations [route_markers]
     }
     puts "router violations $violations"
@@ -349,23 +395,8 @@ report_worst_slack -min
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -format full_clock_expanded > $env(BUILD)/eco_paths.rpt
 
 # repair of what the patch left short, routed again
-# A level that repairs in another way names its own script in ECO_REPAIR, which runs here instead.
-if {[info exists env(ECO_REPAIR)]} {
-    source $env(ECO_REPAIR)
-} else {
-    # After setup, nets over 90% of the slew limit on their extracted wires are repaired with every other
-    # net held, as in the base top's repair stage. Run ahead of setup repair, it left setup repair to resize
-    # cells alone, 98 ps short. The class outputs of the lanes, which only the ECO reads, run from the
-    # lanes' own output drivers to the collector in the spine.
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5
-    repair_slow_nets 288
-    repair_timing -hold -hold_margin 5
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    route_changes
-}
+# Each level repairs in its own way, and names its script in ECO_REPAIR.
+source $env(ECO_REPAIR)
 
 write_db $env(BUILD)/eco.odb
 write_def $env(BUILD)/eco.def

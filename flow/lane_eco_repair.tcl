@@ -1,4 +1,4 @@
-# repair stage of the lane's ECO, run by flow/eco_apply.tcl in place of the top's
+# repair stage of the lane's ECO, run by flow/eco_apply.tcl (ECO_REPAIR)
 
 # The ECO may add or move at most 2% of the lane's cells, and the patch alone takes most of that. Every
 # cell of the base lane is held where it stands again, so that legalizing the new cells moves none of

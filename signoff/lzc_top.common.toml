@@ -55,11 +55,13 @@ output_ns = [0.0, 4.0]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The lane's views come from the [vars] of each configuration, since the base top holds the base lane and
+# the ECO top the ECO lane. The LEF is the top's own abstract of the lane, with its shapes along the edge.
 [[macro]]
 name = "lzc_lane"
-lef = "build/lzc_top/lzc_lane.lef"
-gds = "build/lzc_lane/final.gds"
-lib = { slow = "build/lzc_lane/final/lzc_lane_slow.lib", typical = "build/lzc_lane/final/lzc_lane_typical.lib", fast = "build/lzc_lane/final/lzc_lane_fast.lib" }
+lef = "$lane_abstract"
+gds = "$lane/final.gds"
+lib = { slow = "$lane/final/lzc_lane_slow.lib", typical = "$lane/final/lzc_lane_typical.lib", fast = "$lane/final/lzc_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,6 +2,11 @@
 include = ["signoff/lzc_top.limits.toml", "signoff/lzc_top.common.toml"]
 design = "build/lzc_top_eco2/design.json"
 
+# the ECO lane (ECO 1) and the top's abstract of it
+[vars]
+lane = "build/lzc_lane_eco1"
+lane_abstract = "build/lzc_top_eco2/lzc_lane.lef"
+
 [files]
 synth = "build/lzc_top_eco2/synth.v"
 def = "build/lzc_top_eco2/final.def"

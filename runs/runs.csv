@@ -61,3 +61,8 @@ eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,eco2_layout-02 with the new c
 lzc_top-22,2026-12-21,GDS,14.41,0.00,3.69,0,0,225641,50214,lzc_top-21 with the threshold stage's path swaps at 15 ps and clock-network cells left alone; SLVT 5.28%; superseded by lzc_top-23 before any sign-off check ended; runs/lzc_top-19.rst
 lzc_top-23,2026-12-21,GDS,10.06,0.00,4.27,0,0,225453,48861,lzc_top-22 routed from M2 up (no router M1) and rebuilt from synthesis: 0 router markers; SLVT 1.42%; the top of record; runs/lzc_top-19.rst
 lzc_top-24,2026-12-21,GDS,5.82,0.00,7.63,0,0,226308,49112,lzc_top-23 with fast-corner hold of port paths against the fast corner's own reference register and a 10 ps hold floor for threshold swaps; rebuilt from the clock tree; SLVT 2.51%; runs/lzc_top-19.rst
+eco1_layout-04,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-03 rebuilt on the current flow (fast-corner hold references; no far register loads in the lane): the same 741 cells added (1.84%) and a byte-identical DEF; sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +6.2 ps at FF); runs/eco2_layout-04.rst
+eco2_layout-04,2026-12-21,route,-530.38,-7740.21,2.94,,0,,,former ECO stage (new cells at the centres of their neighbours) on lzc_top-24 with the ECO lane's views; stopped before repair; 146 cells added; the credit count's full adder drives its wire at a 309 ps slew and credit[1] misses by 530.4 ps; runs/eco2_layout-04.rst
+eco2_layout-05,2026-12-21,route,-121.56,-1122.73,7.11,,0,,,new cells placed again by the placer; stopped before repair; 15 new loads 115 to 155 um from the core reset register take its QN from 86.6 to 281.6 ps and put 47 old endpoints under 0; the arbiter's 13 new cells miss by 121.6 ps into grant_q[7]; runs/eco2_layout-04.rst
+eco2_layout-06,2026-12-21,route,-116.16,-396.10,7.19,,0,,,eco2_layout-05 with a buffer by the reset register for its far new loads; stopped before repair; the 47 old endpoints back at their base slack; 147 cells added; runs/eco2_layout-04.rst
+eco2_layout-07,2026-12-21,GDS,5.86,0.00,7.63,0,0,226321,49209,ECO 2 on lzc_top-24 with the ECO lane as its block; old cells locked and new cells sized before any buffer (flow/top_eco_repair.tcl): 175 cells added and none moved or resized (0.36% against 2%); ECO paths +13.96 ps setup and +22.37 ps hold in the flow; sign-off structure equiv rtl frozen and electrical pass; slack fails by 4.6 ps at SS on 4 base paths into lanes 7 and 0 as on lzc_top-24; runs/eco2_layout-04.rst

@@ -243,7 +243,7 @@ $(TOP)/lzc_lane.lef: $(TOP)/lane_views.inputs $(TOP)/abstract.inputs
 	BUILD=$(TOP) LANE_DB=$(LANE)/final.odb $(PNR) tools/lane_abstract.tcl > $(TOP)/lane_abstract.log 2>&1 || { tail $(TOP)/lane_abstract.log; exit 1; }
 
 define top_stage
-	BUILD=$(TOP) SDC=$(TOP_SDC) LANE_LEF=$(TOP)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
+	BUILD=$(TOP) SDC=$(TOP_SDC) OPENROAD=$(OPENROAD) LANE_LEF=$(TOP)/lzc_lane.lef LANE_LIB=$(LANE_VIEWS)/lzc_lane_slow.lib \
 	    LANE_FAST_LIB=$(LANE_VIEWS)/lzc_lane_fast.lib PNR_SETTINGS=$(PNR_SETTINGS) PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) $(1) > $(TOP)/$(2).log 2>&1 || { tail -30 $(TOP)/$(2).log; exit 1; }
 endef
 
@@ -285,7 +285,7 @@ $(TOP)/7_place.odb: $(TOP)/6_stitch.odb $(TOP)/7_place.inputs
 	@grep -E "^(worst slack|tns)" $(TOP)/7_place.log
 
 # top clock trees, routing, GDS and pictures, one database and DEF per stage
-TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl flow/top_checks.tcl
+TOP_CORNERS := $(FLOW_COMMON) flow/corners.tcl flow/top_clocks.tcl flow/top_checks.tcl flow/extraction.tcl
 
 $(TOP)/8_cts.inputs: STAGE_INPUTS = flow/top_cts.tcl $(TOP_SDC) $(TOP_CORNERS)
 $(TOP)/8_cts.odb: $(TOP)/7_place.odb $(TOP)/8_cts.inputs
@@ -425,7 +425,7 @@ $(ECO2)/lzc_lane.lef: $(ECO2)/lane_views.inputs $(ECO2)/abstract.inputs
 	BUILD=$(ECO2) LANE_DB=$(ECO1)/final.odb $(PNR) tools/lane_abstract.tcl > $(ECO2)/lane_abstract.log 2>&1 || { tail $(ECO2)/lane_abstract.log; exit 1; }
 
 define eco2_stage
-	BUILD=$(ECO2) BASE_DB=$(TOP)/final.odb PATCH=$(ECO2)/patch.tcl ECO_PLACE=incremental ECO_REPAIR=flow/top_eco_repair.tcl \
+	BUILD=$(ECO2) BASE_DB=$(TOP)/final.odb PATCH=$(ECO2)/patch.tcl OPENROAD=$(OPENROAD) LANE_LEF=$(TOP)/lzc_lane.lef ECO_PLACE=incremental ECO_REPAIR=flow/top_eco_repair.tcl \
 	    BOTTOM_LAYER=M2 TOP_LAYER=M7 SDC=$(TOP_SDC) LANE_LIB=$(ECO2_LANE)/lzc_lane_slow.lib LANE_FAST_LIB=$(ECO2_LANE)/lzc_lane_fast.lib \
 	    PNR_SETTINGS=$(PNR_SETTINGS) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO2)/$(3).log 2>&1 || { tail -30 $(ECO2)/$(3).log; exit 1; }
 endef

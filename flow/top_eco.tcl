@@ -3,6 +3,7 @@
 source flow/checks.tcl
 source flow/top_clocks.tcl
 read_db $env(BUILD)/10_route.odb
+source flow/extraction.tcl
 source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
@@ -18,8 +19,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # constraints are read again after each change to the tree.
 proc extracted_timing {name} {
     global env platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $env(BUILD)/$name.spef
+    extract_with_vias $name
     read_spef -corner slow $env(BUILD)/$name.spef
     read_spef -corner fast $env(BUILD)/$name.spef
     read_top_constraints $env(SDC)

@@ -5,6 +5,7 @@ source flow/top_clocks.tcl
 # An ECO finishes its own database in the same way.
 set start [expr {[info exists env(FINISH_FROM)] ? $env(FINISH_FROM) : "12_vt"}]
 read_db $env(BUILD)/$start.odb
+source flow/extraction.tcl
 source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
@@ -41,8 +42,7 @@ write_def $env(BUILD)/final.def
 write_verilog $env(BUILD)/final.v
 
 # timing at both corners on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $env(BUILD)/final.spef
+extract_with_vias final
 read_spef -corner slow $env(BUILD)/final.spef
 read_spef -corner fast $env(BUILD)/final.spef
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick

@@ -17,14 +17,14 @@
 source flow/checks.tcl
 source flow/top_clocks.tcl
 read_db $env(BUILD)/11_eco.odb
+source flow/extraction.tcl
 source flow/corners.tcl
 read_liberty -corner slow $env(LANE_LIB)
 read_liberty -corner fast $env(LANE_FAST_LIB)
 set ::clock_tree_built 1
 read_top_constraints $env(SDC)
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $env(BUILD)/12_vt_before.spef
+extract_with_vias 12_vt_before
 read_spef -corner slow $env(BUILD)/12_vt_before.spef
 read_spef -corner fast $env(BUILD)/12_vt_before.spef
 

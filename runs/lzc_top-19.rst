@@ -133,6 +133,31 @@ is u_mem_collector.u_output.hold_control, from mem_wr_ready through six SLVT cel
 kind on which the flow and sign-off agree within 0.5 ps. The worst hold in the flow is +7.63 ps, at the
 scan input of an east dispatcher register.
 
+lzc_top-25
+----------
+
+The stopped whole run lzc_top-signoff-05 on lzc_top-24 read four spine-to-lane paths at up to -4.9 ps,
+which the flow read at +15 ps, because the router's own extraction counts every via at 0 ohm
+(runs/lzc_top-signoff-05.rst). The repair, threshold and finishing stages now write their DEF and time
+the top on OpenROAD's extraction of it with the platform's via resistances (flow/extract_rc.tcl), which
+read lzc_top-24 within 0.3 ps of sign-off. lzc_top-25 is lzc_top-24's flow with that change (commit
+5de6679), rebuilt from the clock tree stage. Each extraction takes about 2.5 minutes.
+
+=====================================  ===============  ===============
+figure                                 lzc_top-24       lzc_top-25
+=====================================  ===============  ===============
+setup after the repair stage (ps)      +1.53            +2.52
+registers made SLVT behind inputs      76               68
+cells made SLVT by the path swaps      807              856
+SLVT share                             2.51%            2.59%
+router markers                         0                0
+setup / hold, final stage (ps)         +5.82 / +7.63    +2.45 / +8.42
+cells (no taps or fill)                49,112           50,125
+=====================================  ===============  ===============
+
+On lzc_top-25 the one endpoint under 15 ps is again u_mem_collector.u_output.hold_control, from
+mem_wr_ready, at +2.45 ps. The spine-to-lane paths now keep 15 ps on the new extraction.
+
 Not checked
 -----------
 

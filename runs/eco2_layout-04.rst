@@ -188,6 +188,37 @@ run lzc_top-signoff-05 on lzc_top-24, read while it ran, has the same four paths
 +40.7 ps at SS, and the scan hops of the new registers +14.3 ps of hold at FF (after_demand[0] into
 u_mem_collector.u_repeat_beat.q[124]), where the flow read at least +22.4 ps.
 
+On lzc_top-25
+-------------
+
+The base top was rebuilt as lzc_top-25, timed on an extraction with via resistances
+(runs/lzc_top-19.rst), and ``make eco2-gds eco2-cells`` applied ECO 2 to it unchanged (eco2_layout-08),
+with the ECO lane of eco1_layout-04. The stamps of the base top and ECO lane started the rebuild, and no
+rule of the base ran.
+
+==========================================  ==================================================
+check                                       eco2_layout-08
+==========================================  ==================================================
+setup, hold before repair                   -127.31 ps (TNS -463.10 ps), +6.59 ps
+setup, hold in the flow (final stage)       +2.44 ps, +8.42 ps (the base's own paths)
+router markers                              0
+ECO limits (checks/eco_limits.py)           169 added, 0 moved or resized, 78 removed: 0.34% of
+                                            50,125 cells against 2%, pass
+==========================================  ==================================================
+
+``signoff run signoff/lzc_top_eco.toml --only structure,equiv,rtl,frozen,electrical,slack,bench -j 3``
+passes all seven checks::
+
+    PASS  bench        16 of 16 items passed, 283 s
+    PASS  frozen       6 of 6 items passed, 600 s
+            note: clock_tree: frozen.except allows 32 changes
+    PASS  electrical   13 of 13 items passed, 3102 s
+    PASS  slack        36 of 36 items passed, 3104 s
+    figures: bench_compress_mbps=35203 bench_decompress_mbps=35203 bench_read_latency_cycles=26
+             period_ns=0.909 setup_slack_ns=0.002514 hold_slack_ns=0.008421
+
+Setup +2.5 ps at SS and hold +8.4 ps at FF are the base top's figures in the flow, within 0.1 ps.
+
 Not checked
 -----------
 

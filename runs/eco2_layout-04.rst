@@ -222,8 +222,8 @@ Setup +2.5 ps at SS and hold +8.4 ps at FF are the base top's figures in the flo
 Not checked
 -----------
 
-The ECO top misses setup in sign-off by 4.6 ps on the base top's paths into the lanes, which the ECO
-leaves as they are, so it closes only once the base top does. No whole sign-off run was made on either ECO
+On lzc_top-24 (eco2_layout-07) the ECO top missed setup in sign-off by 4.6 ps on the base top's paths
+into the lanes, which the ECO leaves as they are. On lzc_top-25 (eco2_layout-08) they pass. No whole sign-off run was made on either ECO
 level, so DRC, LVS, routing, antennas, IR drop, clocks, power and the bench are not known for them, and the
 ``levels`` check of the ECO top needs a whole run of the ECO lane. Flat timing and scan shift of the ECO
 top with the ECO lanes were not run. The DRC effect of the three changed obstruction rectangles is judged

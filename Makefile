@@ -481,7 +481,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
 SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks
-ECO_SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks-eco LANE_NETLIST=$(ECO1)/final.v \
+ECO_SIGNOFF_CHECKS = CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks-eco LANE_NETLIST=$(ECO1)/final.v \
     LANE_LATEST_DEF=$(ECO1)/final.def TOP_NETLIST=$(ECO2)/final.v TOP_LATEST_DEF=$(ECO2)/final.def \
     FLAT_LANE_NETLIST=$(ECO1)/final.v FLAT_LANE_SPEF=$(ECO1)/final.spef FLAT_TOP_NETLIST=$(ECO2)/final.v \
     FLAT_TOP_SPEF=$(ECO2)/final.spef

@@ -16,7 +16,7 @@ Pins
 ----
 
 The top's signal pins sit where the spine and the central channel meet the die edge. The table sums up the
-pin tables that the flow writes from the routed top of lzc_top-24.
+pin tables that the flow writes from the routed top of lzc_top-25.
 
 =======  ===============================================  =====  ===========  ============================
 edge     ports                                            pins   layers       span along the edge (um)
@@ -51,7 +51,7 @@ The two clocks are asynchronous. Every path between them ends in a two-flop sync
 register loaded by a synchronized toggle, and the constraints bound each such path to 909 ps with no hold
 check. Both clock trees are built inside the macro, and the Liberty views carry each tree's insertion delay
 at their corner, so the chip's tree only needs to reach the two clock pins. On core_clk the port registers
-stood within 23.6 ps of the mean arrival at SS (run lzc_top-signoff-04 on lzc_top-21), inside the plan's
+stood within 25.8 ps of the mean arrival at SS (run lzc_top-signoff-06 on lzc_top-25), inside the plan's
 30 ps.
 
 core_rst_n is asynchronous and active low. It may fall and rise at any time, and one two-flop
@@ -72,7 +72,8 @@ In shift mode the tester holds core_rst_n and hresetn inactive, and scan_mode by
 synchronizer so that the tester drives the core reset directly. The macro has 34 chains. Chain 4l + c is
 chain c of lane l, chain 32 holds the top's core_clk flops and chain 33 its hclk flops, and no chain mixes
 clocks. The SRAMs are not scanned. The scan shift simulation passed 71,336 flops through all 34 chains of
-the routed netlists of lzc_top-21 and lzc_top-23 (an own check, not part of sign-off).
+the routed netlist of lzc_top-25, and 71,768 flops through those of the ECO top (eco2_layout-08), an own
+check, not part of sign-off.
 
 
 Port budgets
@@ -120,8 +121,7 @@ lzc_top, lanes      M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um   
                     every 10.8 um, each right above one of the lane's M5 pins
 ==================  ===========================================================  ==================
 
-The top has 253 M7 pin shapes on each of VDD and VSS (pin tables of lzc_top-24, and the same count in the
-drop analysis of run lzc_top-signoff-04), which the chip's grid reaches from above. Static IR
+The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of run lzc_top-signoff-06), which the chip's grid reaches from above. Static IR
 drop is budgeted at 3% of the supply from the top's M7 pins down to the cells: 2% for the top, measured to
 the lane pins, and 1% for the lane, measured from its M5 pins. The chip's own drop above M7 is outside it.
 The sign-off figures were taken with ideal supplies at the pins, at the typical corner on the bench
@@ -131,14 +131,14 @@ workload.
 level      budget   measured                                        run
 =========  =======  ==============================================  =================================
 lzc_lane   1%       0.31% on VDD (2.14 mV), 0.35% on VSS (2.45 mV)  lzc_lane-signoff-02 (lzc_lane-15)
-lzc_top    2%       1.35% on VDD (9.48 mV), 1.38% on VSS (9.65 mV)  lzc_top-signoff-04 (lzc_top-21)
-                    at the spine's west end
+lzc_top    2%       1.38% on VDD (9.67 mV), 1.38% on VSS (9.65 mV)  lzc_top-signoff-06 (lzc_top-25)
+                    at the spine's ends
 =========  =======  ==============================================  =================================
 
 At the lane pins the top's drop is 0.34% in the project's own estimate of the grid with the lanes loaded
 (*Jostaberry-LZC*, section Top power grid). That figure is not from a sign-off run. The macro draws
-341.7 mW at the typical corner on the bench workload, of which 301.5 mW are the eight lanes at 37.69 mW
-each (run lzc_top-signoff-04 on lzc_top-21, with the lane figure of lzc_lane-signoff-02). Each SRAM is
+344.8 mW at the typical corner on the bench workload, of which 301.5 mW are the eight lanes at 37.69 mW
+each (run lzc_top-signoff-06 on lzc_top-25, with the lane figure of lzc_lane-signoff-02). Each SRAM is
 counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
 every power, drop and SRAM timing figure is an estimate.
 
@@ -175,18 +175,18 @@ eco1-cells`` and ``make eco2-cells`` write next to each ECO build.
 =======================  ======  =====  =======  =======  ==================  ===========================
 build                    added   moved  resized  removed  added and changed   result
 =======================  ======  =====  =======  =======  ==================  ===========================
-eco1_layout-03 on        741     0      0        247      1.84% of 40,357     within the limit
+eco1_layout-04 on        741     0      0        247      1.84% of 40,357     within the limit
 lzc_lane-15
-eco2_layout-03 on        490     88     587      78       2.36% of 49,396     over the limit, open
-lzc_top-21
+eco2_layout-08 on        169     0      0        78       0.34% of 50,125     within the limit
+lzc_top-25
 =======================  ======  =====  =======  =======  ==================  ===========================
 
-ECO 1 adds 52 registers, which join existing clock leaves and scan chains. On eco1_layout-03 sign-off's
+ECO 1 adds 52 registers, which join existing clock leaves and scan chains. On eco1_layout-04 sign-off's
 structure, frozen, equivalence, RTL, electrical and slack checks pass (setup +35.8 ps at SS, hold +6.2 ps
-at FF), in a partial run, not a whole one. ECO 2 adds 24 registers and removes 8. It met its limit on the
-earlier top of lzc_top-15 (1.85%, eco2_layout-01), where the same checks passed in a partial run, but it
-changes 2.36% of the cells on lzc_top-21, so it has no layout within its limit on the current base yet.
-No ECO top has yet been built with the ECO lane inside.
+at FF), in a partial run, not a whole one. ECO 2 adds 24 registers and removes 8, with every old cell of
+the top held in place and at its size. On eco2_layout-08, built with the ECO lane inside, the same checks
+and the bench pass (setup +2.5 ps at SS, hold +8.4 ps at FF, the base top's own paths), again in a
+partial run. Flat timing of the ECO top with its eight ECO lanes gives +2.51 ps setup and +8.42 ps hold.
 
 
 Hand-off views
@@ -238,14 +238,13 @@ What was run
 step                                                result
 ==================================================  =====================================================
 whole sign-off of the lane (lzc_lane-15)            SIGNOFF PASS with 27 checks (run lzc_lane-signoff-02)
-whole sign-off of the top (lzc_top-21)              SIGNOFF FAIL on setup (-1.1 ps on 1 of 19,545
-                                                    endpoints) and on one DRC marker
-                                                    (run lzc_top-signoff-04)
-partial sign-off of lzc_top-23                      hold -2.5 ps at FF on a memory input, stopped
-                                                    unfinished (run top23-partial)
-lzc_top-24, the flow's answer to that hold miss     +5.82 ps setup and +7.63 ps hold in the flow, not yet
-                                                    judged by sign-off
+whole sign-off of the top (lzc_top-25)              SIGNOFF FAIL with 28 checks passed; slack fails only
+                                                    on a stale row of the pending list, and all its 36
+                                                    timing items pass (run lzc_top-signoff-06)
+slack alone on lzc_top-25, row removed              PASS, setup +2.5 ps, hold +8.4 ps
 ECO lane and ECO top                                partial sign-off runs only (see Revisions)
+own checks on lzc_top-25 and on the ECO revision    flat timing, scan shift, SLVT share, utilization and
+                                                    ECO limits pass
 hand-off flow on a copy of the builds of            36 views (1.8 GB) and the manifest written, each
 lzc_lane-15, lzc_top-23, eco1_layout-03 and         top corner in about 12 s at 4 threads, and "no
 eco2_layout-03                                      sign-off run" for every level, as that copy has no log
@@ -256,6 +255,5 @@ was routed on lzc_top-21 against the base lane and keeps no stamp of its base, s
 refuses it as an ECO revision. The lane's and the top's abstracts came out the same in both
 revisions there, byte for byte below their header line.
 
-Not run yet: a whole sign-off run of either ECO level or of the current top, the ECO top built with the
-ECO lane, a comparison of the top's Liberty views with flat timing of its netlist and SPEF, and a read of
+Not run yet: a whole sign-off run of either ECO level, a whole run of the top that passes, a comparison of the top's Liberty views with flat timing of its netlist and SPEF, and a read of
 the views by a chip-level flow.

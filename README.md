@@ -98,7 +98,7 @@ sign-off command does not measure are in `checks/`, with earlier results in `run
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interfaces and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interfaces and registers (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) and the generated pin tables (`pins.rst`) |
 | `rtl/`, `models/` | RTL, one module per file, and the behavioural model of the SRAM macro |
 | `model/`, `tests/` | Python reference model, its tests, the vector generator and the generated vectors |
 | `tb/` | lane and top testbenches |

@@ -93,7 +93,7 @@ say annotation missing $missing dangling $dangling
 
 # constraints, with the clock trees propagated as sign-off reads them
 # Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off, where
-# each lane is a macro. So while the SDC is read, the register list that sign-off's helper takes leaves out
+# each lane is a macro. So while the SDC is read, the register list that sign-off's procedure takes leaves out
 # the lanes' registers, which would otherwise move the mean and the reference pin.
 set lane_paths [lmap name $env(LANES) { string cat $name / }]
 proc outside_lanes {pin} {

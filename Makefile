@@ -476,7 +476,9 @@ clean-top:
 # four-state run while the top is built, the top's checks before its run, whose mutant proofs take most of
 # the memory, and the ECO builds and checks during the base top's run. Each whole run leaves a verdict
 # file once it passes or all it misses is in signoff/pending, so an interrupted make signoff starts again
-# at the first level without one. Any other miss ends the target with an error.
+# at the first level without one. Any other miss ends the target with an error. The top and the ECO
+# levels read the lanes through stamps of their content, never through the lanes' rules, so the lane and
+# then the ECO lane are built first, each by a make of its own.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
@@ -500,14 +502,22 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@date -u +"make signoff start %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	$(MAKE) -j 3 lane-gds lane-final-views
+	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top.verdict eco1-gds eco1-cells
 	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top_eco.verdict
 	@date -u +"make signoff end %F %T" >> $(SIGNOFF_RUNS)/time.txt
 	@cat $(SIGNOFF_RUNS)/time.txt $(SIGNOFF_RUNS)/*.verdict
 
 signoff-base:
+	@mkdir -p $(SIGNOFF_RUNS)
+	@date -u +"make signoff-base start %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	$(MAKE) -j 3 lane-gds lane-final-views
 	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top.verdict
+	@date -u +"make signoff-base end %F %T" >> $(SIGNOFF_RUNS)/time.txt
+	@cat $(SIGNOFF_RUNS)/time.txt $(SIGNOFF_RUNS)/*.verdict
 
 signoff-eco: signoff-base
+	$(MAKE) -j 3 eco1-gds eco1-cells
 	$(MAKE) -j 3 $(SIGNOFF_RUNS)/lzc_top_eco.verdict
 
 $(SIGNOFF_RUNS)/lzc_lane.verdict: $(LANE)/final.gds $(LANE_VIEWS)/lzc_lane_slow.lib $(LANE_VIEWS)/lzc_lane_typical.lib \

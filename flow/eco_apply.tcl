@@ -73,7 +73,13 @@ set registers {}
 foreach register $eco_registers {
     lassign $register name master pins clock
     if {![regsub {^DFFHQNx1_} $master SDFHx1_ scan_master]} { error "no scan twin for $master ($name)" }
-    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    # The database keeps the brackets of a register's name escaped, as its netlist reader stores them. A
+    # name made without the escapes looks the same in the netlist and the DEF, but a timer that reads the
+    # extracted parasitics then misses the register's pins, and its clock leaf and nets read as partly
+    # unextracted (150 nets of the ECO lane, found by sign-off's parasitics check).
+    set stored [string map {[ \\[ ] \\]} $name]
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $stored]
+    if {$inst eq "NULL"} { error "cannot create $name ($scan_master)" }
     foreach {pin net} $pins { connect $inst $pin [find_net $net] }
     lappend registers [list $inst $clock]
     lappend added $inst

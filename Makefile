@@ -474,16 +474,17 @@ clean-top:
 # The four whole runs go one at a time, in the order lane, top, ECO lane, ECO top, because each takes most
 # of the machine. Builds and own checks run beside them where memory allows: the lane's scan shift and the
 # four-state run while the top is built, the top's checks before its run, whose mutant proofs take most of
-# the memory, and the ECO builds and checks during the base top's run. Each whole run leaves a verdict
+# the memory, the ECO lane's build during the base top's run, and the ECO top's build and checks beside
+# the ECO lane's run. Flat timing runs two sessions at once, and the lane runs take eight jobs. Each whole run leaves a verdict
 # file once it passes or all it misses is in signoff/pending, so an interrupted make signoff starts again
 # at the first level without one. Any other miss ends the target with an error. The top and the ECO
 # levels read the lanes through stamps of their content, never through the lanes' rules, so the lane and
 # then the ECO lane are built first, each by a make of its own.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_RUNS := $(BUILD)/signoff-runs
-SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks
-ECO_SIGNOFF_CHECKS = CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks-eco LANE_NETLIST=$(ECO1)/final.v \
+SIGNOFF_CHECKS := CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks FLAT_JOBS=2
+ECO_SIGNOFF_CHECKS = CHECKS_OUT=$(abspath $(SIGNOFF_RUNS))/own-checks-eco FLAT_JOBS=2 LANE_NETLIST=$(ECO1)/final.v \
     LANE_LATEST_DEF=$(ECO1)/final.def TOP_NETLIST=$(ECO2)/final.v TOP_LATEST_DEF=$(ECO2)/final.def \
     FLAT_LANE_NETLIST=$(ECO1)/final.v FLAT_LANE_SPEF=$(ECO1)/final.spef FLAT_TOP_NETLIST=$(ECO2)/final.v \
     FLAT_TOP_SPEF=$(ECO2)/final.spef

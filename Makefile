@@ -372,6 +372,9 @@ runs/lzc_lane_placed.png: $(LANE)/7_place.odb flow/picture.tcl
 
 lane-picture: runs/lzc_lane_placed.png
 
+# ECO 1 on the routed lane, ahead of ECO 2 and the sign-off targets, whose prerequisites name its folder
+include flow/eco1.mk
+
 # ECO 2 on the routed top
 # The patches go into a copy of the sources, which synthesis reads as it reads the base. The copy takes the
 # patches of both ECOs, because the ECO top holds the ECO lane and its bench runs the lane's sources. The
@@ -525,25 +528,35 @@ $(SIGNOFF_RUNS)/lzc_lane.verdict: $(LANE)/final.gds $(LANE_VIEWS)/lzc_lane_slow.
     $(LANE_VIEWS)/lzc_lane_fast.lib $(SIGNOFF_CONFIGS)
 	$(call signoff_run,lzc_lane,$(SIGNOFF_LANE_JOBS))
 
-signoff-own-lane: $(LANE)/final.gds
+# The own checks of each revision leave a stamp once they pass, so that a make signoff that resumes does not
+# run them again; the signoff-own-* targets run them whatever the stamps say.
+$(SIGNOFF_RUNS)/own-lane.done: $(LANE)/final.gds
 	$(MAKE) $(SIGNOFF_CHECKS) scan-shift top-known-outputs
+	@touch $@
 
-signoff-own-top: $(TOP)/final.gds signoff-own-lane
+$(SIGNOFF_RUNS)/own-top.done: $(TOP)/final.gds $(SIGNOFF_RUNS)/own-lane.done
 	$(MAKE) $(SIGNOFF_CHECKS) scan-shift-top flat-timing lane-utilization slvt-share
+	@touch $@
 
-$(SIGNOFF_RUNS)/lzc_top.verdict: $(TOP)/final.gds $(SIGNOFF_RUNS)/lzc_lane.verdict $(SIGNOFF_CONFIGS) | signoff-own-top
-	$(call signoff_run,lzc_top,$(SIGNOFF_JOBS))
-
-signoff-own-eco: $(ECO2)/final.gds eco1-gds eco1-cells eco2-cells
+$(SIGNOFF_RUNS)/own-eco.done: $(ECO2)/final.gds $(ECO1)/final.gds | eco1-gds eco1-cells eco2-gds eco2-cells
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) scan-shift scan-shift-top flat-timing slvt-share
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_lane ECO_DEF=$(ECO1)/final.def eco-limits
 	$(MAKE) $(ECO_SIGNOFF_CHECKS) ECO_LEVEL=lzc_top ECO_DEF=$(ECO2)/final.def eco-limits
+	@touch $@
+
+signoff-own-lane signoff-own-top signoff-own-eco: signoff-own-%:
+	rm -f $(SIGNOFF_RUNS)/own-$*.done
+	$(MAKE) $(SIGNOFF_RUNS)/own-$*.done
+
+$(SIGNOFF_RUNS)/lzc_top.verdict: $(TOP)/final.gds $(SIGNOFF_RUNS)/lzc_lane.verdict $(SIGNOFF_CONFIGS) | \
+    $(SIGNOFF_RUNS)/own-top.done
+	$(call signoff_run,lzc_top,$(SIGNOFF_JOBS))
 
 $(SIGNOFF_RUNS)/lzc_lane_eco.verdict: $(ECO1)/final.gds $(SIGNOFF_RUNS)/lzc_top.verdict $(SIGNOFF_CONFIGS) | eco1-gds
 	$(call signoff_run,lzc_lane_eco,$(SIGNOFF_LANE_JOBS))
 
 $(SIGNOFF_RUNS)/lzc_top_eco.verdict: $(ECO2)/final.gds $(SIGNOFF_RUNS)/lzc_lane_eco.verdict $(SIGNOFF_CONFIGS) | eco2-gds \
-    signoff-own-eco
+    $(SIGNOFF_RUNS)/own-eco.done
 	$(call signoff_run,lzc_top_eco,$(SIGNOFF_JOBS))
 
 # landing checks: model, benches and mutants, the lane flow through placement with its equivalence, the
@@ -553,5 +566,4 @@ ci:
 
 # own checks of what the sign-off command does not measure
 include checks/checks.mk
-include flow/eco1.mk
 include flow/handoff.mk

@@ -70,3 +70,4 @@ lzc_top-25,2026-12-21,GDS,2.45,0.00,8.42,0,0,226414,50125,lzc_top-24 timed from 
 eco2_layout-08,2026-12-21,GDS,2.44,0.00,8.42,0,0,,50125,ECO 2 rebuilt by make eco2-gds on lzc_top-25 with the ECO lane of eco1_layout-04: 169 cells added and none moved or resized (0.34% against 2%); the flow's worst paths are the base's own; runs/eco2_layout-04.rst
 lzc_top-signoff-06,2026-12-21,signoff,2.52,0.00,8.42,0,0,226414,50125,whole sign-off run of lzc_top-25: SIGNOFF FAIL with 28 checks passed; slack failed only on the stale pending row lzc_top:slack (all 36 timing items pass: setup +2.5 ps at SS and hold +8.4 ps at FF); --only slack with the row removed passes; IR 1.38%; DRC 0; power 344.8 mW; runs/lzc_top-signoff-06.rst
 make-signoff-01,2026-12-21,signoff,,,,,,,,make signoff-base from a fresh clone of 8b8818e: lane SIGNOFF PASS (lane figures as lzc_lane-signoff-02) and the own checks pass; the top run was cut off by a machine shutdown after 23 checks had passed, with no verdict; runs/make-signoff-01.rst
+make-signoff-02,2026-12-21,signoff,2.52,0.00,8.42,0,0,,50125,make signoff-base from a fresh clone of 7df0ca8: SIGNOFF PASS lzc_lane (28 passed) and lzc_top (29 passed) and every own check passes (2 h 40 min); ECO revision in the same clone: SIGNOFF PASS lzc_lane_eco (29 passed) and its own checks pass; both ECO top whole runs killed for memory by a landing check run beside them (no verdict); runs/make-signoff-02.rst

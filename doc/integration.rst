@@ -16,7 +16,8 @@ Pins
 ----
 
 The top's signal pins sit where the spine and the central channel meet the die edge. The table sums up the
-pin tables that the flow writes from the routed top of lzc_top-25.
+pin tables that the flow writes from the routed top of lzc_top-25; written again from the routed lane and top of
+run make-signoff-02, they came out unchanged.
 
 =======  ===============================================  =====  ===========  ============================
 edge     ports                                            pins   layers       span along the edge (um)
@@ -51,7 +52,7 @@ The two clocks are asynchronous. Every path between them ends in a two-flop sync
 register loaded by a synchronized toggle, and the constraints bound each such path to 909 ps with no hold
 check. Both clock trees are built inside the macro, and the Liberty views carry each tree's insertion delay
 at their corner, so the chip's tree only needs to reach the two clock pins. On core_clk the port registers
-stood within 25.8 ps of the mean arrival at SS (run lzc_top-signoff-06 on lzc_top-25), inside the plan's
+stood within 25.8 ps of the mean arrival at SS (the top's whole run in make-signoff-02), inside the plan's
 30 ps.
 
 core_rst_n is asynchronous and active low. It may fall and rise at any time, and one two-flop
@@ -72,8 +73,8 @@ In shift mode the tester holds core_rst_n and hresetn inactive, and scan_mode by
 synchronizer so that the tester drives the core reset directly. The macro has 34 chains. Chain 4l + c is
 chain c of lane l, chain 32 holds the top's core_clk flops and chain 33 its hclk flops, and no chain mixes
 clocks. The SRAMs are not scanned. The scan shift simulation passed 71,336 flops through all 34 chains of
-the routed netlist of lzc_top-25, and 71,768 flops through those of the ECO top (eco2_layout-08), an own
-check, not part of sign-off.
+the base top's routed netlist, and 71,768 flops through those of the ECO top, in the own checks of run
+make-signoff-02, not part of sign-off.
 
 
 Port budgets
@@ -121,7 +122,7 @@ lzc_top, lanes      M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um   
                     every 10.8 um, each right above one of the lane's M5 pins
 ==================  ===========================================================  ==================
 
-The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of run lzc_top-signoff-06), which the chip's grid reaches from above. Static IR
+The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of the top's whole run in make-signoff-02), which the chip's grid reaches from above. Static IR
 drop is budgeted at 3% of the supply from the top's M7 pins down to the cells: 2% for the top, measured to
 the lane pins, and 1% for the lane, measured from its M5 pins. The chip's own drop above M7 is outside it.
 The sign-off figures were taken with ideal supplies at the pins, at the typical corner on the bench
@@ -130,15 +131,17 @@ workload.
 =========  =======  ==============================================  =================================
 level      budget   measured                                        run
 =========  =======  ==============================================  =================================
-lzc_lane   1%       0.31% on VDD (2.14 mV), 0.35% on VSS (2.45 mV)  lzc_lane-signoff-02 (lzc_lane-15)
-lzc_top    2%       1.38% on VDD (9.67 mV), 1.38% on VSS (9.65 mV)  lzc_top-signoff-06 (lzc_top-25)
+lzc_lane   1%       0.31% on VDD (2.14 mV), 0.35% on VSS (2.45 mV)  make-signoff-02, lane; the ECO
+                                                                    lane the same
+lzc_top    2%       1.38% on VDD (9.67 mV), 1.38% on VSS (9.65 mV)  make-signoff-02, top
                     at the spine's ends
 =========  =======  ==============================================  =================================
 
 At the lane pins the top's drop is 0.34% in the project's own estimate of the grid with the lanes loaded
 (*Jostaberry-LZC*, section Top power grid). That figure is not from a sign-off run. The macro draws
 344.8 mW at the typical corner on the bench workload, of which 301.5 mW are the eight lanes at 37.69 mW
-each (run lzc_top-signoff-06 on lzc_top-25, with the lane figure of lzc_lane-signoff-02). Each SRAM is
+each (make-signoff-02, the top's and the lane's whole runs). The ECO lane draws 37.85 mW on its bench
+workload (make-signoff-02). Each SRAM is
 counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
 every power, drop and SRAM timing figure is an estimate.
 
@@ -175,18 +178,19 @@ eco1-cells`` and ``make eco2-cells`` write next to each ECO build.
 =======================  ======  =====  =======  =======  ==================  ===========================
 build                    added   moved  resized  removed  added and changed   result
 =======================  ======  =====  =======  =======  ==================  ===========================
-eco1_layout-04 on        741     0      0        247      1.84% of 40,357     within the limit
-lzc_lane-15
-eco2_layout-08 on        169     0      0        78       0.34% of 50,125     within the limit
-lzc_top-25
+ECO lane on the base     741     0      0        247      1.84% of 40,357     within the limit
+lane
+ECO top on the base top  169     0      0        78       0.34% of 50,125     within the limit
 =======================  ======  =====  =======  =======  ==================  ===========================
 
-ECO 1 adds 52 registers, which join existing clock leaves and scan chains. On eco1_layout-04 sign-off's
-structure, frozen, equivalence, RTL, electrical and slack checks pass (setup +35.8 ps at SS, hold +6.2 ps
-at FF), in a partial run, not a whole one. ECO 2 adds 24 registers and removes 8, with every old cell of
-the top held in place and at its size. On eco2_layout-08, built with the ECO lane inside, the same checks
-and the bench pass (setup +2.5 ps at SS, hold +8.4 ps at FF, the base top's own paths), again in a
-partial run. Flat timing of the ECO top with its eight ECO lanes gives +2.51 ps setup and +8.42 ps hold.
+These are the builds of run make-signoff-02, from a fresh clone, and their counts equal those of the
+earlier builds eco1_layout-04 and eco2_layout-08. ECO 1 adds 52 registers, which join existing clock
+leaves and scan chains. ECO 2 adds 24 registers and removes 8, with every old cell of the top held in place
+and at its size. The ECO lane passes a whole sign-off run (SIGNOFF PASS, 29 checks passed: setup +35.0 ps
+at SS, hold +6.1 ps at FF, 37.85 mW, IR drop 0.35%). The ECO top has no sign-off verdict yet: both of its
+whole runs were killed for memory before they ended, and the checks that reported passed, bench and frozen
+among them (run make-signoff-02). Flat timing of the ECO top with its eight ECO lanes gives +2.51 ps setup
+and +8.42 ps hold (own check).
 
 
 Hand-off views
@@ -234,26 +238,24 @@ belongs to another design.
 What was run
 ------------
 
+Run make-signoff-02 built both revisions from a fresh clone of commit 7df0ca8 and judged each level.
+
 ==================================================  =====================================================
 step                                                result
 ==================================================  =====================================================
-whole sign-off of the lane (lzc_lane-15)            SIGNOFF PASS with 27 checks (run lzc_lane-signoff-02)
-whole sign-off of the top (lzc_top-25)              SIGNOFF FAIL with 28 checks passed; slack fails only
-                                                    on a stale row of the pending list, and all its 36
-                                                    timing items pass (run lzc_top-signoff-06)
-slack alone on lzc_top-25, row removed              PASS, setup +2.5 ps, hold +8.4 ps
-ECO lane and ECO top                                partial sign-off runs only (see Revisions)
-own checks on lzc_top-25 and on the ECO revision    flat timing, scan shift, SLVT share, utilization and
-                                                    ECO limits pass
-hand-off flow on a copy of the builds of            36 views (1.8 GB) and the manifest written, each
-lzc_lane-15, lzc_top-23, eco1_layout-03 and         top corner in about 12 s at 4 threads, and "no
-eco2_layout-03                                      sign-off run" for every level, as that copy has no log
+whole sign-off of the lane                          SIGNOFF PASS, 28 checks passed
+whole sign-off of the top                           SIGNOFF PASS, 29 checks passed
+whole sign-off of the ECO lane                      SIGNOFF PASS, 29 checks passed
+whole sign-off of the ECO top                       no verdict: both runs killed for memory; the checks
+                                                    that reported pass
+own checks                                          all pass: flat timing, scan shift and SLVT share on
+                                                    both revisions, the four-state run, utilization and
+                                                    channels on the base, ECO limits on the ECO revision
+hand-off views                                      36 views and the manifest written by ``make
+                                                    handoff`` in the run's clone
 ==================================================  =====================================================
 
-In that copy the ECO top views were written from eco2_layout-03 with the ECO lane's Liberty. That build
-was routed on lzc_top-21 against the base lane and keeps no stamp of its base, so the hand-off's check
-refuses it as an ECO revision. The lane's and the top's abstracts came out the same in both
-revisions there, byte for byte below their header line.
-
-Not run yet: a whole sign-off run of either ECO level, a whole run of the top that passes, a comparison of the top's Liberty views with flat timing of its netlist and SPEF, and a read of
-the views by a chip-level flow.
+Not run yet: one ``make signoff`` of both revisions from start to end as one command (make-signoff-02
+ran the base revision by ``make signoff-base`` and the ECO revision by the target's last step, after a
+fault of the Makefile was mended), a comparison of the top's Liberty views with flat timing of its netlist
+and SPEF, and a read of the views by a chip-level flow.

@@ -135,7 +135,7 @@ mutant proofs of its own top check grew to as much as 47 GB. The landing check w
 top's whole run started again at 18:04:49. Once its mutants check had passed (18:23), the landing check was
 started again beside it at 18:27, this time with each process limited to 16 GB of address space; at 18:31:23 the kernel
 killed the run's main process (17 GB) again. The landing check passed, 17 of 17, but the ECO top was left
-without a verdict. The fault is in how the machine was shared, not in the design: a landing check must
+without a verdict. The fault is in how the machine was used, not in the design: a landing check must
 not run beside a top's whole run on this machine, whose 48 GB both can fill.
 
 Before it was killed, the second run had passed lock, size, structure (7 of 7), design (14 of 14), equiv

@@ -375,7 +375,7 @@ Line framing
      - first beat
      -
    * - host_rd
-     - always 2
+     - always 2, consecutive, with no beat of another line between them
      - on the second beat
      - every beat
      - class on every beat
@@ -410,7 +410,7 @@ what the ports show.
    * - a write and then a read of one address
      - The design has no read command port and neither orders nor forwards between host_wr and mem_rd, so
        a read returns what the memory side sends. A write becomes visible to reads when its last beat has
-       been accepted on mem_wr, at least 16 cycles after host_wr took it. The memory controller gets each
+       been accepted on mem_wr, at least 16 cycles after host_wr took its second beat. The memory controller gets each
        write's address with the tag that the transaction layer puts on host_wr_tag and the design returns
        on mem_wr_tag. It must hold a read of an address until every write to that address that it got before
        the read has had its last beat accepted on mem_wr, or serve the read from that write's data. The host
@@ -502,7 +502,8 @@ release is the first beat of a line.
        whose second never came.
      - not affected
    * - AHB-Lite
-     - Accesses complete as usual. CONTROL keeps its value, the counters read 0, and STATUS bit 0 reads 1.
+     - Accesses complete as usual. CONTROL and error_seen keep their values, the counters read 0, and
+       STATUS bit 0 reads 1.
      - The bus is in reset and no transfer is taken. ahb_hreadyout is 1, ahb_hresp 0 and ahb_irq 0.
        CONTROL returns to 0x00000001, error_seen to 0, and the counter copies read 0. After release the
        first snapshot sets error_seen again if DECODE_ERRORS is not 0.
@@ -528,7 +529,9 @@ Registers
 The slave has zero wait states and always answers OKAY. A transfer is taken when ahb_hsel, ahb_hready and
 ahb_htrans[1] are 1 in its address phase. The register is selected by ahb_haddr[11:2], and ahb_haddr[1:0] is
 ignored. Write data is taken from ahb_hwdata in the data phase, and only word writes (ahb_hsize = 2) have an
-effect. A read of any size returns the whole 32-bit word on ahb_hrdata in the data phase.
+effect. A read of any size returns the whole 32-bit word on ahb_hrdata in the data phase. A read returns
+the register's value after the hclk edge that samples its address phase, and the times that this section
+gives for a read count to that edge.
 
 .. list-table::
    :header-rows: 1
@@ -702,8 +705,12 @@ Times below are cycles at the lane's pins, and cycle t means the value on the pi
 *Input ports* (raw_in and packed_in). Beats arrive with valid 1. There is no ready for each beat, and gaps
 between the beats of a line are allowed. A line is the beats up to the one with last set. Ready is a level.
 When it is 1 in cycle t, the lane can take two more whole lines beyond every beat that reached its pins before
-cycle t, and the sender starts a line only when ready was 1. A lane keeps up to 32 lines in each input SRAM,
-and its ready is 1 while at most 29 slots are taken, which keeps one slot beyond that promise.
+cycle t. A sender may start a line whenever a ready of 1 that it saw still promises room for that line,
+whatever ready shows then. A lane keeps up to 32 lines in each input SRAM, and its ready is 1 while at most
+29 slots are taken, which keeps one slot beyond that promise. On packed_in a line frees its slot once the
+decompressor has read its last word, and that read waits for a cycle without an arriving beat. While beats
+arrive in every cycle, the line being expanded keeps its slot after its grant, so ready can be 0 with 29
+ungranted lines in the lane.
 compress_enable, tag, class and size are sampled with a line's first beat. On packed_in the beat count is
 checked against the size at the last beat. A line with more beats than its size needs, or fewer, is
 malformed, beats after the second are dropped, and the line returns on raw_out with zero data and the error

@@ -107,9 +107,9 @@ The first functional ECO changes the rule, and the base revision ships without i
 copy could start, and let L be the length of the copy that the greedy rule starts there. If the copy that the
 greedy rule would start at p+1 is at least L+2 bytes long, the compressor emits a literal at p and then that
 later copy, exactly as the greedy rule gives it. Otherwise it emits the copy at p. Counted in positions, the
-copy at p ends at byte p+L-1, and the later candidate set must still cover byte p+L+1, the third position
-after the running copy's last byte. A later copy that is only one byte longer ends at byte p+L and is passed
-over. The later copy is not tested again at p+2, so the hardware needs one later candidate set beside the
+copy at p ends at byte p+L-1, and the later candidate set must still cover byte p+L+2, the third position
+after the running copy's last byte. A later copy that is only one byte longer ends at byte p+L+1 and is
+passed over. The later copy is not tested again at p+2, so the hardware needs one later candidate set beside the
 running one and never a third. The literal at p leaves in the same token slot as the later copy, ahead of it,
 which the base packer already accepts.
 

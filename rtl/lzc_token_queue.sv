@@ -77,14 +77,15 @@ module lzc_token_queue (
   logic         between;
   logic         last_final;
 
+  logic         room;
   logic         taken;
   logic         insert;
   logic [2:0]   insert_count;
 
-  assign taken = fetched_valid & (count <= 4'd4);
+  assign taken = fetched_valid & room;
   assign insert = taken & (fetched_first | ~line_done);
   assign insert_count = fetched_special ? 3'd1 : 3'd4;
-  assign quad_room = ~fetched_valid | (count <= 4'd4);
+  assign quad_room = ~fetched_valid | room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,6 +243,12 @@ module lzc_token_queue (
   end
 
   // Ring update: the head turns by the step, the quad is written behind the last entry
+  // With five or six entries taken, the quad also goes in when the group frees enough of them. A test of the
+  // count alone leaves the next group with fewer than four tokens after a short group, which costs a decode
+  // cycle. The first two tokens' done flags decide it, which keeps the step itself off this path.
+  assign room = (count <= 4'd4)
+              | ~last_final & ((count == 4'd5) & done[0] | (count == 4'd6) & done[1]);
+
   logic [3:0] count_next;
   logic [3:0][7:0] head_next;
 

@@ -192,32 +192,135 @@ def decompress(stored, size, beats):
     return line, fault is not None
 
 
-# decode timing
+# decode timing of the lane's decompressor
 
-def cycle_step(slots, room, length):
-    """Place one token of length bytes; return (new cycles, slots left, room left).
+SHORT_OFFSET = 16
+RING_ENTRIES = 8
 
-    A copy that runs past the bytes left in a cycle takes a token slot again in the next
-    cycle, which is the slower reading of the decoder's rule.
+
+def decode_groups(tokens):
+    """Start byte of each decode group of a well-formed line sent to an idle decompressor.
+
+    This follows the group former and its token ring as built. A group takes up to four tokens
+    present in the ring and the 16 bytes from its start. It ends after the first token that runs past
+    those bytes, which heads the next group with its remaining bytes, and before a second copy with an
+    offset below 16 behind its head. The ring holds eight tokens and starts with the first quad. The next
+    quad goes in while at most four entries are taken, or five (six) when the group finishes one (two)
+    tokens. Each group takes one cycle, and no cycle is left without one.
     """
-    cycles = 0
-    while length > 0:
-        if slots == 0 or room == 0:
-            cycles += 1
-            slots = TOKENS_PER_CYCLE
-            room = BYTES_PER_CYCLE
-        taken = min(length, room)
-        slots -= 1
-        room -= taken
-        length -= taken
-    return cycles, slots, room
+    ends = []
+    short = []
+    position = 0
+    for token in tokens:
+        position += token_length(token)
+        ends.append(min(position, LINE_BYTES))
+        short.append(isinstance(token, Copy) and token.offset < SHORT_OFFSET)
+    if position < LINE_BYTES:
+        raise ValueError("the tokens do not fill a line")
+
+    groups = []
+    head = 0
+    count = TOKENS_PER_CYCLE
+    inserted = TOKENS_PER_CYCLE
+    start = 0
+    while True:
+        groups.append(start)
+        limit = start + BYTES_PER_CYCLE
+        taken = 0
+        cut = False
+        for slot in range(TOKENS_PER_CYCLE):
+            index = head + slot
+            if slot >= min(count, len(tokens) - head):
+                break
+            # a second short copy behind the head starts the next group
+            if slot >= 2 and short[index] and any(short[head + 1 : index]):
+                break
+            if ends[index] > limit:
+                cut = True
+                break
+            taken += 1
+            if ends[index] == LINE_BYTES:
+                return groups
+        start = limit if cut else ends[head + taken - 1]
+        room = count <= 4 or count - taken <= 4 and count <= 6
+        if room and inserted < len(tokens):
+            count += TOKENS_PER_CYCLE
+            inserted += TOKENS_PER_CYCLE
+        count -= taken
+        head += taken
 
 
 def decode_cycles(tokens):
-    cycles = 0
-    slots = 0
-    room = 0
-    for token in tokens:
-        added, slots, room = cycle_step(slots, room, token_length(token))
-        cycles += added
-    return cycles
+    return len(decode_groups(tokens))
+
+
+def most_decode_cycles(bit_limit, follow=None):
+    """Most decode groups over every well-formed line of at most bit_limit stream bits.
+
+    The search walks the group former of decode_groups token by token and picks each token when a
+    group first looks at it: a literal, or a copy of every length that fits, short or not where
+    its start allows an offset of 16 or more. Only the ends and the short flags of the tokens steer the
+    group former, and the ring's count moves with the groups alone, so this covers every line. With
+    follow, it walks that one token list instead and returns its group count.
+    """
+    import functools
+
+    def tail_bits(left):
+        if left == 0:
+            return 0
+        return LITERAL_BITS * left if left < MIN_COPY else COPY_BITS
+
+    if follow is not None:
+        placed = {}
+        position = 0
+        for token in follow:
+            placed[position] = token
+            position += token_length(token)
+
+    def choices(start, bits):
+        if follow is not None:
+            token = placed[start]
+            yield token_length(token), token_bits(token)[1], isinstance(token, Copy) and token.offset < SHORT_OFFSET
+            return
+        if bits + LITERAL_BITS + tail_bits(LINE_BYTES - start - 1) <= bit_limit:
+            yield 1, LITERAL_BITS, False
+        if start == 0:
+            return
+        for length in range(MIN_COPY, min(MAX_COPY, LINE_BYTES - start) + 1):
+            if bits + COPY_BITS + tail_bits(LINE_BYTES - start - length) <= bit_limit:
+                yield length, COPY_BITS, True
+                if start >= SHORT_OFFSET:
+                    yield length, COPY_BITS, False
+
+    def after(count, taken):
+        room = count <= 4 or count - taken <= 4 and count <= 6
+        return count + (TOKENS_PER_CYCLE if room else 0) - taken
+
+    @functools.lru_cache(maxsize=None)
+    def group(start, head_end, count, bits):
+        if head_end:
+            return slot(start, 0, head_end, False, count, bits)
+        best = -LINE_BYTES
+        for length, width, _ in choices(start, bits):
+            best = max(best, slot(start, 0, start + length, False, count, bits + width))
+        return best
+
+    @functools.lru_cache(maxsize=None)
+    def slot(start, index, end, short_seen, count, bits):
+        # the token in slot index ends at end and belongs to the group
+        if end > start + BYTES_PER_CYCLE:
+            return 1 + group(start + BYTES_PER_CYCLE, end, after(count, index), bits)
+        if end == LINE_BYTES:
+            return 1
+        if index == TOKENS_PER_CYCLE - 1 or count <= index + 1:
+            return 1 + group(end, 0, after(count, index + 1), bits)
+        best = -LINE_BYTES
+        for length, width, short in choices(end, bits):
+            if index >= 1 and short and short_seen:
+                value = 1 + group(end, end + length, after(count, index + 1), bits + width)
+            else:
+                value = slot(start, index + 1, end + length, short_seen or short, count, bits + width)
+            best = max(best, value)
+        return best
+
+    return group(0, 0, TOKENS_PER_CYCLE, 0)

@@ -1,4 +1,3 @@
-import functools
 import random
 import sys
 from pathlib import Path
@@ -15,10 +14,12 @@ from model.lzc_model import (  # noqa: E402
     Literal,
     beats_for_size,
     compress,
-    cycle_step,
     decode,
     decode_cycles,
+    decode_groups,
     decompress,
+    most_decode_cycles,
+    pack_tokens,
 )
 
 ZERO = bytes(64)
@@ -360,27 +361,38 @@ def test_worst_line_cycles():
     assert decode_cycles([Literal(0)] * 4 + [Copy(1, 60)]) == 5
 
 
-def test_no_stream_exceeds_15_cycles():
-    @functools.lru_cache(maxsize=None)
-    def most_cycles(produced, bits, slots, room):
-        if produced == 64:
-            return 0
-        choices = []
-        if bits + 9 <= 384:
-            choices.append((1, 9))
-        if produced > 0 and bits + 13 <= 384:
-            choices += [(length, 13) for length in range(4, min(63, 64 - produced) + 1)]
-        best = -1
-        for length, width in choices:
-            added, slots_left, room_left = cycle_step(slots, room, length)
-            rest = most_cycles(produced + length, bits + width, slots_left, room_left)
-            if rest >= 0:
-                best = max(best, added + rest)
-        return best
+def test_two_short_copies_in_one_group():
+    # copy(12, 18) follows copy(15, 7) as a second short copy and heads its own group
+    tokens = [Literal(byte) for byte in range(22)] + [Copy(15, 7), Copy(12, 18)] + [Literal(byte) for byte in range(17)]
+    assert pack_tokens(tokens)[1] == 377
+    assert decode_groups(tokens) == [0, 4, 8, 12, 16, 20, 29, 45, 50, 54, 58, 62]
+    tokens = [Literal(byte) for byte in range(21)] + [Copy(9, 7), Copy(12, 18)] + [Literal(byte) for byte in range(18)]
+    assert decode_groups(tokens) == [0, 4, 8, 12, 16, 20, 28, 44, 49, 53, 57, 61]
 
-    worst = most_cycles(0, 0, 0, 0)
-    assert worst == 12
-    assert worst <= 15
+
+def test_short_groups_keep_the_ring_filled():
+    # each pair of copy(1, 4) ends a group after three tokens, and the ring still gives the next group four
+    tokens = [Literal(byte) for byte in range(14)] + [Copy(1, 4)] * 2
+    for _ in range(2):
+        tokens += [Literal(byte) for byte in range(6)] + [Copy(1, 4)] * 2
+    tokens += [Literal(byte) for byte in range(5)] + [Copy(1, 4), Copy(1, 5)]
+    assert pack_tokens(tokens)[1] == 383
+    assert decode_groups(tokens) == [0, 4, 8, 12, 18, 25, 32, 39, 46, 53, 59]
+
+
+def test_search_follows_the_group_former():
+    generator = random.Random(3)
+    for _ in range(300):
+        line = line_of_style(generator, generator.randrange(6))
+        tokens, size, raw, _ = compress(line, window=generator.choice([32, 63]))
+        if not raw:
+            assert most_decode_cycles(384, follow=tokens) == decode_cycles(tokens)
+
+
+def test_no_line_exceeds_12_decode_cycles():
+    # every well-formed stream of 48 bytes or less, and every one that fits one beat
+    assert most_decode_cycles(384) == 12
+    assert most_decode_cycles(256) == 10
 
 
 # properties over many lines

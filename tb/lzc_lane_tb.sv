@@ -132,6 +132,9 @@ module lzc_lane_tb;
   int           read_stalls = 0;
   int           read_sent = 0;
   int           read_done = 0;
+  longint       read_last_beat = 0;
+  longint       offer_rise = 0;
+  logic         offer_before = 1'b0;
 
   // collector behaviour
   int     grant_percent = 100;
@@ -300,6 +303,7 @@ module lzc_lane_tb;
           read_flight.push_back(read_current);
           read_beat = 0;
           read_sent++;
+          read_last_beat = cycle;
         end
       end
     end else if (read_queue.size() > 0 && cycle >= read_next_start) begin
@@ -319,6 +323,7 @@ module lzc_lane_tb;
         if (read_current.beats == 1) begin
           read_flight.push_back(read_current);
           read_sent++;
+          read_last_beat = cycle;
         end else begin
           read_beat = 1;
         end
@@ -399,6 +404,10 @@ module lzc_lane_tb;
     bit expected_valid;
     int index;
     read_line_t line;
+
+    if (raw_out_offer === 1'b1 && offer_before !== 1'b1)
+      offer_rise = cycle;
+    offer_before = raw_out_offer;
 
     expected_valid = 0;
     for (int g = 0; g < read_grants.size(); g++) begin
@@ -829,6 +838,7 @@ module lzc_lane_tb;
   task automatic run_stream();
     int lines;
     longint span;
+    longint worst;
     stream_t slow;
 
     // the middle third expands the slowest lines back to back, 41 literals and a 23-byte copy or
@@ -873,6 +883,29 @@ module lzc_lane_tb;
       fail($sformatf("stream: %0d compress and %0d decompress lines out of %0d", write_out_cycles.size(),
                      read_out_cycles.size(), lines));
     end
+
+    // Slow lines alone, offered within the lane's 17 cycles from their last beat: 41 literals and a
+    // 23-byte copy, then lines with two short copies in one decode group
+    read_pace = 0;
+    worst = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (i == 0)
+        slow = worst_decode_stream(41);
+      else if (i < 4)
+        slow = paired_copy_stream((i == 3) ? 3 : i - 1);
+      else
+        slow = paired_copy_stream(2);
+      add_read_stream(slow.data, slow.count);
+      wait_idle(400);
+      if (offer_rise <= read_last_beat)
+        fail($sformatf("stream: slow line %0d was not offered after its last beat", i));
+      else if (offer_rise - read_last_beat > 17)
+        fail($sformatf("stream: slow line %0d offered %0d cycles after its last beat, more than 17 (stream %h)", i,
+                       offer_rise - read_last_beat, slow.data[383:0]));
+      if (offer_rise - read_last_beat > worst)
+        worst = offer_rise - read_last_beat;
+    end
+    $display("stream: 24 slow lines alone, offered at most %0d cycles after their last beat", worst);
   endtask
 
   task automatic run_reset();

@@ -413,6 +413,60 @@ package lzc_ref_pkg;
       return put_copy(stream, offset, 23);
     endfunction
 
+    // 41-token lines with two short copies in one decode group, the second overlapping itself: the
+    // stored line a8 f8 b1 e0 ... (22 literals, copy(15, 7), copy(12, 18), 17 literals), 21 literals,
+    // copy(9, 7), copy(12, 18) and 18 literals, a random line of that kind with 16 to 24 literals ahead
+    // and copies of 25 bytes together, or three pairs of copy(1, 4) six literals apart. Each group that
+    // such a pair ends takes only three tokens.
+    static function stream_t paired_copy_stream(int kind);
+      stream_t stream;
+      line_t letters;
+      int lead;
+      int first;
+      int second;
+
+      letters = distinct_bytes(64);
+      stream = '0;
+      case (kind)
+        0: begin
+          stream.data = 512'h00b25211bdc72db2496d4885719b510cf5d8196838c867efd883c2793566943b104f20b11251e65b473c536fe0b1f8a8;
+          stream.count = 377;
+        end
+        1: begin
+          for (int i = 0; i < 21; i++)
+            stream = put_literal(stream, byte_at(letters, i));
+          stream = put_copy(stream, 9, 7);
+          stream = put_copy(stream, 12, 18);
+          for (int i = 21; i < 39; i++)
+            stream = put_literal(stream, byte_at(letters, i));
+        end
+        2: begin
+          lead = random_range(16, 24);
+          first = random_range(4, 21);
+          second = 25 - first;
+          for (int i = 0; i < lead; i++)
+            stream = put_literal(stream, 8'(random32()));
+          stream = put_copy(stream, random_range(1, 15), first);
+          stream = put_copy(stream, random_range(1, (second - 1 < 15) ? second - 1 : 15), second);
+          for (int i = lead; i < 39; i++)
+            stream = put_literal(stream, 8'(random32()));
+        end
+        default: begin
+          for (int i = 0; i < 14; i++)
+            stream = put_literal(stream, byte_at(letters, i));
+          for (int pair = 0; pair < 3; pair++) begin
+            stream = put_copy(stream, 1, 4);
+            stream = put_copy(stream, 1, 4);
+            for (int i = 0; i < ((pair < 2) ? 6 : 5); i++)
+              stream = put_literal(stream, byte_at(letters, 14 + 6 * pair + i));
+          end
+          stream = put_copy(stream, 1, 4);
+          stream = put_copy(stream, 1, 5);
+        end
+      endcase
+      return stream;
+    endfunction
+
     // one memory-side line of each malformed case
     static function memory_line_t malformed_line(int kind);
       memory_line_t result;
@@ -582,6 +636,10 @@ package lzc_ref_pkg;
 
   function automatic stream_t short_copy_stream(int pattern);
     return lzc_reference::short_copy_stream(pattern);
+  endfunction
+
+  function automatic stream_t paired_copy_stream(int kind);
+    return lzc_reference::paired_copy_stream(kind);
   endfunction
 
   function automatic logic [511:0] dirty_tail(logic [511:0] image, int bits);

@@ -1127,17 +1127,20 @@ module lzc_top_tb;
     int offsets [4] = '{41, 23, 5, 1};
     longint worst_literals;
     longint worst_slow;
+    longint worst_paired;
 
     set_traffic(0, 0, 0, 0);
     read_traffic = 1;
 
     // one line at a time, every kind through every lane
-    for (int kind = 0; kind < 11; kind++) begin
+    for (int kind = 0; kind < 15; kind++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (kind < 4)
           add_read_stream(worst_decode_stream(offsets[kind]));
         else if (kind < 8)
           add_read_stream(short_copy_stream(kind - 4));
+        else if (kind >= 11)
+          add_read_stream(paired_copy_stream(kind - 11));
         else if (kind == 8)
           add_read_line('0, 1);
         else if (kind == 9)
@@ -1150,6 +1153,8 @@ module lzc_top_tb;
         worst_literals = latency_worst;
       if (kind == 7)
         worst_slow = latency_worst;
+      if (kind == 14)
+        worst_paired = latency_worst;
     end
 
     // the slowest lines again, 0 to 4 cycles later, at every offset from the collector's last grant
@@ -1160,8 +1165,8 @@ module lzc_top_tb;
           add_read_stream(worst_decode_stream(offsets[kind]));
           wait_drained(400);
         end
-    $display("latency: worst %0d cycles over the 41-literal lines, %0d with the short-copy lines, %0d over all",
-             worst_literals, worst_slow, latency_worst);
+    $display("latency: worst %0d cycles over the 41-literal lines, %0d with the short-copy lines, %0d with the paired-copy lines, %0d over all",
+             worst_literals, worst_slow, worst_paired, latency_worst);
     $display("FIGURE read_latency_cycles %0d", latency_worst);
     if (latency_worst > 26)
       fail($sformatf("a read took %0d cycles without contention, more than 26", latency_worst));

@@ -231,7 +231,11 @@ The unpack shifter keeps the line's stream in place and cuts a 52-bit window at 
 longest span of four tokens. The first bit of each token gives its length, so all four are found in one
 cycle. While no line is being fetched, the window looks at the arriving word, so a line's first four tokens
 are found as its word 0 arrives. The tokens then get their start and end bytes in the line and the
-malformed checks, and enter an eight-entry token ring.
+malformed checks, and enter an eight-entry token ring. A quad goes in while at most four entries are
+taken, and also with five (or six) taken when the group of that cycle finishes at least one (or two)
+tokens. Without the second case, a group that ends early leaves five or more tokens in the ring, the next
+quad waits, and the full group after it leaves the ring with fewer than four tokens for the group after
+that.
 
 Each cycle the group former takes up to four tokens from the head of the ring as one group, which writes a
 window of 16 bytes starting where the previous group ended. The group ends at the first token that runs
@@ -262,11 +266,21 @@ ahead of it. The last group of a line writes only bytes 48 and up, so word 0 lea
 last group and word 1 in the next. A raw line leaves from the stream register, and a malformed line leaves
 as two zero words with its error flag.
 
-The slowest well-formed line we know has 41 literals and one copy of 23 bytes, 382 bits in 48 bytes. It takes
-ten cycles of four literals, then the last literal with 15 bytes of the copy, then the last 8 bytes, 12 decode
-cycles in all. From its last word into the decompressor to its word 0 out it takes 14 cycles, and the line of
-zero bytes takes 7. Back to back, the slowest lines leave at one every 12 cycles and raw lines at one every 8,
-inside the 16 cycles a line.
+The slowest line has 41 literals and one copy of 23 bytes, 382 bits in 48 bytes. It takes ten cycles of
+four literals, then the last literal with 15 bytes of the copy, then the last 8 bytes, 12 decode cycles in
+all. From its last word into the decompressor to its word 0 out it takes 14 cycles, and the line of zero
+bytes takes 7. A one-beat line takes a cycle more after its last word for the same decode cycles. Back to
+back, the slowest lines leave at one every 12 cycles and raw lines at one every 8, inside the 16 cycles a
+line.
+
+No well-formed line needs more than 12 decode cycles, and no one-beat line more than 10. The reference
+model shows it with an exhaustive search (its most_decode_cycles, run by the model's tests),
+which follows the group former and the token ring as built, split and refill included, over every token
+sequence of at most 384 bits (256 bits for one beat). The search picks each token, a literal or a copy of
+any length, short or not where the copy's start allows it, when the group former first looks at it. The
+tokens' ends, their short flags and the ring's count are all that steer the grouping, so the search covers
+every line. A walk of one given line through the same search matches the model's group former, and the
+model's group starts matched those of the RTL on 6,000 random lines.
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +306,7 @@ inside the 16 cycles a line.
      - 16
 
 These figures come from the decompressor's unit testbench, which counts the decode cycles of every line it
-sends, the decompress vectors among them. That no line at all needs more than 12 decode cycles was shown
-by a search in the reference model's tests over every token sequence that fits in 48 bytes, but the search
-groups tokens by four and by 16 bytes only and does not split groups at a second short copy. The split
-makes some lines slower (28 literals followed by nine short copies also take 12 cycles), and the simple
-bound ceil(42/4) + 64/16 = 15 no longer follows, because a group can now end with fewer than four tokens
-and 16 bytes. Until the search takes in the split, the bound for the decompressor as built rests on the
-lines tested.
+sends, the decompress vectors among them.
 
 SRAMs, port stages and bypasses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,9 +823,11 @@ table follows the worst line through the stages as built, with the last mem_rd b
      -
 
 The lane's share is 20 cycles, 17 from the last beat on its pins to the offer and 3 from the grant to the
-first beat, and the top's is 6, two on the way in, two for the grant and two on the way out. The top bench
-measures the worst line with 41 literals and one 23-byte copy through every lane, at offsets 41, 23, 5
-and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as copy(41, 23)), and prints
+first beat, and the top's is 6, two on the way in, two for the grant and two on the way out. Because no
+well-formed line needs more than 12 decode cycles (see Decompressor), every line is offered within the
+lane's 17 cycles. The top bench measures the worst line with 41 literals and one 23-byte copy through every
+lane, at offsets 41, 23, 5 and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as
+copy(41, 23)), together with 41-token lines that have two short copies in one group, and prints
 ``FIGURE read_latency_cycles 26``.
 
 There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its

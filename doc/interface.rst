@@ -466,8 +466,9 @@ The handshake outputs change only on rising edges, also around a reset.
 
 Let R be the first rising edge that samples core_rst_n high again. The four handshake outputs stay 0 after
 edges R to R+2 and may rise after R+3, the edge at which the logic behind them leaves reset.
-host_wr_ready and mem_rd_ready rise within 20 core cycles after core_rst_n rises. At power-up the handshake
-outputs are known from edge E+2 of the first reset on.
+host_wr_ready and mem_rd_ready rise within 20 core cycles after core_rst_n rises. A line taken on edge R+4 or
+later is passed on to the lanes at once, so the first read after a reset meets the read latency of the plan
+like any other. At power-up the handshake outputs are known from edge E+2 of the first reset on.
 
 A core reset drops every line that has not left the design by edge E+2, including lines whose beats were
 all taken before it. It also ends any line that is partly transferred on one of the four ports, and both

@@ -476,6 +476,12 @@ them is in reset from the fourth. The top passes the reset on to each lane throu
 and the lane registers it once more at its edge, so the lanes are in reset from the sixth edge. The release
 takes the same path, and the ports may rise on the fourth edge that samples core_rst_n high.
 
+The lanes therefore leave reset two cycles after the dispatcher and show their readies a cycle later still,
+while the ports already take beats. A lane is empty after a reset, so both rotations take every lane as
+ready until lane 0's ready has been seen, and a line taken on the first edge after the ports rise goes on to
+lane 0 without a wait. Its first beat reaches the lane's pins a cycle after the lane has left reset. A
+further reset register in front of the lanes would break this, and the ports would then have to rise later.
+
 A core reset drops every line in flight, in the lanes, the dispatcher and the collectors, and ends any line
 that is partly transferred on one of the four ports. Both rotations start again at lane 0, and each port
 starts again at a first beat. The host and the memory controller must drop such a line as well, so both
@@ -818,7 +824,8 @@ The lane's share is 20 cycles, 17 from the last beat on its pins to the offer an
 first beat, and the top's is 6, two on the way in, two for the grant and two on the way out. The top bench
 measures the worst line with 41 literals and one 23-byte copy through every lane, at offsets 41, 23, 5
 and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as copy(41, 23)), and prints
-``FIGURE read_latency_cycles 26``.
+``FIGURE read_latency_cycles 26``. The first read after a core reset takes the same path from its first
+beat on edge R+4, and the core_reset run checks it after resets of 4 to 40 cycles.
 
 There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its
 pins, one to unpack and 12 to decode. As built that part takes 16, with the hold register in front of the

@@ -2,7 +2,8 @@
 //
 // Beats enter edge input buffers at the west (host write) and east (memory read) edges and cross the spine
 // on two broadcast buses, each through one repeater register, with a valid per lane. A line starts only when
-// the lane at the rotation pointer has shown ready, and a lane that is not ready stalls its rotation. Host
+// the lane at the rotation pointer has shown ready, and a lane that is not ready stalls its rotation. Out of
+// reset the lanes are empty, and the rotations take them as ready until lane 0 has shown its ready. Host
 // write lines are counted as two beats, and memory read lines end with mem_rd_last.
 module lzc_dispatcher (
   input  logic         clk,
@@ -71,7 +72,11 @@ module lzc_dispatcher (
   );
 
   // write rotation
+  // The lanes leave reset two cycles after us and show their readies a cycle later, while the edge registers
+  // already take lines. The earliest beat reaches a lane a cycle after it leaves reset, so a further reset
+  // register in front of the lanes would have to delay the edge readies as well.
   logic [7:0] raw_ready_q;
+  logic       write_starting;
   logic [7:0] write_lane;
   logic       write_second;
 
@@ -79,12 +84,14 @@ module lzc_dispatcher (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      raw_ready_q <= 8'h00;
+      raw_ready_q <= 8'hff;
+      write_starting <= 1'b1;
       write_lane <= 8'h01;
       write_second <= 1'b0;
       raw_valid <= 8'h00;
     end else begin
-      raw_ready_q <= raw_ready;
+      raw_ready_q <= raw_ready | {8{write_starting}};
+      write_starting <= write_starting & ~raw_ready[0];
       if (write_send) begin
         write_second <= ~write_second;
       end
@@ -130,8 +137,9 @@ module lzc_dispatcher (
     .out_pop     (read_send)
   );
 
-  // read rotation
+  // read rotation, started like the write rotation
   logic [7:0] packed_ready_q;
+  logic       read_starting;
   logic [7:0] read_lane;
   logic       read_within;
 
@@ -139,12 +147,14 @@ module lzc_dispatcher (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packed_ready_q <= 8'h00;
+      packed_ready_q <= 8'hff;
+      read_starting <= 1'b1;
       read_lane <= 8'h01;
       read_within <= 1'b0;
       packed_valid <= 8'h00;
     end else begin
-      packed_ready_q <= packed_ready;
+      packed_ready_q <= packed_ready | {8{read_starting}};
+      read_starting <= read_starting & ~packed_ready[0];
       if (read_send) begin
         read_within <= ~east_last;
       end

@@ -513,10 +513,10 @@ reads 1 within five hclk cycles after core_rst_n falls and reads 0 again within 
 core domain leaves reset. The counter copies read 0 from then until the first snapshot after release
 arrives, within 16 hclk cycles.
 
-After an AHB reset the core domain keeps its traffic and its counts. The reset value of compress_enable (1)
-reaches the core domain like any CONTROL write, and applies by the rule above from the hclk edge where
-hresetn was first sampled low. The counter copies show the core's counts again within 16 hclk cycles after
-hresetn rises.
+After an AHB reset the core domain keeps its traffic and its counts. hresetn may be low for a single hclk
+edge. The reset value of compress_enable (1) reaches the core domain like any CONTROL write, and applies by
+the rule above from the hclk edge where hresetn was first sampled low. The counter copies show the core's
+counts again within 16 hclk cycles after hresetn rises.
 
 An AHB-Lite access whose address phase is sampled while hresetn is low is not taken. An access whose address
 phase is sampled at the first hclk edge after hresetn rises is taken, so a write in that first cycle changes
@@ -584,11 +584,15 @@ beat transfers on mem_wr or host_rd, and are cleared by a core reset. The hclk s
 refreshed by a toggle handshake that copies one snapshot of the four together. A read therefore never waits
 on the core domain, and it may be a few cycles old (at most 16 hclk cycles). A bench that wants exact counts
 waits 16 hclk cycles after the last line has left. The copies read 0 while the core domain is in reset, and
-are cleared by hresetn, until the next snapshot arrives.
+are cleared by hresetn, until the next snapshot arrives. Every copy comes from a snapshot that has not
+changed since the core domain requested it, also around a reset of either domain alone. hresetn leaves the
+handshake's acknowledge alone, and after a core reset the counters take their first snapshot only once the
+register bank has seen the core domain leave reset (see *Jostaberry-LZC*, section Counter snapshot).
 
 error_seen is set on an hclk edge where a new snapshot is copied in while the core domain is out of reset,
 and its DECODE_ERRORS value differs from the copy held before. The clearing of the copies by a core reset
-does not set it, because the core's counters restart from 0 as well. An AHB reset alone clears the copies
+does not set it, because the core's counters restart from 0 as well and their first snapshot after the reset
+arrives only after the copies have been cleared. An AHB reset alone clears the copies
 while the core keeps its counts, so the first snapshot after hresetn rises sets error_seen again whenever
 DECODE_ERRORS is not 0.
 

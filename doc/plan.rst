@@ -455,7 +455,8 @@ Clocks, resets and modes
 Between the two domains there are only three kinds of crossing. compress_enable crosses to core_clk through
 a two-flop synchronizer (irq_enable is used on hclk only). The four counters cross to hclk as one snapshot by
 a toggle handshake, so an AHB read never waits on the core domain and cannot hang while it is in reset. The
-core domain's reset state crosses to hclk through a two-flop synchronizer for the STATUS register.
+core domain's reset state crosses to hclk through a two-flop synchronizer for the STATUS register and the
+counter copies, and the register bank returns it to the counters as an echo through another one.
 
 Core reset
 ~~~~~~~~~~
@@ -504,6 +505,37 @@ and an AHB access in the first cycle after hresetn rises is taken. An AHB reset 
 registers to their reset values and clears the counter copies until the next snapshot. Core traffic continues.
 The core domain takes the reset value of CONTROL through its synchronizer and applies it from the next line
 on.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+The counters take a snapshot of all four counts and toggle their request with it. The register bank
+synchronizes the request, copies the snapshot in the cycle in which the synchronized request differs from
+its acknowledge, and sets the acknowledge to the request in the same cycle. Back in the core domain the
+synchronized acknowledge then equals the request, and only then is the next snapshot taken. Each copy is
+therefore taken at least two hclk cycles after its snapshot was loaded and at least two core cycles before
+the next one.
+
+A reset of one domain alone must not make up a request or an acknowledge. hresetn resets the bus side of the
+bank only. The acknowledge follows the synchronized request in every cycle, in reset as well, so it never
+shows a request that the core did not make, and a request acknowledged during hresetn is simply not copied.
+The core reset is harder, because it must clear the request to give the counters a known start. Clearing a
+request of 1 makes up a request, or withdraws one as a short pulse, and the bank may copy the held snapshot
+for it until it has seen the reset. So the bank treats the core as in reset for one hclk cycle longer than
+its synchronizer shows and copies nothing then, and it returns that state to the counters as an echo.
+After a reset the counters take no snapshot until they have seen the echo fall.
+
+The order is as follows. From the echo's rise the bank copies nothing until the echo falls. By then the
+cleared request has settled in the bank, because the request is cleared a core cycle after the reset state
+falls and at least two core cycles before it rises again, so the bank's synchronizer shows the cleared request
+no later than it shows the core running, and in the extra cycle the acknowledge takes it over. The counters
+keep their snapshot until they see the echo fall, so any copy before that is of a snapshot held since before
+the reset. They look for any fall after their reset. If the reset cleared a request of 1, they had seen the
+previous echo fall before it, so the next fall is that of the echo of this reset. If the request was clear
+already, the reset made nothing up and any fall will do. The echo falls after the copies were cleared, so
+the first snapshot after a reset cannot set error_seen unless a decode error has come since. The bank's
+synchronizer must see the reset for the echo to rise, which the minimum of four core cycles (3.6 ns against
+the 2.5 ns hclk period) gives.
 
 Modes
 ~~~~~

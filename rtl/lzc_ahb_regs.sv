@@ -3,7 +3,8 @@
 // The slave has no wait states. An address phase is registered, a write takes effect at the end of its data
 // phase, and read data comes from the registered address during the data phase. The counter copies are
 // loaded from the core snapshot on each toggle of its request and are cleared while the core domain is in
-// reset. hresetn is a synchronous reset here, so an access right after its release is served.
+// reset and for one hclk cycle after. hresetn is a synchronous reset of the bus side, so an access right
+// after its release is served, and it leaves the handshake's acknowledge and reset echo alone.
 module lzc_ahb_regs (
   input  logic          hclk,
   input  logic          hresetn,
@@ -26,6 +27,7 @@ module lzc_ahb_regs (
   input  logic          snapshot_request,
   input  logic [127:0]  snapshot,
   output logic          snapshot_ack,
+  output logic          reset_echo,
   output logic          compress_enable
 );
 
@@ -40,6 +42,7 @@ module lzc_ahb_regs (
   logic        error_seen_q;
   logic        irq_q;
   logic        ack_q;
+  logic        echo_q;
   logic [31:0] lines_written_q;
   logic [31:0] lines_raw_q;
   logic [31:0] lines_read_q;
@@ -47,6 +50,7 @@ module lzc_ahb_regs (
 
   logic        core_running;
   logic        core_in_reset;
+  logic        core_held;
   logic        request_sync;
   logic        load;
   logic        write_enable;
@@ -69,6 +73,17 @@ module lzc_ahb_regs (
   assign core_in_reset = ~core_running;
   assign load = request_sync ^ ack_q;
 
+  // toggle handshake
+  // The acknowledge follows the synchronized request in every cycle, in either reset too, so it never shows
+  // a request that the core did not make. The extra held cycle lets a request that the core reset withdrew
+  // settle in request_sync before copies resume, and the counters wait for the echo's fall.
+  always_ff @(posedge hclk) begin
+    ack_q <= request_sync;
+    echo_q <= core_in_reset;
+  end
+
+  assign core_held = core_in_reset | echo_q;
+
   // address phase
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -87,7 +102,7 @@ module lzc_ahb_regs (
   assign write_enable = access_q & write_q & word_q;
 
   // Set error_seen when the copied error count moves, and let the set win over a clear in the same cycle.
-  assign new_error = load & core_running & (snapshot[127:96] != decode_errors_q);
+  assign new_error = load & ~core_held & (snapshot[127:96] != decode_errors_q);
 
   // control and status
   always_ff @(posedge hclk) begin
@@ -113,14 +128,12 @@ module lzc_ahb_regs (
   // counter copies
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      ack_q <= 1'b0;
       lines_written_q <= '0;
       lines_raw_q <= '0;
       lines_read_q <= '0;
       decode_errors_q <= '0;
     end else begin
-      ack_q <= request_sync;
-      if (core_in_reset) begin
+      if (core_held) begin
         lines_written_q <= '0;
         lines_raw_q <= '0;
         lines_read_q <= '0;
@@ -153,6 +166,7 @@ module lzc_ahb_regs (
   assign ahb_hresp = 1'b0;
   assign ahb_irq = irq_q;
   assign snapshot_ack = ack_q;
+  assign reset_echo = echo_q;
   assign compress_enable = compress_enable_q;
 
 endmodule

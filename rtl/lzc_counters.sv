@@ -3,7 +3,9 @@
 // The four counters count the events of the collectors. Each is split into two 16-bit halves, and the carry
 // into the upper half is registered, so the count is whole again one cycle after a carry. A snapshot of all
 // four is taken when the register bank has acknowledged the previous one and no carry is pending, and the
-// request toggles with it. The snapshot then stays unchanged until the acknowledge comes back.
+// request toggles with it. The snapshot then stays unchanged until the acknowledge comes back, and after a
+// reset until the register bank's echo of that reset has risen and fallen, because clearing a request of 1
+// makes one up that the bank copies from the held snapshot until it has seen the reset.
 module lzc_counters (
   input  logic          clk,
   input  logic          rst_n,
@@ -13,6 +15,7 @@ module lzc_counters (
   input  logic          line_read,
   input  logic          decode_error,
   input  logic          snapshot_ack,
+  input  logic          reset_echo,
   output logic          snapshot_request,
   output logic [127:0]  snapshot
 );
@@ -22,6 +25,9 @@ module lzc_counters (
   logic [3:0][15:0] upper;
   logic [3:0]       carry_q;
   logic             ack_sync;
+  logic             echo_sync;
+  logic             echo_q;
+  logic             waiting_q;
   logic             request_q;
   logic             take;
 
@@ -49,7 +55,26 @@ module lzc_counters (
     .q   (ack_sync)
   );
 
-  assign take = (ack_sync == request_q) & ~|carry_q;
+  lzc_sync_2ff u_echo_sync (
+    .clk (clk),
+    .d   (reset_echo),
+    .q   (echo_sync)
+  );
+
+  // wait for the echo of the last reset to fall
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      echo_q <= 1'b0;
+      waiting_q <= 1'b1;
+    end else begin
+      echo_q <= echo_sync;
+      if (echo_q && !echo_sync) begin
+        waiting_q <= 1'b0;
+      end
+    end
+  end
+
+  assign take = ~waiting_q & (ack_sync == request_q) & ~|carry_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -259,6 +259,7 @@ module lzc_top (
   // counters and register bank
   logic         snapshot_request;
   logic         snapshot_ack;
+  logic         reset_echo;
   logic [127:0] snapshot;
 
   lzc_counters u_counters (
@@ -270,6 +271,7 @@ module lzc_top (
     .line_read        (line_read),
     .decode_error     (decode_error),
     .snapshot_ack     (snapshot_ack),
+    .reset_echo       (reset_echo),
     .snapshot_request (snapshot_request),
     .snapshot         (snapshot)
   );
@@ -292,6 +294,7 @@ module lzc_top (
     .snapshot_request (snapshot_request),
     .snapshot         (snapshot),
     .snapshot_ack     (snapshot_ack),
+    .reset_echo       (reset_echo),
     .compress_enable  (compress_enable_hclk)
   );
 

@@ -72,8 +72,8 @@ reason = "the top's flops are swapped to scan flops and stitched into one chain 
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.compress_enable_q", "u_ahb_regs.ack_q"]
-reason = "hclk control bits into core_clk, each through its own two-flop synchronizer: compress_enable, and the acknowledge of the counters' toggle handshake"
+from = ["u_ahb_regs.compress_enable_q", "u_ahb_regs.ack_q", "u_ahb_regs.echo_q"]
+reason = "hclk control bits into core_clk, each through its own two-flop synchronizer: compress_enable, the acknowledge of the counters' toggle handshake, and the register bank's echo of the core reset, which the counters wait for after their reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,7 +84,7 @@ reason = "core_clk bits into hclk, each through its own two-flop synchronizer: t
 scheme = "qualified"
 from = ["u_counters.u_snapshot.q"]
 to = ["u_ahb_regs.lines_written_q", "u_ahb_regs.lines_raw_q", "u_ahb_regs.lines_read_q", "u_ahb_regs.decode_errors_q", "u_ahb_regs.error_seen_q"]
-reason = "the counters' snapshot is loaded only as the request toggles and is then held until the acknowledge returns, and the hclk side copies it, or compares its error count, only in the cycle in which the synchronized request differs from the acknowledge"
+reason = "the counters' snapshot is loaded only as the request toggles and is then held until the acknowledge returns, and after a core reset it stays held until the echo of that reset has fallen; the hclk side copies it, or compares its error count, only in a cycle in which the synchronized request differs from the acknowledge while the synchronized reset state and the echo are both 0, and neither reset moves the acknowledge, so every copy is of a snapshot held since its request"
 
 [[crossing]]
 scheme = "reset"

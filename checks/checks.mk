@@ -14,13 +14,14 @@ TOP_LATEST := $(firstword $(shell ls -t build/lzc_top/final.v $(TOP_PLACED_DEF) 
 TOP_NETLIST ?= $(if $(filter %.def,$(TOP_LATEST)),$(TOP_PLACED)/top.v,$(TOP_LATEST))
 
 .PHONY: own-checks own-checks-refuse-bad scan-shift scan-shift-refuses-broken top-known-outputs \
-        top-known-outputs-refuses-unreset slvt-share slvt-share-refuses-bad lane-utilization lane-utilization-refuses-bad \
+        top-known-outputs-refuses-unreset snapshot-handshake snapshot-handshake-refuses-early-take slvt-share slvt-share-refuses-bad lane-utilization lane-utilization-refuses-bad \
         scan-shift-top scan-shift-top-refuses-broken flat-timing flat-timing-refuses-bad eco-limits eco-limits-refuses-bad
 
-own-checks: scan-shift scan-shift-top top-known-outputs slvt-share lane-utilization flat-timing eco-limits
+own-checks: scan-shift scan-shift-top top-known-outputs snapshot-handshake slvt-share lane-utilization flat-timing \
+    eco-limits
 
 own-checks-refuse-bad: scan-shift-refuses-broken scan-shift-top-refuses-broken top-known-outputs-refuses-unreset \
-    slvt-share-refuses-bad lane-utilization-refuses-bad flat-timing-refuses-bad eco-limits-refuses-bad
+    snapshot-handshake-refuses-early-take slvt-share-refuses-bad lane-utilization-refuses-bad flat-timing-refuses-bad eco-limits-refuses-bad
 
 # A broken input must make the check fail, and for the reason given, so a check that can't run doesn't
 # pass here.
@@ -57,6 +58,26 @@ top-known-outputs-refuses-unreset:
 	@! cmp -s rtl/lzc_ahb_regs.sv $(CHECKS_OUT)/rtl_irq_unreset/lzc_ahb_regs.sv
 	$(call must_fail,python3 checks/top_known_outputs.py --sim "$(SIM)" --rtl $(CHECKS_OUT)/rtl_irq_unreset \
 	    --work $(CHECKS_OUT)/top_known_outputs_unreset,top_known_outputs_unreset,^FAIL ahb_irq unknown)
+
+# counter snapshot handshake of the RTL under short resets of either domain
+SNAPSHOT_MODULES := lzc_counters lzc_ahb_regs lzc_sync_2ff lzc_reset_sync lzc_gated_register lzc_clock_gate
+SNAPSHOT_CELLS := $(foreach cell,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(cell).v)
+SNAPSHOT_BENCH = $(SIM) --timescale 1ns/1ps $(foreach module,$(SNAPSHOT_MODULES),$(1)/$(module).sv) tb/lzc_snapshot_tb.sv \
+    $(SNAPSHOT_CELLS) --top lzc_snapshot_tb
+
+snapshot-handshake:
+	@mkdir -p $(CHECKS_OUT)
+	$(call SNAPSHOT_BENCH,rtl) > $(CHECKS_OUT)/snapshot_handshake.log 2>&1 || { tail -25 $(CHECKS_OUT)/snapshot_handshake.log; exit 1; }
+	@tail -5 $(CHECKS_OUT)/snapshot_handshake.log
+
+# the counters take a snapshot right after their reset, without waiting for the echo
+snapshot-handshake-refuses-early-take:
+	@rm -rf $(CHECKS_OUT)/rtl_early_take && mkdir -p $(CHECKS_OUT)/rtl_early_take
+	cp rtl/*.sv $(CHECKS_OUT)/rtl_early_take/
+	sed -i "s/assign take = ~waiting_q & /assign take = /" $(CHECKS_OUT)/rtl_early_take/lzc_counters.sv
+	@! cmp -s rtl/lzc_counters.sv $(CHECKS_OUT)/rtl_early_take/lzc_counters.sv
+	$(call must_fail,$(call SNAPSHOT_BENCH,$(CHECKS_OUT)/rtl_early_take),snapshot_handshake_early_take,^ERROR .*(error_seen set after a core reset|copy taken))
 
 # SLVT share of each level
 slvt-share:

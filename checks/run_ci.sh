@@ -37,6 +37,7 @@ cut_chain() {
 }
 
 steps=(model vectors lane_function top_function top_known_outputs top_known_outputs_refuses_unreset
+       snapshot_handshake snapshot_handshake_refuses_early_take
        lane_flow lane_equivalence lane_floorplan lane_floorplan_refuses_bad lane_chain_refuses_cut
        scan_shift scan_shift_refuses_broken lane_views lane_early top_synthesis top_early)
 
@@ -48,10 +49,13 @@ step vectors python3 tests/gen_vectors.py --check
 step lane_function signoff run signoff/lzc_lane.toml --only lock,design,bench,coverage,mutants --out "$out/lane_function" &
 step top_function signoff run signoff/lzc_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function" &
 
-# no control output of the top unknown after reset, in a four-state run of the RTL
+# no control output of the top unknown after reset, in a four-state run of the RTL, and the counter snapshot
+# handshake under short resets of either domain
 (
     step top_known_outputs make top-known-outputs CHECKS_OUT="$out/own"
     step top_known_outputs_refuses_unreset make top-known-outputs-refuses-unreset CHECKS_OUT="$out/own"
+    step snapshot_handshake make snapshot-handshake CHECKS_OUT="$out/own"
+    step snapshot_handshake_refuses_early_take make snapshot-handshake-refuses-early-take CHECKS_OUT="$out/own"
 ) &
 
 # lane flow through placement, its netlist against the RTL, the floorplan targets, and the early

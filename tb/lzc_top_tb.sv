@@ -170,6 +170,10 @@ module lzc_top_tb;
   logic [3:0] reset_samples = '1;
   bit     in_core_reset = 1;
   realtime last_rise = 0.0;
+  // the cycle count before edge R, the first edge that samples core_rst_n high again
+  longint release_cycle = 0;
+  bit     irq_quiet = 0;
+  realtime last_hclk_rise = 0.0;
 
   // neighbours that stop between the two beats of a line: none, host_wr, mem_rd, mem_wr or host_rd
   localparam int HOLD_NONE = -1;
@@ -205,6 +209,7 @@ module lzc_top_tb;
 
   // figures
   longint latency_worst = 0;
+  longint latency_last = 0;
   bit     measure = 0;
   longint measure_start = -1;
   longint measure_end = -1;
@@ -603,6 +608,7 @@ module lzc_top_tb;
         latency = cycle - host_rd_line.last_beat_cycle;
         if (latency > latency_worst)
           latency_worst = latency;
+        latency_last = latency;
       end
       host_rd_beat = 1;
     end else begin
@@ -719,8 +725,13 @@ module lzc_top_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  always @(posedge hclk)
+    last_hclk_rise = $realtime;
+
   always @(posedge core_clk) begin
     last_rise = $realtime;
+    if (core_rst_n === 1'b1 && !reset_samples[0])
+      release_cycle = cycle;
     reset_samples = {reset_samples[2:0], core_rst_n === 1'b1};
   end
 
@@ -795,6 +806,7 @@ module lzc_top_tb;
 
   ahb_request_t ahb_requests[$];
   bit           ahb_busy = 0;
+  logic [31:0]  ahb_read_data;
 
   function automatic ahb_request_t ahb_request(int kind, bit write, logic [11:0] address, logic [31:0] data);
     ahb_request_t request;
@@ -868,6 +880,8 @@ module lzc_top_tb;
                                      logic [31:0] data);
     int low;
     int high;
+    if (!request.write)
+      ahb_read_data = data;
     if (taken && request.write && request.address[11:2] == CONTROL_ADDRESS[11:2] && request.size == 3'd2)
       control_events.push_back('{edge_time: edge_time, value: request.data[0]});
     if (request.check && (data & request.mask) !== (request.expected & request.mask))
@@ -959,6 +973,10 @@ module lzc_top_tb;
         fail($sformatf("AHB hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       if (started && bus_in_reset && ahb_irq !== 1'b0)
         fail("ahb_irq high in bus reset");
+      if (irq_quiet && ahb_irq !== 1'b0) begin
+        irq_quiet = 0;
+        fail("ahb_irq rose after a core reset, with no decode error since error_seen was cleared");
+      end
     end
   end
 
@@ -966,6 +984,19 @@ module lzc_top_tb;
     @(negedge hclk);
     if (ahb_irq !== expected)
       fail($sformatf("ahb_irq %b %0s", ahb_irq, what));
+  endtask
+
+  // time from the last hclk rising edge at or before a given time
+  function automatic real hclk_offset(realtime when);
+    real offset;
+    offset = when - last_hclk_rise;
+    return offset - HCLK_NS * $floor(offset / HCLK_NS);
+  endfunction
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    ahb_requests.push_back(ahb_request(AHB_TRANSFER, 0, address, '0));
+    ahb_sync();
+    value = ahb_read_data;
   endtask
 
   task automatic hclk_cycles(int count);
@@ -1291,9 +1322,103 @@ module lzc_top_tb;
       core_cycles(random_range(200, 400));
     end
 
+    // first read after a core reset, and error_seen across the reset
+    write_queue.delete();
+    read_queue.delete();
+    set_traffic(0, 0, 0, 0);
+    wait_drained(4000);
+    queue_write(CONTROL_ADDRESS, 32'h3);
+    for (int round = 0; round < 48; round++) begin
+      int start;
+      int first_edge;
+      int errors_before;
+      int fall_phase;
+      real low_time;
+      logic [31:0] status;
+
+      // a decode error among lines both ways, then error_seen cleared once its count is copied
+      queue_write(STATUS_ADDRESS, 32'h2);
+      ahb_sync();
+      set_traffic(2, 0, 0, 0);
+      add_read_malformed(random_range(0, MALFORMED_KINDS - 1));
+      fill_mixed(32, 0);
+      write_traffic = 1;
+      read_traffic = 1;
+      errors_before = error_times.size();
+      waited = 0;
+      while (error_times.size() == errors_before && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      status = '0;
+      for (int poll = 0; poll < 24 && !status[1]; poll++)
+        read_register(STATUS_ADDRESS, status);
+      if (!status[1])
+        fail("error_seen not set by the decode error before the core reset");
+      queue_write(STATUS_ADDRESS, 32'h2);
+      queue_expect(STATUS_ADDRESS, 32'h0, "error_seen cleared before the core reset", 32'h2);
+      ahb_sync();
+      irq_quiet = 1;
+
+      // core reset in mid-traffic
+      // Two in three last four cycles and end before edge E+4. They fall in a cycle where edge E+2 comes
+      // less than 450 ps after an hclk edge, which is when the register bank learns of the reset latest.
+      core_cycles(random_range(0, 20));
+      if (round % 3 != 2) begin
+        @(posedge core_clk);
+        while (hclk_offset($realtime + 3.0 * period_ns) >= 0.45)
+          @(posedge core_clk);
+      end
+      fall_phase = random_range(1, 908);
+      #(fall_phase / 1000.0);
+      fall_time = $realtime;
+      core_rst_n = 1'b0;
+      if (round % 3 != 2)
+        low_time = 4.0 * period_ns + random_range(0, 907 - fall_phase) / 1000.0;
+      else
+        low_time = random_range(5, 40) * period_ns + random_range(1, 900) / 1000.0;
+      wait (in_core_reset);
+      write_traffic = 0;
+      read_traffic = 0;
+      write_queue.delete();
+      read_queue.delete();
+      drop_core_lines();
+      start = 4 + round % 4;
+      add_read_stream(worst_decode_stream(41));
+      read_traffic = start == 4;
+      #(fall_time + low_time - $realtime);
+      core_rst_n = 1'b1;
+
+      // the plan's worst line alone, its first beat on edge R+start
+      @(posedge core_clk);
+      #(0.1);
+      while (cycle < release_cycle + start) begin
+        @(posedge core_clk);
+        #(0.1);
+      end
+      read_traffic = 1;
+      waited = 0;
+      while (read_times.size() == 0 && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (read_times.size() == 0)
+        fail("the worst line did not come back after the core reset");
+      first_edge = int'(host_rd_line.last_beat_cycle - 1 - release_cycle);
+      if (first_edge != start)
+        fail($sformatf("the worst line's first beat went on edge R+%0d, meant R+%0d", first_edge, start));
+      if (latency_last > 26)
+        fail($sformatf("first read after a core reset of %0.3f ns took %0d cycles, its first beat on R+%0d",
+                       low_time, latency_last, start));
+      queue_expect(STATUS_ADDRESS, 32'h0, "error_seen after the core reset", 32'h2);
+      ahb_sync();
+      irq_quiet = 0;
+    end
+
     // the design works after the last release
     fill_mixed(64, 8);
     set_traffic(1, 1, 4, 4);
+    write_traffic = 1;
     wait_drained(8000);
     check_counters("after the core resets");
   endtask
@@ -1426,6 +1551,29 @@ module lzc_top_tb;
       $display("ahb_reset: round %0d, %0d lines compressed and %0d stored raw so far", round, lines_compressed,
                lines_stored_raw);
       core_cycles(random_range(150, 300));
+    end
+
+    // hresetn for a single hclk edge, with a read in the first cycle after it
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] written;
+      int errors_before;
+
+      core_cycles(random_range(20, 60));
+      errors_before = error_times.size();
+      ahb_requests.push_back(ahb_request(AHB_BUS_RESET, 0, '0, '0));
+      ahb_requests.push_back(ahb_request(AHB_TRANSFER, 0, WRITTEN_ADDRESS, '0));
+      ahb_requests[$].release_reset = 1;
+      ahb_sync();
+      written = ahb_read_data;
+      if (written > written_times.size())
+        fail($sformatf("LINES_WRITTEN read %0d in the first cycle after a one-edge hresetn, with %0d lines written",
+                       written, written_times.size()));
+      queue_idle(17);
+      for (int counter = 0; counter < 4; counter++)
+        queue_snapshot(counter);
+      if (errors_before > 0)
+        queue_expect(STATUS_ADDRESS, 32'h2, "error_seen after a one-edge hresetn", 32'h2);
+      ahb_sync();
     end
 
     queue_write(CONTROL_ADDRESS, 32'h1);

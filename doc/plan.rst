@@ -463,7 +463,8 @@ Clocks, resets and modes
 Between the two domains there are only three kinds of crossing. compress_enable crosses to core_clk through
 a two-flop synchronizer (irq_enable is used on hclk only). The four counters cross to hclk as one snapshot by
 a toggle handshake, so an AHB read never waits on the core domain and cannot hang while it is in reset. The
-core domain's reset state crosses to hclk through a two-flop synchronizer for the STATUS register.
+core domain's reset state crosses to hclk through a two-flop synchronizer for the STATUS register and the
+counter copies, and the register bank returns it to the counters as an echo through another one.
 
 Core reset
 ~~~~~~~~~~
@@ -483,6 +484,12 @@ Counting from the first edge that samples core_rst_n low, the ports fall on the 
 them is in reset from the fourth. The top passes the reset on to each lane through a register of its own,
 and the lane registers it once more at its edge, so the lanes are in reset from the sixth edge. The release
 takes the same path, and the ports may rise on the fourth edge that samples core_rst_n high.
+
+The lanes therefore leave reset two cycles after the dispatcher and show their readies a cycle later still,
+while the ports already take beats. A lane is empty after a reset, so both rotations take every lane as
+ready until lane 0's ready has been seen, and a line taken on the first edge after the ports rise goes on to
+lane 0 without a wait. Its first beat reaches the lane's pins a cycle after the lane has left reset. A
+further reset register in front of the lanes would break this, and the ports would then have to rise later.
 
 A core reset drops every line in flight, in the lanes, the dispatcher and the collectors, and ends any line
 that is partly transferred on one of the four ports. Both rotations start again at lane 0, and each port
@@ -506,6 +513,37 @@ and an AHB access in the first cycle after hresetn rises is taken. An AHB reset 
 registers to their reset values and clears the counter copies until the next snapshot. Core traffic continues.
 The core domain takes the reset value of CONTROL through its synchronizer and applies it from the next line
 on.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+The counters take a snapshot of all four counts and toggle their request with it. The register bank
+synchronizes the request, copies the snapshot in the cycle in which the synchronized request differs from
+its acknowledge, and sets the acknowledge to the request in the same cycle. Back in the core domain the
+synchronized acknowledge then equals the request, and only then is the next snapshot taken. Each copy is
+therefore taken at least two hclk cycles after its snapshot was loaded and at least two core cycles before
+the next one.
+
+A reset of one domain alone must not make up a request or an acknowledge. hresetn resets the bus side of the
+bank only. The acknowledge follows the synchronized request in every cycle, in reset as well, so it never
+shows a request that the core did not make, and a request acknowledged during hresetn is simply not copied.
+The core reset is harder, because it must clear the request to give the counters a known start. Clearing a
+request of 1 makes up a request, or withdraws one as a short pulse, and the bank may copy the held snapshot
+for it until it has seen the reset. So the bank treats the core as in reset for one hclk cycle longer than
+its synchronizer shows and copies nothing then, and it returns that state to the counters as an echo.
+After a reset the counters take no snapshot until they have seen the echo fall.
+
+The order is as follows. From the echo's rise the bank copies nothing until the echo falls. By then the
+cleared request has settled in the bank, because the request is cleared a core cycle after the reset state
+falls and at least two core cycles before it rises again, so the bank's synchronizer shows the cleared request
+no later than it shows the core running, and in the extra cycle the acknowledge takes it over. The counters
+keep their snapshot until they see the echo fall, so any copy before that is of a snapshot held since before
+the reset. They look for any fall after their reset. If the reset cleared a request of 1, they had seen the
+previous echo fall before it, so the next fall is that of the echo of this reset. If the request was clear
+already, the reset made nothing up and any fall will do. The echo falls after the copies were cleared, so
+the first snapshot after a reset cannot set error_seen unless a decode error has come since. The bank's
+synchronizer must see the reset for the echo to rise, which the minimum of four core cycles (3.6 ns against
+the 2.5 ns hclk period) gives.
 
 Modes
 ~~~~~
@@ -778,7 +816,8 @@ Read latency
 ~~~~~~~~~~~~
 
 Read latency runs from the transfer of the last compressed beat on mem_rd to the transfer of the first
-expanded beat on host_rd, without contention and with host_rd_ready high. The target is 26 cycles. The
+expanded beat on host_rd, without contention and with host_rd_ready high. Contention means other read
+lines in the design, or host_rd_ready low. Write traffic is not contention. The target is 26 cycles. The
 table follows the worst line through the stages as built, with the last mem_rd beat transferred in cycle 0.
 
 .. list-table::
@@ -823,12 +862,14 @@ table follows the worst line through the stages as built, with the last mem_rd b
      -
 
 The lane's share is 20 cycles, 17 from the last beat on its pins to the offer and 3 from the grant to the
-first beat, and the top's is 6, two on the way in, two for the grant and two on the way out. Because no
-well-formed line needs more than 12 decode cycles (see Decompressor), every line is offered within the
-lane's 17 cycles. The top bench measures the worst line with 41 literals and one 23-byte copy through every
-lane, at offsets 41, 23, 5 and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as
-copy(41, 23)), together with 41-token lines that have two short copies in one group, and prints
-``FIGURE read_latency_cycles 26``.
+first beat. The 17 cycles hold for a line with no other line arriving on packed_in before its offer, with gaps
+between its own beats allowed, and a later line on packed_in delays it. The top's share is 6, two on the way
+in, two for the grant and two on the way out. Because no well-formed line needs more than 12 decode cycles
+(see Decompressor), every line is offered within the lane's 17 cycles. The top bench measures the worst line
+with 41 literals and one 23-byte copy through every lane, at offsets 41, 23, 5 and 1 (bytes 0x00 to 0x28
+followed by a repeat of bytes 0 to 22 codes as copy(41, 23)), together with 41-token lines that have two short
+copies in one group, and prints ``FIGURE read_latency_cycles 26``. The first read after a core reset takes the
+same path from its first beat on edge R+4, and the core_reset run checks it after resets of 4 to 40 cycles.
 
 There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its
 pins, one to unpack and 12 to decode. As built that part takes 16, with the hold register in front of the

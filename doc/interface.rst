@@ -592,12 +592,12 @@ changed since the core domain requested it, also around a reset of either domain
 handshake's acknowledge alone, and after a core reset the counters take their first snapshot only once the
 register bank has seen the core domain leave reset (see *Jostaberry-LZC*, section Counter snapshot).
 
-error_seen is set on an hclk edge where a new snapshot is copied in while the core domain is out of reset,
-and its DECODE_ERRORS value differs from the copy held before. The clearing of the copies by a core reset
-does not set it, because the core's counters restart from 0 as well and their first snapshot after the reset
-arrives only after the copies have been cleared. An AHB reset alone clears the copies
-while the core keeps its counts, so the first snapshot after hresetn rises sets error_seen again whenever
-DECODE_ERRORS is not 0.
+error_seen is set on an hclk edge where a new snapshot is copied in while the core domain is out of reset, and
+its DECODE_ERRORS value differs from the copy held before. The clearing of the copies by a core reset does not
+set it, because the core's counters restart from 0 as well and their first snapshot after the reset arrives
+only after the copies have been cleared. An AHB reset alone clears the copies while the core keeps its counts,
+so the first snapshot after hresetn rises sets error_seen again whenever DECODE_ERRORS is not 0. A snapshot
+taken before a core reset can still be copied in, and set error_seen, until STATUS bit 0 reads 1.
 
 Interrupt
 ~~~~~~~~~

@@ -19,3 +19,26 @@ The RTL was frozen at commit d1e5710. Each later change is listed here with the 
        The assertion is not synthesized, and the lane's synthesized netlist is byte for byte the same,
        so the routed lane stands. With the change the top's gatesim check passes 20 of 20, and the lane
        was signed off again on this RTL.
+   * - 948597d
+     - rtl/lzc_token_queue.sv: a quad also enters the token ring with five or six entries taken when the
+       group finishes the first one or two of them
+     - Well-formed 41-token lines with two short copies in one group, the later one overlapping itself,
+       took 13 decode cycles: the lane offered 18 cycles after the last packed_in beat and the top's
+       latency run printed ``FIGURE read_latency_cycles 28``, against 17 and 26. A group that the split
+       before a second short copy ends early left five or more tokens in the ring, the next quad waited a
+       cycle, and a later group was cut short for want of tokens. The model's search over every
+       well-formed line gives 14 group cycles for the old refill rule and 12 for the new one.
+   * - cb17b21
+     - rtl/lzc_dispatcher.sv: both rotations take the lanes as ready after a core reset until lane 0's
+       ready has been seen
+     - The first read line after a core reset took 28 cycles with its first beat on edge R+4 and 27 on
+       R+5, because the dispatcher waited for lane 0's ready, which reaches it only after R+6, while
+       mem_rd_ready is already 1 after R+3.
+   * - 5a784cc
+     - rtl/lzc_counters.sv, rtl/lzc_ahb_regs.sv, rtl/lzc_top.sv: the acknowledge follows the synchronized
+       request in either reset, the register bank echoes the core reset for one more hclk cycle, and the
+       counters take no snapshot after a reset until that echo has fallen
+     - A core reset of four cycles set error_seen and ahb_irq, and a bench of the two modules counted
+       copies taken less than a core cycle after the snapshot changed, after core resets of four cycles
+       and after hresetn of one or two edges. A reset of one domain cleared its own half of the toggle
+       handshake and so made up a request or an acknowledge.

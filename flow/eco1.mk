@@ -34,7 +34,7 @@ $(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1)/base.inputs $(ECO1)/patch.inputs
 
 define eco1_stage
 	BUILD=$(ECO1) BASE_DB=$(LANE)/final.odb PATCH=$(ECO1)/patch.tcl ECO_PLACE=incremental ECO_REPAIR=flow/lane_eco_repair.tcl \
-	    BOTTOM_LAYER=M1 TOP_LAYER=M5 SDC=$(LANE_SDC) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO1)/$(3).log 2>&1 || { tail -30 $(ECO1)/$(3).log; exit 1; }
+	    BOTTOM_LAYER=M2 TOP_LAYER=M5 SDC=$(LANE_SDC) PNR_OPTIONS=$(PNR_OPTIONS) $(1) $(PNR) $(2) > $(ECO1)/$(3).log 2>&1 || { tail -30 $(ECO1)/$(3).log; exit 1; }
 endef
 
 $(ECO1)/eco.inputs: STAGE_INPUTS = flow/eco1.mk flow/eco_apply.tcl flow/lane_eco_repair.tcl flow/top_clocks.tcl $(LANE_SDC) $(LANE_CORNERS)

@@ -3,9 +3,12 @@
 // group former there cuts the tokens into groups of at most four tokens and 16 bytes, the source resolver turns
 // each group into crossbar selects in two stages, and the crossbar fills the line register. Word 0 leaves in the
 // cycle of the last group and word 1 in the next; raw lines leave from the stream register, malformed lines as zeros.
+// out_hold keeps the word on the outputs for another cycle, and the groups behind it wait too.
 module lzc_decompressor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         out_hold,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [255:0] in_data,
@@ -270,6 +273,8 @@ module lzc_decompressor (
   lzc_token_queue u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .hold          (out_hold),
     .quad_load     (quad_load),
     .quad_first    (~advance | fetch_first | start_now),
     .quad_special  (~advance),
@@ -295,6 +300,8 @@ module lzc_decompressor (
   lzc_source_resolver u_resolver (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .hold         (out_hold),
     .group_valid  (group_valid),
     .group_final  (group_final),
     .group_error  (group_error),
@@ -335,7 +342,7 @@ module lzc_decompressor (
   logic [255:0] word;
 
   assign first_word = emit_valid & emit_final;
-  assign pop = second_pending;
+  assign pop = second_pending & ~out_hold;
   assign word_error = (second_pending ? second_error : emit_error) | info_error;
   assign word_raw = second_pending ? second_raw_out : emit_raw;
 
@@ -357,13 +364,13 @@ module lzc_decompressor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_pending <= 1'b0;
-    end else begin
+    end else if (!out_hold) begin
       second_pending <= first_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_word) begin
+    if (first_word && !out_hold) begin
       second_error <= emit_error;
       second_raw_out <= emit_raw;
     end

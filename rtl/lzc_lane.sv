@@ -30,6 +30,8 @@ module lzc_lane #(
   input  logic [6:0]   packed_in_size,
   output logic         raw_out_offer,
   output logic         raw_out_offer_class,
+  output logic         raw_out_offer_second,
+  output logic         raw_out_offer_second_class,
   input  logic         raw_out_grant,
   output logic         raw_out_valid,
   output logic [255:0] raw_out_data,
@@ -70,6 +72,7 @@ module lzc_lane #(
   logic packed_out_offer_q;
   logic packed_out_valid_q;
   logic raw_out_offer_q;
+  logic raw_out_offer_second_q;
   logic raw_out_valid_q;
 
   logic         raw_sram_request;
@@ -130,6 +133,7 @@ module lzc_lane #(
   logic         decompressor_out_class;
   logic         decompress_start;
   logic         decompressed_slot_free;
+  logic         decompressor_out_hold;
 
   // edge registers
   // The reset gets a register of its own so that its tree has a whole cycle behind the pin.
@@ -146,6 +150,7 @@ module lzc_lane #(
   assign packed_out_offer = packed_out_offer_q & lane_rst_n;
   assign packed_out_valid = packed_out_valid_q & lane_rst_n;
   assign raw_out_offer = raw_out_offer_q & lane_rst_n;
+  assign raw_out_offer_second = raw_out_offer_second_q & lane_rst_n;
   assign raw_out_valid = raw_out_valid_q & lane_rst_n;
 
   always_ff @(posedge core_clk) begin
@@ -353,6 +358,8 @@ module lzc_lane #(
   lzc_decompressor u_decompressor (
     .clk       (core_clk),
     .rst_n     (lane_rst_n),
+    .scan_en   (scan_en),
+    .out_hold  (decompressor_out_hold),
     .in_valid  (decompressor_in_valid),
     .in_ready  (decompressor_in_ready),
     .in_data   (decompressor_in_data),
@@ -381,6 +388,7 @@ module lzc_lane #(
     .unit_error     (decompressor_out_error),
     .unit_tag       (decompressor_out_tag),
     .unit_class     (decompressor_out_class),
+    .unit_hold      (decompressor_out_hold),
     .sram_request   (decompressed_sram_request),
     .sram_write     (decompressed_sram_write),
     .sram_address   (decompressed_sram_address),
@@ -388,6 +396,8 @@ module lzc_lane #(
     .grant          (raw_out_grant_q),
     .offer          (raw_out_offer_q),
     .offer_class    (raw_out_offer_class),
+    .second         (raw_out_offer_second_q),
+    .second_class   (raw_out_offer_second_class),
     .valid          (raw_out_valid_q),
     .data           (raw_out_data),
     .last           (raw_out_last),

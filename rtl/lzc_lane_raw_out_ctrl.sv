@@ -1,9 +1,11 @@
 // Decompressed line buffer and the raw_out port.
-// Expanded lines go into two slots of the decompressed SRAM, which is also the bound of two finished
+// Expanded lines go into four slots of the decompressed SRAM, which is also the bound of four finished
 // lines, because a slot is reserved when a line enters the decompressor and freed at its grant. The
 // oldest line is staged like on packed_out: word 0 in the output data register, word 1 read and held
 // on the SRAM output, so a grant needs no SRAM cycle. While nothing is staged, word 0 comes straight
-// from the decompressor and the offer can rise with it.
+// from the decompressor and the offer rises with it. Our reads come before the decompressor's writes,
+// which it holds back for a cycle, so staging never waits, and the line behind a granted one is staged
+// while the granted line's last beat leaves, so that finished lines can go out back to back.
 module lzc_lane_raw_out_ctrl (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,6 +18,7 @@ module lzc_lane_raw_out_ctrl (
   input  logic         unit_error,
   input  logic [15:0]  unit_tag,
   input  logic         unit_class,
+  output logic         unit_hold,
   output logic         sram_request,
   output logic         sram_write,
   output logic [5:0]   sram_address,
@@ -23,6 +26,8 @@ module lzc_lane_raw_out_ctrl (
   input  logic         grant,
   output logic         offer,
   output logic         offer_class,
+  output logic         second,
+  output logic         second_class,
   output logic         valid,
   output logic [255:0] data,
   output logic         last,
@@ -31,75 +36,100 @@ module lzc_lane_raw_out_ctrl (
   output logic         error
 );
 
+  localparam int SLOTS = 4;
+
   typedef enum logic [2:0] {
     STAGE_EMPTY,
     STAGE_LOAD0,
     STAGE_WAIT1,
-    STAGE_NEED1,
+    STAGE_LOAD1,
     STAGE_READY,
     SEND_BEAT0,
-    SEND_BEAT1
+    SEND_BEAT1,
+    SEND_LOAD0
   } stage_state_t;
 
   stage_state_t stage_state;
   stage_state_t stage_state_next;
 
-  logic       write_slot;
-  logic       read_slot;
-  logic       head_slot;
-  logic [1:0] lines_reserved;
-  logic [1:0] lines_decoding;
-  logic [1:0] lines_finished;
-  logic       early_offer;
+  logic [1:0] write_slot;
+  logic [1:0] read_slot;
+  logic [1:0] head_slot;
+  logic [1:0] offer_slot;
+  logic [3:0] slot_class;
+  logic [2:0] lines_reserved;
+  logic [2:0] lines_finished;
   logic       start_q;
-  logic       early_allowed;
+  logic       read_due;
 
+  logic        unit_write;
   logic        unit_word0;
-  logic        port_free;
-  logic        can_stage;
+  logic        unit_word1;
   logic        bypass;
   logic        read_word0;
   logic        read_word1;
+  logic        read_next;
   logic        granted;
   logic        load_data;
   logic        load_payload;
+  logic [2:0]  lines_reserved_next;
+  logic [2:0]  lines_finished_next;
+  logic [1:0]  offer_slot_next;
+  logic        head_next;
+  logic        coming;
+  logic [2:0]  lines_ready;
+  logic        offer_class_d;
+  logic        second_class_d;
   logic        offer_next;
+  logic        second_next;
   logic [17:0] table_read_data;
   logic [17:0] payload_d;
   logic [255:0] data_d;
 
-  // decompressor writes
-  assign unit_word0 = unit_valid && !unit_last;
+  // decompressor writes, held back while we read
+  // The reads of each cycle are known a cycle ahead, which keeps the hold off the grant's path.
+  assign read_next = (stage_state_next == STAGE_LOAD0) || (stage_state_next == STAGE_LOAD1)
+                  || (stage_state_next == SEND_LOAD0)
+                  || (((stage_state_next == STAGE_EMPTY) || (stage_state_next == SEND_BEAT1))
+                      && (lines_finished_next != 3'd0));
+  assign unit_hold = unit_valid && read_due;
+  assign unit_write = unit_valid && !read_due;
+  assign unit_word0 = unit_write && !unit_last;
+  assign unit_word1 = unit_write && unit_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= 1'b0;
-    end else if (unit_valid && unit_last) begin
-      write_slot <= !write_slot;
+      write_slot <= 2'd0;
+    end else if (unit_word1) begin
+      write_slot <= write_slot + 2'd1;
     end
   end
 
   lzc_slot_table #(
     .WIDTH      (18),
-    .INDEX_BITS (1)
+    .INDEX_BITS (2)
   ) u_table (
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (unit_word0),
     .write_index  (write_slot),
     .write_data   ({unit_error, unit_class, unit_tag}),
-    .read_select  ({head_slot, !head_slot}),
+    .read_select  (SLOTS'(1) << head_slot),
     .read_data    (table_read_data)
   );
 
+  // class of each slot, for the offers
+  always_ff @(posedge clk) begin
+    if (unit_word0) begin
+      slot_class[write_slot] <= unit_class;
+    end
+  end
+
   // staging and grant
-  // The early offer goes up with a bypassed word 0 only while no other line is in the decompressor.
-  // Its word 1 is then written in the next cycle and read in the one after, which is no later than
-  // an immediate grant needs, and no other write can take the port before the decompressor has had
-  // a new line for three cycles.
-  assign port_free = !unit_valid;
-  assign can_stage = (lines_finished != 2'd0) && port_free;
-  assign bypass = (stage_state == STAGE_EMPTY) && unit_word0 && (lines_finished == 2'd0);
+  // A grant in STAGE_EMPTY or SEND_BEAT1 finds a finished line that is not staged yet, and a grant in
+  // STAGE_LOAD0 one whose word 1 is not read yet. Their words are read in the cycle of the grant and the
+  // next, just in time for the beats.
+  assign bypass = (stage_state == STAGE_EMPTY) && unit_word0 && (lines_finished == 3'd0);
 
   always_comb begin
     stage_state_next = stage_state;
@@ -110,31 +140,26 @@ module lzc_lane_raw_out_ctrl (
       STAGE_EMPTY: begin
         if (bypass) begin
           stage_state_next = STAGE_WAIT1;
-        end else if (can_stage) begin
+        end else if (lines_finished != 3'd0) begin
           read_word0 = 1'b1;
-          stage_state_next = STAGE_LOAD0;
-        end
-      end
-      STAGE_LOAD0: begin
-        if (port_free) begin
-          read_word1 = 1'b1;
-          stage_state_next = STAGE_READY;
-        end else begin
-          stage_state_next = STAGE_NEED1;
+          if (grant) begin
+            granted = 1'b1;
+            stage_state_next = SEND_LOAD0;
+          end else begin
+            stage_state_next = STAGE_LOAD0;
+          end
         end
       end
       STAGE_WAIT1: begin
-        stage_state_next = STAGE_NEED1;
+        stage_state_next = STAGE_LOAD1;
       end
-      STAGE_NEED1: begin
-        if (port_free) begin
-          read_word1 = 1'b1;
-          if (grant) begin
-            granted = 1'b1;
-            stage_state_next = SEND_BEAT0;
-          end else begin
-            stage_state_next = STAGE_READY;
-          end
+      STAGE_LOAD0, STAGE_LOAD1: begin
+        read_word1 = 1'b1;
+        if (grant) begin
+          granted = 1'b1;
+          stage_state_next = SEND_BEAT0;
+        end else begin
+          stage_state_next = STAGE_READY;
         end
       end
       STAGE_READY: begin
@@ -146,10 +171,19 @@ module lzc_lane_raw_out_ctrl (
       SEND_BEAT0: begin
         stage_state_next = SEND_BEAT1;
       end
+      SEND_LOAD0: begin
+        read_word1 = 1'b1;
+        stage_state_next = SEND_BEAT1;
+      end
       default: begin
-        if (can_stage) begin
+        if (lines_finished != 3'd0) begin
           read_word0 = 1'b1;
-          stage_state_next = STAGE_LOAD0;
+          if (grant) begin
+            granted = 1'b1;
+            stage_state_next = SEND_LOAD0;
+          end else begin
+            stage_state_next = STAGE_LOAD0;
+          end
         end else begin
           stage_state_next = STAGE_EMPTY;
         end
@@ -160,62 +194,61 @@ module lzc_lane_raw_out_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_state <= STAGE_EMPTY;
-      read_slot <= 1'b0;
-      head_slot <= 1'b0;
-      early_offer <= 1'b0;
+      read_slot <= 2'd0;
+      head_slot <= 2'd0;
+      offer_slot <= 2'd0;
     end else begin
       stage_state <= stage_state_next;
+      offer_slot <= offer_slot_next;
       if (read_word0 || bypass) begin
-        read_slot <= !read_slot;
+        read_slot <= read_slot + 2'd1;
         head_slot <= read_slot;
-      end
-      if (bypass) begin
-        early_offer <= early_allowed;
-      end else if (read_word1) begin
-        early_offer <= 1'b0;
       end
     end
   end
 
   // slot and line counts
   // A start is counted a cycle late, which is safe because the feed cannot start lines in two
-  // consecutive cycles.
-  assign early_allowed = !start && !start_q && (lines_decoding == 2'd1);
+  // consecutive cycles. A bypassed line is staged when its word 1 is written, so it never counts as
+  // finished.
+  assign lines_reserved_next = lines_reserved + 3'(start_q) - 3'(granted);
+  assign lines_finished_next = lines_finished + 3'(unit_word1 && (stage_state != STAGE_WAIT1)) - 3'(read_word0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 1'b0;
-      lines_reserved <= 2'd0;
-      lines_decoding <= 2'd0;
-      lines_finished <= 2'd0;
+      read_due <= 1'b0;
+      lines_reserved <= 3'd0;
+      lines_finished <= 3'd0;
       slot_free <= 1'b0;
     end else begin
       start_q <= start;
-      lines_reserved <= lines_reserved + 2'(start_q) - 2'(granted);
-      lines_decoding <= lines_decoding + 2'(start_q) - 2'(unit_word0);
-      lines_finished <= lines_finished + 2'(unit_valid && unit_last && (stage_state != STAGE_WAIT1)) - 2'(read_word0);
-      slot_free <= (lines_reserved + 2'(start_q) - 2'(granted)) < 2'd2;
+      read_due <= read_next;
+      lines_reserved <= lines_reserved_next;
+      lines_finished <= lines_finished_next;
+      slot_free <= lines_reserved_next < 3'(SLOTS);
     end
   end
 
-  // SRAM port, decompressor first
-  assign sram_request = unit_valid || read_word0 || read_word1;
-  assign sram_write = unit_valid;
+  // SRAM port, our reads first
+  assign sram_request = unit_write || read_word0 || read_word1;
+  assign sram_write = unit_write;
 
   always_comb begin
     sram_address = '0;
-    if (unit_valid) begin
-      sram_address[1:0] = {write_slot, unit_last};
-    end else if (read_word1) begin
-      sram_address[1:0] = {head_slot, 1'b1};
+    if (read_word1) begin
+      sram_address[2:0] = {head_slot, 1'b1};
+    end else if (read_word0) begin
+      sram_address[2:0] = {read_slot, 1'b0};
     end else begin
-      sram_address[1:0] = {read_slot, 1'b0};
+      sram_address[2:0] = {write_slot, unit_last};
     end
   end
 
   // output registers
-  assign load_data = bypass || (stage_state == STAGE_LOAD0) || (stage_state == SEND_BEAT1);
-  assign load_payload = bypass || (stage_state == STAGE_LOAD0);
+  assign load_data = bypass || (stage_state == STAGE_LOAD0) || (stage_state == SEND_LOAD0)
+                  || (stage_state == SEND_BEAT1);
+  assign load_payload = bypass || (stage_state == STAGE_LOAD0) || (stage_state == SEND_LOAD0);
   assign data_d = bypass ? unit_data : sram_read_data;
   assign payload_d = bypass ? {unit_error, unit_class, unit_tag} : table_read_data;
 
@@ -239,22 +272,39 @@ module lzc_lane_raw_out_ctrl (
     .q       (tag)
   );
 
-  assign offer_next = (stage_state_next == STAGE_READY)
-                   || (bypass && early_allowed)
-                   || (early_offer && (stage_state_next == STAGE_NEED1));
+  // offers
+  // The offer stands for the oldest line not granted and the second offer for the line behind it.
+  // Our reads never wait, so a grant seen two cycles after the offer finds a finished line in
+  // STAGE_EMPTY, SEND_BEAT1 or a staging state. A line counts from the cycle its word 0 is written
+  // unless its word 1 is then held back, because it is finished by the time such a grant is seen.
+  assign offer_slot_next = offer_slot + 2'(granted);
+  assign head_next = (stage_state_next == STAGE_LOAD0) || (stage_state_next == STAGE_WAIT1)
+                  || (stage_state_next == STAGE_LOAD1) || (stage_state_next == STAGE_READY);
+  assign coming = unit_word0 && !bypass && !read_next;
+  assign lines_ready = lines_finished_next + 3'(coming);
+  assign offer_next = head_next || (lines_ready != 3'd0);
+  assign second_next = head_next ? (lines_ready != 3'd0) : (lines_ready >= 3'd2);
+  assign offer_class_d = (bypass || (!head_next && (lines_finished_next == 3'd0))) ? unit_class
+                       : slot_class[offer_slot_next];
+  assign second_class_d = (lines_finished_next == (head_next ? 3'd0 : 3'd1)) ? unit_class
+                        : slot_class[offer_slot_next + 2'd1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer <= 1'b0;
       offer_class <= 1'b0;
+      second <= 1'b0;
+      second_class <= 1'b0;
       valid <= 1'b0;
       last <= 1'b0;
       line_class <= 1'b0;
       error <= 1'b0;
     end else begin
       offer <= offer_next;
-      offer_class <= offer_next && (load_payload ? payload_d[16] : line_class);
-      valid <= (stage_state == SEND_BEAT0) || (stage_state == SEND_BEAT1);
+      offer_class <= offer_next && offer_class_d;
+      second <= second_next;
+      second_class <= second_next && second_class_d;
+      valid <= (stage_state == SEND_BEAT0) || (stage_state == SEND_BEAT1) || (stage_state == SEND_LOAD0);
       last <= (stage_state == SEND_BEAT1);
       if (load_payload) begin
         line_class <= payload_d[16];

@@ -3,10 +3,13 @@
 // base + ((p - anchor) mod offset), where anchor is the copy's first byte in the window and base = anchor - offset.
 // The first stage finds that source for every slot; where it is written in the same cycle, the slot points at the
 // writing slot instead. The group former lets only one token of a group read the window, and only from tokens
-// that read the line register or are literals, so the second stage resolves every pointer in one step.
+// that read the line register or are literals, so the second stage resolves every pointer in one step. While
+// hold is 1 both stages keep their group.
 module lzc_source_resolver (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        hold,
   input  logic        group_valid,
   input  logic        group_final,
   input  logic        group_error,
@@ -177,25 +180,34 @@ module lzc_source_resolver (
   logic             middle_error;
   logic             middle_raw;
 
-  always_ff @(posedge clk) begin
-    middle_literal <= first_literal;
-    middle_pointer <= first_pointer;
-    middle_base <= first_base;
-    middle_distance <= first_distance;
-    middle_block <= first_block;
-    middle_value <= token_value;
-    middle_final <= group_final;
-    middle_error <= group_error;
-    middle_raw <= group_raw;
-  end
+  lzc_gated_register #(
+    .WIDTH (259)
+  ) u_middle (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (!hold),
+    .d       ({first_literal, first_pointer, first_base, first_distance, first_block, token_value, group_final,
+               group_error, group_raw}),
+    .q       ({middle_literal, middle_pointer, middle_base, middle_distance, middle_block, middle_value,
+               middle_final, middle_error, middle_raw})
+  );
+
+  // The write enables clear in the second cycle of reset, since the valid before them clears in the first.
+  lzc_gated_register #(
+    .WIDTH (16)
+  ) u_middle_write (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (!hold || !rst_n),
+    .d       (group_valid && rst_n ? first_write : 16'd0),
+    .q       (middle_write)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       middle_valid <= 1'b0;
-      middle_write <= '0;
-    end else begin
+    end else if (!hold) begin
       middle_valid <= group_valid;
-      middle_write <= group_valid ? first_write : 16'd0;
     end
   end
 
@@ -228,29 +240,47 @@ module lzc_source_resolver (
   end
 
   // One-hot selects for the crossbar: literal, or block of 16 bytes and byte within it
-  always_ff @(posedge clk) begin
+  logic [63:0]  select_literal;
+  logic [63:0]  select_block;
+  logic [255:0] select_byte;
+
+  always_comb begin
     for (int j = 0; j < 16; j++) begin
       for (int l = 0; l < 4; l++) begin
-        slot_literal[4 * j + l] <= final_literal[j] & (final_index[j][1:0] == 2'(l));
-        slot_block[4 * j + l] <= ~final_literal[j] & (final_index[j][5:4] == 2'(l));
+        select_literal[4 * j + l] = final_literal[j] & (final_index[j][1:0] == 2'(l));
+        select_block[4 * j + l] = ~final_literal[j] & (final_index[j][5:4] == 2'(l));
       end
       for (int c = 0; c < 16; c++) begin
-        slot_byte[16 * j + c] <= final_index[j][3:0] == 4'(c);
+        select_byte[16 * j + c] = final_index[j][3:0] == 4'(c);
       end
     end
-    literal <= middle_value;
-    emit_final <= middle_final;
-    emit_error <= middle_error;
-    emit_raw <= middle_raw;
   end
+
+  lzc_gated_register #(
+    .WIDTH (419)
+  ) u_emit (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (!hold),
+    .d       ({select_literal, select_block, select_byte, middle_value, middle_final, middle_error, middle_raw}),
+    .q       ({slot_literal, slot_block, slot_byte, literal, emit_final, emit_error, emit_raw})
+  );
+
+  lzc_gated_register #(
+    .WIDTH (64)
+  ) u_byte_write (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (!hold || !rst_n),
+    .d       (middle_valid && rst_n ? byte_enable : 64'd0),
+    .q       (byte_write)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_valid <= 1'b0;
-      byte_write <= '0;
-    end else begin
+    end else if (!hold) begin
       emit_valid <= middle_valid;
-      byte_write <= middle_valid ? byte_enable : 64'd0;
     end
   end
 

@@ -2,10 +2,13 @@
 // A fetched quad gets the absolute start and end byte of each token and its checks, and enters an eight-entry
 // ring. Each cycle the group former takes up to four tokens from the head, ending the group at the first token
 // that runs past the 16-byte window, and moves the window to the end of the group. Entries never move, so the
-// group decision only turns the one-hot head pointer.
+// group decision only turns the one-hot head pointer. While hold is 1 the group former keeps its state, so the
+// group it offers is offered again, and only quads enter.
 module lzc_token_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        hold,
   input  logic        quad_load,
   input  logic        quad_first,
   input  logic        quad_special,
@@ -268,37 +271,53 @@ module lzc_token_queue (
     end
   end
 
+  // While hold is 1 the count takes only the inserted quad.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      head <= {8'b0000_1000, 8'b0000_0100, 8'b0000_0010, 8'b0000_0001};
       tail <= '0;
-      pos <= '0;
-      pos_limit <= 7'd16;
-      between <= 1'b1;
-      last_final <= 1'b0;
     end else begin
-      count <= count_next;
-      head <= head_next;
+      count <= hold ? count + (insert ? {1'b0, insert_count} : 4'd0) : count_next;
       if (insert) begin
         tail <= tail + insert_count;
       end
-      last_final <= launch & line_end;
-      if (launch) begin
-        between <= line_end;
-        if (line_end) begin
-          pos <= '0;
-          pos_limit <= 7'd16;
-        end else if (cut) begin
-          pos <= pos_limit[5:0];
-          pos_limit <= pos_limit + 7'd16;
-        end else begin
-          pos <= last_end[5:0];
-          pos_limit <= last_end + 7'd16;
-        end
+    end
+  end
+
+  // group state, clocked only while hold is 0 and in reset
+  logic [5:0] pos_next;
+  logic [6:0] pos_limit_next;
+  logic       between_next;
+
+  always_comb begin
+    pos_next = pos;
+    pos_limit_next = pos_limit;
+    between_next = between;
+    if (launch) begin
+      between_next = line_end;
+      if (line_end) begin
+        pos_next = '0;
+        pos_limit_next = 7'd16;
+      end else if (cut) begin
+        pos_next = pos_limit[5:0];
+        pos_limit_next = pos_limit + 7'd16;
+      end else begin
+        pos_next = last_end[5:0];
+        pos_limit_next = last_end + 7'd16;
       end
     end
   end
+
+  lzc_gated_register #(
+    .WIDTH (47)
+  ) u_group_state (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (!hold || !rst_n),
+    .d       (rst_n ? {head_next, pos_next, pos_limit_next, between_next, launch & line_end}
+                    : {8'b0000_1000, 8'b0000_0100, 8'b0000_0010, 8'b0000_0001, 6'd0, 7'd16, 1'b1, 1'b0}),
+    .q       ({head, pos, pos_limit, between, last_final})
+  );
 
   // Group to the resolver
   always_comb begin

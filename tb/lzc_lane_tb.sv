@@ -38,6 +38,8 @@ module lzc_lane_tb;
   logic [6:0]   packed_in_size;
   logic         raw_out_offer;
   logic         raw_out_offer_class;
+  logic         raw_out_offer_second;
+  logic         raw_out_offer_second_class;
   logic         raw_out_grant;
   logic         raw_out_valid;
   logic [255:0] raw_out_data;
@@ -108,6 +110,7 @@ module lzc_lane_tb;
     bit           line_class;
     expanded_t    expected;
     longint       start_cycle;
+    longint       sent_cycle;
   } read_line_t;
 
   typedef struct {
@@ -125,6 +128,10 @@ module lzc_lane_tb;
   int           read_credit = 0;
   longint       read_next_start = 0;
   longint       read_last_grant = -100;
+  bit           read_behind_due = 0;
+  longint       read_last_beat = -100;
+  bit [3:0]     raw_pins [3];
+  int           read_pairs = 0;
   longint       read_hold_until = 0;
   int           read_pace = 0;
   int           read_gap_max = 0;
@@ -138,6 +145,7 @@ module lzc_lane_tb;
   int     burst_grants [5] = '{100, 25, 100, 60, 100};
   int     grant_delay_max = 0;
   int     read_grant_spacing = 0;
+  int     read_lag_max = 2;
   int     hold_chance = 0;
   bit     count_stalls = 0;
 
@@ -292,11 +300,13 @@ module lzc_lane_tb;
         read_beat_wait--;
       end else begin
         packed_in_valid = 1'b1;
+        read_last_beat = cycle;
         packed_in_data = read_current.stored[511:256];
         packed_in_last = (read_beat == read_current.beats - 1);
         read_beat++;
         read_beat_wait = random_range(0, read_beat_gap_max);
         if (read_beat == read_current.beats) begin
+          read_current.sent_cycle = cycle;
           read_flight.push_back(read_current);
           read_beat = 0;
           read_sent++;
@@ -309,6 +319,7 @@ module lzc_lane_tb;
         if (read_first_start < 0)
           read_first_start = cycle;
         packed_in_valid = 1'b1;
+        read_last_beat = cycle;
         packed_in_data = read_current.stored[255:0];
         packed_in_last = (read_current.beats == 1);
         packed_in_tag = read_current.tag;
@@ -317,6 +328,7 @@ module lzc_lane_tb;
         read_credit--;
         read_beat_wait = random_range(0, read_beat_gap_max);
         if (read_current.beats == 1) begin
+          read_current.sent_cycle = cycle;
           read_flight.push_back(read_current);
           read_sent++;
         end else begin
@@ -398,7 +410,10 @@ module lzc_lane_tb;
   function automatic void collect_raw_out();
     bit expected_valid;
     int index;
+    int lag;
+    bit offered;
     read_line_t line;
+    read_line_t pending [$];
 
     expected_valid = 0;
     for (int g = 0; g < read_grants.size(); g++) begin
@@ -433,26 +448,67 @@ module lzc_lane_tb;
     while (read_grants.size() > 0 && cycle - read_grants[0].cycle >= 4)
       void'(read_grants.pop_front());
 
-    if ((cycle - read_last_grant == 2 || cycle - read_last_grant == 3) && raw_out_offer !== 1'b0)
-      fail($sformatf("raw_out_offer %b %0d cycles after a grant", raw_out_offer, cycle - read_last_grant));
-    if (raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && read_flight.size() > 0)
-      if (raw_out_offer_class !== read_flight[0].line_class)
+    // The offers count the lines not granted two cycles before, and so the lines in flight plus a line
+    // granted in the last cycle.
+    raw_pins = '{{raw_out_offer, raw_out_offer_class, raw_out_offer_second, raw_out_offer_second_class},
+                 raw_pins[0], raw_pins[1]};
+    pending = read_flight;
+    if (read_last_grant == cycle - 1)
+      pending.push_front(read_grants[$].line);
+    if (raw_out_offer === 1'b1) begin
+      if (pending.size() == 0)
+        fail("raw_out_offer with no line in the lane");
+      else if (raw_out_offer_class !== pending[0].line_class)
         fail($sformatf("raw_out_offer_class %b, expected %b for tag %h", raw_out_offer_class,
-                       read_flight[0].line_class, read_flight[0].tag));
+                       pending[0].line_class, pending[0].tag));
+    end else if (raw_out_offer !== 1'b0) begin
+      fail($sformatf("raw_out_offer %b", raw_out_offer));
+    end
+    if (raw_out_offer_second === 1'b1) begin
+      if (pending.size() < 2 || raw_out_offer !== 1'b1)
+        fail($sformatf("raw_out_offer_second with %0d lines in the lane, offer %b", pending.size(), raw_out_offer));
+      else if (raw_out_offer_second_class !== pending[1].line_class)
+        fail($sformatf("raw_out_offer_second_class %b, expected %b for tag %h", raw_out_offer_second_class,
+                       pending[1].line_class, pending[1].tag));
+    end else if (raw_out_offer_second !== 1'b0) begin
+      fail($sformatf("raw_out_offer_second %b", raw_out_offer_second));
+    end
+
+    // a grant while the second offer is up leaves the line behind offered two cycles later
+    if (cycle - read_last_grant == 2 && read_behind_due && raw_out_offer !== 1'b1)
+      fail("raw_out_offer 0 two cycles after a grant with raw_out_offer_second 1");
+
+    // Two lines are finished and offered 60 cycles after the last packed_in beat and the last grant.
+    // Beats take the incoming SRAM's port, so the lane may not start a line before they stop.
+    if (pending.size() >= 2 && cycle - read_last_grant >= 60 && cycle - read_last_beat >= 60
+        && scan_mode === 1'b0 && (raw_out_offer !== 1'b1 || raw_out_offer_second !== 1'b1))
+      fail($sformatf("raw_out_offer %b and raw_out_offer_second %b with two lines sent %0d and %0d cycles ago",
+                     raw_out_offer, raw_out_offer_second, cycle - pending[0].sent_cycle,
+                     cycle - pending[1].sent_cycle));
 
     raw_out_grant = 1'b0;
     if (!traffic_on)
       return;
     if (hold_chance > 0 && random_range(1, 1000) <= hold_chance)
       read_hold_until = cycle + random_range(20, 160);
-    if (raw_out_offer === 1'b1 && cycle - read_last_grant >= 3 && cycle >= read_hold_until
+
+    // The grant is decided on the pins of up to two cycles before, as a collector that registers them
+    // would, and a grant since those pins counts against the second offer.
+    lag = random_range(0, read_lag_max);
+    if (read_last_grant >= cycle - lag - 1)
+      offered = raw_pins[lag][1];
+    else
+      offered = raw_pins[lag][3];
+    if (offered === 1'b1 && cycle - read_last_grant >= 2 && cycle >= read_hold_until
         && random_range(1, 100) <= grant_percent) begin
       if (read_flight.size() == 0) begin
-        fail("raw_out_offer with no line in the lane");
+        fail("raw_out grant with no line in the lane");
       end else begin
         raw_out_grant = 1'b1;
         read_grants.push_back('{cycle: cycle, line: read_flight.pop_front()});
+        read_pairs += (cycle - read_last_grant == 2);
         read_last_grant = cycle;
+        read_behind_due = (raw_out_offer_second === 1'b1);
         if (grant_delay_max > 0)
           read_hold_until = cycle + random_range(0, grant_delay_max);
         if (read_grant_spacing > 0)
@@ -539,14 +595,15 @@ module lzc_lane_tb;
   packed_grant_spacing: assert property (@(posedge core_clk) disable iff (!checking)
                                          packed_out_grant |-> !$past(packed_out_grant, 1) && !$past(packed_out_grant, 2));
   raw_grant_spacing: assert property (@(posedge core_clk) disable iff (!checking)
-                                      raw_out_grant |-> !$past(raw_out_grant, 1) && !$past(raw_out_grant, 2));
+                                      raw_out_grant |-> !$past(raw_out_grant, 1));
 
   // reset
   function automatic void check_quiet(string when);
     if (raw_in_ready !== 1'b0 || packed_in_ready !== 1'b0 || packed_out_offer !== 1'b0 || raw_out_offer !== 1'b0
-        || packed_out_valid !== 1'b0 || raw_out_valid !== 1'b0)
-      fail($sformatf("ready, offer or valid high %0s (readies %b%b, offers %b%b, valids %b%b)", when, raw_in_ready,
-                     packed_in_ready, packed_out_offer, raw_out_offer, packed_out_valid, raw_out_valid));
+        || raw_out_offer_second !== 1'b0 || packed_out_valid !== 1'b0 || raw_out_valid !== 1'b0)
+      fail($sformatf("ready, offer or valid high %0s (readies %b%b, offers %b%b%b, valids %b%b)", when, raw_in_ready,
+                     packed_in_ready, packed_out_offer, raw_out_offer, raw_out_offer_second, packed_out_valid,
+                     raw_out_valid));
   endfunction
 
   function automatic void clear_lane_state();
@@ -560,6 +617,8 @@ module lzc_lane_tb;
     read_credit = 0;
     write_last_grant = -100;
     read_last_grant = -100;
+    read_behind_due = 0;
+    raw_pins = '{4'd0, 4'd0, 4'd0};
   endfunction
 
   task automatic apply_reset(int cycles);
@@ -791,6 +850,11 @@ module lzc_lane_tb;
     end
     set_traffic(2, 1, 80, 2);
     wait_idle(60000);
+
+    // held grants leave two finished lines, which must then go out back to back
+    $display("decompress: %0d raw_out grants two cycles after the last", read_pairs);
+    if (read_pairs == 0)
+      fail("no raw_out grant came two cycles after the last");
   endtask
 
   task automatic run_hazards();

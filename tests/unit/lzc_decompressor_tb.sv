@@ -3,6 +3,8 @@ module lzc_decompressor_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         out_hold = 1'b0;
   logic         in_valid = 1'b0;
   logic         in_ready;
   logic [255:0] in_data = '0;

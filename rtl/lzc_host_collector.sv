@@ -3,7 +3,8 @@
 // The arbiter picks one of the lanes that offer a line, at most one grant every two cycles. The line's two
 // beats reach the lane pins three cycles after the grant, go through an 8:1 select into a repeater register
 // in the spine and on to the output buffer at the west edge, where each grant holds two places in the queue.
-// The registered offer shows a grant only four cycles later, so a lane sits out four cycles after its grant.
+// The registered offers show a grant three cycles later, so in the two decisions before that a lane
+// granted in the last two cycles counts by its registered second offer, which stands for the line behind.
 module lzc_host_collector #(
   // At full rate three grants are still holding five places when the next grant is decided, and it needs
   // two more, so seven places keep one line every two cycles (six give about 0.43 lines a cycle).
@@ -17,6 +18,8 @@ module lzc_host_collector #(
   // lanes
   input  logic [7:0]        offer,
   input  logic [7:0]        offer_class,
+  input  logic [7:0]        second,
+  input  logic [7:0]        second_class,
   output logic [7:0]        grant,
   input  logic [7:0]        lane_valid,
   input  logic [7:0][255:0] lane_data,
@@ -44,6 +47,8 @@ module lzc_host_collector #(
 
   logic [7:0]             offer_q;
   logic [7:0]             offer_class_q;
+  logic [7:0]             second_q;
+  logic [7:0]             second_class_q;
   logic [7:0]             grant_q;
   logic [7:0]             granted_2;
   logic [7:0]             granted_3;
@@ -71,15 +76,19 @@ module lzc_host_collector #(
   logic                   sent_last_q;
   logic                   sent_error_q;
 
+  logic [7:0]             recent;
   logic [7:0]             fresh;
+  logic [7:0]             fresh_class;
   logic                   room;
   logic                   enable;
   logic [7:0]             decision;
   logic                   missing;
   logic [CREDIT_BITS+1:0] credit_next;
 
-  // offers that already show every earlier grant
-  assign fresh = offer_q & ~(grant_q | granted_2 | granted_3 | granted_4);
+  // offers, the line behind for a lane granted in the last two cycles
+  assign recent = granted_2 | granted_3;
+  assign fresh = (offer_q & ~recent) | (second_q & recent);
+  assign fresh_class = (offer_class_q & ~recent) | (second_class_q & recent);
 
   assign room = (credit >= CREDIT_BITS'(2)) | ((credit == CREDIT_BITS'(1)) & took);
   assign enable = room & ~|grant_q;
@@ -90,7 +99,7 @@ module lzc_host_collector #(
     .rst_n         (rst_n),
     .enable        (enable),
     .request       (fresh),
-    .request_class (offer_class_q),
+    .request_class (fresh_class),
     .grant         (decision)
   );
 
@@ -103,6 +112,8 @@ module lzc_host_collector #(
     if (!rst_n) begin
       offer_q <= 8'h00;
       offer_class_q <= 8'h00;
+      second_q <= 8'h00;
+      second_class_q <= 8'h00;
       grant_q <= 8'h00;
       granted_2 <= 8'h00;
       granted_3 <= 8'h00;
@@ -114,6 +125,8 @@ module lzc_host_collector #(
     end else begin
       offer_q <= offer;
       offer_class_q <= offer_class;
+      second_q <= second;
+      second_class_q <= second_class;
       grant_q <= decision;
       granted_2 <= grant_q;
       granted_3 <= granted_2;

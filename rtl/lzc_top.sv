@@ -121,6 +121,8 @@ module lzc_top (
 
   logic [7:0]        raw_out_offer;
   logic [7:0]        raw_out_offer_class;
+  logic [7:0]        raw_out_offer_second;
+  logic [7:0]        raw_out_offer_second_class;
   logic [7:0]        raw_out_grant;
   logic [7:0]        raw_out_valid;
   logic [7:0][255:0] raw_out_data;
@@ -189,6 +191,8 @@ module lzc_top (
       .packed_in_size      (packed_in_size),
       .raw_out_offer       (raw_out_offer[lane]),
       .raw_out_offer_class (raw_out_offer_class[lane]),
+      .raw_out_offer_second (raw_out_offer_second[lane]),
+      .raw_out_offer_second_class (raw_out_offer_second_class[lane]),
       .raw_out_grant       (raw_out_grant[lane]),
       .raw_out_valid       (raw_out_valid[lane]),
       .raw_out_data        (raw_out_data[lane]),
@@ -238,6 +242,8 @@ module lzc_top (
     .scan_en       (scan_en),
     .offer         (raw_out_offer),
     .offer_class   (raw_out_offer_class),
+    .second        (raw_out_offer_second),
+    .second_class  (raw_out_offer_second_class),
     .grant         (raw_out_grant),
     .lane_valid    (raw_out_valid),
     .lane_data     (raw_out_data),

@@ -602,8 +602,8 @@ Ports of lzc_lane
 -----------------
 
 The lane has one clock, core_clk, and every input and output goes through a register at the lane's edge.
-The six handshake outputs (both readies, both offers and both valids) are also ANDed with the lane's reset
-register. WINDOW (default 32, from 32 to 63) is its one parameter.
+The seven handshake outputs (both readies, the three offers and both valids) are also ANDed with the lane's
+reset register. WINDOW (default 32, from 32 to 63) is its one parameter.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +673,14 @@ register. WINDOW (default 32, from 32 to 63) is its one parameter.
      - 1
      - out
      - class of the line that the offer stands for
+   * - raw_out_offer_second
+     - 1
+     - out
+     - a second expanded line is waiting behind the one that the offer stands for
+   * - raw_out_offer_second_class
+     - 1
+     - out
+     - class of the line that the second offer stands for
    * - raw_out_grant
      - 1
      - in
@@ -709,16 +717,27 @@ checked against the size at the last beat. A line with more beats than its size 
 malformed, beats after the second are dropped, and the line returns on raw_out with zero data and the error
 flag, as at the top.
 
-*Output ports* (packed_out and raw_out). Offer 1 means that the lane holds a finished line that has not been
-granted. A grant is a one-cycle pulse, given only while offer is 1. The first beat of the granted line is on
-the pins exactly three cycles after the grant (grant in cycle t, beat 0 in cycle t+3 and beat 1 in t+4 for a
-two-beat line), with valid 1 on each beat, back to back and with no ready. Offer is 0 in cycles t+2 and t+3,
-and from t+4 on it stands for the next finished line, if there is one. The collector must not grant the same
-lane again until it has seen that offer. The host collector, which registers the offers, leaves a lane out
-for four cycles after each grant. A lane holds at most two finished expanded lines, and both offers stand for
-the lane's oldest line in that direction. On raw_out the offer can rise in the cycle after the decompressor
-delivers word 0, before word 1 is stored, and a grant in its first cycle is still served three cycles
-later. Lines leave packed_out in raw_in order and raw_out in packed_in order.
+*Output ports* (packed_out and raw_out). A grant is a one-cycle pulse. The first beat of the granted line is
+on the pins exactly three cycles after the grant (grant in cycle t, beat 0 in cycle t+3 and beat 1 in t+4
+for a two-beat line), with valid 1 on each beat, back to back and with no ready. Lines leave packed_out in
+raw_in order and raw_out in packed_in order.
+
+On packed_out, offer 1 means that the lane holds a finished line that has not been granted, and a grant is
+given only while offer is 1. Offer is 0 in cycles t+2 and t+3, and from t+4 on it stands for the next
+finished line, if there is one. The collector must not grant the lane again until it has seen that offer.
+
+On raw_out the lane holds up to four finished lines and can send them back to back, one grant every two
+cycles. The offers of cycle u count the lines that were not granted in cycles up to u-2: raw_out_offer
+stands for the oldest of them and raw_out_offer_second for the one behind it, each with its class. A
+collector may grant in cycle t if it did not grant in t-1 and, for a grant decided on the offers of cycle
+u (u from t-2 to t), either it gave no grant in cycles u-1 to t-1 and raw_out_offer was 1 in cycle u, or it
+gave one grant in those cycles and raw_out_offer_second was 1 in cycle u. Grants two cycles apart are
+allowed. For example, the host collector decides the grant of cycle t+2 on the offers of cycle t, which it
+has registered. If it granted a lane in cycle t and that lane's raw_out_offer_second was 1 in t, it can
+grant the lane again in t+2, and the two lines' four beats fill cycles t+3 to t+6. A lane that was granted
+in cycle t with raw_out_offer_second 1 shows raw_out_offer 1 in t+2, for the line behind. Both offers can
+rise in the cycle after the decompressor delivers a line's word 0, and a grant in the first cycle of the
+offer is still served three cycles later.
 
 *Rate and reset.* A lane needs at most 16 cycles a line in each direction. The lane registers rst_n at its
 edge, so its logic enters and leaves reset a cycle after the pin. While rst_n is low the lane drops every

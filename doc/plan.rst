@@ -28,9 +28,9 @@ A read line arrives on the memory side with its tag, its class bit (0 demand, 1 
 size. The dispatcher hands it to the next lane in a second, independent rotation. The lane stores it in its
 incoming SRAM, expands it into its decompressed SRAM, and offers it to the host collector once the whole line
 is expanded. Its two beats therefore leave back to back, and an error is known before the first one. A lane
-offers its oldest finished line and holds at most two finished lines. The host collector grants the lanes
-that offer a line in round-robin order, so lines return on host_rd in any order and the host matches them by
-tag.
+offers its oldest finished line and the one behind it, and holds at most four finished lines. The host
+collector grants the lanes that offer a line in round-robin order, so lines return on host_rd in any order
+and the host matches them by tag.
 
 The design has no read command port. A read command goes from the transaction layer straight to the memory
 controller, while a write's line spends at least 16 cycles in a lane before it leaves on mem_wr, so a read
@@ -262,6 +262,13 @@ ahead of it. The last group of a line writes only bytes 48 and up, so word 0 lea
 last group and word 1 in the next. A raw line leaves from the stream register, and a malformed line leaves
 as two zero words with its error flag.
 
+The raw_out controller can hold the decompressor's output for a cycle, when one of its own reads of the
+decompressed SRAM falls on a cycle with a word to write. The word then stays on the outputs, the two resolver
+stages keep their groups and the group former keeps its place, while quads still enter the token ring. The
+controller knows its reads a cycle ahead, so the hold comes from registers. Each line staged on raw_out
+reads two words, so the holds add at most two cycles a line, and the slowest lines still leave within 14
+cycles a line. A line alone in the lane meets no hold, so the read latency does not change.
+
 The slowest well-formed line we know has 41 literals and one copy of 23 bytes, 382 bits in 48 bytes. It takes
 ten cycles of four literals, then the last literal with 15 bytes of the copy, then the last 8 bytes, 12 decode
 cycles in all. From its last word into the decompressor to its word 0 out it takes 14 cycles, and the line of
@@ -329,32 +336,36 @@ all of its slots.
    * - decompressed
      - decompressor
      - raw_out staging
-     - at most two finished lines (2 of its 32 slots)
+     - at most four finished lines (4 of its 32 slots)
 
 Each SRAM has one writer and one reader and sees four accesses a line (two writes, two reads) in 16
-cycles. None of the writers can wait, because an arriving beat has no ready and the packer and the
-decompressor have no stall. A write therefore always takes the port, and a read moves to the next free
-cycle. The design relies on the macro keeping its read data on its output until the next read, as our
-behavioural model of it does (the kit's model is empty), so a word read for the compressor or the
-decompressor simply stays there until the unit takes it.
+cycles. Three writers cannot wait, because an arriving beat has no ready and the packer has no stall. Their
+writes always take the port, and a read moves to the next free cycle. The decompressed SRAM is the other way
+round. Its reads always take the port, and the decompressor holds its output word for a cycle when a read
+is due (see Decompressor). The design relies on the macro keeping its read data on its output until the
+next read, as our behavioural model of it does (the kit's model is empty), so a word read for the
+compressor or the decompressor simply stays there until the unit takes it.
 
 A granted line must be on the pins exactly three cycles after its grant, so a read for it could not wait
 either. The packed_out and raw_out controllers therefore stage the oldest finished line before they offer
 it. Word 0 goes into the output data register, and word 1 is read and held on the SRAM output, from where
-it goes out in the cycle after word 0. A grant then needs no SRAM cycle at all.
+it goes out in the cycle after word 0. A grant then needs no SRAM cycle at all. On raw_out a second line can
+follow right behind. While the granted line's word 1 is loaded into the output register, word 0 of the next
+finished line is read, and its word 1 in the cycle after, so a grant two cycles after the first finds both
+words in time. Those two reads are why the decompressed SRAM's reads cannot wait.
 
 The outgoing SRAM uses 8 of its 32 slots. The raw SRAM already holds 32 lines ahead of the compressor, and
 eight results cover the memory collector's rotation, so the outgoing side table stays small. A slot is
 reserved when a line enters the compressor and comes back when the line is staged. The decompressed SRAM
-uses two slots, and these are the bound of two finished lines. A slot is reserved when a line enters the
-decompressor and freed at its grant.
+uses four slots, and these are the bound of four finished lines. A slot is reserved when a line enters the
+decompressor and freed at its grant. Four slots let a lane go on expanding while lines that the host
+collector passes over wait in it.
 
 Two bypasses keep the read latency short. While the decompressor is waiting, an incoming line goes to it
 from a hold register that keeps the previous beat, instead of being read back from the SRAM, so a two-beat
 line starts in the cycle of its last beat. On the way out, when nothing is staged, word 0 goes straight from
-the decompressor into the raw_out data register, and the offer rises with it if no other line is in the
-decompressor. Word 1 is then written in the next cycle and read in the one after, which is still in time
-for a grant in the first cycle of the offer.
+the decompressor into the raw_out data register, and the offer rises with it. Word 1 is then written in the
+next cycle and read in the one after, which is still in time for a grant in the first cycle of the offer.
 
 A packed line is checked at its last beat, where its beat count must match its size (one beat for sizes 1
 to 32, two for 33 to 64). Only the first two beats of a line are written, so a line with more beats than its
@@ -424,15 +435,17 @@ that a beat has left.
 The memory collector grants the lane whose turn it is in the write rotation and waits for it. A lane comes
 round again only after seven other grants, at least 16 cycles later, so the offer that the collector sees
 is never stale. The host collector chooses among the lanes with a line offered, round-robin from the lane
-after the last one granted. It registers the offers, and there a grant shows in a lane's offer only four
-cycles later, so each lane sits out four cycles after its grant. The counters count at the collectors'
-outputs, so a lane needs no status ports.
+after the last one granted. It registers the offers, and there a grant shows in a lane's offer only three
+cycles later. For a lane that it granted in the last two cycles it takes the lane's registered second offer
+instead, which stands for the line behind, so such a lane can be granted again two cycles after its last
+grant. The counters count at the collectors' outputs, so a lane needs no status ports.
 
 ECO 2, a later change, makes the host collector serve demand lines before prefetches. Among the lines that
 the lanes offer, it grants a demand line whenever one is offered, round-robin among the demand offers, and
-otherwise round-robin among the prefetch offers. raw_out_offer_class gives the class of each offer. The bound
-of two finished lines per lane is what keeps this priority meaningful after host_rd_ready has been low for a
-long time, because every finished line is then at most one place from the head of its lane.
+otherwise round-robin among the prefetch offers. raw_out_offer_class gives the class of each offer and
+raw_out_offer_second_class that of each second offer. The collector sees the first two finished lines of
+each lane, so after host_rd_ready has been low for a long time a demand line that waits third or fourth in
+a lane leaves only after the prefetches ahead of it in that lane.
 
 
 Clocks, resets and modes
@@ -837,6 +850,36 @@ workload counts 64 bytes for every line that leaves on mem_wr (compress) or host
 steady window of whole 16-cycle periods, and prints ``FIGURE compress_mbps N`` and ``FIGURE
 decompress_mbps N``. Both must reach 35,200. Its latency run prints ``FIGURE read_latency_cycles N``, which
 must be at most 26.
+
+On the read side the host port has nothing to spare at full input rate, so a grant that the host collector
+cannot give is lost for good, and it can give none only when no lane has a finished line that it may
+grant. In the ECO revision demand lines pass prefetches, so lines wait in lanes, and with every eighth read
+a prefetch all the prefetches wait in one lane, which must then fill every slot that the seven others leave.
+Three properties of the lane keep the collector supplied for any mix of classes:
+
+* A lane goes on expanding while up to four finished lines wait in it, so a prefetch at its head does not
+  hold back the lines behind it.
+* A lane with two finished lines can be granted every second cycle, and after each grant the next line is
+  offered again, so one lane can fill a run of slots as long as it has finished lines.
+* A line is offered in the cycle after its word 0 leaves the decompressor, whether it is bypassed,
+  finishes behind other lines or finishes while the lane is sending, unless its word 1 is held back.
+
+What remains is the spread of expansion times (7 to 14 cycles from the last word in), against which the
+lines inside the design are the only reserve. A lost grant adds a line to that reserve, and the line then
+waits finished in a lane. From an empty design, traffic with random classes keeps 13 lines inside and lost
+no grant in our runs. With every eighth line a prefetch, 13 lines leave no reserve for the prefetch lane.
+One or two idle cycles on host_rd, within the first 40,000 cycles, raise the reserve to 14 lines, and none
+followed in 40 windows of six seeds. So full rate holds once the reserve has formed, and a start from an
+empty design can still lose up to two cycles. The ECO revision's class_priority run measures both cases.
+
+===================================  ================================  ================================
+lines per window of 1,920 cycles     before                            now
+===================================  ================================  ================================
+random classes                       959 or 960, up to 3 idle cycles,  960, 13 lines inside (10 seeds)
+                                     15 lines inside growing to 19
+every eighth line a prefetch         861 to 897, mem_rd_ready falls    960 in 6 of 10 seeds, else 959
+                                                                       in one window, then 960
+===================================  ================================  ================================
 
 Power, IR drop and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,7 +139,6 @@ module lzc_lane_tb;
   int           read_stalls = 0;
   int           read_sent = 0;
   int           read_done = 0;
-  longint       read_last_beat = 0;
   longint       offer_rise = 0;
   logic         offer_before = 1'b0;
 

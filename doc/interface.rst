@@ -735,8 +735,10 @@ for a two-beat line), with valid 1 on each beat, back to back and with no ready.
 raw_in order and raw_out in packed_in order.
 
 On packed_out, offer 1 means that the lane holds a finished line that has not been granted, and a grant is
-given only while offer is 1. Offer is 0 in cycles t+2 and t+3, and from t+4 on it stands for the next
-finished line, if there is one. The collector must not grant the lane again until it has seen that offer.
+given only while offer is 1. Offer is 0 in cycles t+2 and t+3, and from t+4 on it stands for the next finished
+line, if there is one. For a next line that is already finished it rises at t+4 at the earliest, and a few
+cycles later while the outgoing SRAM's port is busy. The collector must not grant the lane again until it has
+seen that offer.
 
 On raw_out the lane holds up to four finished lines and can send them back to back, one grant every two
 cycles. The offers of cycle u count the lines that were not granted in cycles up to u-2: raw_out_offer

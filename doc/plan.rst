@@ -1031,8 +1031,9 @@ Status
 ------
 
 The RTL was frozen at commit d1e5710, with WINDOW at 32. The run records list each later change with its
-reason: a simulation assertion, the token ring's refill, the dispatcher's start after a core reset and the
-counter snapshot's handshake. The lane's outline is 187.056 x 145.260 um
+reason: a simulation assertion, the token ring's refill, the dispatcher's start after a core reset, the
+counter snapshot's handshake, and raw_out's four slots and back-to-back grants with the host collector that
+uses them. The lane's outline is 187.056 x 145.260 um
 (27,172 um² at 46.6% utilization) and the die's 791.424 x 395.820 um (313,262 um²), as derived under Lane
 area and Die outline. From here on an RTL change needs a reason from a report, a review or a failing test,
 given in its commit and in the run records. The two ECOs stay patches in eco/, applied to copies. One

@@ -42,3 +42,18 @@ The RTL was frozen at commit d1e5710. Each later change is listed here with the 
        copies taken less than a core cycle after the snapshot changed, after core resets of four cycles
        and after hresetn of one or two edges. A reset of one domain cleared its own half of the toggle
        handshake and so made up a request or an acknowledge.
+   * - b743322, e3164bc
+     - rtl/lzc_lane_raw_out_ctrl.sv, rtl/lzc_decompressor.sv, rtl/lzc_source_resolver.sv,
+       rtl/lzc_token_queue.sv, rtl/lzc_lane.sv, rtl/lzc_host_collector.sv, rtl/lzc_top.sv: four decompressed
+       slots, raw_out reads that hold the decompressor's output for a cycle, a second offer with its class,
+       grants two cycles apart, and a host collector without the four-cycle sit-out
+     - With the ECO revision's demand lines first, reads at one line every two cycles with random classes
+       lost 1 to 3 host_rd cycles in windows of 1,920 cycles (957 to 959 lines instead of 960), and with
+       every eighth read a prefetch 861 to 897 lines. Waiting lines gathered in the few lanes with a
+       prefetch at their head, which could be granted once every 8 cycles and stopped expanding once both
+       of their two slots were taken.
+   * - d7c42f6
+     - rtl/lzc_token_queue.sv: the token ring's early refill waits while the decompressor is held
+     - A held group frees no ring entries, so the refill of 948597d, taken with five or six entries, let a
+       quad overrun the ring while the decompressor was held. The lane bench's decompress run fails
+       without the guard (wrong data on raw_out from cycle 3,762).

@@ -924,14 +924,13 @@ One or two idle cycles on host_rd, within the first 40,000 cycles, raise the res
 followed in 40 windows of six seeds. So full rate holds once the reserve has formed, and a start from an
 empty design can still lose up to two cycles. The ECO revision's class_priority run measures both cases.
 
-===================================  ================================  ================================
-lines per window of 1,920 cycles     before                            now
-===================================  ================================  ================================
-random classes                       959 or 960, up to 3 idle cycles,  960, 13 lines inside (10 seeds)
-                                     15 lines inside growing to 19
-every eighth line a prefetch         861 to 897, mem_rd_ready falls    960 in 6 of 10 seeds, else 959
-                                                                       in one window, then 960
-===================================  ================================  ================================
+=================================  ===============================================================
+traffic, reads at full rate        lines per window of 1,920 cycles (ECO revision)
+=================================  ===============================================================
+random classes                     960 in every window, 13 lines inside (10 seeds)
+every eighth line a prefetch       960 in every window for 6 of 10 seeds, the others 959 in one of
+                                   the first windows and 960 after it
+=================================  ===============================================================
 
 Power, IR drop and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1036,7 +1035,8 @@ counter snapshot's handshake, and raw_out's four slots and back-to-back grants w
 uses them. The lane's outline is 187.056 x 145.260 um
 (27,172 um² at 46.6% utilization) and the die's 791.424 x 395.820 um (313,262 um²), as derived under Lane
 area and Die outline. From here on an RTL change needs a reason from a report, a review or a failing test,
-given in its commit and in the run records. The two ECOs stay patches in eco/, applied to copies. One
-point is open. The read latency meets
-its 26 cycles with no margin (see Read latency). Figures that rest on the SRAM's typical-only view (SRAM read
+given in its commit and in the run records. The two ECOs stay patches in eco/, applied to copies. Two
+points are open. The read latency meets its 26 cycles with no margin (see Read latency), and in the ECO
+revision a start from an empty design with every eighth read a prefetch can lose up to two host_rd cycles
+before full rate holds (see Throughput). Figures that rest on the SRAM's typical-only view (SRAM read
 and write paths, the hold margin on the SRAM inputs and the SRAM share of the IR drop) are estimates.

@@ -421,7 +421,13 @@ what the ports show.
        free.
    * - demand and prefetch lines offered together (ECO 2 revision)
      - While any lane offers a demand line, a demand line is granted (round-robin among the demand offers).
-       Prefetch lines are granted round-robin when no demand line is offered.
+       Prefetch lines are granted round-robin when no demand line is offered. Each class keeps its own
+       rotation. The host collector decides the grant of cycle t in cycle t-1 on the lane offers of cycle t-2
+       (at the lane pins). A lane's offer there is raw_out_offer with raw_out_offer_class, or
+       raw_out_offer_second with raw_out_offer_second_class if the lane was granted in t-3 or t-2. A line that
+       waits behind a lane's offered line does not count, so a demand line behind a prefetch leaves after it.
+       The offers do not reach the ports of lzc_top, so a bench checks the rule on the order on host_rd, and
+       counts a line as offered only from the fourth grant after that of the line ahead of it in its lane.
    * - a counter read while the counter counts
      - The read returns a snapshot taken at most 16 hclk cycles (40 ns) before the read. The four counters
        are copied from one snapshot on one hclk edge, although two separate reads may see two snapshots.

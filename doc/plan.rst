@@ -351,9 +351,10 @@ Each SRAM has one writer and one reader and sees four accesses a line (two write
 cycles. Three writers cannot wait, because an arriving beat has no ready and the packer has no stall. Their
 writes always take the port, and a read moves to the next free cycle. The decompressed SRAM is the other way
 round. Its reads always take the port, and the decompressor holds its output word for a cycle when a read
-is due (see Decompressor). The design relies on the macro keeping its read data on its output until the
-next read, as our behavioural model of it does (the kit's model is empty), so a word read for the
-compressor or the decompressor simply stays there until the unit takes it.
+is due (see Decompressor). The design relies on the macro keeping its read data on its output until its
+next read, through any writes in between, as our behavioural model of it does (the kit's model is empty).
+A word read for the compressor or the decompressor therefore stays there until the unit takes it, and a
+staged word 1 (below) stays there while the packer or the decompressor writes the lines behind it.
 
 A granted line must be on the pins exactly three cycles after its grant, so a read for it could not wait
 either. The packed_out and raw_out controllers therefore stage the oldest finished line before they offer
@@ -361,7 +362,12 @@ it. Word 0 goes into the output data register, and word 1 is read and held on th
 it goes out in the cycle after word 0. A grant then needs no SRAM cycle at all. On raw_out a second line can
 follow right behind. While the granted line's word 1 is loaded into the output register, word 0 of the next
 finished line is read, and its word 1 in the cycle after, so a grant two cycles after the first finds both
-words in time. Those two reads are why the decompressed SRAM's reads cannot wait.
+words in time. Those two reads are why the decompressed SRAM's reads cannot wait. A line counts as finished
+for these reads once its word 1 is written, while its offer already rises in the cycle after its word 0 is
+written, unless word 1 is then held back. When the next line's word 1 is not written by the cycle in which
+the granted line's word 1 is loaded, its two reads follow in the two cycles after that write. A grant
+reaches the controller a cycle after the lane's pins, so even a grant in the first cycle of the offer finds
+word 1 written and both reads in time.
 
 The outgoing SRAM uses 8 of its 32 slots. The raw SRAM already holds 32 lines ahead of the compressor, and
 eight results cover the memory collector's rotation, so the outgoing side table stays small. A slot is
@@ -388,9 +394,9 @@ ready reaches the pins a cycle after it is computed, so a line may start on the 
 The port stages are one register behind every input pin and one in front of every output pin. They are the
 only logic between a lane pin and the lane's units, which is what the lane's port budget relies on. The
 reset has a register of its own at the edge as well, so that its tree inside the lane gets a whole cycle.
-That register delays the lane's reset by a cycle, so the six handshake outputs (raw_in_ready,
-packed_in_ready, both offers and both valids) are ANDed with it, and they fall from the first edge with
-rst_n low.
+That register delays the lane's reset by a cycle, so the seven handshake outputs (raw_in_ready,
+packed_in_ready, packed_out_offer, raw_out_offer, raw_out_offer_second and both valids) are ANDed with it,
+and they fall from the first edge with rst_n low.
 
 SRAM timing rests on the macro's typical-only view (clock to output 218 ps, setup and hold 50 ps), which
 takes a 10% derate. The SRAM clock pins are driven from an early branch of the lane tree, to keep hold
@@ -444,17 +450,19 @@ that a beat has left.
 The memory collector grants the lane whose turn it is in the write rotation and waits for it. A lane comes
 round again only after seven other grants, at least 16 cycles later, so the offer that the collector sees
 is never stale. The host collector chooses among the lanes with a line offered, round-robin from the lane
-after the last one granted. It registers the offers, and there a grant shows in a lane's offer only three
-cycles later. For a lane that it granted in the last two cycles it takes the lane's registered second offer
-instead, which stands for the line behind, so such a lane can be granted again two cycles after its last
-grant. The counters count at the collectors' outputs, so a lane needs no status ports.
+after the last one granted. It registers the offers and decides the grant of cycle t in cycle t-1 on the
+offers of cycle t-2, which do not show a grant of cycle t-3 or t-2 yet. For a lane granted in t-3 or t-2 it
+therefore takes the lane's second offer, which stands for the line behind, so such a lane can be granted
+again two cycles after its last grant. This is the lane port protocol of the interfaces document with
+u = t-2. The counters count at the collectors' outputs, so a lane needs no status ports.
 
 ECO 2, a later change, makes the host collector serve demand lines before prefetches. Among the lines that
 the lanes offer, it grants a demand line whenever one is offered, round-robin among the demand offers, and
 otherwise round-robin among the prefetch offers. raw_out_offer_class gives the class of each offer and
-raw_out_offer_second_class that of each second offer. The collector sees the first two finished lines of
-each lane, so after host_rd_ready has been low for a long time a demand line that waits third or fourth in
-a lane leaves only after the prefetches ahead of it in that lane.
+raw_out_offer_second_class that of each second offer. A lane counts by the offer that the collector takes
+for it, so by the class of its oldest line, and by that of the line behind only for a lane granted in the
+cycle of the offers or the one before (see *Jostaberry-LZC interfaces*, section Order, and requests that
+meet). A demand line behind a prefetch in its lane therefore leaves only after that prefetch.
 
 
 Clocks, resets and modes
@@ -703,7 +711,7 @@ because hold repair added 5,649 buffers, more than the 10% allowance covers. At 
 held. The routed lane of lzc_lane-14 has 12,662 um² of cells, taps and SRAMs in a core of 187.056 x 145.260
 um (27,172 um²), which is 46.6%, so that outline is the lane's frozen outline.
 
-A lane has 1,133 pins (four ports of 275 to 283 pins, and clock, reset, compress_enable and ten scan pins).
+A lane has 1,135 pins (four ports of 275 to 283 pins, and clock, reset, compress_enable and ten scan pins).
 The 189.6 um port edge has about 5,270 M3 tracks and 3,950 M5 tracks, so the pins use about one track in
 eight (one in seven on the planned 165 um).
 
@@ -749,8 +757,8 @@ Spine wires
 
 A cut across the spine meets four buses. The host write broadcast has 274 wires (data, last, tag and
 compress_enable), the memory read broadcast 281 (data, last, tag, class and size), the memory collector bus
-280 and the host collector bus 275. With up to eleven handshake wires for each lane beyond the cut, that is
-about 1,100 to 1,200 wires, on M2, M4 and M6. The 93.4 um spine of lzc_top-05 has about 2,590 M2, 1,950 M4
+280 and the host collector bus 275. With up to 13 handshake wires for each lane beyond the cut, that is
+about 1,110 to 1,215 wires, on M2, M4 and M6. The 93.4 um spine of lzc_top-05 has about 2,590 M2, 1,950 M4
 and 1,460 M6 tracks. Counting only M4 and M6, because the spine's own cells use much of M2, the buses take
 about a third of the tracks (44% on the planned 75 um spine).
 
@@ -876,14 +884,16 @@ table follows the worst line through the stages as built, with the last mem_rd b
      -
 
 The lane's share is 20 cycles, 17 from the last beat on its pins to the offer and 3 from the grant to the
-first beat. The 17 cycles hold for a line with no other line arriving on packed_in before its offer, with gaps
-between its own beats allowed, and a later line on packed_in delays it. The top's share is 6, two on the way
-in, two for the grant and two on the way out. Because no well-formed line needs more than 12 decode cycles
-(see Decompressor), every line is offered within the lane's 17 cycles. The top bench measures the worst line
-with 41 literals and one 23-byte copy through every lane, at offsets 41, 23, 5 and 1 (bytes 0x00 to 0x28
-followed by a repeat of bytes 0 to 22 codes as copy(41, 23)), together with 41-token lines that have two short
-copies in one group, and prints ``FIGURE read_latency_cycles 26``. The first read after a core reset takes the
-same path from its first beat on edge R+4, and the core_reset run checks it after resets of 4 to 40 cycles.
+first beat. The 17 cycles hold for a line alone in the lane, with gaps between its own beats allowed. A later
+line on packed_in delays it, and so does a grant of an earlier finished line while it expands, because the
+decompressor holds its output during the two staging reads of the line behind the granted one. The top's
+share is 6, two on the way in, two for the grant and two on the way out. Because no well-formed line needs
+more than 12 decode cycles (see Decompressor), every line alone in the lane is offered within the lane's 17
+cycles. The top bench measures the worst line with 41 literals and one 23-byte copy through every lane, at
+offsets 41, 23, 5 and 1 (bytes 0x00 to 0x28 followed by a repeat of bytes 0 to 22 codes as copy(41, 23)),
+together with 41-token lines that have two short copies in one group, and prints
+``FIGURE read_latency_cycles 26``. The first read after a core reset takes the same path from its first beat
+on edge R+4, and the core_reset run checks it after resets of 4 to 40 cycles.
 
 There is no margin left. The plan's 24 cycles counted 13 from the lane's input register to the offer on its
 pins, one to unpack and 12 to decode. As built that part takes 16, with the hold register in front of the
@@ -898,9 +908,11 @@ Throughput
 
 A lane takes at most 16 cycles a line in each direction, and eight lanes work in parallel, so each direction
 moves one line every two cycles, 32 bytes a cycle, or 32 bytes / 0.909 ns = 35.2 GB/s. The top bench's
-workload counts 64 bytes for every line that leaves on mem_wr (compress) or host_rd (decompress), over a
-steady window of whole 16-cycle periods, and prints ``FIGURE compress_mbps N`` and ``FIGURE
-decompress_mbps N``. Both must reach 35,200. Its latency run prints ``FIGURE read_latency_cycles N``, which
+workload run sends mixed lines of random class both ways at full rate. After a warm-up of 400 cycles it
+counts 32 bytes for every beat taken on host_wr (compress) and every beat delivered on host_rd
+(decompress) over a window of 1,280 cycles (80 periods of 16), and prints ``FIGURE compress_mbps N`` and
+``FIGURE decompress_mbps N``. Both must reach 35,200, which 1,280 beats give (35,203) and 1,278 do not,
+so the window has no line to spare. Its latency run prints ``FIGURE read_latency_cycles N``, which
 must be at most 26.
 
 On the read side the host port has nothing to spare at full input rate, so a grant that the host collector
@@ -909,8 +921,9 @@ grant. In the ECO revision demand lines pass prefetches, so lines wait in lanes,
 a prefetch all the prefetches wait in one lane, which must then fill every slot that the seven others leave.
 Three properties of the lane keep the collector supplied for any mix of classes:
 
-* A lane goes on expanding while up to four finished lines wait in it, so a prefetch at its head does not
-  hold back the lines behind it.
+* A lane goes on expanding while up to three finished lines wait in it, so a prefetch at its head does not
+  hold back the lines behind it. The fourth slot is taken by the line being expanded, and with four
+  finished lines the next line waits for a grant.
 * A lane with two finished lines can be granted every second cycle, and after each grant the next line is
   offered again, so one lane can fill a run of slots as long as it has finished lines.
 * A line is offered in the cycle after its word 0 leaves the decompressor, whether it is bypassed,
@@ -921,8 +934,13 @@ lines inside the design are the only reserve. A lost grant adds a line to that r
 waits finished in a lane. From an empty design, traffic with random classes keeps 13 lines inside and lost
 no grant in our runs. With every eighth line a prefetch, 13 lines leave no reserve for the prefetch lane.
 One or two idle cycles on host_rd, within the first 40,000 cycles, raise the reserve to 14 lines, and none
-followed in 40 windows of six seeds. So full rate holds once the reserve has formed, and a start from an
-empty design can still lose up to two cycles. The ECO revision's class_priority run measures both cases.
+followed in 40 windows of six seeds. Full rate held in our runs once the reserve had formed, which is a
+measurement and not a bound. The ECO revision with every eighth read a prefetch can lose up to two host_rd
+cycles after a start from an empty design, and whether that one-time loss is acceptable is open (see
+Status). The ECO revision's class_priority run measures both cases after a warm-up of 1,920 cycles, in
+windows of 1,920 cycles that must each deliver 960 lines with host_rd_valid and mem_rd_ready high
+throughout (six windows with random classes, three from an empty design with every eighth read a
+prefetch), so a loss inside one of its windows fails the run.
 
 =================================  ===============================================================
 traffic, reads at full rate        lines per window of 1,920 cycles (ECO revision)

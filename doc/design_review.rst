@@ -11,7 +11,11 @@ decompressor's unit testbench, and the layout runs are recorded under runs/.
 Rows 10 to 19 record where the RTL and the first layouts departed from the plan in ways that change the
 architecture, in the same form. Rows 20 to 23 come from a second review of the plan by reading alone.
 Rows 20 to 22 were each confirmed by the test named with it before the fix, and row 23 found the plan's
-wording at fault but not the design. Row 17 is still open.
+wording at fault but not the design. Row 17 is still open. Rows 24 to 33 come from a review of the raw_out
+change (four decompressed slots, the decompressor hold, the second offer and grants two cycles apart) by
+reading the plan and the interfaces document alone. In each the RTL already followed a rule that the
+documents did not state or stated wrongly, so the documents were fixed and the RTL was left as it is. Rows
+27 and 32 leave a point open.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +256,94 @@ wording at fault but not the design. Row 17 is still open.
        later copy is exactly one or two bytes longer, from each position of a group, some ending at byte
        63), and the lane bench ``test=compress`` with both ECOs on compress_lazy_window32.hex, which holds
        those lines
+   * - 24
+     - A lane has line A staged and line B expanding. A is granted, and B's word 0 is written in the cycle in
+       which A's word 1 is loaded. Read as finished from its word 0 on, B is staged at once and its word 1
+       is read before it is written, so the host gets stale data.
+     - high
+     - None in the RTL. Staging reads only lines whose word 1 is written (lines_finished counts unit_word1).
+       B's offer rises in the cycle after its word 0 is written, unless its word 1 is then held, and its two
+       reads follow its word 1. A grant reaches the controller a cycle after the lane's pins, which is in
+       time. The plan now says when a line counts as finished for staging and what follows when it is late.
+     - lane bench ``test=decompress``, which grants as early as the offers allow, two cycles after the last
+       grant included, and checks the data of both beats. No run is known to reach this exact cycle.
+   * - 25
+     - Under ECO 2, lane 2 offers a prefetch with a demand line as its second offer, and lane 6 offers a
+       prefetch. Whether lane 2 counts as offering a demand line was left open.
+     - medium
+     - None in the RTL. A lane counts by raw_out_offer and its class, and by raw_out_offer_second and its
+       class only when it was granted in the cycle of the offers or the one before, so lane 2 counts as a
+       prefetch unless it was just granted. The interfaces document now defines a lane's offer and class, and the plan says that a
+       demand line behind a prefetch leaves after it.
+     - ECO 2 top bench ``test=class_priority``, the round with a prefetch ahead in every lane
+   * - 26
+     - Under ECO 2, lane 3 alone offers a prefetch in cycle 10 and lane 5 a demand line in cycle 11. The
+       collector grants lane 3 in cycle 12, and a checker written from the order table flags it.
+     - medium
+     - None in the RTL. The grant of cycle t is decided in t-1 on the lane offers of cycle t-2, which the
+       order table now states. The offers do not reach the ports of lzc_top, so the table also says how a
+       bench checks the rule on host_rd order.
+     - ECO 2 top bench ``test=class_priority``, which counts a line as offered only from the fourth grant
+       after the line ahead of it in its lane
+   * - 27
+     - With every eighth read a prefetch, 959 lines leave in one 1,920-cycle window, 35,166 MB/s against
+       35,200, in 4 of 10 seeds, and the plan did not define the window that the target applies to.
+     - medium
+     - The plan now gives the windows that the benches measure (the workload's 1,280 cycles after a warm-up
+       of 400, and the class_priority run's 1,920-cycle windows after a warm-up of 1,920) and states that
+       the ECO revision can lose up to two host_rd cycles from an empty design with every eighth read a
+       prefetch. That full rate holds afterwards is a measurement, not a bound. Whether the loss is
+       acceptable is open, as listed in the plan's status.
+     - top bench ``test=workload`` (FIGURE decompress_mbps) and the ECO 2 top bench
+       ``test=class_priority``, which fails on a loss inside one of its windows
+   * - 28
+     - Lines A and B wait finished and the slowest line X has its last beat in cycle 2, so its word 0 is due
+       in cycle 18. A is granted in cycle 15, B's staging reads take cycles 18 and 19 and hold X's word 0,
+       and X is offered in cycle 21, 19 cycles after its last beat against the plan's 17.
+     - low
+     - None in the RTL. The read latency is defined without contention, and A and B are contention. The
+       plan now gives the 17 cycles for a line alone in the lane and says that a grant of an earlier line
+       while it expands delays it.
+     - lane bench ``test=stream`` (24 slow lines alone, each offered within 17 cycles) and top bench
+       ``test=latency``
+   * - 29
+     - The plan said a lane goes on expanding while up to four finished lines wait. A slot is reserved when
+       a line enters the decompressor, so with four waiting none is free.
+     - low
+     - None in the RTL. The plan now says three, the fourth slot being the line in expansion, and that with
+       four finished lines the next line waits for a grant.
+     - lane bench ``test=decompress``, whose bursts with grants held fill all four slots
+   * - 30
+     - The plan listed six handshake outputs gated by the lane's reset register and the interfaces document
+       seven. The plan left out raw_out_offer_second.
+     - low
+     - None in the RTL, which gates seven. The plan now names them.
+     - lane bench ``test=reset``, which checks both readies, the three offers and both valids from the first
+       edge with rst_n low
+   * - 31
+     - The plan's "a lane that it granted in the last two cycles" had no reference cycle, so a collector could
+       be built to count from the offer cycle or from the grant cycle.
+     - low
+     - None in the RTL. The plan now says that the grant of cycle t is decided in t-1 on the offers of t-2,
+       with a lane granted in t-3 or t-2 taken by its second offer, which is the lane port protocol of the
+       interfaces document with u = t-2.
+     - every lane bench run, whose collector grants by that protocol, and the top bench runs
+   * - 32
+     - A is staged with its word 1 on the decompressed SRAM's output, and B's words are written while A waits.
+       A macro that changes its output on a write sends wrong data for A's second beat.
+     - low
+     - None in the RTL. The plan now says where it describes staging that the design relies on the macro
+       keeping its read data through writes until its next read. Our behavioural model does so, and the
+       kit's model is empty, so this rests on the macro as modelled and stays open.
+     - every lane and top bench run, on the behavioural model only
+   * - 33
+     - The plan gave 1,133 lane pins and up to eleven handshake wires a lane in the spine.
+     - low
+     - None in the RTL. The ports of lzc_lane count 1,135 bits, and each lane has 13 handshake wires
+       (raw_in valid and ready, packed_out offer, grant and valid, packed_in valid and ready, and on raw_out
+       both offers with their classes, the grant and valid), which gives about 1,110 to 1,215 wires across
+       the spine. The plan now gives these counts.
+     - the port list of lzc_lane
 
 Later changes to the architecture get the same review before they are built, and their findings are added
 to this table.

@@ -704,7 +704,7 @@ of 165 to 128. For the WINDOW 63 netlist that is (1.1 x 6,014 + 6,224) / 0.46, a
 site grid rounds to 189.6 x 147.4 um. The SRAM columns still take 66.5 um of the width and 93.6 um of the
 height, which leaves about 123 um between them for the logic and a 54 um band along the port edge. At WINDOW
 32 the lane comes out smaller, and lzc_top-06 notes a die about 18 um narrower. The outline is declared at RTL
-freeze.
+freeze, and from then on the flow builds the frozen outline and only reports the size that it derives.
 
 Routed at WINDOW 63 (lzc_lane-10), the lane measured 45% at placement and 48% routed, over the 46% target,
 because hold repair added 5,649 buffers, more than the 10% allowance covers. At WINDOW 32 the allowance

@@ -38,7 +38,14 @@ set aspect [expr {165.0 / 128.0}]
 set row 0.27
 set height [expr {0.54 * ceil(sqrt($core_area / $aspect) / 0.54)}]
 set width [expr {0.432 * ceil($core_area / $height / 0.432)}]
-puts [format "lane: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "lane: cells %.0f um2, SRAMs %.0f um2, sized core %.3f x %.3f um" $cell_area $macro_area $width $height]
+
+# The outline was frozen with the RTL, and the top's floorplan and the specification's area limit follow it,
+# so the sized core is only reported and the frozen one is built.
+set width 187.056
+set height 145.260
+puts [format "lane: frozen core %.3f x %.3f um, %.1f%% of it sized" $width $height \
+    [expr {100.0 * $core_area / ($width * $height)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -516,6 +516,7 @@ class Patch:
         self.cuts = {}
         self.reused = set()
         self.ties = {}
+        self.inverses = {}
         self.blocked = set()
 
     def new_net(self, name=None):
@@ -628,6 +629,19 @@ class Patch:
             self.cuts[self.ties[value]] = ('constant', value)
         return self.ties[value]
 
+    def invert(self, net):
+        if net not in self.inverses:
+            counts = collections.Counter(master for master, pins in self.eco.instances.values()
+                                         if master.startswith('INVx1_'))
+            master = counts.most_common(1)[0][0] if counts else min(name for name in self.cells
+                                                                    if name.startswith('INVx1_'))
+            cell = self.cells[master]
+            source = next(pin for pin, direction in cell.pins.items() if direction == 'input')
+            output = next(pin for pin, direction in cell.pins.items() if direction == 'output')
+            self.inverses[net] = self.new_net()
+            self.new_instance(master, [(output, self.inverses[net]), (source, net)])
+        return self.inverses[net]
+
     def clock_source(self, net):
         while True:
             source = self.eco.drivers.get(net)
@@ -678,8 +692,10 @@ def module_inputs(netlist, prefix):
 
 # A module whose own logic the ECO keeps reads its changed inputs from the new logic instead. The changed
 # inputs are found in the synthesis netlists, where the module's cells carry its prefix, and each old input
-# takes the new one that agrees with it on most patterns. Every endpoint behind a moved pin must then compute
-# the ECO netlist's function, or the module is not rewired.
+# takes the new one that agrees with it on most patterns. An endpoint behind a moved pin that does not then
+# compute the ECO netlist's function, in value and support, takes its ECO cone like any changed endpoint.
+# Timing repair may leave a pin of the module reading an old input in the other polarity (an inverter pair
+# taken out, so the pin reads the register's QN), and such a pin takes the new input through an inverter.
 def rewire(module, base, eco, database, values, supports, gates, eco_ends, mask, clocks):
     prefix = module + '.'
     base_inputs, eco_inputs = module_inputs(base, prefix), module_inputs(eco, prefix)
@@ -695,7 +711,12 @@ def rewire(module, base, eco, database, values, supports, gates, eco_ends, mask,
         fail(f'module {module}: {len(old_values)} inputs lose their function and no new input is found')
     choice = {}
     for value in old_values:
-        choice[value] = max(new_nets, key=lambda net: (bin(~(value ^ eco_values[net]) & mask).count('1'), net))
+        closest = max(new_nets, key=lambda net: (bin(~(value ^ eco_values[net]) & mask).count('1'), net))
+        choice[value] = (closest, False)
+    kept_values = {base_values[net] for net in base_inputs} | {eco_values[net] for net in eco_inputs}
+    for value in old_values:
+        if mask ^ value not in choice and mask ^ value not in kept_values:
+            choice[mask ^ value] = (choice[value][0], True)
 
     # moved pins of the database's cells
     database_values, database_supports = values['database'], supports['database']
@@ -709,19 +730,22 @@ def rewire(module, base, eco, database, values, supports, gates, eco_ends, mask,
         for pin, net in connections.items():
             if cell.pins[pin] != 'input' or pin in cell.clocks or database_values.get(net) not in choice:
                 continue
-            new = choice[database_values[net]]
-            placeholder = f'rewired:{new}'
-            preset_values[placeholder] = eco_values[new]
+            # Scan data stays on the chain, which the synthesis netlists do not hold.
+            if cell.kind != 'logic' and (name, pin) not in eco_ends:
+                continue
+            new, inverted = choice[database_values[net]]
+            placeholder = f'rewired:{"!" if inverted else ""}{new}'
+            preset_values[placeholder] = eco_values[new] ^ (mask if inverted else 0)
             preset_supports[placeholder] = supports['eco'][new]
             instances[name] = (master, {**instances[name][1], pin: placeholder})
-            pins.append((name, pin, new))
+            pins.append((name, pin, new, inverted))
     if not pins:
         fail(f'module {module}: no database pin reads the {len(old_values)} changed inputs')
 
     # logic behind the moved pins, and the endpoints that it reaches
     affected, ends = set(), set()
     queue = []
-    for name, pin, new in pins:
+    for name, pin, new, inverted in pins:
         if database.kind(name) == 'logic':
             queue += outputs(database, name)
         else:
@@ -746,18 +770,28 @@ def rewire(module, base, eco, database, values, supports, gates, eco_ends, mask,
     kept_supports = {net: support for net, support in database_supports.items() if net not in affected}
     new_values = propagate(rewired, sorted(affected), *gates['value'], {**kept_values, **preset_values})
     new_supports = propagate(rewired, sorted(affected), *gates['support'], {**kept_supports, **preset_supports})
-    wrong = []
+    # The module's two mappings may differ in a redundant read of a changed input (a shifter bit that no slot
+    # position reaches), so an endpoint that agrees in value may also read the new inputs' anchors beyond the
+    # ECO netlist's, and nothing else.
+    new_anchors = functools.reduce(operator.or_, (supports['eco'][new] for name, pin, new, inverted in pins), 0)
+    wrong, redundant = [], []
     for key in sorted(ends):
         name, pin = key
         net = instances[name][1][pin] if name else pin
         value = preset_values[net] if net in preset_values else new_values.get(net, database_values.get(net))
         support = preset_supports[net] if net in preset_supports else new_supports.get(net, database_supports.get(net))
-        if key not in eco_ends or value != eco_values[eco_ends[key]] or support != supports['eco'][eco_ends[key]]:
+        if key not in eco_ends or value != eco_values[eco_ends[key]]:
             wrong.append(key)
-    if wrong:
-        fail(f'module {module}: rewiring {len(pins)} pins leaves {len(wrong)} endpoints unlike the ECO netlist, '
-             f'first {wrong[0][0] or "port"} {wrong[0][1]}')
-    return pins, affected, ends
+            continue
+        wanted = supports['eco'][eco_ends[key]]
+        if support == wanted:
+            continue
+        if wanted & ~support or support & ~wanted & ~new_anchors:
+            wrong.append(key)
+        else:
+            redundant.append(key)
+    pins = [item for item in pins if item[:2] not in wrong]
+    return pins, affected, ends, wrong, redundant
 
 
 def unloaded_cells(database, cells, removed, patch):
@@ -903,11 +937,21 @@ def main():
                     'database': propagate(database, list(database.drivers), support_leaf, union)}
         gates = {'value': (value_leaf, evaluate), 'support': (support_leaf, union)}
         for module in arguments.rewire:
-            pins, affected, ends = rewire(module, base, eco, database, values, supports, gates, eco_ends, mask, clocks)
-            fixed = [key for key in changed if key in ends]
+            pins, affected, ends, wrong, redundant = rewire(module, base, eco, database, values, supports, gates,
+                                                            eco_ends, mask, clocks)
+            wrong = [key for key in wrong if key[0] not in removed]
+            for name, pin in wrong:
+                if (name, pin) not in eco_ends:
+                    fail(f'module {module}: rewiring moves {name or "port"} {pin}, which the ECO netlist lacks')
+            fixed = [key for key in changed if key in ends and key not in wrong]
             print(f'module {module}: {len(pins)} pins moved, {len(ends)} endpoints behind them, '
-                  f'{len(fixed)} of them changed')
-            changed = [key for key in changed if key not in ends]
+                  f'{len(fixed)} of them changed, {len(redundant)} with a redundant read of a new input, '
+                  f'{len(wrong)} left to their ECO cones')
+            for name, pin in redundant:
+                print(f'    redundant read: {name or "port"} {pin}')
+            for name, pin in wrong:
+                print(f'    ECO cone: {name or "port"} {pin}')
+            changed = sorted({key for key in changed if key not in ends} | set(wrong))
             rewired_pins += pins
             blocked |= affected
 
@@ -931,8 +975,8 @@ def main():
         elif database.ports.get(key[1]) != 'output':
             fail(f'the database has no output port {key[1]}')
         patch.endpoints.append((*key, patch.resolve(eco_ends[key])))
-    for name, pin, net in rewired_pins:
-        patch.endpoints.append((name, pin, patch.resolve(net)))
+    for name, pin, net, inverted in rewired_pins:
+        patch.endpoints.append((name, pin, patch.invert(patch.resolve(net)) if inverted else patch.resolve(net)))
     registers = []
     for name in added:
         master, pins = eco.instances[name]
@@ -967,16 +1011,19 @@ def main():
     preset = {net: value_of(source, base_values, anchor, mask) for net, source in patch.cuts.items()}
     for name, nets in patch.registers.items():
         preset.update((net, anchor((name, pin))) for pin, net in nets.items())
-    targets = [(net, eco_ends[(instance, pin)]) for instance, pin, net in patch.endpoints
-               if (instance, pin) in eco_ends]
-    targets += [(patch.names[net], net) for name, pin, net in rewired_pins]
+    rewired = {(name, pin): (net, inverted) for name, pin, net, inverted in rewired_pins}
+    targets = [(net, eco_ends[(instance, pin)], False) for instance, pin, net in patch.endpoints
+               if (instance, pin) in eco_ends and (instance, pin) not in rewired]
+    targets += [(net, *rewired[(instance, pin)]) for instance, pin, net in patch.endpoints
+                if (instance, pin) in rewired]
     for name, master, connections, clock in registers:
-        targets += [(net, eco.instances[name][1][pin]) for pin, net in zip(connections[::2], connections[1::2])
-                    if cells[master].pins[pin] == 'input']
-    patched = propagate(check, [net for net, eco_net in targets], value_leaf, evaluate, preset)
-    for net, eco_net in targets:
-        if patched[net] != eco_values[eco_net]:
-            fail(f'self-check: patched net {net} differs from ECO net {eco_net}')
+        targets += [(net, eco.instances[name][1][pin], False)
+                    for pin, net in zip(connections[::2], connections[1::2]) if cells[master].pins[pin] == 'input']
+    patched = propagate(check, [net for net, eco_net, inverted in targets], value_leaf, evaluate, preset)
+    for net, eco_net, inverted in targets:
+        if patched[net] != eco_values[eco_net] ^ (mask if inverted else 0):
+            side = 'the inverse of ECO net' if inverted else 'ECO net'
+            fail(f'self-check: patched net {net} differs from {side} {eco_net}')
 
     # database logic left without loads
     unloaded = unloaded_cells(database, cells, removed, patch)

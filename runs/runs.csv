@@ -71,3 +71,17 @@ eco2_layout-08,2026-12-21,GDS,2.44,0.00,8.42,0,0,,50125,ECO 2 rebuilt by make ec
 lzc_top-signoff-06,2026-12-21,signoff,2.52,0.00,8.42,0,0,226414,50125,whole sign-off run of lzc_top-25: SIGNOFF FAIL with 28 checks passed; slack failed only on the stale pending row lzc_top:slack (all 36 timing items pass: setup +2.5 ps at SS and hold +8.4 ps at FF); --only slack with the row removed passes; IR 1.38%; DRC 0; power 344.8 mW; runs/lzc_top-signoff-06.rst
 make-signoff-01,2026-12-21,signoff,,,,,,,,make signoff-base from a fresh clone of 8b8818e: lane SIGNOFF PASS (lane figures as lzc_lane-signoff-02) and the own checks pass; the top run was cut off by a machine shutdown after 23 checks had passed, with no verdict; runs/make-signoff-01.rst
 make-signoff-02,2026-12-21,signoff,2.52,0.00,8.42,0,0,,50125,make signoff-base from a fresh clone of 7df0ca8: SIGNOFF PASS lzc_lane (28 passed) and lzc_top (29 passed) and every own check passes (2 h 40 min); ECO revision in the same clone: SIGNOFF PASS lzc_lane_eco (29 passed) and its own checks pass; both ECO top whole runs killed for memory by a landing check run beside them (no verdict); runs/make-signoff-02.rst
+lzc_lane-16,2026-12-22,GDS,19.70,0.00,2.08,0,0,,,lane from synthesis on the token ring's refill (567b6d4); runs/mends-01.rst
+lzc_lane-signoff-03,2026-12-22,signoff,,,,,1,,,whole run of lzc_lane-16: SIGNOFF FAIL on drc alone (one V0.M1.AUX.3 marker at a router M1 stub over an OR2x2 pin); runs/mends-01.rst
+lzc_lane-17,2026-12-22,GDS,15.97,0.00,3.32,0,0,,,lzc_lane-16 routed again with M2 as the lowest routing layer (2d3fad7); runs/mends-01.rst
+lzc_lane-signoff-04,2026-12-22,signoff,,,,,0,,,whole run of lzc_lane-17: SIGNOFF PASS (28 passed); superseded by the raw_out change; runs/mends-01.rst
+lzc_top-26,2026-12-22,GDS,12.87,0.00,8.31,0,0,,,top on the reset mends (9ed50c3) with lzc_lane-16; own checks pass (flat timing +14.34 and +8.29 ps); runs/mends-01.rst
+lzc_top-27,2026-12-22,GDS,10.41,0.00,9.31,0,0,,,top of 2d3fad7 with lzc_lane-17; own checks passed; its whole run was not started (superseded); runs/mends-01.rst
+lzc_lane-18,2026-12-22,GDS,18.42,0.00,9.45,0,0,,,lane on the raw_out change (d7c42f6); the flow sized the outline to 187.488 um; runs/mends-01.rst
+lzc_lane-signoff-05,2026-12-22,signoff,,,,,0,,,whole run of lzc_lane-18: SIGNOFF FAIL on goals alone (die area 27235 um2 against 27172); runs/mends-01.rst
+lzc_top-28,2026-12-22,GDS,15.00,0.00,9.66,0,0,,,top with lzc_lane-18; superseded by the frozen outline; runs/mends-01.rst
+lzc_lane-19,2026-12-22,GDS,26.13,0.00,6.69,0,0,12700,40846,lane of c7c72ee: the frozen outline built again; runs/mends-01.rst
+lzc_lane-signoff-06,2026-12-22,signoff,36.73,0.00,6.31,0,0,12700,40846,whole run of lzc_lane-19: SIGNOFF PASS (27 passed; lock not applicable in a worktree without the lock beside); runs/mends-01.rst
+lzc_top-29,2026-12-22,GDS,13.79,0.00,8.15,0,0,225121,,top with lzc_lane-19; own checks pass (flat timing +12.92 and +8.16 ps); runs/mends-01.rst
+eco1_layout-09,2026-12-22,GDS,6.94,0.00,6.58,0,0,,,ECO 1 on lzc_lane-19 after the ECO patch mend (afe0554): 740 cells added and none moved (1.81%); no sign-off run; runs/mends-01.rst
+eco2_layout-09,2026-12-22,GDS,-22.06,-47.91,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09: 253 cells added and none moved (0.51%); setup misses at u_host_collector.offer_q[4] and second_q[4]; runs/mends-01.rst

@@ -1,0 +1,118 @@
+Mends-01: layout and sign-off of the RTL mends
+==============================================
+
+Five defects were shown in simulation of the frozen RTL: the first read after a core reset took 27 or 28
+cycles, some well-formed 41-token lines took 27, the ECO revision lost host_rd cycles when demand and
+prefetch lines were mixed, and a reset of one domain alone could copy a changing counter snapshot or set
+error_seen. The RTL changes and the failing figures that called for them are listed in
+runs/rtl_after_freeze.rst. Each change came with a bench check that failed before it and passes after it.
+These runs lay the mended RTL out again from synthesis, on this machine on 2026-12-22, in two steps: first
+the token ring, dispatcher and snapshot mends (main checkout), then the raw_out change on top of them (a
+second checkout of the same repository, whose build folder held no lock copy beside it, so the lock check
+of its lane run reports not applicable).
+
+Timeline
+--------
+
+==========================  ====================  =========================================================
+run                         time (UTC)            result
+==========================  ====================  =========================================================
+lzc_lane-16                 03:14 to 03:24        flow +19.70 ps setup, +2.08 ps hold
+lzc_top-26                  03:40 to 03:52        flow +12.87 ps, +8.31 ps
+lzc_lane-signoff-03         03:51 to 04:10        SIGNOFF FAIL, drc alone (27 passed)
+lzc_lane-17                 04:19 to 04:26        routed again from global routing, M2 lowest
+lzc_lane-signoff-04         04:26 to 04:49        SIGNOFF PASS lzc_lane (28 passed)
+lzc_top-27                  04:27 to 04:45        flow +10.41 ps, +9.31 ps; whole run not started
+lzc_lane-18                 04:44 to 04:51        raw_out change; flow +18.42 ps, +9.45 ps
+lzc_lane-signoff-05         04:58 to 05:13        SIGNOFF FAIL, goals alone (26 passed)
+lzc_lane-19                 05:16 to 05:19        frozen outline; flow +26.13 ps, +6.69 ps
+lzc_lane-signoff-06         05:19 to 05:37        SIGNOFF PASS lzc_lane (27 passed)
+lzc_top-29                  05:19 to 05:32        flow +13.79 ps, +8.15 ps; own checks pass
+eco1_layout-09              about 05:40           740 cells added, none moved (1.81%)
+eco2_layout-09              about 05:55           253 cells added, none moved (0.51%); setup -22.06 ps
+lzc_top-signoff-07          from 06:06:44         whole run of lzc_top-29, see below
+==========================  ====================  =========================================================
+
+Lane DRC: a router stub on M1
+-----------------------------
+
+The first lane on the mended RTL failed one rule in the sampled windows::
+
+    FAIL  drc          3 of 4 items passed, 967 s
+      fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+      perpendicular to the M1 length' at (127.81, 144.58) in lzc_lane; stock blocks have none
+
+The marker sits on pin B of the OR2x2 u_decompressor._23397_. The router had put two VIA12 on net
+u_decompressor._02150_ 36 nm apart on that pin and joined them with M1 stubs, which widened the metal
+around the cell's own V0. The lane was the only level that let the router use M1 (the top starts at M2).
+Commit 2d3fad7 makes M2 the lowest routing layer of the lane's detailed routing and of ECO 1's. The lane
+routed again with 0 router markers and no M1 wire, setup went from +19.70 to +15.97 ps in the flow, and its
+whole run passed.
+
+Lane outline: sized, not frozen
+-------------------------------
+
+The raw_out change added about 300 cells, and the lane's floorplan, which sized the core from the netlist,
+grew by one site column to 187.488 um. The specification's area limit of the lane is its frozen outline::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+      fail die_area_um2/max: 27235 (at most 27172)
+
+Commit c7c72ee builds the frozen outline (187.056 x 145.260 um) and only reports the derived size. The lane
+then measured 46.74% utilization (own check; 45 to 47% allowed), and its whole run passed.
+
+Sign-off of the mended lane (lzc_lane-signoff-06)
+-------------------------------------------------
+
+::
+
+    SIGNOFF PASS lzc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+======================================  =====================  =====================
+figure                                  make-signoff-02        lzc_lane-signoff-06
+======================================  =====================  =====================
+setup at SS                             +35.8 ps               +36.7 ps
+hold at FF and SS                       +7.0 ps, +15.6 ps      +6.3 ps, +15.6 ps
+static IR drop                          0.35%                  0.20% (1.39 mV)
+clock slew, port register skew          24.1 ps, 9.9 ps        23.3 ps, 9.4 ps
+power at TT, bench workload             37.69 mW               37.59 mW
+coverage, lines and branches            99.31%, 97.92%         99.50%, 98.17%
+mutants, all and control                26 of 30, 18 of 20     27 of 30, 19 of 20
+cells synthesized, placed               34,185, 40,357         34,539, 40,846
+======================================  =====================  =====================
+
+Own checks on lzc_lane-19 and lzc_top-29 (all pass): scan shift of the lane (4 chains, 8,048 flops) and of
+the top (34 chains, 71,727 flops), the four-state run of the top (0 misses), lane utilization 46.74% with
+all six channels 10.80 um, SLVT share 2.08% (lane) and 5.79% (top), flat timing of the top with its eight
+lanes +12.92 ps setup at SS and +8.16 ps hold at FF (946 s).
+
+ECO layouts
+-----------
+
+On the new base lane the ECO 1 patch script stopped: the rewiring of the packer left 25 endpoints unlike the
+ECO netlist. Timing repair of the routed lane had removed an inverter pair, so nine packer pins read a
+changed input from its register's QN and were not moved. Commit afe0554 moves such pins through one new
+inverter, leaves scan data on its chain, and gives any endpoint that rewiring cannot match its ECO cone.
+One endpoint, u_packer.chunk_held[17], keeps the rewiring although it still reads byte 24, which has no
+effect there; that rests on sampled patterns and on the slot widths, and the sign-off equivalence check of
+the ECO lane has not run on it yet. ECO 1 then added 740 cells and moved none (1.81% against 2%), at
++6.94 ps setup and +6.58 ps hold in the flow. ECO 2 added 253 cells and moved none (0.51%), and missed
+setup in the flow at u_host_collector.offer_q[4] D (-22.06 ps), second_q[4] D (-18.62 ps) and
+g_lane[3].u_lane/raw_in_valid (-7.23 ps), TNS -47.91 ps. Neither ECO layout has had a sign-off run.
+
+Benches on the mended RTL
+-------------------------
+
+The sign-off command's bench check ran on the RTL of the raw_out change before the layouts (``--only
+bench``, 04:40 to 04:50): lane 8 of 8, top 15 of 15 (35,203 MB/s each way, read latency 26 cycles), ECO
+lane 8 of 8 and ECO top 16 of 16, whose class_priority run delivers 960 lines in each of six windows of
+1,920 cycles with random classes and in three windows with every eighth read a prefetch (seed of the
+bench; 4 of 10 other seeds lose one or two cycles in one of the first windows). Without the refill guard of
+d7c42f6 the lane bench's decompress run fails. CI (``.ci/run`` in a fresh clone with an empty HOME) passed
+19 of 19 steps on the tree of commit 9ca4ad4 in 18 minutes, coverage and mutants of both levels among them.
+
+What was not run
+----------------
+
+The top's whole sign-off run of lzc_top-26 and lzc_top-27 was not run, because the raw_out change followed.
+No sign-off run of either ECO revision ran on the mended RTL, and the ECO 2 layout misses setup.

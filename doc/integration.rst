@@ -9,7 +9,10 @@ macro is delivered in two revisions, and each comes with the views of both level
 be timed inside the top. What the ports do is specified in *Jostaberry-LZC interfaces*.
 
 This note gives what the chip team needs to place, connect, clock, time and power the macro. Unless a
-figure names a whole sign-off run, it comes from the flow or from a partial check, and it says so.
+figure names a whole sign-off run, it comes from the flow or from a partial check, and it says so. Figures
+that name make-signoff-02 describe the layouts of commit 7df0ca8, before the RTL mends of
+runs/rtl_after_freeze.rst; the pin tables of doc/pins.rst come from the mended layouts of lzc_lane-19 and
+lzc_top-29, whose lane has two more pins (raw_out_offer_second and its class).
 
 
 Pins

@@ -98,7 +98,11 @@ effect there; that rests on sampled patterns and on the slot widths, and the sig
 the ECO lane has not run on it yet. ECO 1 then added 740 cells and moved none (1.81% against 2%), at
 +6.94 ps setup and +6.58 ps hold in the flow. ECO 2 added 253 cells and moved none (0.51%), and missed
 setup in the flow at u_host_collector.offer_q[4] D (-22.06 ps), second_q[4] D (-18.62 ps) and
-g_lane[3].u_lane/raw_in_valid (-7.23 ps), TNS -47.91 ps. Neither ECO layout has had a sign-off run.
+g_lane[3].u_lane/raw_in_valid (-7.23 ps), TNS -47.91 ps. Neither ECO layout has had a sign-off run. A
+report of the ECO top's final database at the slow corner shows the two worst paths on the core reset's
+distribution: from core_rst_n_central through six buffers and an AND2 to the synchronous reset term of
+offer_q[4] and second_q[4] (arrival 1,401.5 ps against 1,379.4 ps required, with the launching register's
+clock 93 ps later than the offer register's). The third runs from u_dispatcher.raw_valid[3] to lane 3.
 
 Benches on the mended RTL
 -------------------------

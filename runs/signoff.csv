@@ -26,16 +26,16 @@ lzc_lane_eco,wire_length_um,533719
 lzc_top,bench_compress_mbps,35203
 lzc_top,bench_decompress_mbps,35203
 lzc_top,bench_read_latency_cycles,26
-lzc_top,cell_area_um2,8866.55
+lzc_top,cell_area_um2,7573.13
 lzc_top,core_area_um2,73080.1
 lzc_top,die_area_um2,313261
-lzc_top,excepted_endpoints,594
+lzc_top,excepted_endpoints,598
 lzc_top,exceptions,17
-lzc_top,hold_slack_ns,0.008421
+lzc_top,hold_slack_ns,0.008158
 lzc_top,max_delays_ns,10.909
 lzc_top,period_ns,0.909
-lzc_top,power_mw,344.828
-lzc_top,setup_slack_ns,0.002523
-lzc_top,synth_cells,16367
-lzc_top,timed_endpoints,40307
-lzc_top,wire_length_um,2.17099e+06
+lzc_top,power_mw,340.695
+lzc_top,setup_slack_ns,0.012923
+lzc_top,synth_cells,16332
+lzc_top,timed_endpoints,40367
+lzc_top,wire_length_um,2.15013e+06

@@ -30,7 +30,7 @@ lzc_lane-signoff-06         05:19 to 05:37        SIGNOFF PASS lzc_lane (27 pass
 lzc_top-29                  05:19 to 05:32        flow +13.79 ps, +8.15 ps; own checks pass
 eco1_layout-09              about 05:40           740 cells added, none moved (1.81%)
 eco2_layout-09              about 05:55           253 cells added, none moved (0.51%); setup -22.06 ps
-lzc_top-signoff-07          from 06:06:44         whole run of lzc_top-29, see below
+lzc_top-signoff-07          06:06 to 07:14        SIGNOFF PASS lzc_top (28 passed)
 ==========================  ====================  =========================================================
 
 Lane DRC: a router stub on M1
@@ -85,6 +85,32 @@ Own checks on lzc_lane-19 and lzc_top-29 (all pass): scan shift of the lane (4 c
 the top (34 chains, 71,727 flops), the four-state run of the top (0 misses), lane utilization 46.74% with
 all six channels 10.80 um, SLVT share 2.08% (lane) and 5.79% (top), flat timing of the top with its eight
 lanes +12.92 ps setup at SS and +8.16 ps hold at FF (946 s).
+
+Sign-off of the mended top (lzc_top-signoff-07)
+-----------------------------------------------
+
+::
+
+    SIGNOFF PASS lzc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The run took 68 minutes at 12 jobs (06:06:44 to 07:14:35); its DRC check reported at 2,521 s and routing,
+the last, at 4,064 s. Its mutants check passed on the rates and notes that the survivors' equivalence proof
+was killed for memory (yosys exited with -9), as in earlier top runs; survivor 4 is write_starting stuck at
+1 in the dispatcher.
+
+======================================  =====================  =====================
+figure                                  make-signoff-02        lzc_top-signoff-07
+======================================  =====================  =====================
+setup at SS, TT, FF                     +2.5, +80.2, +119.2    +12.9, +94.2, +134.1 ps
+hold at SS, TT, FF                      +24.0, +14.1, +8.4     +19.4, +10.2, +8.2 ps
+static IR drop                          1.38%                  1.24% (8.68 mV)
+clock slew, port registers              28.2 ps, 25.8 ps       27.6 ps, 23.7 ps
+power at TT, bench workload             344.83 mW              340.70 mW
+coverage, lines and branches            98.76%, 97.04%         98.69%, 96.91%
+mutants, all and control                29 of 30, 19 of 20     27 of 30, 18 of 20
+cells synthesized, placed               16,367, 50,125         16,332, 49,793
+bench                                   35,203 MB/s, 26        35,203 MB/s, 26
+======================================  =====================  =====================
 
 ECO layouts
 -----------

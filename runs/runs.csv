@@ -85,3 +85,4 @@ lzc_lane-signoff-06,2026-12-22,signoff,36.73,0.00,6.31,0,0,12700,40846,whole run
 lzc_top-29,2026-12-22,GDS,13.79,0.00,8.15,0,0,225121,,top with lzc_lane-19; own checks pass (flat timing +12.92 and +8.16 ps); runs/mends-01.rst
 eco1_layout-09,2026-12-22,GDS,6.94,0.00,6.58,0,0,,,ECO 1 on lzc_lane-19 after the ECO patch mend (afe0554): 740 cells added and none moved (1.81%); no sign-off run; runs/mends-01.rst
 eco2_layout-09,2026-12-22,GDS,-22.06,-47.91,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09: 253 cells added and none moved (0.51%); setup misses at u_host_collector.offer_q[4] and second_q[4]; runs/mends-01.rst
+lzc_top-signoff-07,2026-12-22,signoff,12.92,0.00,8.16,0,0,225121,49793,whole run of lzc_top-29: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside) in 68 minutes at 12 jobs; runs/mends-01.rst

@@ -11,76 +11,81 @@ beats to the lanes, and two 8-to-1 return collectors. Each direction moves one l
 
 ![lzc_top routed: eight lanes in two rows around the spine](runs/lzc_top_routed.png)
 
-The picture is the routed top of run lzc_top-25, with the routed lane of lzc_lane-15 as its block.
+The picture is the routed top of run lzc_top-29, with the routed lane of lzc_lane-19 as its block.
 
 ## Status
 
-The RTL is frozen at commit d1e5710 (one later change touched a simulation assertion only, see
-`runs/rtl_after_freeze.rst`).
+The RTL was frozen at commit d1e5710. It has since been changed for five defects found in simulation, each
+with a bench check that fails before the change and passes after it (`runs/rtl_after_freeze.rst`): the token
+ring's refill, so that every well-formed line decodes in at most 12 cycles; the dispatcher's start after a
+core reset; the counter snapshot's handshake under a core reset and under an AHB reset; and raw_out's four
+slots and back-to-back grants with a host collector that uses them, for the ECO revision's throughput with
+mixed demand and prefetch reads. The lane's outline stays as frozen.
 
-The base revision is **signed off**. `make signoff-base`, run from a fresh clone of commit 7df0ca8 with an
-empty build folder, rebuilt the lane and the top from the RTL to GDS and gave SIGNOFF PASS on lzc_lane
-(28 checks passed) and on lzc_top (29 checks passed), and every own check passed on the same layouts (run
-make-signoff-02, `runs/make-signoff-02.rst`). It took 2 h 40 min: 10 min for the lane's build, 20 min for
-the lane's whole run at 8 jobs, with the top's build and the own checks beside it, and 1 h 56 min for the
-top's whole run at 12 jobs. The top was built by the flow of lzc_top-25, and its sign-off figures equal those
-of that top's earlier run, lzc_top-signoff-06.
+The base revision passes sign-off at both levels on this RTL. The lane and the top were laid out again from
+synthesis (lzc_lane-19 and lzc_top-29, `runs/mends-01.rst`), and their whole runs gave SIGNOFF PASS lzc_lane
+with 27 checks passed (lzc_lane-signoff-06) and SIGNOFF PASS lzc_top with 28 (lzc_top-signoff-07, 68 minutes
+at 12 jobs). Every own check passes on both layouts. The runs were made in a second checkout of the
+repository, with no copy of the locked limits beside it, so their lock check reports not applicable (the limit
+files equal the lock, and CI's lock check passes). The design is not yet signed off, because that takes one
+`make signoff` of both revisions from a fresh clone. ECO 1 and ECO 2 were applied to the new routed databases
+by their scripts (740 cells added to the lane and none moved, 1.81%; 253 added to the top and none moved,
+0.51%), but the ECO top misses setup by 22.06 ps in the flow, and the ECO top has had no sign-off run.
 
-The ECO revision is **not signed off**. Built in the same clone on the base's routed databases, ECO 1 adds
-741 cells to the lane and moves none (1.84% of 40,357), and ECO 2 adds 169 cells to the top and moves or
-resizes none (0.34% of 50,125), with the ECO lane as the top's block. The ECO lane gives SIGNOFF PASS (29
-checks passed), and the own checks of the ECO revision pass: flat timing with the eight ECO lanes (+2.51 ps
-setup, +8.42 ps hold), scan shift of 8,053 and 71,768 flops, SLVT share 2.97% and 2.60%, and both ECO
-limits. The ECO top has no verdict. Both of its whole runs were killed by the kernel for memory, each when
-a landing check was run beside it, after lock, size, structure, design, equivalence, bench (16 of 16), RTL,
-coverage, gate-level simulation, frozen, placement, grid and mutants had passed.
-A partial run after them passed LVS, DRC, power, corners and crossings; IR drop, routing, clocks and the
-constraint checks had not reported when it was stopped to land this work.
+The earlier RTL of commit 7df0ca8 was signed off for the base revision, and for the ECO lane, in run
+make-signoff-02 (`runs/make-signoff-02.rst`); those figures do not describe this RTL.
+
+Open points:
+
+- The ECO top's setup closure: u_host_collector.offer_q[4] and second_q[4] miss by 22.06 and 18.62 ps in
+  the flow, on the core reset's distribution into their synchronous reset terms. Then one `make signoff` of
+  both revisions from a fresh clone, which by the step times of make-signoff-02 takes about five hours.
+- In the ECO revision, a start from an empty design with every eighth read a prefetch lost one or two host_rd
+  cycles in 4 of 10 seeds before full rate held (`doc/plan.rst`, Throughput). Random class mixes lost none.
+- Read latency meets its 26 cycles with no margin.
+- One endpoint of the ECO 1 patch (u_packer.chunk_held[17]) keeps its rewiring on an argument from sampled
+  patterns; the sign-off equivalence check of the ECO lane will judge it.
 
 `make signoff` runs the four whole runs one at a time (lane, top, ECO lane, ECO top), with the builds and
-own checks beside them. By the times of make-signoff-02 it needs about five hours on this machine, but it
-has not yet run from start to end as one command: in make-signoff-02 the ECO phase stopped on a fault of
-the Makefile (mended in commit 9af95ba) and was run as the target's last step by hand. Each level's run
-leaves a verdict file, and an interrupted `make signoff` resumes at the first level without one.
-`make handoff` collects the hand-off views of both revisions with a manifest (`doc/integration.rst`).
-Release 1.0 is not yet marked.
+own checks beside them. Each level's run leaves a verdict file, and an interrupted `make signoff` resumes at
+the first level without one. `make handoff` collects the hand-off views of both revisions with a manifest
+(`doc/integration.rst`). Release 1.0 is not yet marked.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s | top bench `test=workload`, bench check of the top's whole run in make-signoff-02 (commit 7df0ca8) |
-| Read latency without contention | at most 26 cycles | 26 cycles (no margin), also at every grant phase of the host collector | top bench `test=latency`, same run |
-| Top power | | 344.8 mW at TT on the bench workload, each lane counted with its own 37.7 mW | make-signoff-02, top |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +35.8 ps (sign-off, routed and extracted) | make-signoff-02, lane (commit 7df0ca8) |
-| Lane hold at SS and FF | no negative slack | +15.6 ps at SS, +7.0 ps at FF | make-signoff-02, lane |
-| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 24.1 ps, 9.9 ps | make-signoff-02, lane |
-| Lane DRC, LVS, router markers | clean | 0, pass, 0 | make-signoff-02, lane |
-| Lane static IR drop | at most 1% | 0.35% (2.4 mV) with 3 mW for each SRAM | make-signoff-02, lane |
-| Lane power | | 37.7 mW at TT on the bench workload, 24.4 mW of it the SRAMs | make-signoff-02, lane |
-| Top setup at SS | no negative slack | +2.5 ps (mem_wr_ready into the memory collector's hold_control), +80.2 ps at TT, +119.2 ps at FF | make-signoff-02, top (commit 7df0ca8) |
-| Top hold at SS and FF | no negative slack | +24.0 ps at SS, +14.1 ps at TT, +8.4 ps at FF | make-signoff-02, top |
-| Top slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (worst slew 287 ps against 320), every port buffered (electrical PASS 13 of 13) | make-signoff-02, top |
-| Top clocks: slew at TT, port registers from the mean | at most 60 ps, within 30 ps | 28.2 ps, 25.8 ps at SS (sign-off's own bar is 45.45 ps) | make-signoff-02, top |
-| Top DRC, LVS, routing | clean | 0 markers on 640 windows, pass, 0 opens, shorts and rule markers | make-signoff-02, top |
-| Top static IR drop | at most 2% | 1.38% on VDD, 1.38% on VSS, 0.34% at the lanes (own estimate) | make-signoff-02, top; the lanes' share by `make top-grid-estimate` |
-| Flat timing of the top with its eight lanes | no negative slack | setup +2.52 ps at SS, hold +8.42 ps at FF, both modes; ECO revision +2.51 and +8.42 ps | own checks of make-signoff-02 (`checks/flat_timing.py`) on both revisions |
-| Lane utilization | 46% | 46.60% (187.056 x 145.260 um, frozen) | make-signoff-02, lane, and its own checks (`make lane-utilization`) |
-| Channels between lanes | at most 12 um | 10.80 um, all six | own checks of make-signoff-02 (`checks/lane_utilization.py`) |
-| SLVT share | at most 35% of cells | lane 2.27% (915 of 40,357), top 2.59% (1,296 of 50,125); ECO lane 2.97%, ECO top 2.60% | own checks of make-signoff-02 (`checks/slvt_share.py`) on both revisions |
-| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,185 synthesized at WINDOW 32 (36,314 at 63) | make-signoff-02, lane; runs/lzc_lane-sizing.rst |
-| Top cells (estimate 15,000) | | 16,367 synthesized, lanes as black boxes; 50,125 placed besides taps and fill | make-signoff-02, top |
-| ECO 1 (lane, lazy matching) cells | at most 2% | 741 added, none moved (1.84% of 40,357), by the script on the routed base lane; whole run SIGNOFF PASS (setup +35.0 ps at SS, hold +6.1 ps at FF, coverage 99.61% and 98.17%, mutants 26 of 30 and 18 of 20) | make-signoff-02, ECO lane, and its own checks (`checks/eco_limits.py`) |
-| ECO 2 (top, demand first) cells | at most 2% | 169 added, none moved or resized (0.34% of 50,125), by the script on the routed base top with the ECO lane as its block; no whole run has ended, both were killed for memory; the checks that reported pass (`runs/make-signoff-02.rst`) | make-signoff-02, ECO top, and its own checks (`checks/eco_limits.py`) |
-| Line and branch coverage | at least 90% | lane 99.31% and 97.92%, top 98.76% and 97.04% | make-signoff-02, lane and top |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 26 of 30 and 18 of 20 (no margin), top 29 of 30 and 19 of 20 | make-signoff-02, lane and top; runs/mutants-01.rst |
-| Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,336 flops; lane 4 chains, 8,001 flops; ECO top 71,768 and ECO lane 8,053 flops | own checks of make-signoff-02 (`checks/scan_shift.py`) on both revisions |
-| No unknown control output after reset | none | none (four-state run of the top RTL) | `make top-known-outputs`, own checks of make-signoff-02 |
+| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s (base); ECO revision: 960 lines in every window of 1,920 cycles with random classes | top bench `test=workload` in the bench check of lzc_top-signoff-07; ECO bench `test=class_priority` (`runs/mends-01.rst`) |
+| Read latency without contention | at most 26 cycles | 26 cycles (no margin), also for the first read after a core reset and for 41-token lines with two short copies in one group | top bench `test=latency` and `test=core_reset`, same run |
+| Top power | | 340.7 mW at TT on the bench workload, each lane counted with its own view | lzc_top-signoff-07 |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +36.7 ps (sign-off, routed and extracted) | lzc_lane-signoff-06 (lzc_lane-19) |
+| Lane hold at SS and FF | no negative slack | +15.6 ps at SS, +6.3 ps at FF | lzc_lane-signoff-06 |
+| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 23.3 ps, 9.4 ps | lzc_lane-signoff-06 |
+| Lane DRC, LVS, router markers | clean | 0, pass, 0 | lzc_lane-signoff-06 |
+| Lane static IR drop | at most 1% | 0.20% (1.39 mV) with 3 mW for each SRAM | lzc_lane-signoff-06 |
+| Lane power | | 37.6 mW at TT on the bench workload, 24.4 mW of it the SRAMs | lzc_lane-signoff-06 |
+| Top setup at SS | no negative slack | +12.9 ps, +94.2 ps at TT, +134.1 ps at FF | lzc_top-signoff-07 (lzc_top-29) |
+| Top hold at SS and FF | no negative slack | +19.4 ps at SS, +10.2 ps at TT, +8.2 ps at FF | lzc_top-signoff-07 |
+| Top slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (electrical PASS 13 of 13), every port buffered | lzc_top-signoff-07 |
+| Top clocks: slew at TT, port registers from the mean | at most 60 ps, within 30 ps | 27.6 ps, 23.7 ps | lzc_top-signoff-07 |
+| Top DRC, LVS, routing | clean | 0 markers, pass, 0 router markers | lzc_top-signoff-07 |
+| Top static IR drop | at most 2% | 1.24% (8.68 mV) | lzc_top-signoff-07 |
+| Flat timing of the top with its eight lanes | no negative slack | setup +12.92 ps at SS, hold +8.16 ps at FF, both modes | own checks on lzc_top-29 (`checks/flat_timing.py`) |
+| Lane utilization | 46% | 46.74% (187.056 x 145.260 um, frozen) | own checks on lzc_top-29 (`make lane-utilization`) |
+| Channels between lanes | at most 12 um | 10.80 um, all six | own checks on lzc_top-29 |
+| SLVT share | at most 35% of cells | lane 2.08%, top 5.79% | own checks on lzc_lane-19 and lzc_top-29 (`checks/slvt_share.py`) |
+| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,539 synthesized at WINDOW 32, 40,846 placed | lzc_lane-signoff-06; runs/lzc_lane-sizing.rst |
+| Top cells (estimate 15,000) | | 16,332 synthesized, lanes as black boxes; 49,793 placed besides taps and fill | lzc_top-signoff-07 |
+| ECO 1 (lane, lazy matching) cells | at most 2% | 740 added, none moved (1.81% of 40,846), by the script on the routed lane; no sign-off run on this RTL | eco1_layout-09 (`runs/mends-01.rst`) |
+| ECO 2 (top, demand first) cells | at most 2% | 253 added, none moved (0.51%), by the script on the routed top; setup -22.06 ps in the flow, no sign-off run | eco2_layout-09 |
+| Line and branch coverage | at least 90% | lane 99.50% and 98.17%, top 98.69% and 96.91% | lzc_lane-signoff-06, lzc_top-signoff-07 |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | lzc_lane-signoff-06, lzc_top-signoff-07; runs/mutants-01.rst |
+| Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,727 flops; lane 4 chains, 8,048 flops | own checks on lzc_lane-19 and lzc_top-29 (`checks/scan_shift.py`) |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | own checks (`make top-known-outputs`) |
 
 Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
-specification's 3 mW for each SRAM, so it is an estimate. Every figure of the table comes from run
-make-signoff-02 (`runs/make-signoff-02.rst`): the whole sign-off runs of each level and the own checks,
-which stand in for what the sign-off command does not measure (`checks/`), on the layouts that the run
-built from a fresh clone of commit 7df0ca8. Earlier runs are in `runs/`, with the run table in
-`runs/runs.csv`.
+specification's 3 mW for each SRAM, so it is an estimate. The figures come from the runs of
+`runs/mends-01.rst` on the layouts built from commit 9ca4ad4's RTL and flow (lzc_lane-19, lzc_top-29), whose
+own checks stand in for what the sign-off command does not measure (`checks/`). Earlier runs are in `runs/`,
+with the run table in `runs/runs.csv`.
 
 ## Layout of the repository
 

@@ -121,10 +121,10 @@ changed input from its register's QN and were not moved. Commit afe0554 moves su
 inverter, leaves scan data on its chain, and gives any endpoint that rewiring cannot match its ECO cone.
 One endpoint, u_packer.chunk_held[17], keeps the rewiring although it still reads byte 24, which has no
 effect there; that rests on sampled patterns and on the slot widths, and the sign-off equivalence check of
-the ECO lane has not run on it yet. ECO 1 then added 740 cells and moved none (1.81% against 2%), at
+the ECO lane then proved it (below). ECO 1 then added 740 cells and moved none (1.81% against 2%), at
 +6.94 ps setup and +6.58 ps hold in the flow. ECO 2 added 253 cells and moved none (0.51%), and missed
 setup in the flow at u_host_collector.offer_q[4] D (-22.06 ps), second_q[4] D (-18.62 ps) and
-g_lane[3].u_lane/raw_in_valid (-7.23 ps), TNS -47.91 ps. Neither ECO layout has had a sign-off run. A
+g_lane[3].u_lane/raw_in_valid (-7.23 ps), TNS -47.91 ps, and has had no sign-off run. A
 report of the ECO top's final database at the slow corner shows the two worst paths on the core reset's
 distribution: from core_rst_n_central through six buffers and an AND2 to the synchronous reset term of
 offer_q[4] and second_q[4] (arrival 1,401.5 ps against 1,379.4 ps required, with the launching register's
@@ -141,8 +141,20 @@ bench; 4 of 10 other seeds lose one or two cycles in one of the first windows). 
 d7c42f6 the lane bench's decompress run fails. CI (``.ci/run`` in a fresh clone with an empty HOME) passed
 19 of 19 steps on the tree of commit 9ca4ad4 in 18 minutes, coverage and mutants of both levels among them.
 
+Sign-off of the ECO lane (lzc_lane_eco-signoff-01)
+--------------------------------------------------
+
+The whole run of eco1_layout-09 took 07:18:09 to 07:33:22 at 8 jobs::
+
+    SIGNOFF PASS lzc_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its equivalence check proves the patched layout equal to the ECO RTL, u_packer.chunk_held[17] included, and
+its frozen check passes. Setup +17.5 ps at SS, hold +7.0 ps at FF and +17.3 ps at SS, IR drop 0.20%, clock
+slew 27.1 ps and port registers 9.4 ps, 37.72 mW, coverage 99.80% and 98.42%, mutants 27 of 30 and 19 of
+20, 34,811 cells synthesized and 41,304 placed.
+
 What was not run
 ----------------
 
 The top's whole sign-off run of lzc_top-26 and lzc_top-27 was not run, because the raw_out change followed.
-No sign-off run of either ECO revision ran on the mended RTL, and the ECO 2 layout misses setup.
+The ECO top had no sign-off run, and its layout misses setup in the flow.

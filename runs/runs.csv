@@ -83,6 +83,7 @@ lzc_top-28,2026-12-22,GDS,15.00,0.00,9.66,0,0,,,top with lzc_lane-18; superseded
 lzc_lane-19,2026-12-22,GDS,26.13,0.00,6.69,0,0,12700,40846,lane of c7c72ee: the frozen outline built again; runs/mends-01.rst
 lzc_lane-signoff-06,2026-12-22,signoff,36.73,0.00,6.31,0,0,12700,40846,whole run of lzc_lane-19: SIGNOFF PASS (27 passed; lock not applicable in a worktree without the lock beside); runs/mends-01.rst
 lzc_top-29,2026-12-22,GDS,13.79,0.00,8.15,0,0,225121,,top with lzc_lane-19; own checks pass (flat timing +12.92 and +8.16 ps); runs/mends-01.rst
-eco1_layout-09,2026-12-22,GDS,6.94,0.00,6.58,0,0,,,ECO 1 on lzc_lane-19 after the ECO patch mend (afe0554): 740 cells added and none moved (1.81%); no sign-off run; runs/mends-01.rst
+eco1_layout-09,2026-12-22,GDS,6.94,0.00,6.58,0,0,,41304,ECO 1 on lzc_lane-19 after the ECO patch mend (afe0554): 740 cells added and none moved (1.81%); runs/mends-01.rst
 eco2_layout-09,2026-12-22,GDS,-22.06,-47.91,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09: 253 cells added and none moved (0.51%); setup misses at u_host_collector.offer_q[4] and second_q[4]; runs/mends-01.rst
 lzc_top-signoff-07,2026-12-22,signoff,12.92,0.00,8.16,0,0,225121,49793,whole run of lzc_top-29: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside) in 68 minutes at 12 jobs; runs/mends-01.rst
+lzc_lane_eco-signoff-01,2026-12-22,signoff,17.54,0.00,6.97,0,0,,41304,whole run of eco1_layout-09: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside); runs/mends-01.rst

@@ -11,18 +11,18 @@ lzc_lane,setup_slack_ns,0.036731
 lzc_lane,synth_cells,34539
 lzc_lane,timed_endpoints,35954
 lzc_lane,wire_length_um,521399
-lzc_lane_eco,cell_area_um2,6436.9
+lzc_lane_eco,cell_area_um2,6472
 lzc_lane_eco,core_area_um2,27171.8
 lzc_lane_eco,die_area_um2,27171.8
 lzc_lane_eco,excepted_endpoints,0
 lzc_lane_eco,exceptions,4
-lzc_lane_eco,hold_slack_ns,0.00613
+lzc_lane_eco,hold_slack_ns,0.006973
 lzc_lane_eco,period_ns,0.909
-lzc_lane_eco,power_mw,37.8496
-lzc_lane_eco,setup_slack_ns,0.035021
-lzc_lane_eco,synth_cells,34751
-lzc_lane_eco,timed_endpoints,35900
-lzc_lane_eco,wire_length_um,533719
+lzc_lane_eco,power_mw,37.7227
+lzc_lane_eco,setup_slack_ns,0.017535
+lzc_lane_eco,synth_cells,34811
+lzc_lane_eco,timed_endpoints,36162
+lzc_lane_eco,wire_length_um,525130
 lzc_top,bench_compress_mbps,35203
 lzc_top,bench_decompress_mbps,35203
 lzc_top,bench_read_latency_cycles,26

@@ -30,7 +30,9 @@ repository, with no copy of the locked limits beside it, so their lock check rep
 files equal the lock, and CI's lock check passes). The design is not yet signed off, because that takes one
 `make signoff` of both revisions from a fresh clone. ECO 1 and ECO 2 were applied to the new routed databases
 by their scripts (740 cells added to the lane and none moved, 1.81%; 253 added to the top and none moved,
-0.51%), but the ECO top misses setup by 22.06 ps in the flow, and the ECO top has had no sign-off run.
+0.51%), and the ECO lane's whole run gave SIGNOFF PASS lzc_lane_eco with 28 checks passed
+(lzc_lane_eco-signoff-01, in the same checkout). The ECO top misses setup by 22.06 ps in the flow and has had
+no sign-off run.
 
 The earlier RTL of commit 7df0ca8 was signed off for the base revision, and for the ECO lane, in run
 make-signoff-02 (`runs/make-signoff-02.rst`); those figures do not describe this RTL.
@@ -43,8 +45,6 @@ Open points:
 - In the ECO revision, a start from an empty design with every eighth read a prefetch lost one or two host_rd
   cycles in 4 of 10 seeds before full rate held (`doc/plan.rst`, Throughput). Random class mixes lost none.
 - Read latency meets its 26 cycles with no margin.
-- One endpoint of the ECO 1 patch (u_packer.chunk_held[17]) keeps its rewiring on an argument from sampled
-  patterns; the sign-off equivalence check of the ECO lane will judge it.
 
 `make signoff` runs the four whole runs one at a time (lane, top, ECO lane, ECO top), with the builds and
 own checks beside them. Each level's run leaves a verdict file, and an interrupted `make signoff` resumes at
@@ -74,7 +74,7 @@ the first level without one. `make handoff` collects the hand-off views of both 
 | SLVT share | at most 35% of cells | lane 2.08%, top 5.79% | own checks on lzc_lane-19 and lzc_top-29 (`checks/slvt_share.py`) |
 | Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,539 synthesized at WINDOW 32, 40,846 placed | lzc_lane-signoff-06; runs/lzc_lane-sizing.rst |
 | Top cells (estimate 15,000) | | 16,332 synthesized, lanes as black boxes; 49,793 placed besides taps and fill | lzc_top-signoff-07 |
-| ECO 1 (lane, lazy matching) cells | at most 2% | 740 added, none moved (1.81% of 40,846), by the script on the routed lane; no sign-off run on this RTL | eco1_layout-09 (`runs/mends-01.rst`) |
+| ECO 1 (lane, lazy matching) cells | at most 2% | 740 added, none moved (1.81% of 40,846), by the script on the routed lane; whole run SIGNOFF PASS (setup +17.5 ps at SS, hold +7.0 ps at FF, coverage 99.80% and 98.42%, mutants 27 of 30 and 19 of 20) | eco1_layout-09 and lzc_lane_eco-signoff-01 (`runs/mends-01.rst`) |
 | ECO 2 (top, demand first) cells | at most 2% | 253 added, none moved (0.51%), by the script on the routed top; setup -22.06 ps in the flow, no sign-off run | eco2_layout-09 |
 | Line and branch coverage | at least 90% | lane 99.50% and 98.17%, top 98.69% and 96.91% | lzc_lane-signoff-06, lzc_top-signoff-07 |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | lzc_lane-signoff-06, lzc_top-signoff-07; runs/mutants-01.rst |

@@ -139,7 +139,8 @@ lane 8 of 8 and ECO top 16 of 16, whose class_priority run delivers 960 lines in
 1,920 cycles with random classes and in three windows with every eighth read a prefetch (seed of the
 bench; 4 of 10 other seeds lose one or two cycles in one of the first windows). Without the refill guard of
 d7c42f6 the lane bench's decompress run fails. CI (``.ci/run`` in a fresh clone with an empty HOME) passed
-19 of 19 steps on the tree of commit 9ca4ad4 in 18 minutes, coverage and mutants of both levels among them.
+19 of 19 steps on the tree of commit 9ca4ad4 in 18 minutes, coverage and mutants of both levels among them,
+and again 19 of 19 on commit 0a4bbcb in 17 minutes.
 
 Sign-off of the ECO lane (lzc_lane_eco-signoff-01)
 --------------------------------------------------

@@ -31,6 +31,62 @@ proc other_nets {nets} {
     lmap net [get_nets *] { expr {[dict exists $nets [get_full_name $net]] ? [continue] : $net} }
 }
 
+# new loads off short old paths
+# A path of old cells alone can only have been slowed by the new loads on its nets, and the old cells stay
+# as they are. On eco2_layout-09 two new cells on the QN of core_rst_n_central raised its delay by 38 ps,
+# and new loads on u_dispatcher.raw_valid[3] cost lane 3's raw_in_valid 43 ps. So the new loads of every net
+# on such a path within 10 ps of failing move behind a buffer of their own, placed by the net's driver.
+proc old_only_paths {} {
+    global block locked
+    set old [dict create]
+    foreach name $locked { dict set old $name 1 }
+    set nets [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -slack_max 10] {
+        set cells {}
+        set path_nets {}
+        foreach pin [[$path_end path] pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} { lappend path_nets [[sta::sta_to_db_net $net] getName] }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_full_name $cell] eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            if {![$inst isFixed]} { lappend cells [$inst getName] }
+        }
+        set fresh [lmap cell $cells { expr {[dict exists $old $cell] ? [continue] : $cell} }]
+        if {[llength $fresh]} continue
+        foreach net $path_nets { dict set nets $net 1 }
+    }
+    return [dict keys $nets]
+}
+set isolated 0
+foreach name [old_only_paths] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$iterm isInputSignal] && [lsearch -exact $locked [[$iterm getInst] getName]] < 0} { lappend loads $iterm }
+    }
+    if {$driver eq "NULL" || ![llength $loads]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_isolation_buffer_$isolated]
+    set output [odb::dbNet_create $block eco_isolation_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "new loads of $name behind eco_isolation_buffer_$isolated: [llength $loads]"
+    incr isolated
+}
+puts "buffers for new loads on old paths: $isolated"
+global_connect
+
 # new cells sized first
 # The arbiter's new logic runs 13 cells deep from offer_q to grant_q, synthesized without wires, and sizing
 # and threshold swaps of those cells alone come before any buffer. Setup is repaired to 10 ps, since

@@ -159,3 +159,27 @@ What was not run
 
 The top's whole sign-off run of lzc_top-26 and lzc_top-27 was not run, because the raw_out change followed.
 The ECO top had no sign-off run, and its layout misses setup in the flow.
+
+ECO 2 setup closure (eco2_layout-10)
+------------------------------------
+
+The machine was new again, so lzc_lane-19, lzc_top-29 and eco1_layout-09 were rebuilt from a fresh clone of
+19cec63 and gave the same flow figures. eco2_layout-09 came out the same (-22.06 ps). A report of the base
+top's final database at the same endpoints showed that none of the three failing paths holds a new cell:
+
+============================================  =========  ========  =========================================
+endpoint                                      base top   ECO top   cause
+============================================  =========  ========  =========================================
+u_host_collector.offer_q[4] D                 +63.1 ps   -22.1 ps  two new loads on core_rst_n_central QN
+                                                                   (1.3 to 6.6 fF, +38 ps), two on a reset
+                                                                   buffer copy
+u_host_collector.second_q[4] D                +69.2 ps   -18.6 ps  the same nets
+g_lane[3].u_lane/raw_in_valid                 +64.2 ps   -7.2 ps   a new register's scan input on
+                                                                   u_dispatcher.raw_valid[3] QN, 26.5 um away
+============================================  =========  ========  =========================================
+
+Commit 5641c2e moves the new loads of every net on a path of old cells alone within 10 ps of failing
+behind a new buffer placed by the net's driver, before the new cells are sized. Clock pins and clock nets
+are left out (a first try put a buffer on a clock leaf). eco2_layout-10: four buffers, 259 cells added and
+none moved (0.52%), setup +12.66 ps and hold +8.15 ps in the flow, TNS 0. The ECO top has not had a
+sign-off run on it yet.

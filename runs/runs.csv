@@ -87,3 +87,4 @@ eco1_layout-09,2026-12-22,GDS,6.94,0.00,6.58,0,0,,41304,ECO 1 on lzc_lane-19 aft
 eco2_layout-09,2026-12-22,GDS,-22.06,-47.91,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09: 253 cells added and none moved (0.51%); setup misses at u_host_collector.offer_q[4] and second_q[4]; runs/mends-01.rst
 lzc_top-signoff-07,2026-12-22,signoff,12.92,0.00,8.16,0,0,225121,49793,whole run of lzc_top-29: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside) in 68 minutes at 12 jobs; runs/mends-01.rst
 lzc_lane_eco-signoff-01,2026-12-22,signoff,17.54,0.00,6.97,0,0,,41304,whole run of eco1_layout-09: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside); runs/mends-01.rst
+eco2_layout-10,2026-12-22,GDS,12.66,0.00,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09 after commit 5641c2e: 259 cells added and none moved (0.52%); new loads on four old nets moved behind buffers; runs/mends-01.rst

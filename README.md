@@ -29,19 +29,18 @@ at 12 jobs). Every own check passes on both layouts. The runs were made in a sec
 repository, with no copy of the locked limits beside it, so their lock check reports not applicable (the limit
 files equal the lock, and CI's lock check passes). The design is not yet signed off, because that takes one
 `make signoff` of both revisions from a fresh clone. ECO 1 and ECO 2 were applied to the new routed databases
-by their scripts (740 cells added to the lane and none moved, 1.81%; 253 added to the top and none moved,
-0.51%), and the ECO lane's whole run gave SIGNOFF PASS lzc_lane_eco with 28 checks passed
-(lzc_lane_eco-signoff-01, in the same checkout). The ECO top misses setup by 22.06 ps in the flow and has had
-no sign-off run.
+by their scripts (740 cells added to the lane and none moved, 1.81%; 259 added to the top and none moved,
+0.52%), and the ECO lane's whole run gave SIGNOFF PASS lzc_lane_eco with 28 checks passed
+(lzc_lane_eco-signoff-01, in the same checkout). The ECO top meets timing in the flow since commit 5641c2e
+(eco2_layout-10: setup +12.66 ps, hold +8.15 ps) and has had no sign-off run.
 
 The earlier RTL of commit 7df0ca8 was signed off for the base revision, and for the ECO lane, in run
 make-signoff-02 (`runs/make-signoff-02.rst`); those figures do not describe this RTL.
 
 Open points:
 
-- The ECO top's setup closure: u_host_collector.offer_q[4] and second_q[4] miss by 22.06 and 18.62 ps in
-  the flow, on the core reset's distribution into their synchronous reset terms. Then one `make signoff` of
-  both revisions from a fresh clone, which by the step times of make-signoff-02 takes about five hours.
+- The ECO top's whole sign-off run (eco2_layout-10 closes timing in the flow only). Then one `make signoff`
+  of both revisions from a fresh clone, which by the step times of make-signoff-02 takes about five hours.
 - In the ECO revision, a start from an empty design with every eighth read a prefetch lost one or two host_rd
   cycles in 4 of 10 seeds before full rate held (`doc/plan.rst`, Throughput). Random class mixes lost none.
 - Read latency meets its 26 cycles with no margin.
@@ -75,7 +74,7 @@ the first level without one. `make handoff` collects the hand-off views of both 
 | Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,539 synthesized at WINDOW 32, 40,846 placed | lzc_lane-signoff-06; runs/lzc_lane-sizing.rst |
 | Top cells (estimate 15,000) | | 16,332 synthesized, lanes as black boxes; 49,793 placed besides taps and fill | lzc_top-signoff-07 |
 | ECO 1 (lane, lazy matching) cells | at most 2% | 740 added, none moved (1.81% of 40,846), by the script on the routed lane; whole run SIGNOFF PASS (setup +17.5 ps at SS, hold +7.0 ps at FF, coverage 99.80% and 98.42%, mutants 27 of 30 and 19 of 20) | eco1_layout-09 and lzc_lane_eco-signoff-01 (`runs/mends-01.rst`) |
-| ECO 2 (top, demand first) cells | at most 2% | 253 added, none moved (0.51%), by the script on the routed top; setup -22.06 ps in the flow, no sign-off run | eco2_layout-09 |
+| ECO 2 (top, demand first) cells | at most 2% | 259 added, none moved (0.52%), by the script on the routed top; setup +12.66 ps and hold +8.15 ps in the flow, no sign-off run | eco2_layout-10 |
 | Line and branch coverage | at least 90% | lane 99.50% and 98.17%, top 98.69% and 96.91% | lzc_lane-signoff-06, lzc_top-signoff-07 |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | lzc_lane-signoff-06, lzc_top-signoff-07; runs/mutants-01.rst |
 | Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,727 flops; lane 4 chains, 8,048 flops | own checks on lzc_lane-19 and lzc_top-29 (`checks/scan_shift.py`) |

@@ -37,27 +37,27 @@ lzc_top-07,2026-12-20,GDS,3.00,0.00,10.43,0,0,225585,46567,first routed top on 4
 lzc_top-08,2026-12-20,GDS,-68.49,-656.39,12.78,0,0,224784,43623,RTL d1e5710; took_q left in the middle of the spine; hold_control and the memory output gate enables behind mem_wr_ready miss; SLVT 32.6%
 lzc_top-09,2026-12-20,GDS,-43.51,-1863.99,12.15,0,0,224910,45762,RTL d1e5710; control registers of mem_wr_ready and host_rd_ready fixed at the pins; clock buffers before 127 early port registers; only the memory output gate enables miss; SLVT 32.4%
 lzc_top-10,2026-12-20,GDS,-18.60,-221.58,6.89,0,0,224946,46132,lzc_top-09 routes with 91 clock gates delayed in the repair stage; only the memory output gate enables behind mem_wr_ready miss; SLVT 32.4%; port registers within 23.9 ps
-lzc_top-signoff-01,2026-12-20,sign-off (partial),-24.50,,29.70,0,,224946,46132,whole run of lzc_top-10 on 9e5ef04 not ended at 80 min; lvs failed on the flipped lanes' GDS placement (merge fixed in c2ea9ac); setup from sign-off's timing scripts, hold from the flat timing check; runs/lzc_top-signoff-01.rst
+lzc_top-signoff-01,2026-12-20,sign-off (partial),-24.50,,29.70,0,,224946,46132,"whole run of lzc_top-10 on 9e5ef04 not ended at 80 min; lvs failed on the flipped lanes' GDS placement (merge fixed in c2ea9ac); setup from sign-off's timing scripts, hold from the flat timing check; runs/lzc_top-signoff-01.rst"
 lzc_lane-15,2026-12-20,GDS,27.42,0.00,2.57,0,0,12662,40357,lzc_lane-14 rebuilt from synthesis on the committed flow (second router call in the stage); same figures to global routing; runs/lzc_top-11.rst
 lzc_lane-signoff-02,2026-12-20,sign-off,35.75,0.00,7.04,0,0,12662,40357,whole run of lzc_lane-15: SIGNOFF PASS with --record in 59 minutes; runs/lzc_top-11.rst
 lzc_top-11,2026-12-20,GDS,-21.28,-110.01,9.24,0,0,,,SLVT clock gates behind input ports; buffers at 34 ports that meet logic; scan enable nets repaired with the case-analysis ports; 285 scan enable pins still at 447 to 727 ps; hold buffers before the dispatcher's east registers cost setup
 lzc_top-12,2026-12-20,GDS,-18.50,-478.66,10.17,0,0,,,repair stage in two rounds on extracted wires: slews repaired there with the other nets held; surplus hold buffers taken out; still 113 clock gates delayed
 lzc_top-13,2026-12-20,GDS,12.26,0.00,5.22,0,0,225255,45236,only the one gate whose enable needs it delayed; no slew over its limit in either mode; SLVT 29.7%; port registers within 24.1 ps; runs/lzc_top-11.rst
-lzc_top-14,2026-12-20,GDS,3.87,0.00,5.54,0,0,225240,,lzc_top-13's flow with hold buffers taken out down to 25 ps of setup in the repair stage, built from synthesis in a separate folder; setup came out at +3.9 ps, worse than lzc_top-13, so the change was not kept
+lzc_top-14,2026-12-20,GDS,3.87,0.00,5.54,0,0,225240,,"lzc_top-13's flow with hold buffers taken out down to 25 ps of setup in the repair stage, built from synthesis in a separate folder; setup came out at +3.9 ps, worse than lzc_top-13, so the change was not kept"
 lzc_top-15,2026-12-20,GDS,11.97,0.00,5.54,0,0,225255,45236,lzc_top-13 with the threshold stage 12_vt on the routed database: 38 registers behind input ports made SLVT; no wire changed
 lzc_top-signoff-03,2026-12-20,sign-off,1.13,0.00,4.92,0,0,225255,45236,whole run of lzc_top-15 on 4e04405 with 12 cores and --record in 2 h 35 min: every check passes but ir (2.48% VDD and 2.66% VSS against 2% at lane 0); runs/lzc_top-signoff-03.rst
 lzc_top-16,2026-12-20,GDS,-8.00,-80.36,3.71,0,0,224878,45297,lzc_top-15's flow with M6 and M7 straps at half the pitch (5.4 and 10.8 um): IR drop 1.42% VDD and 1.52% VSS in sign-off's ir check alone; SLVT 35.41% and setup missed in the flow; not kept; runs/lzc_top-16.rst
-eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,ECO 2 by script on the routed top of lzc_top-15: 538 cells added and 298 moved or resized (1.85%); sign-off equiv and rtl against the patched RTL, bench, frozen, structure, electrical and slack (setup +0.4 ps, hold +4.9 ps) pass; runs/eco2_layout-01.rst
+eco2_layout-01,2026-12-20,GDS,11.34,0.00,5.55,0,0,,45696,"ECO 2 by script on the routed top of lzc_top-15: 538 cells added and 298 moved or resized (1.85%); sign-off equiv and rtl against the patched RTL, bench, frozen, structure, electrical and slack (setup +0.4 ps, hold +4.9 ps) pass; runs/eco2_layout-01.rst"
 lzc_top-17,2026-12-20,GDS,9.40,0.00,5.92,0,0,225349,,lzc_top-15's flow with M7 straps at half the pitch (10.8 um): IR drop 1.78% VDD and 1.97% VSS in sign-off's ir check alone; setup and hold met in the flow but SLVT 36.74%; not kept; runs/lzc_top-16.rst
 lzc_top-18,2026-12-20,GDS,9.52,0.00,5.92,0,0,,,lzc_top-17 with two more threshold recovery rounds (7 and 4 ps margin) in the repair stage: no cell changed and SLVT 36.49%; not kept; runs/lzc_top-16.rst
 eco1_layout-01,2026-12-20,GDS,17.76,0.00,8.18,0,0,12762,41171,ECO 1 by script on the routed lane of lzc_lane-15 with the packer rewired: 1061 cells added (2.63% against 2%; 735 of them the patch); sign-off structure frozen equiv rtl bench electrical and slack pass (setup +27.0 ps on the selection loop at SS; hold +8.8 ps at FF); runs/eco1_layout-01.rst
 lzc_top-19,2026-12-21,GDS,4.85,0.00,2.44,0,0,225257,48821,lzc_top-15's flow with a grid of its own over each lane (own estimate 0.34% drop) and port budgets read on extracted wires; SLVT open to every repair: 31.13%; not kept; runs/lzc_top-19.rst
 lzc_top-20,2026-12-21,GDS,-2.60,-2.60,3.27,0,0,225484,49191,lzc_top-19 with SLVT kept out of every repair and given by path swaps in the threshold stage: 1.50% SLVT but one path from mem_wr_ready left at -2.6 ps; not kept; runs/lzc_top-19.rst
 lzc_top-21,2026-12-21,GDS,8.59,0.00,5.04,0,0,225454,49396,lzc_top-20 with SLVT open to the repair stage's setup repair on extracted wires: 5.30% SLVT; the top of record; runs/lzc_top-19.rst
-eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,ECO 2 by the unchanged script on the routed top of lzc_top-21: 832 cells added and 309 moved or resized, 2.31% against 2% (FAIL); 514.2 ps short before repair, 618 setup buffers; no sign-off check; runs/eco2_layout-01.rst
+eco2_layout-02,2026-12-21,GDS,5.68,0.00,5.03,0,0,225526,,"ECO 2 by the unchanged script on the routed top of lzc_top-21: 832 cells added and 309 moved or resized, 2.31% against 2% (FAIL); 514.2 ps short before repair, 618 setup buffers; no sign-off check; runs/eco2_layout-01.rst"
 eco1_layout-02,2026-12-21,GDS,27.18,0.00,2.36,0,0,12732,40847,ECO 1 on lzc_lane-15 with the new cells placed again by the placer (old cells locked) and sized before any buffer; new registers sized by their loads; slow nets and hold repaired on the ECO's nets only: 737 cells added (1.83% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +1.4 ps at FF on the scan hop later_set[23] to prefix_held[92]); runs/eco1_layout-01.rst
 eco1_layout-03,2026-12-21,GDS,26.89,0.00,2.36,0,0,12732,40851,eco1_layout-02 with hold repaired on the ECO's nets to an 8 ps margin (4 buffers): 741 cells added (1.84% against 2%); sign-off structure frozen equiv rtl electrical and slack pass (setup +35.8 ps at SS; hold +6.2 ps at FF); runs/eco1_layout-01.rst
-eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,eco2_layout-02 with the new cells placed again with every old cell locked (ECO_PLACE=incremental): 144.6 ps short before repair; 490 added and 675 moved or resized, 2.36% against 2% (FAIL); runs/eco2_layout-01.rst
+eco2_layout-03,2026-12-21,GDS,3.32,0.00,5.10,0,0,,,"eco2_layout-02 with the new cells placed again with every old cell locked (ECO_PLACE=incremental): 144.6 ps short before repair; 490 added and 675 moved or resized, 2.36% against 2% (FAIL); runs/eco2_layout-01.rst"
 lzc_top-22,2026-12-21,GDS,14.41,0.00,3.69,0,0,225641,50214,lzc_top-21 with the threshold stage's path swaps at 15 ps and clock-network cells left alone; SLVT 5.28%; superseded by lzc_top-23 before any sign-off check ended; runs/lzc_top-19.rst
 lzc_top-23,2026-12-21,GDS,10.06,0.00,4.27,0,0,225453,48861,lzc_top-22 routed from M2 up (no router M1) and rebuilt from synthesis: 0 router markers; SLVT 1.42%; the top of record; runs/lzc_top-19.rst
 lzc_top-24,2026-12-21,GDS,5.82,0.00,7.63,0,0,226308,49112,lzc_top-23 with fast-corner hold of port paths against the fast corner's own reference register and a 10 ps hold floor for threshold swaps; rebuilt from the clock tree; SLVT 2.51%; runs/lzc_top-19.rst
@@ -69,7 +69,7 @@ eco2_layout-07,2026-12-21,GDS,5.86,0.00,7.63,0,0,226321,49209,ECO 2 on lzc_top-2
 lzc_top-25,2026-12-21,GDS,2.45,0.00,8.42,0,0,226414,50125,lzc_top-24 timed from the repair stage on in OpenROAD's extraction with the platform's via resistances (flow/extract_rc.tcl); rebuilt from the clock tree; SLVT 2.59%; whole run lzc_top-signoff-06; runs/lzc_top-19.rst
 eco2_layout-08,2026-12-21,GDS,2.44,0.00,8.42,0,0,,50125,ECO 2 rebuilt by make eco2-gds on lzc_top-25 with the ECO lane of eco1_layout-04: 169 cells added and none moved or resized (0.34% against 2%); the flow's worst paths are the base's own; runs/eco2_layout-04.rst
 lzc_top-signoff-06,2026-12-21,signoff,2.52,0.00,8.42,0,0,226414,50125,whole sign-off run of lzc_top-25: SIGNOFF FAIL with 28 checks passed; slack failed only on the stale pending row lzc_top:slack (all 36 timing items pass: setup +2.5 ps at SS and hold +8.4 ps at FF); --only slack with the row removed passes; IR 1.38%; DRC 0; power 344.8 mW; runs/lzc_top-signoff-06.rst
-make-signoff-01,2026-12-21,signoff,,,,,,,,make signoff-base from a fresh clone of 8b8818e: lane SIGNOFF PASS (lane figures as lzc_lane-signoff-02) and the own checks pass; the top run was cut off by a machine shutdown after 23 checks had passed, with no verdict; runs/make-signoff-01.rst
+make-signoff-01,2026-12-21,signoff,,,,,,,,"make signoff-base from a fresh clone of 8b8818e: lane SIGNOFF PASS (lane figures as lzc_lane-signoff-02) and the own checks pass; the top run was cut off by a machine shutdown after 23 checks had passed, with no verdict; runs/make-signoff-01.rst"
 make-signoff-02,2026-12-21,signoff,2.52,0.00,8.42,0,0,,50125,make signoff-base from a fresh clone of 7df0ca8: SIGNOFF PASS lzc_lane (28 passed) and lzc_top (29 passed) and every own check passes (2 h 40 min); ECO revision in the same clone: SIGNOFF PASS lzc_lane_eco (29 passed) and its own checks pass; both ECO top whole runs killed for memory by a landing check run beside them (no verdict); runs/make-signoff-02.rst
 lzc_lane-16,2026-12-22,GDS,19.70,0.00,2.08,0,0,,,lane from synthesis on the token ring's refill (567b6d4); runs/mends-01.rst
 lzc_lane-signoff-03,2026-12-22,signoff,,,,,1,,,whole run of lzc_lane-16: SIGNOFF FAIL on drc alone (one V0.M1.AUX.3 marker at a router M1 stub over an OR2x2 pin); runs/mends-01.rst
@@ -88,3 +88,4 @@ eco2_layout-09,2026-12-22,GDS,-22.06,-47.91,8.15,0,0,,,ECO 2 on lzc_top-29 with 
 lzc_top-signoff-07,2026-12-22,signoff,12.92,0.00,8.16,0,0,225121,49793,whole run of lzc_top-29: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside) in 68 minutes at 12 jobs; runs/mends-01.rst
 lzc_lane_eco-signoff-01,2026-12-22,signoff,17.54,0.00,6.97,0,0,,41304,whole run of eco1_layout-09: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside); runs/mends-01.rst
 eco2_layout-10,2026-12-22,GDS,12.66,0.00,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09 after commit 5641c2e: 259 cells added and none moved (0.52%); new loads on four old nets moved behind buffers; runs/mends-01.rst
+make-signoff-03,2026-12-22,signoff,12.88,0.00,8.16,0,0,,49964,make signoff from a fresh clone of a059494 in 2 h 49 min: SIGNOFF PASS lzc_lane (28 passed) lzc_top (29) lzc_lane_eco (29) and lzc_top_eco (30); every own check passes; figures are the ECO top's (setup +12.88 ps at SS and hold +8.16 ps at FF); runs/make-signoff-03.rst

@@ -39,3 +39,19 @@ lzc_top,setup_slack_ns,0.012923
 lzc_top,synth_cells,16332
 lzc_top,timed_endpoints,40367
 lzc_top,wire_length_um,2.15013e+06
+lzc_top_eco,bench_compress_mbps,35203
+lzc_top_eco,bench_decompress_mbps,35203
+lzc_top_eco,bench_read_latency_cycles,26
+lzc_top_eco,cell_area_um2,7594.49
+lzc_top_eco,core_area_um2,73080.1
+lzc_top_eco,die_area_um2,313261
+lzc_top_eco,excepted_endpoints,598
+lzc_top_eco,exceptions,17
+lzc_top_eco,hold_slack_ns,0.008158
+lzc_top_eco,max_delays_ns,10.909
+lzc_top_eco,period_ns,0.909
+lzc_top_eco,power_mw,341.972
+lzc_top_eco,setup_slack_ns,0.012879
+lzc_top_eco,synth_cells,16432
+lzc_top_eco,timed_endpoints,40463
+lzc_top_eco,wire_length_um,2.15604e+06

@@ -10,17 +10,16 @@ be timed inside the top. What the ports do is specified in *Jostaberry-LZC inter
 
 This note gives what the chip team needs to place, connect, clock, time and power the macro. Unless a
 figure names a whole sign-off run, it comes from the flow or from a partial check, and it says so. Figures
-that name make-signoff-02 describe the layouts of commit 7df0ca8, before the RTL mends of
-runs/rtl_after_freeze.rst; the pin tables of doc/pins.rst come from the mended layouts of lzc_lane-19 and
-lzc_top-29, whose lane has two more pins (raw_out_offer_second and its class).
+that name make-signoff-03 come from the layouts that ``make signoff`` built in a fresh clone of commit
+a059494, the frozen RTL with the changes listed in runs/rtl_after_freeze.rst.
 
 
 Pins
 ----
 
 The top's signal pins sit where the spine and the central channel meet the die edge. The table sums up the
-pin tables that the flow writes from the routed top of lzc_top-25; written again from the routed lane and top of
-run make-signoff-02, they came out unchanged.
+pin tables that the flow writes from the routed lane and top. They were written from lzc_lane-19 and
+lzc_top-29; written again from the routed lane and top of run make-signoff-03, they came out unchanged.
 
 =======  ===============================================  =====  ===========  ============================
 edge     ports                                            pins   layers       span along the edge (um)
@@ -55,7 +54,7 @@ The two clocks are asynchronous. Every path between them ends in a two-flop sync
 register loaded by a synchronized toggle, and the constraints bound each such path to 909 ps with no hold
 check. Both clock trees are built inside the macro, and the Liberty views carry each tree's insertion delay
 at their corner, so the chip's tree only needs to reach the two clock pins. On core_clk the port registers
-stood within 25.8 ps of the mean arrival at SS (the top's whole run in make-signoff-02), inside the plan's
+stood within 23.7 ps of the mean arrival at SS (the top's whole run in make-signoff-03), inside the plan's
 30 ps.
 
 core_rst_n is asynchronous and active low. It may fall and rise at any time, and one two-flop
@@ -75,9 +74,9 @@ shift    1          1        both 10 ns, each from its own pin
 In shift mode the tester holds core_rst_n and hresetn inactive, and scan_mode bypasses the reset
 synchronizer so that the tester drives the core reset directly. The macro has 34 chains. Chain 4l + c is
 chain c of lane l, chain 32 holds the top's core_clk flops and chain 33 its hclk flops, and no chain mixes
-clocks. The SRAMs are not scanned. The scan shift simulation passed 71,336 flops through all 34 chains of
-the base top's routed netlist, and 71,768 flops through those of the ECO top, in the own checks of run
-make-signoff-02, not part of sign-off.
+clocks. The SRAMs are not scanned. The scan shift simulation passed 71,727 flops through all 34 chains of
+the base top's routed netlist, and 72,167 flops through those of the ECO top, in the own checks of run
+make-signoff-03, not part of sign-off.
 
 
 Port budgets
@@ -125,7 +124,7 @@ lzc_top, lanes      M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um   
                     every 10.8 um, each right above one of the lane's M5 pins
 ==================  ===========================================================  ==================
 
-The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of the top's whole run in make-signoff-02), which the chip's grid reaches from above. Static IR
+The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of the top's whole run in make-signoff-03), which the chip's grid reaches from above. Static IR
 drop is budgeted at 3% of the supply from the top's M7 pins down to the cells: 2% for the top, measured to
 the lane pins, and 1% for the lane, measured from its M5 pins. The chip's own drop above M7 is outside it.
 The sign-off figures were taken with ideal supplies at the pins, at the typical corner on the bench
@@ -134,25 +133,24 @@ workload.
 =========  =======  ==============================================  =================================
 level      budget   measured                                        run
 =========  =======  ==============================================  =================================
-lzc_lane   1%       0.31% on VDD (2.14 mV), 0.35% on VSS (2.45 mV)  make-signoff-02, lane; the ECO
+lzc_lane   1%       0.20% on VDD (1.39 mV), 0.19% on VSS (1.33 mV)  make-signoff-03, lane; the ECO
                                                                     lane the same
-lzc_top    2%       1.38% on VDD (9.67 mV), 1.38% on VSS (9.65 mV)  make-signoff-02, top
+lzc_top    2%       1.24% on VDD (8.68 mV), 1.15% on VSS (8.03 mV)  make-signoff-03, top
                     at the spine's ends
 =========  =======  ==============================================  =================================
 
 At the lane pins the top's drop is 0.34% in the project's own estimate of the grid with the lanes loaded
 (*Jostaberry-LZC*, section Top power grid). That figure is not from a sign-off run. The macro draws
-344.8 mW at the typical corner on the bench workload, of which 301.5 mW are the eight lanes at 37.69 mW
-each (make-signoff-02, the top's and the lane's whole runs). The ECO lane draws 37.85 mW on its bench
-workload (make-signoff-02). Each SRAM is
-counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
+340.7 mW at the typical corner on the bench workload, of which 300.7 mW are the eight lanes at 37.59 mW
+each (make-signoff-03, the top's and the lane's whole runs). The ECO lane draws 37.72 mW on its bench
+workload (make-signoff-03). Each SRAM is counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
 every power, drop and SRAM timing figure is an estimate.
 
 
 Revisions
 ---------
 
-The base revision is the frozen RTL (commit d1e5710). The ECO revision adds two functional changes, each
+The base revision is the frozen RTL of commit d1e5710 with the changes of runs/rtl_after_freeze.rst. The ECO revision adds two functional changes, each
 kept as a patch and applied by a script to the routed base database, with the clock tree, the ports, the
 pin positions and the outline frozen. Both revisions therefore have the same pins and outline, and a chip
 can be built around either.
@@ -181,19 +179,19 @@ eco1-cells`` and ``make eco2-cells`` write next to each ECO build.
 =======================  ======  =====  =======  =======  ==================  ===========================
 build                    added   moved  resized  removed  added and changed   result
 =======================  ======  =====  =======  =======  ==================  ===========================
-ECO lane on the base     741     0      0        247      1.84% of 40,357     within the limit
+ECO lane on the base     740     0      0        282      1.81% of 40,846     within the limit
 lane
-ECO top on the base top  169     0      0        78       0.34% of 50,125     within the limit
+ECO top on the base top  259     0      0        88       0.52% of 49,793     within the limit
 =======================  ======  =====  =======  =======  ==================  ===========================
 
-These are the builds of run make-signoff-02, from a fresh clone, and their counts equal those of the
-earlier builds eco1_layout-04 and eco2_layout-08. ECO 1 adds 52 registers, which join existing clock
-leaves and scan chains. ECO 2 adds 24 registers and removes 8, with every old cell of the top held in place
-and at its size. The ECO lane passes a whole sign-off run (SIGNOFF PASS, 29 checks passed: setup +35.0 ps
-at SS, hold +6.1 ps at FF, 37.85 mW, IR drop 0.35%). The ECO top has no sign-off verdict yet: both of its
-whole runs were killed for memory before they ended, and the checks that reported passed, bench and frozen
-among them (run make-signoff-02). Flat timing of the ECO top with its eight ECO lanes gives +2.51 ps setup
-and +8.42 ps hold (own check).
+These are the builds of run make-signoff-03, from a fresh clone, and their counts equal those of the
+earlier builds eco1_layout-09 and eco2_layout-10. ECO 1 adds 52 registers, which join existing clock
+leaves and scan chains. ECO 2 adds 32 registers and removes 8, with every old cell of the top held in place
+and at its size. Both ECO levels pass their whole sign-off runs (run make-signoff-03): the ECO lane with 29
+checks passed (setup +17.5 ps at SS, hold +7.0 ps at FF, 37.72 mW, IR drop 0.20%), and the ECO top with 30
+(setup +12.9 ps at SS, hold +8.2 ps at FF, 342.0 mW, IR drop 1.26%, clock slew 41.4 ps at TT), the frozen
+check included. Flat timing of the ECO top with its eight ECO lanes gives +7.09 ps setup and +8.16 ps hold
+(own check).
 
 
 Hand-off views
@@ -241,7 +239,8 @@ belongs to another design.
 What was run
 ------------
 
-Run make-signoff-02 built both revisions from a fresh clone of commit 7df0ca8 and judged each level.
+Run make-signoff-03 built both revisions from a fresh clone of commit a059494 with one ``make signoff``
+and judged each level.
 
 ==================================================  =====================================================
 step                                                result
@@ -249,8 +248,7 @@ step                                                result
 whole sign-off of the lane                          SIGNOFF PASS, 28 checks passed
 whole sign-off of the top                           SIGNOFF PASS, 29 checks passed
 whole sign-off of the ECO lane                      SIGNOFF PASS, 29 checks passed
-whole sign-off of the ECO top                       no verdict: both runs killed for memory; the checks
-                                                    that reported pass
+whole sign-off of the ECO top                       SIGNOFF PASS, 30 checks passed
 own checks                                          all pass: flat timing, scan shift and SLVT share on
                                                     both revisions, the four-state run, utilization and
                                                     channels on the base, ECO limits on the ECO revision
@@ -258,7 +256,5 @@ hand-off views                                      36 views and the manifest wr
                                                     handoff`` in the run's clone
 ==================================================  =====================================================
 
-Not run yet: one ``make signoff`` of both revisions from start to end as one command (make-signoff-02
-ran the base revision by ``make signoff-base`` and the ECO revision by the target's last step, after a
-fault of the Makefile was mended), a comparison of the top's Liberty views with flat timing of its netlist
-and SPEF, and a read of the views by a chip-level flow.
+Not run yet: a comparison of the top's Liberty views with flat timing of its netlist and SPEF, and a read
+of the views by a chip-level flow.

@@ -11,80 +11,76 @@ beats to the lanes, and two 8-to-1 return collectors. Each direction moves one l
 
 ![lzc_top routed: eight lanes in two rows around the spine](runs/lzc_top_routed.png)
 
-The picture is the routed top of run lzc_top-29, with the routed lane of lzc_lane-19 as its block.
+The picture is the routed top of lzc_top-29, with the routed lane of lzc_lane-19 as its block. Drawn again
+from the top that make-signoff-03 built, it came out the same, pixel for pixel.
 
 ## Status
 
-The RTL was frozen at commit d1e5710. It has since been changed for five defects found in simulation, each
+The design is signed off at both levels of both revisions. One `make signoff` in a fresh clone of commit
+a059494, with an empty build folder, built the lane, the top and both ECOs from synthesis to GDS and gave
+SIGNOFF PASS for lzc_lane (28 checks passed), lzc_top (29), lzc_lane_eco (29) and lzc_top_eco (30), with
+every own check passing, in 2 h 49 min (run make-signoff-03, `runs/make-signoff-03.rst`). Release 1.0 is
+the design of that commit: its RTL, constraints, flow and sign-off configurations. Later commits change
+records and documents only, until the README names another release.
+
+The RTL was frozen at commit d1e5710 and has since been changed for five defects found in simulation, each
 with a bench check that fails before the change and passes after it (`runs/rtl_after_freeze.rst`): the token
 ring's refill, so that every well-formed line decodes in at most 12 cycles; the dispatcher's start after a
 core reset; the counter snapshot's handshake under a core reset and under an AHB reset; and raw_out's four
 slots and back-to-back grants with a host collector that uses them, for the ECO revision's throughput with
-mixed demand and prefetch reads. The lane's outline stays as frozen.
-
-The base revision passes sign-off at both levels on this RTL. The lane and the top were laid out again from
-synthesis (lzc_lane-19 and lzc_top-29, `runs/mends-01.rst`), and their whole runs gave SIGNOFF PASS lzc_lane
-with 27 checks passed (lzc_lane-signoff-06) and SIGNOFF PASS lzc_top with 28 (lzc_top-signoff-07, 68 minutes
-at 12 jobs). Every own check passes on both layouts. The runs were made in a second checkout of the
-repository, with no copy of the locked limits beside it, so their lock check reports not applicable (the limit
-files equal the lock, and CI's lock check passes). The design is not yet signed off, because that takes one
-`make signoff` of both revisions from a fresh clone. ECO 1 and ECO 2 were applied to the new routed databases
-by their scripts (740 cells added to the lane and none moved, 1.81%; 259 added to the top and none moved,
-0.52%), and the ECO lane's whole run gave SIGNOFF PASS lzc_lane_eco with 28 checks passed
-(lzc_lane_eco-signoff-01, in the same checkout). The ECO top meets timing in the flow since commit 5641c2e
-(eco2_layout-10: setup +12.66 ps, hold +8.15 ps) and has had no sign-off run.
-
-The earlier RTL of commit 7df0ca8 was signed off for the base revision, and for the ECO lane, in run
-make-signoff-02 (`runs/make-signoff-02.rst`); those figures do not describe this RTL.
+mixed demand and prefetch reads. The lane's outline stays as frozen. The mended RTL was laid out by a new
+run from synthesis, and both ECOs were applied to the new routed databases by their scripts.
 
 Open points:
 
-- The ECO top's whole sign-off run (eco2_layout-10 closes timing in the flow only). Then one `make signoff`
-  of both revisions from a fresh clone, which by the step times of make-signoff-02 takes about five hours.
 - In the ECO revision, a start from an empty design with every eighth read a prefetch lost one or two host_rd
   cycles in 4 of 10 seeds before full rate held (`doc/plan.rst`, Throughput). Random class mixes lost none.
 - Read latency meets its 26 cycles with no margin.
+- The sign-off command's mutant proofs tried no survivor for equivalence at the top level (time-out in the
+  base top's run, killed for memory in the ECO top's); the caught rates pass without them.
+- The mutants that survived the benches in make-signoff-03 (four at the lane, five at the top, listed in
+  `runs/make-signoff-03.rst`) have not yet been examined or given a better test.
 
 `make signoff` runs the four whole runs one at a time (lane, top, ECO lane, ECO top), with the builds and
 own checks beside them. Each level's run leaves a verdict file, and an interrupted `make signoff` resumes at
 the first level without one. `make handoff` collects the hand-off views of both revisions with a manifest
-(`doc/integration.rst`). Release 1.0 is not yet marked.
+(`doc/integration.rst`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s (base); ECO revision: 960 lines in every window of 1,920 cycles with random classes | top bench `test=workload` in the bench check of lzc_top-signoff-07; ECO bench `test=class_priority` (`runs/mends-01.rst`) |
-| Read latency without contention | at most 26 cycles | 26 cycles (no margin), also for the first read after a core reset and for 41-token lines with two short copies in one group | top bench `test=latency` and `test=core_reset`, same run |
-| Top power | | 340.7 mW at TT on the bench workload, each lane counted with its own view | lzc_top-signoff-07 |
-| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +36.7 ps (sign-off, routed and extracted) | lzc_lane-signoff-06 (lzc_lane-19) |
-| Lane hold at SS and FF | no negative slack | +15.6 ps at SS, +6.3 ps at FF | lzc_lane-signoff-06 |
-| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 23.3 ps, 9.4 ps | lzc_lane-signoff-06 |
-| Lane DRC, LVS, router markers | clean | 0, pass, 0 | lzc_lane-signoff-06 |
-| Lane static IR drop | at most 1% | 0.20% (1.39 mV) with 3 mW for each SRAM | lzc_lane-signoff-06 |
-| Lane power | | 37.6 mW at TT on the bench workload, 24.4 mW of it the SRAMs | lzc_lane-signoff-06 |
-| Top setup at SS | no negative slack | +12.9 ps, +94.2 ps at TT, +134.1 ps at FF | lzc_top-signoff-07 (lzc_top-29) |
-| Top hold at SS and FF | no negative slack | +19.4 ps at SS, +10.2 ps at TT, +8.2 ps at FF | lzc_top-signoff-07 |
-| Top slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (electrical PASS 13 of 13), every port buffered | lzc_top-signoff-07 |
-| Top clocks: slew at TT, port registers from the mean | at most 60 ps, within 30 ps | 27.6 ps, 23.7 ps | lzc_top-signoff-07 |
-| Top DRC, LVS, routing | clean | 0 markers, pass, 0 router markers | lzc_top-signoff-07 |
-| Top static IR drop | at most 2% | 1.24% (8.68 mV) | lzc_top-signoff-07 |
-| Flat timing of the top with its eight lanes | no negative slack | setup +12.92 ps at SS, hold +8.16 ps at FF, both modes | own checks on lzc_top-29 (`checks/flat_timing.py`) |
-| Lane utilization | 46% | 46.74% (187.056 x 145.260 um, frozen) | own checks on lzc_top-29 (`make lane-utilization`) |
-| Channels between lanes | at most 12 um | 10.80 um, all six | own checks on lzc_top-29 |
-| SLVT share | at most 35% of cells | lane 2.08%, top 5.79% | own checks on lzc_lane-19 and lzc_top-29 (`checks/slvt_share.py`) |
-| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,539 synthesized at WINDOW 32, 40,846 placed | lzc_lane-signoff-06; runs/lzc_lane-sizing.rst |
-| Top cells (estimate 15,000) | | 16,332 synthesized, lanes as black boxes; 49,793 placed besides taps and fill | lzc_top-signoff-07 |
-| ECO 1 (lane, lazy matching) cells | at most 2% | 740 added, none moved (1.81% of 40,846), by the script on the routed lane; whole run SIGNOFF PASS (setup +17.5 ps at SS, hold +7.0 ps at FF, coverage 99.80% and 98.42%, mutants 27 of 30 and 19 of 20) | eco1_layout-09 and lzc_lane_eco-signoff-01 (`runs/mends-01.rst`) |
-| ECO 2 (top, demand first) cells | at most 2% | 259 added, none moved (0.52%), by the script on the routed top; setup +12.66 ps and hold +8.15 ps in the flow, no sign-off run | eco2_layout-10 |
-| Line and branch coverage | at least 90% | lane 99.50% and 98.17%, top 98.69% and 96.91% | lzc_lane-signoff-06, lzc_top-signoff-07 |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | lzc_lane-signoff-06, lzc_top-signoff-07; runs/mutants-01.rst |
-| Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,727 flops; lane 4 chains, 8,048 flops | own checks on lzc_lane-19 and lzc_top-29 (`checks/scan_shift.py`) |
-| No unknown control output after reset | none | none (four-state run of the top RTL) | own checks (`make top-known-outputs`) |
+| Compress and decompress throughput | at least 35,200 MB/s each | 35,203 and 35,203 MB/s in both revisions; ECO revision also 960 lines in every window of 1,920 cycles with random classes | top bench `test=workload` and ECO bench `test=class_priority`, in the bench checks of the top and ECO top runs of make-signoff-03 |
+| Read latency without contention | at most 26 cycles | 26 cycles (no margin), also for the first read after a core reset and for 41-token lines with two short copies in one group | top bench `test=latency` and `test=core_reset`, same runs |
+| Lane setup at SS, 5% OCV, 30 ps uncertainty | no negative slack | +36.7 ps, +168.6 ps at TT, +214.1 ps at FF (routed and extracted) | make-signoff-03, lane run |
+| Lane hold at SS and FF | no negative slack | +15.6 ps at SS, +9.9 ps at TT, +6.3 ps at FF | make-signoff-03, lane run |
+| Lane clocks: slew at TT, port-register skew | at most 60 ps, within 30 ps | 23.3 ps, 9.4 ps | make-signoff-03, lane run |
+| Lane DRC, LVS, routing | clean | 0 markers in the judged rules, pass, 0 opens, shorts or rule violations | make-signoff-03, lane run |
+| Lane static IR drop | at most 1% | 0.20% (1.39 mV) with 3 mW for each SRAM | make-signoff-03, lane run |
+| Lane power |  | 37.6 mW at TT on the bench workload, 24.4 mW of it the SRAMs | make-signoff-03, lane run |
+| Top setup at SS | no negative slack | +12.9 ps, +94.2 ps at TT, +134.1 ps at FF | make-signoff-03, top run |
+| Top hold at SS and FF | no negative slack | +19.4 ps at SS, +10.2 ps at TT, +8.2 ps at FF | make-signoff-03, top run |
+| Top slew, capacitance, fanout, port buffers | Liberty and SDC limits | none over (electrical 13 of 13), every port buffered | make-signoff-03, top run |
+| Top clocks: slew at TT, port registers from the mean | at most 60 ps, within 30 ps | 27.6 ps, 23.7 ps | make-signoff-03, top run |
+| Top DRC, LVS, routing | clean | 0 markers in the judged rules, pass, 0 opens, shorts or rule violations | make-signoff-03, top run |
+| Top static IR drop | at most 2% | 1.24% (8.68 mV) | make-signoff-03, top run |
+| Top power |  | 340.7 mW at TT on the bench workload, each lane counted with its own run's 37.59 mW | make-signoff-03, top run |
+| ECO 1 (lane, lazy matching) | at most 2% of cells; same targets | 740 added, none moved or resized (1.81% of 40,846), by the script on the routed lane; SIGNOFF PASS: setup +17.5 ps at SS, hold +7.0 ps at FF, clock slew 27.1 ps, IR drop 0.20%, 37.7 mW | make-signoff-03, ECO lane run |
+| ECO 2 (top, demand first) | at most 2% of cells; same targets | 259 added, none moved or resized (0.52% of 49,793), by the script on the routed top; SIGNOFF PASS: setup +12.9 ps at SS, hold +8.2 ps at FF, clock slew 41.4 ps, port registers 23.8 ps, IR drop 1.26%, 342.0 mW | make-signoff-03, ECO top run; ECO limits in the own checks |
+| Flat timing of the top with its eight lanes | no negative slack | base setup +12.92 ps at SS, hold +8.16 ps at FF; ECO setup +7.09 ps, hold +8.16 ps; both modes | make-signoff-03, own checks (`checks/flat_timing.py`) |
+| Lane utilization | 46% | 46.74% (187.056 x 145.260 um, frozen) | make-signoff-03, own checks (`make lane-utilization`) |
+| Channels between lanes | at most 12 um | 10.80 um, all six | make-signoff-03, own checks |
+| SLVT share | at most 35% of cells | lane 2.08%, top 5.79%, the same in the ECO revision | make-signoff-03, own checks (`checks/slvt_share.py`) |
+| Lane cells (estimate 26,000) | size parameter WINDOW 32 to 63 | 34,539 synthesized at WINDOW 32, 40,846 placed | make-signoff-03, lane run; runs/lzc_lane-sizing.rst |
+| Top cells (estimate 15,000) |  | 16,332 synthesized, lanes as black boxes; 49,793 placed besides taps and fill | make-signoff-03, top run |
+| Line and branch coverage | at least 90% | lane 99.50% and 98.17%, top 98.69% and 96.91%, ECO lane 99.80% and 98.42%, ECO top 99.16% and 97.54% | the four runs of make-signoff-03 |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 27 of 30 and 19 of 20, top 27 of 30 and 18 of 20, ECO lane 27 and 19, ECO top 28 and 19 | the four runs of make-signoff-03; runs/mutants-01.rst |
+| Scan shift through every chain | all flops shift | top 34 chains, the lanes' 32 among them, 71,727 flops (ECO 72,167); lane 4 chains, 8,048 flops (ECO 8,100) | make-signoff-03, own checks (`checks/scan_shift.py`) |
+| No unknown control output after reset | none | none (four-state run of the top RTL) | make-signoff-03, own checks (`make top-known-outputs`) |
 
 Every figure that involves the SRAM rests on its typical-only timing view with a 10% derate and on the
-specification's 3 mW for each SRAM, so it is an estimate. The figures come from the runs of
-`runs/mends-01.rst` on the layouts built from commit 9ca4ad4's RTL and flow (lzc_lane-19, lzc_top-29), whose
-own checks stand in for what the sign-off command does not measure (`checks/`). Earlier runs are in `runs/`,
-with the run table in `runs/runs.csv`.
+specification's 3 mW for each SRAM, so it is an estimate. All figures come from run make-signoff-03, on the
+layouts that `make signoff` built from commit a059494 (`runs/make-signoff-03.rst`). Its own checks stand in
+for what the sign-off command does not measure (`checks/`). Earlier runs are in `runs/`, with the run table
+in `runs/runs.csv`.
 
 ## Layout of the repository
 

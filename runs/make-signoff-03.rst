@@ -122,6 +122,12 @@ top alone           8         lzc_decompressor line 120, receive[0] stuck at 1 (
 (c) marks a control mutant. The lane and the ECO lane drew the same four survivors, and the ECO top three
 of the top's five.
 
+Landing check
+-------------
+
+CI (``.ci/run`` in a fresh clone of commit 39d0c5c with an empty HOME) passed 19 of 19 steps from 21:50 to
+22:07, alone on the machine.
+
 What was not run
 ----------------
 

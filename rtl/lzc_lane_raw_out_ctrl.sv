@@ -1,6 +1,8 @@
 // Decompressed line buffer and the raw_out port.
 // Expanded lines go into four slots of the decompressed SRAM, which is also the bound of four finished
-// lines, because a slot is reserved when a line enters the decompressor and freed at its grant. The
+// lines. A line takes its slot when its word 0 is written and frees it at its grant. With all four slots
+// taken, the decompressor holds the next line's word 0 until a grant frees one, so the lane goes on
+// expanding while four finished lines wait in it, and a fifth waits expanded in the decompressor. The
 // oldest line is staged like on packed_out: word 0 in the output data register, word 1 read and held
 // on the SRAM output, so a grant needs no SRAM cycle. While nothing is staged, word 0 comes straight
 // from the decompressor and the offer rises with it. Our reads come before the decompressor's writes,
@@ -10,8 +12,6 @@ module lzc_lane_raw_out_ctrl (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         start,
-  output logic         slot_free,
   input  logic         unit_valid,
   input  logic [255:0] unit_data,
   input  logic         unit_last,
@@ -59,7 +59,7 @@ module lzc_lane_raw_out_ctrl (
   logic [3:0] slot_class;
   logic [2:0] lines_reserved;
   logic [2:0] lines_finished;
-  logic       start_q;
+  logic       slot_open;
   logic       read_due;
 
   logic        unit_write;
@@ -86,14 +86,15 @@ module lzc_lane_raw_out_ctrl (
   logic [17:0] payload_d;
   logic [255:0] data_d;
 
-  // decompressor writes, held back while we read
-  // The reads of each cycle are known a cycle ahead, which keeps the hold off the grant's path.
+  // decompressor writes, held back while we read, and word 0 held back while no slot is open
+  // The reads of each cycle and the open slot are known a cycle ahead, which keeps the hold off the
+  // grant's path.
   assign read_next = (stage_state_next == STAGE_LOAD0) || (stage_state_next == STAGE_LOAD1)
                   || (stage_state_next == SEND_LOAD0)
                   || (((stage_state_next == STAGE_EMPTY) || (stage_state_next == SEND_BEAT1))
                       && (lines_finished_next != 3'd0));
-  assign unit_hold = unit_valid && read_due;
-  assign unit_write = unit_valid && !read_due;
+  assign unit_hold = unit_valid && (read_due || (!unit_last && !slot_open));
+  assign unit_write = unit_valid && !read_due && (unit_last || slot_open);
   assign unit_word0 = unit_write && !unit_last;
   assign unit_word1 = unit_write && unit_last;
 
@@ -208,25 +209,24 @@ module lzc_lane_raw_out_ctrl (
   end
 
   // slot and line counts
-  // A start is counted a cycle late, which is safe because the feed cannot start lines in two
-  // consecutive cycles. A bypassed line is staged when its word 1 is written, so it never counts as
-  // finished.
-  assign lines_reserved_next = lines_reserved + 3'(start_q) - 3'(granted);
+  // A slot opens for word 0 a cycle after the grant that frees it. The granted line's words are read by
+  // then or held on the SRAM output, and a held word 0 is written at the earliest in the cycle after the
+  // grant, so it never overwrites a word that is still to be read. A bypassed line is staged when its
+  // word 1 is written, so it never counts as finished.
+  assign lines_reserved_next = lines_reserved + 3'(unit_word0) - 3'(granted);
   assign lines_finished_next = lines_finished + 3'(unit_word1 && (stage_state != STAGE_WAIT1)) - 3'(read_word0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_q <= 1'b0;
       read_due <= 1'b0;
       lines_reserved <= 3'd0;
       lines_finished <= 3'd0;
-      slot_free <= 1'b0;
+      slot_open <= 1'b1;
     end else begin
-      start_q <= start;
       read_due <= read_next;
       lines_reserved <= lines_reserved_next;
       lines_finished <= lines_finished_next;
-      slot_free <= lines_reserved_next < 3'(SLOTS);
+      slot_open <= lines_reserved_next < 3'(SLOTS);
     end
   end
 

@@ -25,10 +25,13 @@ patches apply together, in either order, to give the ECO revision. Each RTL patc
    * - eco2_class_priority.patch
      - rtl/lzc_host_arbiter.sv
      - The host collector grants demand lines before prefetches among the offered lines, with one
-       rotation for each class.
+       rotation for each class. Once it has granted 64 lines in a row at full rate, it gives no grant for
+       six cycles, unless every lane has a line on offer, and it does so once until no line has been on
+       offer for eight cycles. This keeps three more finished lines in the lanes, the reserve that the
+       prefetches waiting behind demand lines need at full rate.
    * - eco2_tb.patch
      - tb/lzc_top_tb.sv, tb/README.rst
-     - Top bench run ``+test=class_priority``.
+     - Top bench runs ``+test=class_priority``, ``+test=prefetch_lane`` and ``+test=prefetch_random``.
 
 The trials that sized both ECOs before RTL freeze are recorded in runs/eco1_trial.rst and
 runs/eco2_trial.rst.

@@ -131,6 +131,7 @@ module lzc_lane #(
   logic         decompressor_out_error;
   logic [15:0]  decompressor_out_tag;
   logic         decompressor_out_class;
+  logic         decompressed_slot_free;
   logic         decompressor_out_hold;
 
   // edge registers
@@ -341,6 +342,7 @@ module lzc_lane #(
     .sram_write     (incoming_sram_write),
     .sram_address   (incoming_sram_address),
     .sram_read_data (incoming_sram_read_data),
+    .slot_free      (decompressed_slot_free),
     .unit_valid     (decompressor_in_valid),
     .unit_ready     (decompressor_in_ready),
     .unit_data      (decompressor_in_data),
@@ -376,6 +378,7 @@ module lzc_lane #(
     .clk            (core_clk),
     .rst_n          (lane_rst_n),
     .scan_en        (scan_en),
+    .slot_free      (decompressed_slot_free),
     .unit_valid     (decompressor_out_valid),
     .unit_data      (decompressor_out_data),
     .unit_last      (decompressor_out_last),

@@ -20,6 +20,7 @@ module lzc_lane_decompress_ctrl (
   output logic         sram_write,
   output logic [5:0]   sram_address,
   input  logic [255:0] sram_read_data,
+  input  logic         slot_free,
   output logic         unit_valid,
   input  logic         unit_ready,
   output logic [255:0] unit_data,
@@ -169,8 +170,8 @@ module lzc_lane_decompress_ctrl (
   // the state and the SRAM request, so a new line starts from the idle state.
   assign port_free = !beat_write;
   assign accept = unit_valid && unit_ready;
-  assign can_start = !none_waiting && port_free;
-  assign bypass_idle = (feed_state == FEED_IDLE) && none_waiting && last_beat;
+  assign can_start = !none_waiting && slot_free && port_free;
+  assign bypass_idle = (feed_state == FEED_IDLE) && none_waiting && slot_free && last_beat;
   assign bypass_one = bypass_idle && (beat_count == 2'd0);
   assign bypass_two = bypass_idle && (beat_count == 2'd1) && hold_first;
 

@@ -1,17 +1,19 @@
 // Decompressed line buffer and the raw_out port.
 // Expanded lines go into four slots of the decompressed SRAM, which is also the bound of four finished
-// lines. A line takes its slot when its word 0 is written and frees it at its grant. With all four slots
-// taken, the decompressor holds the next line's word 0 until a grant frees one, so the lane goes on
-// expanding while four finished lines wait in it, and a fifth waits expanded in the decompressor. The
-// oldest line is staged like on packed_out: word 0 in the output data register, word 1 read and held
-// on the SRAM output, so a grant needs no SRAM cycle. While nothing is staged, word 0 comes straight
-// from the decompressor and the offer rises with it. Our reads come before the decompressor's writes,
-// which it holds back for a cycle, so staging never waits, and the line behind a granted one is staged
-// while the granted line's last beat leaves, so that finished lines can go out back to back.
+// lines. A line takes its slot when its word 0 is written and frees it at its grant. While all four slots
+// are taken, the decompressor holds the next line's word 0 until a grant frees one, so the lane goes on
+// expanding while four finished lines wait in it, and a fifth waits expanded in the decompressor. The feed
+// may therefore start a line whenever the decompressor takes one: slot_free is 1 from the first cycle
+// after reset. The oldest line is staged like on packed_out: word 0 in the output data register, word 1
+// read and held on the SRAM output, so a grant needs no SRAM cycle. While nothing is staged, word 0 comes
+// straight from the decompressor and the offer rises with it. Our reads come before the decompressor's
+// writes, which it holds back for a cycle, so staging never waits, and the line behind a granted one is
+// staged while the granted line's last beat leaves, so that finished lines can go out back to back.
 module lzc_lane_raw_out_ctrl (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  output logic         slot_free,
   input  logic         unit_valid,
   input  logic [255:0] unit_data,
   input  logic         unit_last,
@@ -209,10 +211,10 @@ module lzc_lane_raw_out_ctrl (
   end
 
   // slot and line counts
-  // A slot opens for word 0 a cycle after the grant that frees it. The granted line's words are read by
-  // then or held on the SRAM output, and a held word 0 is written at the earliest in the cycle after the
-  // grant, so it never overwrites a word that is still to be read. A bypassed line is staged when its
-  // word 1 is written, so it never counts as finished.
+  // A slot opens for word 0 a cycle after the grant that frees it. By then the granted line's words are
+  // read or held on the SRAM output, and a held word 0 is written at the earliest in the cycle after the
+  // grant, so it never overwrites a word that is still to be read. A bypassed line is staged when its word
+  // 1 is written, so it never counts as finished.
   assign lines_reserved_next = lines_reserved + 3'(unit_word0) - 3'(granted);
   assign lines_finished_next = lines_finished + 3'(unit_word1 && (stage_state != STAGE_WAIT1)) - 3'(read_word0);
 
@@ -221,11 +223,13 @@ module lzc_lane_raw_out_ctrl (
       read_due <= 1'b0;
       lines_reserved <= 3'd0;
       lines_finished <= 3'd0;
+      slot_free <= 1'b0;
       slot_open <= 1'b1;
     end else begin
       read_due <= read_next;
       lines_reserved <= lines_reserved_next;
       lines_finished <= lines_finished_next;
+      slot_free <= 1'b1;
       slot_open <= lines_reserved_next < 3'(SLOTS);
     end
   end

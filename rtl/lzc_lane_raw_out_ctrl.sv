@@ -230,7 +230,7 @@ module lzc_lane_raw_out_ctrl (
       lines_reserved <= lines_reserved_next;
       lines_finished <= lines_finished_next;
       slot_free <= 1'b1;
-      slot_open <= lines_reserved_next < 3'(SLOTS);
+      slot_open <= lines_reserved_next != 3'(SLOTS);
     end
   end
 

@@ -311,7 +311,9 @@ documents did not state or stated wrongly, so the documents were fixed and the R
        a line enters the decompressor, so with four waiting none is free.
      - low
      - None in the RTL. The plan now says three, the fourth slot being the line in expansion, and that with
-       four finished lines the next line waits for a grant.
+       four finished lines the next line waits for a grant. Commits 3a75c5b to fab1ba0 later changed the
+       RTL so that a line takes its slot at word 0: four finished lines now wait, and a fifth waits in the
+       decompressor.
      - lane bench ``test=decompress``, whose bursts with grants held fill all four slots
    * - 30
      - The plan listed six handshake outputs gated by the lane's reset register and the interfaces document

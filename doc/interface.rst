@@ -428,6 +428,10 @@ what the ports show.
        waits behind a lane's offered line does not count, so a demand line behind a prefetch leaves after it.
        The offers do not reach the ports of lzc_top, so a bench checks the rule on the order on host_rd, and
        counts a line as offered only from the fourth grant after that of the line ahead of it in its lane.
+       Once the collector has granted at every decision for 64 grants in a row, it gives no grant for six
+       cycles unless every lane then offers a line, so host_rd_valid can be 0 for up to six cycles more with
+       lines waiting. It does this once, and again only after no lane has offered a line for eight cycles in
+       a row, so a read that meets no other line is never delayed by it.
    * - a counter read while the counter counts
      - The read returns a snapshot taken at most 16 hclk cycles (40 ns) before the read. The four counters
        are copied from one snapshot on one hclk edge, although two separate reads may see two snapshots.

@@ -57,3 +57,14 @@ The RTL was frozen at commit d1e5710. Each later change is listed here with the 
      - A held group frees no ring entries, so the refill of 948597d, taken with five or six entries, let a
        quad overrun the ring while the decompressor was held. The lane bench's decompress run fails
        without the guard (wrong data on raw_out from cycle 3,762).
+   * - 3a75c5b, f110585, fab1ba0
+     - rtl/lzc_lane_raw_out_ctrl.sv, rtl/lzc_lane_decompress_ctrl.sv, rtl/lzc_lane.sv: a line takes its
+       decompressed slot when its word 0 is written, and the decompressor holds a word 0 while all four
+       slots are taken; the decompress feed's slot_free is 1 from the first cycle after reset, and
+       raw_out's start input is gone. The last two commits change the form only, for the layout limits.
+     - In the ECO revision, reads at full rate from an empty design with about one read in eight a prefetch
+       lost host_rd cycles long after the warm-up (ECO bench ``test=prefetch_lane``: 6 of 6 seeds fail;
+       ``test=prefetch_random``: 3 of 6). The lane holding the prefetches could not start its next line
+       while three finished lines and one in expansion took its four slots (runs/eco2_reserve.rst). The
+       ECO 2 patch changed with it (commit 38295ca): the host arbiter keeps a reserve of three finished
+       lines at full rate.

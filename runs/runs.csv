@@ -89,3 +89,11 @@ lzc_top-signoff-07,2026-12-22,signoff,12.92,0.00,8.16,0,0,225121,49793,whole run
 lzc_lane_eco-signoff-01,2026-12-22,signoff,17.54,0.00,6.97,0,0,,41304,whole run of eco1_layout-09: SIGNOFF PASS (28 passed; lock not applicable in a checkout without the lock beside); runs/mends-01.rst
 eco2_layout-10,2026-12-22,GDS,12.66,0.00,8.15,0,0,,,ECO 2 on lzc_top-29 with eco1_layout-09 after commit 5641c2e: 259 cells added and none moved (0.52%); new loads on four old nets moved behind buffers; runs/mends-01.rst
 make-signoff-03,2026-12-22,signoff,12.88,0.00,8.16,0,0,,49964,make signoff from a fresh clone of a059494 in 2 h 49 min: SIGNOFF PASS lzc_lane (28 passed) lzc_top (29) lzc_lane_eco (29) and lzc_top_eco (30); every own check passes; figures are the ECO top's (setup +12.88 ps at SS and hold +8.16 ps at FF); runs/make-signoff-03.rst
+lane-form-1,2026-12-23,GDS,23.63,0.00,8.43,0,0,,,"trial layout of the lane mend, slot_free and raw_out's start removed (3a75c5b), with ECO 1: ECO 1 909 added (2.24%), ECO lane flow setup -129.95 ps; utilization 46.80%; runs/eco2_reserve.rst"
+lane-form-2,2026-12-23,GDS,23.63,0.00,8.43,0,0,,,"trial layout of the lane mend, as form 1 with the feed's start output kept, with ECO 1: ECO 1 909 added (2.24%), ECO lane flow setup -129.95 ps; utilization 46.80%; runs/eco2_reserve.rst"
+lane-form-3,2026-12-23,GDS,37.92,0.00,6.97,0,0,,,"trial layout of the lane mend, slot_free a register that is 1 after reset (f110585), with ECO 1: ECO 1 749 added; utilization 47.05%, over the 45 to 47% band; runs/eco2_reserve.rst"
+lane-form-4,2026-12-23,GDS,37.92,0.00,6.97,0,0,,,"trial layout of the lane mend, form 3 with the slot open while bit 2 of the count is 0, with ECO 1: ECO 1 749 added; utilization 47.05%; runs/eco2_reserve.rst"
+lane-form-5,2026-12-23,GDS,23.63,0.00,8.43,0,0,,,"trial layout of the lane mend, form 3 with slot_free a constant, with ECO 1: ECO 1 909 added (2.24%); utilization 46.80%; runs/eco2_reserve.rst"
+lane-form-6,2026-12-23,GDS,15.07,0.00,3.30,0,0,,,"trial layout of the lane mend, form 3 with the slot open while the count is not four (fab1ba0, kept), with ECO 1: ECO 1 757 added, ECO lane flow +0.68 ps setup, +3.25 ps hold; utilization 46.85%; runs/eco2_reserve.rst"
+lane-form-7,2026-12-23,GDS,0.07,0.00,5.31,0,0,,,"trial layout of the lane mend, form 3 with the word written while not held, with ECO 1: ECO 1 756 added, ECO lane flow -0.07 ps setup; utilization 46.65%; runs/eco2_reserve.rst"
+lane-form-8,2026-12-23,GDS,-10.27,,-0.07,0,0,,,"trial layout of the lane mend, forms 6 and 7 together, with ECO 1: ECO 1 1045 added; utilization 46.75%; runs/eco2_reserve.rst"

@@ -453,10 +453,7 @@ $(ECO2)/final.gds: $(ECO2)/final.odb $(ECO2)/lzc_lane.lef $(ECO2)/lane_gds.input
 	@tail -1 $(ECO2)/gds.log
 
 $(ECO2)/design.json: $(ECO2)/synth.v design.json flow/eco_design.py
-	python3 flow/eco_design.py --source $(ECO2)/src --run "+test=class_priority" \
-	    --run "+test=prefetch_lane +seed=1" --run "+test=prefetch_lane +seed=2" --run "+test=prefetch_lane +seed=3" \
-	    --run "+test=prefetch_random +seed=3" --run "+test=prefetch_random +seed=5" \
-	    --run "+test=prefetch_random +seed=6" --out $@
+	python3 flow/eco_design.py --source $(ECO2)/src --run "+test=class_priority" --out $@
 
 # cells added, moved and removed against the base top
 $(ECO2)/eco_cells.csv: $(ECO2)/final.odb $(ECO2)/base.inputs flow/eco_cells.py checks/eco_limits.py

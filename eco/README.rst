@@ -31,7 +31,8 @@ patches apply together, in either order, to give the ECO revision. Each RTL patc
        prefetches waiting behind demand lines need at full rate.
    * - eco2_tb.patch
      - tb/lzc_top_tb.sv, tb/README.rst
-     - Top bench runs ``+test=class_priority``, ``+test=prefetch_lane`` and ``+test=prefetch_random``.
+     - Top bench run ``+test=class_priority``, with three long full-rate runs from an empty design, and the
+       runs ``+test=prefetch_lane`` and ``+test=prefetch_random`` for use by hand.
 
 The trials that sized both ECOs before RTL freeze are recorded in runs/eco1_trial.rst and
 runs/eco2_trial.rst.

@@ -18,5 +18,7 @@ start = "build/lzc_top/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 # the arbiter's registers that the ECO replaces, and the class registers that it reads, which the base
 # synthesis dropped as unread, join or leave existing clock leaves
-except = ["u_host_collector.offer_class_q*", "u_host_collector.second_class_q*", "u_host_collector.u_arbiter.after_*"]
-reason = "ECO 2 changes the arbiter of the host collector and the logic that reads its grant, by a script on the routed base top"
+except = ["u_host_collector.offer_class_q*", "u_host_collector.second_class_q*", "u_host_collector.u_arbiter.after_*",
+          "u_host_collector.u_arbiter.armed*", "u_host_collector.u_arbiter.idle_count*",
+          "u_host_collector.u_arbiter.granted_count*", "u_host_collector.u_arbiter.hold_count*"]
+reason = "ECO 2 changes the arbiter of the host collector (demand first, and the reserve's counters) and the logic that reads its grant, by a script on the routed base top"

@@ -10,8 +10,9 @@ be timed inside the top. What the ports do is specified in *Jostaberry-LZC inter
 
 This note gives what the chip team needs to place, connect, clock, time and power the macro. Unless a
 figure names a whole sign-off run, it comes from the flow or from a partial check, and it says so. Figures
-that name make-signoff-03 come from the layouts that ``make signoff`` built in a fresh clone of commit
-a059494, the frozen RTL with the changes listed in runs/rtl_after_freeze.rst.
+that name make-signoff-04 come from the layouts that ``make signoff`` built in a fresh clone of commit
+fab1ba0 (release 1.1), the frozen RTL with the changes listed in runs/rtl_after_freeze.rst. Figures that
+name make-signoff-03 come from release 1.0 (commit a059494) and were not taken again.
 
 
 Pins
@@ -20,6 +21,7 @@ Pins
 The top's signal pins sit where the spine and the central channel meet the die edge. The table sums up the
 pin tables that the flow writes from the routed lane and top. They were written from lzc_lane-19 and
 lzc_top-29; written again from the routed lane and top of run make-signoff-03, they came out unchanged.
+They have not been written again from the layouts of make-signoff-04 (release 1.1).
 
 =======  ===============================================  =====  ===========  ============================
 edge     ports                                            pins   layers       span along the edge (um)
@@ -54,7 +56,7 @@ The two clocks are asynchronous. Every path between them ends in a two-flop sync
 register loaded by a synchronized toggle, and the constraints bound each such path to 909 ps with no hold
 check. Both clock trees are built inside the macro, and the Liberty views carry each tree's insertion delay
 at their corner, so the chip's tree only needs to reach the two clock pins. On core_clk the port registers
-stood within 23.7 ps of the mean arrival at SS (the top's whole run in make-signoff-03), inside the plan's
+stood within 24.9 ps of the mean arrival at SS (the top's whole run in make-signoff-04), inside the plan's
 30 ps.
 
 core_rst_n is asynchronous and active low. It may fall and rise at any time, and one two-flop
@@ -75,8 +77,8 @@ In shift mode the tester holds core_rst_n and hresetn inactive, and scan_mode by
 synchronizer so that the tester drives the core reset directly. The macro has 34 chains. Chain 4l + c is
 chain c of lane l, chain 32 holds the top's core_clk flops and chain 33 its hclk flops, and no chain mixes
 clocks. The SRAMs are not scanned. The scan shift simulation passed 71,727 flops through all 34 chains of
-the base top's routed netlist, and 72,167 flops through those of the ECO top, in the own checks of run
-make-signoff-03, not part of sign-off.
+the base top's routed netlist, and 72,180 flops through those of the ECO top, in the own checks of run
+make-signoff-04, not part of sign-off.
 
 
 Port budgets
@@ -124,7 +126,7 @@ lzc_top, lanes      M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um   
                     every 10.8 um, each right above one of the lane's M5 pins
 ==================  ===========================================================  ==================
 
-The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of the top's whole run in make-signoff-03), which the chip's grid reaches from above. Static IR
+The top has 253 M7 pin shapes on each of VDD and VSS (the drop analysis of the top's whole run in make-signoff-04), which the chip's grid reaches from above. Static IR
 drop is budgeted at 3% of the supply from the top's M7 pins down to the cells: 2% for the top, measured to
 the lane pins, and 1% for the lane, measured from its M5 pins. The chip's own drop above M7 is outside it.
 The sign-off figures were taken with ideal supplies at the pins, at the typical corner on the bench
@@ -133,17 +135,16 @@ workload.
 =========  =======  ==============================================  =================================
 level      budget   measured                                        run
 =========  =======  ==============================================  =================================
-lzc_lane   1%       0.20% on VDD (1.39 mV), 0.19% on VSS (1.33 mV)  make-signoff-03, lane; the ECO
-                                                                    lane the same
-lzc_top    2%       1.24% on VDD (8.68 mV), 1.15% on VSS (8.03 mV)  make-signoff-03, top
+lzc_lane   1%       0.23% on VDD (1.63 mV), 0.24% on VSS (1.65 mV)  make-signoff-04, lane
+lzc_top    2%       1.33% on VDD (9.32 mV), 1.33% on VSS (9.29 mV)  make-signoff-04, top
                     at the spine's ends
 =========  =======  ==============================================  =================================
 
 At the lane pins the top's drop is 0.34% in the project's own estimate of the grid with the lanes loaded
 (*Jostaberry-LZC*, section Top power grid). That figure is not from a sign-off run. The macro draws
-340.7 mW at the typical corner on the bench workload, of which 300.7 mW are the eight lanes at 37.59 mW
-each (make-signoff-03, the top's and the lane's whole runs). The ECO lane draws 37.72 mW on its bench
-workload (make-signoff-03). Each SRAM is counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
+344.0 mW at the typical corner on the bench workload, of which 300.9 mW are the eight lanes at 37.61 mW
+each (make-signoff-04, the top's and the lane's whole runs). The ECO lane draws 37.75 mW on its bench
+workload (make-signoff-04). Each SRAM is counted at the specification's 3 mW and its timing rests on a typical-only view with a 10% derate, so
 every power, drop and SRAM timing figure is an estimate.
 
 
@@ -179,19 +180,19 @@ eco1-cells`` and ``make eco2-cells`` write next to each ECO build.
 =======================  ======  =====  =======  =======  ==================  ===========================
 build                    added   moved  resized  removed  added and changed   result
 =======================  ======  =====  =======  =======  ==================  ===========================
-ECO lane on the base     740     0      0        282      1.81% of 40,846     within the limit
+ECO lane on the base     757     0      0        261      1.85% of 41,016     within the limit
 lane
-ECO top on the base top  259     0      0        88       0.52% of 49,793     within the limit
+ECO top on the base top  305     0      0        91       0.63% of 48,128     within the limit
 =======================  ======  =====  =======  =======  ==================  ===========================
 
-These are the builds of run make-signoff-03, from a fresh clone, and their counts equal those of the
-earlier builds eco1_layout-09 and eco2_layout-10. ECO 1 adds 52 registers, which join existing clock
-leaves and scan chains. ECO 2 adds 32 registers and removes 8, with every old cell of the top held in place
-and at its size. Both ECO levels pass their whole sign-off runs (run make-signoff-03): the ECO lane with 29
-checks passed (setup +17.5 ps at SS, hold +7.0 ps at FF, 37.72 mW, IR drop 0.20%), and the ECO top with 30
-(setup +12.9 ps at SS, hold +8.2 ps at FF, 342.0 mW, IR drop 1.26%, clock slew 41.4 ps at TT), the frozen
-check included. Flat timing of the ECO top with its eight ECO lanes gives +7.09 ps setup and +8.16 ps hold
-(own check).
+These are the builds of run make-signoff-04, from a fresh clone of commit fab1ba0. ECO 1 adds 52
+registers and ECO 2 adds 45, which join existing clock leaves and scan chains, with every old cell of each
+level held in place and at its size. In run make-signoff-04 the ECO lane passed its whole sign-off run
+with 29 checks (setup +11.3 ps at SS, hold +7.1 ps at FF, 37.75 mW, IR drop 0.24%). The ECO top passed 28
+checks (setup +5.6 ps at SS, hold +7.5 ps at FF, 345.35 mW, IR drop 1.36%, clock slew 43.6 ps at TT) and
+failed two: the design check (18 bench runs against 12) and the frozen check (its 13 new registers not
+listed). Commit 0b05ff8 mends both; no whole run of the ECO top has judged it yet. Flat timing of the ECO
+top with its eight ECO lanes gives +0.72 ps setup, inside the ECO lanes' compressor, and +7.50 ps hold (own check).
 
 
 Hand-off views
@@ -239,8 +240,8 @@ belongs to another design.
 What was run
 ------------
 
-Run make-signoff-03 built both revisions from a fresh clone of commit a059494 with one ``make signoff``
-and judged each level.
+Run make-signoff-04 built both revisions of release 1.1 from a fresh clone of commit fab1ba0 with one
+``make signoff`` and judged each level.
 
 ==================================================  =====================================================
 step                                                result
@@ -248,12 +249,13 @@ step                                                result
 whole sign-off of the lane                          SIGNOFF PASS, 28 checks passed
 whole sign-off of the top                           SIGNOFF PASS, 29 checks passed
 whole sign-off of the ECO lane                      SIGNOFF PASS, 29 checks passed
-whole sign-off of the ECO top                       SIGNOFF PASS, 30 checks passed
+whole sign-off of the ECO top                       SIGNOFF FAIL, 28 checks passed; design (18 bench runs against 12) and frozen (13 new registers not listed), mended in commit 0b05ff8
 own checks                                          all pass: flat timing, scan shift and SLVT share on
                                                     both revisions, the four-state run, utilization and
                                                     channels on the base, ECO limits on the ECO revision
-hand-off views                                      36 views and the manifest written by ``make
-                                                    handoff`` in the run's clone
+hand-off views                                      not collected from these layouts; the 36 views and
+                                                    the manifest that ``make handoff`` wrote in run
+                                                    make-signoff-03 describe release 1.0
 ==================================================  =====================================================
 
 Not run yet: a comparison of the top's Liberty views with flat timing of its netlist and SPEF, and a read

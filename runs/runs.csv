@@ -97,3 +97,4 @@ lane-form-5,2026-12-23,GDS,23.63,0.00,8.43,0,0,,,"trial layout of the lane mend,
 lane-form-6,2026-12-23,GDS,15.07,0.00,3.30,0,0,,,"trial layout of the lane mend, form 3 with the slot open while the count is not four (fab1ba0, kept), with ECO 1: ECO 1 757 added, ECO lane flow +0.68 ps setup, +3.25 ps hold; utilization 46.85%; runs/eco2_reserve.rst"
 lane-form-7,2026-12-23,GDS,0.07,0.00,5.31,0,0,,,"trial layout of the lane mend, form 3 with the word written while not held, with ECO 1: ECO 1 756 added, ECO lane flow -0.07 ps setup; utilization 46.65%; runs/eco2_reserve.rst"
 lane-form-8,2026-12-23,GDS,-10.27,,-0.07,0,0,,,"trial layout of the lane mend, forms 6 and 7 together, with ECO 1: ECO 1 1045 added; utilization 46.75%; runs/eco2_reserve.rst"
+make-signoff-04,2026-12-23,signoff,5.60,0.00,7.50,0,0,,48342,"make signoff from a fresh clone of fab1ba0, 01:01 to 04:20: SIGNOFF PASS lzc_lane (28 passed) lzc_top (29) lzc_lane_eco (29); SIGNOFF FAIL lzc_top_eco (28 passed; design: 18 bench runs against 12; frozen: 13 new registers not listed), mended in 0b05ff8 and passing --only design,frozen; every own check passes; figures are the ECO top's; runs/make-signoff-04.rst"

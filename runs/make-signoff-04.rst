@@ -124,7 +124,7 @@ lane and ECO lane   1         lzc_source_resolver line 80, turn_0[191] stuck at 
                     105 (c)   lzc_token_queue line 161, ~fetched_first stuck at 0 (line_done)
 top                 4         lzc_dispatcher line 93, write_starting stuck at 1 (raw_ready_q)
                     95 (c)    lzc_token_queue line 324, !rst_n stuck at 0 (group state load, lane 1)
-ECO top            4, 95     the same two as the top's (95 a control mutant)
+ECO top             4, 95     the same two as the top's (95 a control mutant)
 ==================  ========  ===========================================================================
 
 (c) marks a control mutant.

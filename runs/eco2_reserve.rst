@@ -1,5 +1,5 @@
 eco2_reserve: the ECO revision's lost host_rd cycles with sparse prefetches, and their mend
-=======================================================================================
+===========================================================================================
 
 Report
 ------
@@ -19,26 +19,26 @@ trial bench run counted host_rd_valid low after the first 400 cycles of traffic,
 cycles, from the start-up reset. Case A is every eighth read a prefetch in one lane with writes beside,
 case B one read in eight a prefetch at random without writes.
 
-==========================================================  ==================  ====================
-design                                                      case A (cycles lost  case B
+==========================================================  ======================  ======================
+design                                                      case A (cycles lost     case B
                                                             in each seed)
-==========================================================  ==================  ====================
-commit 3519973 (four slots reserved at the decompressor's   40 seeds: 1 lost    40 seeds: 0 lost in
-entry, demand-first arbiter)                                in 2, 2 in 35, 3 in  3, 1 in 2, 2 in 35
+==========================================================  ======================  ======================
+commit 3519973 (four slots reserved at the decompressor's   40 seeds: 1 lost        40 seeds: 0 lost in
+entry, demand-first arbiter)                                in 2, 2 in 35, 3 in     3, 1 in 2, 2 in 35
                                                             2, 4 in 1
-the same with the base round-robin arbiter                  6 seeds: 0          6 seeds: 0
-eight slots in the lane, no other change                    the same seeds lost  the same
+the same with the base round-robin arbiter                  6 seeds: 0              6 seeds: 0
+eight slots in the lane, no other change                    the same seeds lost     the same
                                                             the same cycles
-eight slots and a decompressed SRAM with a second port      40 seeds: 0         40 seeds: 0
+eight slots and a decompressed SRAM with a second port      40 seeds: 0             40 seeds: 0
 (no write held back by a read), as a model only
-eight slots, the same model, a line offered only once       40 seeds: 1 lost in  40 seeds: 1 lost in
-its word 1 cannot be held back                              38                  37
-four slots, grants held for 2 to 6 cycles at cycle 300      40 seeds each: lost  lost in most seeds
-                                                            in most seeds
-eight slots, grants held for 4 cycles at cycle 300          140 seeds: 0        140 seeds: 0
-eight slots, grants held for 2 cycles at cycle 300          40 seeds: 1 lost in  40 seeds: 1 lost in
-                                                            39                  38
-==========================================================  ==================  ====================
+eight slots, the same model, a line offered only once       40 seeds: 1 lost in     40 seeds: 1 lost in
+its word 1 cannot be held back                              38                      37
+four slots, grants held for 2, 4 or 6 cycles at cycle 300   40 seeds each: lost     lost in 38, 5 and 3
+                                                            in 37, 32 and 34        of 40
+eight slots, grants held for 4 cycles at cycle 300          140 seeds: 0            140 seeds: 0
+eight slots, grants held for 2 cycles at cycle 300          40 seeds: 1 lost in     40 seeds: 1 lost in
+                                                            39                      38
+==========================================================  ======================  ======================
 
 Diagnosis
 ---------

@@ -1,5 +1,5 @@
 make-signoff-04: the lane mend and the ECO 2 reserve from a fresh clone of commit fab1ba0
-========================================================================================
+=========================================================================================
 
 A fresh clone of commit fab1ba0, with an empty build folder and the reference copy of the locked limits
 beside it, ran ``make signoff`` as one command from 01:01:00 to 04:20:29 on 2026-12-23. The commit holds the
